@@ -1,0 +1,201 @@
+Rila-PLI design review
+======================
+
+The plan in :doc:`plan` was reviewed before design work, against the
+statement of work alone, by working concrete cases through it and
+recomputing its budgets. Only faults that could be shown with a failing case
+were kept. Rows 1 to 12 are the findings on the first plan. Rows 13 to 17
+come from a second reading of the revised plan, and row 18 from counting the
+top's flops for the flop budget. The fix of each row is in the plan, and no
+requirement was eased.
+
+The last column names the bench run or the layout run that must show the
+fix. None of them has been run yet, because the RTL, the testbench and the
+flow are still being written. Until a run has passed, its row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A union of lane 0 (IDs 3 and 7) and lane 1 (IDs 1 to 1,000) ended when
+       lane 0 ran out, and 991 IDs were lost. Waiting for every lane instead
+       stalled the leaf merge unit, which could not pass ID 8 without knowing
+       that lane 0 held nothing smaller.
+     - High
+     - Each stream ends with an end item that sorts above every ID, and lanes
+       outside the mask or not built read as ended. A union ends when the end
+       item leaves the root, an intersection at its first exhausted lane, and
+       a query with an empty mask returns one ``res_last`` beat.
+     - Bench run review: very unequal lists, a mask that leaves lanes out, an
+       empty mask
+   * - 2
+     - Slot 2 ended while lane 1 still had six beats of a prefetch in flight.
+       The next query in slot 2 took those beats, tagged lane 1 and slot 2, as
+       its own list.
+     - High
+     - Lanes count unanswered requests for each slot, and a slot is released
+       only when every count is zero. A beat with no request outstanding is
+       dropped and counted. The fabric answers one lane's requests for one
+       slot in order.
+     - Bench run review: slot reuse with a prefetch in flight, a stray beat
+       counted in ``FILL_DROPS``
+   * - 3
+     - A union needs a result beat every cycle, and three intersections that
+       match every round need three more in eight cycles, 11 beats against
+       8. The loop had no stall, so matches were lost once the result buffer
+       was full.
+     - Medium
+     - A slot repeats its round while its match cannot be queued, and the
+       union rate is stated for a union alone.
+     - Bench run review: one union and three matching intersections with
+       ``res_ready`` low in bursts. Bench run random.
+   * - 4
+     - One list of 8,000 IDs and seven of 1,000 gave 1.9 IDs a cycle. Blocks
+       wider than 16 bits left no room to prefetch, which gave 7.3 IDs a
+       cycle with an immediate fabric and 4.3 with 100 cycles of latency. A
+       lane with a full buffer also held up the fills of every other lane.
+     - Medium
+     - Each slot's buffer is circular, and the next block is requested as
+       soon as its words are free. The rate of eight IDs a cycle is stated and
+       measured for even, interleaved lists of width 16 or less, and the rate
+       on random lists is printed. A full lane still holds up the fill port,
+       a cost that the plan states (row 16).
+     - Bench run workload: ``union_ids_per_kcycle`` and the random-list
+       rate. Bench run review: a union at width 32.
+   * - 5
+     - A separate head register, or a register in a channel, made the
+       candidate loop nine cycles long, and four slots then completed a round
+       every 2.25 cycles (444 per 1,000).
+     - Medium
+     - The loop is listed register by register, the head register is the
+       lane's output port register, and the wires carry repeaters only.
+     - Bench run workload: ``rounds_per_kcycle`` of 500, and the loop
+       assertions in every run. Top placement.
+   * - 6
+     - With ``rst_n`` held low, a ring read of BIST status waited for an
+       acknowledge forever and stalled the frames of the engines behind it. A
+       short ``rst_n`` pulse that cleared the acknowledge before ``ring_clk``
+       sampled it repeated the request, which gave a second BIST start or
+       stale data.
+     - High
+     - The core reset is synchronized into ``ring_clk``, and the node answers
+       core registers with Error while it is asserted. Either reset clears
+       both ends of the handshake, and each minimum reset length covers a
+       handshake in flight.
+     - Bench run reset_core: a ring read with ``rst_n`` low, and an ``rst_n``
+       pulse of minimum length in each cycle of a ring access
+   * - 7
+     - One 256-address March C- drives all 24 macros, but the buffer halves
+       decode seven address bits. In up(r0, w1), address 0 sets word 0 to
+       ones and address 128 then reads it expecting zeros, so all 16 good
+       buffer halves fail.
+     - High
+     - The buffer halves ignore every BIST operation whose address bit 7 is
+       set.
+     - Bench run mbist on good memories. Bench run mbist_fault with a stuck
+       bit planted in one buffer half's model.
+   * - 8
+     - At ``LANES`` = 6 the merge units fed by lanes 6 and 7 waited forever,
+       and ``scan_out[71:56]`` had no driver.
+     - Medium
+     - Absent lanes read as ended, and their scan outputs are driven to 0.
+     - Bench run review at ``LANES`` = 6: elaboration and a short union
+   * - 9
+     - At 22,000 cells with 5,600 scan flops of 0.3645 um2, other cells at
+       0.07 um2 and 1,264 um2 of macros, a lane needed 4,453 um2, which is
+       61% of the planned 52 x 140 um. The strip also summed to 530 um, not
+       516.
+     - High
+     - The lane is planned at 54 x 153 um with 5,200 flops, the spine at
+       40 um and the strip at about 564 x 157 um (3.6:1), until the first
+       synthesis gives the outline.
+     - First synthesis: cell area. Floorplan check.
+   * - 10
+     - The top planned 5,600 flops in eight chains of 700, but keeping the
+       ``ring_clk`` flops apart took a chain of about 100 and left 786 a
+       chain for the rest. The lanes had no margin either.
+     - High
+     - A lockup latch lets a top chain pass from ``ring_clk`` to ``clk``
+       flops. The top is held to 5,600 flops with its buffers sized to their
+       credit loops, and the lanes are planned at 5,200.
+     - First synthesis: flop counts. Chain check.
+   * - 11
+     - With the top's M8 straps 40 um apart over a lane, the middle of a lane
+       M5 strap that feeds a 4 mW macro sat 13.6 mV (1.9%) low. The lane's
+       own analysis, fed along the whole strap, never saw it.
+     - Medium
+     - The top lands on the lane straps at a pitch of 20 um or less (about
+       0.5% in the same case), and the lane's analysis is fed only at the
+       landing points.
+     - Sign-off runs of the lane and the top. Floorplan check.
+   * - 12
+     - A 24 x 140 um spine held about 4,600 flops and 4,400 other cells at 59%
+       before the clock tree and repair, which add 8 to 24% on ASAP7, where
+       the lanes' wires and about 650 port pins converge.
+     - Medium
+     - The spine is 40 um wide, 43% full at 5,600 flops before the tree.
+     - Top placement: spine utilization and congestion
+   * - 13
+     - A lane that had started a request for a slot sent it after the
+       sequencer had released the slot, and the answer reached the next
+       query in that slot.
+     - High
+     - The sequencer sends a stop to every lane and releases the slot only
+       when every lane reports it quiet. A lane does so no earlier than six
+       cycles after the stop.
+     - Bench run review: a query end in each cycle of a lane's request.
+       Bench run random.
+   * - 14
+     - Nothing told a lane where its list ended, and a list of more than 64
+       blocks did not fit the slot's 64 skip entries.
+     - High
+     - An entry with ``count`` = 0 ends the list, and the host pads each list
+       to a multiple of 64 entries. ``fill_last`` ends one answer, not the
+       list. The lane refills its 64-entry window and keeps the last ID of
+       the previous block as the base.
+     - Bench run review: an empty list, lists of 64 blocks and longer. Bench
+       run random.
+   * - 15
+     - While a command waited for a busy slot, the host could place the next
+       query's lists while the running query still read the old ones.
+     - High
+     - The host replaces a slot's lists only after it has accepted that
+       slot's ``res_last``, and the slot is released only after that. The
+       engine cannot detect a host that breaks this rule.
+     - Bench run random, whose host model follows the rule and whose results
+       are compared with the reference model
+   * - 16
+     - The planned top buffers, a queue of fill beats for each lane among
+       them, did not fit eight chains of 700 flops.
+     - High
+     - The lanes' four-beat input buffers are the only per-lane fill queues,
+       the merge banks are sized to their credit loops, and the plan gives a
+       flop budget by unit.
+     - First synthesis: flops by unit. Chain check.
+   * - 17
+     - While the engine was in reset, the fabric could not drain old answers
+       through the fill port, whose ready is low, and delivered them after
+       the reset as answers to new requests.
+     - High
+     - The fabric discards internally every request and answer from before
+       the reset, and confirms this before it releases ``rst_n``. The engine
+       only counts such a beat when no request for its lane and slot is
+       outstanding.
+     - Bench run reset_core, whose fabric model follows the rule
+   * - 18
+     - Counted from their widths, the top's units came to about 5,940 flops
+       with eight 33-bit request copies in the arbiter and 64-bit command
+       entries, over the 5,600 that eight chains of 700 hold.
+     - High
+     - The lanes hold their request data until the credit returns, so the
+       arbiter keeps a pending bit a lane, and the command skid stores only
+       the 11 bits in use. The budget is then 5,579, which leaves 21 flops.
+       If the first synthesis counts more, the trunk register goes first,
+       after its own review.
+     - First synthesis: flops by unit. Chain check.

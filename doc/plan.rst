@@ -1,0 +1,874 @@
+Rila-PLI plan
+=============
+
+Rila-PLI intersects or unions up to eight sorted posting lists of 32-bit
+document IDs. It is built in ASAP7 for a core clock of 1.125 GHz (888.8 ps)
+as a hierarchy of two levels. The lane partition ``pli_lane`` is hardened
+once and placed eight times, and each lane holds one list of every running
+query in three SRAM macros. The top ``rila_pli`` holds the candidate tree,
+the merge network, the sequencer, the fill and request paths, the register
+ring node and the BIST controller. With eight lanes the engine has about
+190,000 cells and 24 macros.
+
+This page specifies the implementation. What you see at the ports and
+registers is specified in :doc:`interface`, and this page does not repeat
+it. Sizes below are derived from the port widths, the planned cell counts
+and the kit's views. The SRAM views have typical timing only, so every
+figure that rests on them is an estimate. Cell counts, areas and slack will
+come from the first synthesis and placement, and none has been measured
+yet.
+
+Function
+--------
+
+Queries and slots
+~~~~~~~~~~~~~~~~~
+
+A query runs in one of four slots. A command is admitted when its slot is
+free, and a union command only when no other union runs. A command that
+cannot be admitted waits at the port with ``qcmd_ready`` low, and the
+commands behind it wait too. On admission the sequencer clears the mask bits
+of lanes that are not built, records the operation and sends a start for the
+slot to every lane. A lane takes part when its mask bit is set.
+
+List k of a query lives in lane k. The lane fetches the list's skip entries
+and blocks itself, over the block-request port, into its slot's quarter of
+the skip table and of the block buffer.
+
+Intersection
+~~~~~~~~~~~~
+
+An intersection proceeds in candidate rounds. In each round the top sends
+the slot's candidate to the lanes. Each lane of the query answers with its
+head, the first ID of its list at or above the candidate, and the candidate
+tree takes the largest head as the next candidate. The first candidate is 0.
+When every lane of the query answers with the same ID, that ID is a match.
+The top queues a result beat for it and sends the same ID again with the
+match flag set, and each lane then moves its head past it.
+
+A lane whose head lies beyond its decoded window answers "not ready" and
+goes on decoding or skipping toward the candidate while the rounds continue.
+The tree then takes the largest of the ready heads. This is still a safe
+candidate, because no common ID can lie below any lane's head. A match needs
+every lane of the query to be ready.
+
+The intersection ends when any of its lanes reports that its list holds no
+ID at or above the candidate. A match on 0xFFFFFFFF ends it too, because no
+ID can follow. The sequencer then queues the slot's last beat behind its
+matches.
+
+When the match queue cannot take a match, the sequencer sends the same
+candidate again with the match flag clear. The lanes answer with the same
+heads, the tree finds the same match, and the round repeats until the queue
+has room. No match is lost and no lane moves past an unqueued match.
+
+Union
+~~~~~
+
+In a union every lane of the query streams its whole list to the top at up
+to one ID a cycle, followed by an end item that sorts above every ID. The
+merge network merges the streams into beats of eight ascending IDs and masks
+the later copies of equal IDs. The union ends when the end item leaves the
+root of the merge network. That beat carries ``res_last`` and may also carry
+IDs. One union runs at a time, beside up to three intersections.
+
+Empty masks and absent lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` may be 6, 7 or 8. A lane that is not built takes part in no query.
+Its mask bit is cleared at admission, it reads as ended in the merge
+network, a fill beat tagged for it is dropped and counted, and its eight
+``scan_out`` bits are driven to 0. A union runs at ``LANES`` IDs a cycle, so
+at six lanes the rate is six IDs a cycle.
+
+A query whose mask is empty after the absent lanes are removed starts no
+lane. The sequencer queues its single last beat at once, and the slot is
+released by the rule below like any other.
+
+Slot release
+~~~~~~~~~~~~
+
+The sequencer sends a stop for a slot to every lane as soon as the query
+ends. A lane that registers a stop issues no more requests for the slot,
+discards the slot's state, and accepts and discards the beats still
+outstanding. It raises its quiet bit for the slot when its outstanding count
+for the slot is zero, and no earlier than six cycles (``STOP_GUARD``) after
+the stop. The six cycles cover the stop's way into the lane, a request that
+is leaving the lane as the stop arrives, and the quiet bit's way back to the
+sequencer.
+
+The slot is released only when all of these hold:
+
+* the host has accepted the slot's ``res_last`` beat,
+* a stop for the slot has been sent to every lane,
+* every lane reports the slot quiet.
+
+A waiting command for the slot is then admitted. Because every
+lane's count has reached zero, every answer to the old query has arrived
+before the slot is reused, and no stale beat can reach the new query.
+Because the host replaces a slot's lists only after it has accepted the
+slot's ``res_last`` (:doc:`interface`), a waiting command never exposes
+lists that the running query still reads.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+        north edge        qcmd_*                            res_*
+                            |                                 ^
+   +------------------------|---------------------------------|--------+
+   | rila_pli               v                                 |        |
+   |   qcmd skid --> sequencer --> match queue --> result arbiter,     |
+   |                  |     ^                       ^     result skid  |
+   |            cmd   |     | quiet                 |                  |
+   |                  |     |              merge network (gated clock) |
+   |   cand_out <-- cand <-- tree_mid <-- tree_in   ^                  |
+   |   fill skid --> trunk register      ^          |                  |
+   |   request arbiter --> breq skid     |          |                  |
+   |   BIST controller, ring node (ring_clk), reset synchronizers      |
+   +-------|--------------------------------|-------|------------------+
+           | cmd, cand, fill, BIST bus      | head  | stream
+   +-------v--------------------------------|-------|------------------+
+   | pli_lane (LANES copies)                |       |                  |
+   |   lane_cand --> compare --> select --> head    |                  |
+   |   fill buffer --> skip table, block buffer --> decoder --> stream |
+   |   skip search --> block request                                   |
+   |   BIST operations and compare, three sticky fail bits             |
+   +-------------------------------------------------------------------+
+        south edge        fill_*, breq_*
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Sequencer
+     - ``pli_seq``
+     - Slot table, admission, round tokens, stop and release
+   * - Candidate tree
+     - ``pli_cand_tree``
+     - Largest head of a slot in three compare-select levels, and the
+       all-equal test
+   * - Merge network
+     - ``pli_merge_net``
+     - Union streams into sorted beats of eight IDs
+   * - Match queue and result arbiter
+     - in the top
+     - Four intersection beats, and the choice between them and union beats
+   * - Fill distributor
+     - ``pli_fill_dist``
+     - Port skid, trunk register, a credit counter per lane, drops for
+       absent lanes
+   * - Request arbiter
+     - ``pli_breq_arb``
+     - Round robin over the lanes' requests, and the port skid
+   * - Command and result skids
+     - ``pli_skid``
+     - Two-entry skid buffers with a registered ready
+   * - BIST controller
+     - ``pli_bist_ctrl``
+     - March C- and checkerboard operations for every macro
+   * - Ring node and core registers
+     - ``pli_ring_node``, ``pli_ring_regs``
+     - Ring frames on ``ring_clk``, and the handshake to the core registers
+   * - Reset, synchronizers, clock gate
+     - ``pli_reset_sync``, ``pli_sync``, ``pli_clock_gate``
+     - Wrappers around the kit cells
+
+.. list-table:: Units of a lane
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Skip table
+     - One ``fakeram_256x64``, 64 entries a slot
+   * - Block buffer
+     - Two ``fakeregfile_128x64`` read and written as one 128-bit word, 32
+       words a slot, circular
+   * - Skip search
+     - Finds the first block whose last ID is at or above the candidate, by
+       a binary search over the slot's window for a long skip, and requests
+       it
+   * - Decoder
+     - Unpacks four deltas a cycle and adds them onto the running base
+   * - Head compare
+     - Compares the candidate with the four IDs in the window and selects
+       the new head
+   * - Request and fill control
+     - Block and window requests, the outstanding count of each slot, buffer
+       writes
+   * - Lane BIST
+     - Drives the macros in ``mbist`` mode and keeps one sticky fail bit a
+       macro
+
+Candidate loop
+--------------
+
+The candidate loop has exactly eight registers, port registers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Level
+     - Logic ahead of it
+   * - 1
+     - ``lane_cand`` (lane input port)
+     - lane
+     - The broadcast wire from the spine, up to about 250 um
+   * - 2
+     - ``compare``
+     - lane
+     - The candidate against the four window IDs
+   * - 3
+     - ``select``
+     - lane
+     - The first ID at or above the candidate, and the window pointer
+   * - 4
+     - ``head`` (lane output port)
+     - lane
+     - The new head, its ready and end flags
+   * - 5
+     - ``tree_in``
+     - top
+     - The wire from the lane, up to about 250 um
+   * - 6
+     - ``tree_mid``
+     - top
+     - Compare-select levels 1 and 2
+   * - 7
+     - ``cand``
+     - top
+     - Level 3 and the all-equal test
+   * - 8
+     - ``cand_out``
+     - top
+     - The broadcast fan-out in the spine
+
+A lane answers each candidate token with one head token for the same slot,
+four cycles later. A slot's token therefore goes round the loop once every
+eight cycles. The sequencer starts the four slots two cycles apart, so the
+loop holds a token of every slot at once and completes a round every two
+cycles. That is 4 rounds in 8 cycles, or 500 rounds per 1,000 cycles, the
+figure ``rounds_per_kcycle`` that the workload bench prints.
+
+The wires between the lanes and the spine carry repeaters only, never a
+register. A ninth register would make the loop nine cycles long, and four
+slots would then complete 4 rounds in 9 cycles, 444 per 1,000. Each of the
+two wire stages has the top side of the lane's port budget, 577.7 ps (see
+`Port budgets`_). The testbench must check by assertion that every lane
+answers four cycles after a candidate and that a slot's token returns after
+eight.
+
+Union merge network
+-------------------
+
+The merge network is a tree of two-way merge units in the style of FLiMS.
+Four leaf units each merge two lane streams into 2 IDs a cycle, two middle
+units merge those into 4 IDs a cycle, and the root merges into 8 IDs a
+cycle. A unit with an output of w IDs a cycle holds each input in w banked
+FIFOs and compares bank i of one input with bank w-1-i of the other. Its only
+loop is that 33-bit compare and select. The bitonic stages after it are
+feed-forward and pipelined, and the root ends in an eight-input bitonic merge
+network. Keys are 33 bits, the end flag above the ID, so the end item sorts
+above every ID.
+
+After the root, equal IDs are adjacent. A place whose ID equals the one
+before it is masked, and the comparison carries across beats through a
+register that holds the last ID sent. The leaves take the lane streams with
+four credits a lane (``STRM_CREDITS``), and every bank is sized to its credit
+loop and no deeper. The network's clock is gated while no union runs.
+
+Eight lanes streaming one ID a cycle give 8 IDs a cycle, or 8,000 per 1,000
+cycles (``union_ids_per_kcycle``). The union reaches that rate only when all
+of these hold:
+
+* the union runs alone, so no intersection match takes a cycle of the result
+  port,
+* the lists have equal density and interleave evenly, so the root draws on
+  every lane at one ID a cycle, the most a lane can send,
+* every block width is 16 or less, so two blocks fit a slot's 32 buffer words
+  and the fetch of the next block overlaps the streaming of the current one,
+* the fill and result ports stay ready.
+
+At a width of 16, eight lanes need 8 x 16 = 128 bits of block words a cycle,
+half of the fill port's 256. A block of 128 IDs streams for 128 cycles, which
+is the time that the fetch of its successor has, so a fabric latency of up
+to about 100 cycles keeps the rate. On other lists the rate is lower and has
+no bound. The workload bench prints it on random lists beside the even-list
+figure.
+
+Fill path
+---------
+
+A fill beat passes through these registers on its way to a lane:
+
+#. the port skid, two beats of 263 bits (data, lane, slot, kind and last),
+#. the trunk register in the spine, which drives the west and east branches,
+#. the lane's fill input register,
+#. the lane's four-beat fill buffer (``FILL_CREDITS``).
+
+The top keeps a credit counter for each lane, which starts at four. A beat
+leaves the port skid only when its lane has a credit, and the lane returns a
+credit when it frees a buffer entry. A lane writes a block beat as two
+buffer words over two cycles and a skip beat as four entries over four
+cycles. Fill writes take priority over the skip search on the single-port
+skip table.
+
+The lanes' four-beat buffers are the only per-lane queues. A beat for a lane
+with no credit waits at the head of the port skid, and the beats behind it
+wait too, even those for other lanes. The first plan had a queue for each
+lane in the distributor, so that a full lane held up no other lane. That
+queue was given up to keep the top within its 5,600 flops, since even two
+beats a lane would take 8 x 2 x 263 = 4,208 flops.
+
+A lane drains at most one block beat every two cycles or one skip beat every
+four. Its four credits cover its credit loop, about seven cycles from the
+top's counter to the returned credit, at that rate. The port therefore runs
+at one beat a cycle while the fabric interleaves answers for two or more
+lanes. It loses cycles when the fabric sends one lane's answer faster than
+the lane drains it. A 16-beat window answer sent back to back holds the port
+at one beat every four cycles for most of the 64 cycles that the lane needs
+to write it, and a block answer at one beat every two. A union at widths of 16 or less needs half the port's rate
+and absorbs such stalls. At a width of 32 it needs the whole port, and every
+stall lowers the union rate.
+
+Requests and outstanding counts
+-------------------------------
+
+Each lane makes its own requests. It asks for a window of 64 skip entries
+(16 beats) when a slot starts and whenever the search passes the window's
+last entry, and for a block of width w (``ceil(w/2)`` beats) as soon as its w
+words, rounded up to an even number, are free in the slot's circular
+buffer. An entry with ``count`` = 0 ends the list. A beat with ``fill_last``
+ends one answer, not the list. When a window is refilled the lane keeps the
+last ID of the previous block as the base for the next block's first delta,
+so lists longer than 64 blocks decode without a break.
+
+A lane has one request credit (``BREQ_CREDITS``). It sends a request as a
+one-cycle pulse and holds ``breq_data`` in its output register until the
+credit comes back. The request arbiter keeps one pending bit for each lane,
+grants round robin, copies the granted lane's request from the lane's pins
+into the port skid, and returns that lane's credit. The lane holds the data
+so that the top needs no copy of eight requests (see `Flop budget`_).
+
+Each lane counts the requests of each slot that are still unanswered. The
+count rises when a request leaves the lane and falls at a beat with
+``fill_last``. A beat for a slot whose count is zero is dropped and counted in
+``FILL_DROPS``. The fill tag carries no query identity, so this count, the
+fabric's in-order answers for each lane and slot, and the release rule
+together make sure that every beat reaches the query that asked for it.
+
+Memories
+--------
+
+.. list-table:: Macros of a lane
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Wrapper
+     - Address
+   * - Skip table
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - ``pli_sram_sp256x64``
+     - ``{slot, entry[5:0]}``
+   * - Block buffer, low and high halves
+     - 2 x ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - ``pli_sram_tp128x64``
+     - ``{slot, word[4:0]}``
+
+Each wrapper holds the macro, one 2:1 mux on every macro input (functional
+or BIST, selected by ``mbist_en``) and the read capture register. Nothing
+stands between the macro's read pins and the capture register, which must be
+placed within 15 um of those pins. The read pins lie on the lower 18.2 um of
+the skip table's pin edge and the lower 9.1 um of a buffer half's, so each
+capture register forms a short column beside them. Hold buffers that repair
+adds between the mux and a macro input are buffers, not a second mux level.
+
+The macro views give 218 ps from clock to read data and 50 ps of setup and
+hold, at the typical corner only. Sign-off derates such views by 10%, so a
+read takes about 240 ps of the 888.8 ps cycle before the capture register.
+These are estimates. The macros' clock pins hang on the lane's register
+tree, not on a tree of their own, to keep the macros' clock near that of the
+capture registers. The decoder reads only buffer words written in an
+earlier cycle, and a read and a write of the same word never meet in one
+cycle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``, ``mbist``
+     - ``shift``, ``capture``
+     - Enters at
+   * - ``clk``
+     - 888.8 ps
+     - 10.0 ns
+     - South edge, at the spine
+   * - ``ring_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10.0 ns, in phase with ``clk``
+     - West edge
+
+Setup is timed at SS (0.63 V, 100 C) with 27 ps of uncertainty, and hold at
+FF with 8 ps. Power and IR drop are taken at TT. Sign-off applies 5% OCV
+derates, and 10% on the SRAMs, whose views are typical only.
+
+In ``func`` and ``mbist`` every path between ``clk`` and ``ring_clk`` either
+enters a two-flop synchronizer (``pli_sync``) or belongs to a handshake bus
+that is held stable while its request or acknowledge is synchronized. These
+paths are bounded by a maximum delay of one ``clk`` period (888.8 ps) with
+clock latency ignored, and have no hold check, because the receiving side
+samples them only after the synchronized control has arrived. In ``shift``
+and ``capture`` the tester drives both clocks in phase, and they are timed
+as synchronous clocks. The scan chain that passes from ``ring_clk`` flops to
+``clk`` flops does so through a lockup latch.
+
+``clk`` enters at the south edge beside the spine. A trunk on M6 and M7
+feeds the spine, the west-end region, the channels and each lane's clock
+pin, and its arrival at each lane pin is balanced to the lane's own
+insertion delay, so that flat timing across both levels sees little skew.
+``ring_clk`` feeds only the west-end region.
+
+Clock gates stand behind ``pli_clock_gate``, on the kit's ICG cell. The top
+gates the merge network's clock while no union runs, from a registered
+enable. In ``test_mode`` the gate's test enable holds every gate open.
+
+Resets
+------
+
+Each reset pin passes through ``pli_reset_sync`` in its own domain. The
+synchronizer asserts at once and releases after two clock edges, and in
+``test_mode`` it passes its pin. The synchronized core reset drives the top's
+logic and, through one lane reset register a lane, each lane's ``rst_n``
+port. Every other register uses a synchronous reset, because the ASAP7 scan
+flop has no asynchronous one. Data registers that a valid bit qualifies have
+no reset. Every valid and ready output of the core is gated by the
+synchronizer's output, so it falls as soon as ``rst_n`` falls.
+
+The minimum lengths in :doc:`interface` are derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the low time must cover
+     - Time
+   * - ``rst_n``, 24 cycles of ``clk`` (21.3 ns)
+     - Two synchronizer flops and the lane reset register, 3 x 0.889 ns,
+       then the ring node's two synchronizer flops and one ``ring_clk``
+       cycle to act on the core reset, 3 x 4.0 ns
+     - 14.7 ns, which is 17 cycles of ``clk``
+   * - ``ring_rst_n``, 4 cycles of ``ring_clk`` (16.0 ns)
+     - One ``ring_clk`` edge to clear the node's request, three ``clk``
+       cycles for the core side to see it and drop its acknowledge, 2.7 ns,
+       and two ``ring_clk`` cycles for the node's synchronizer to show the
+       acknowledge low, 8.0 ns
+     - 14.7 ns
+
+The 24 cycles of ``rst_n`` leave 6.7 ns beyond the 14.7 ns. That is more
+than one ``ring_clk`` period, which covers the phase at which the core reset
+meets ``ring_clk``.
+With that length the ring node always sees a core reset, abandons an access
+in progress and answers Error, so a handshake is never left half done.
+
+A reset of ``rst_n`` alone clears the slots, the lanes, the queues, the BIST
+controller and its fail bits, and the core side of the ring handshake.
+Queries in progress are lost and return no ``res_last``. The ring node goes
+on forwarding frames, answers ``ID`` as usual and answers every core
+register with Error until it sees the core out of reset. A reset of
+``ring_rst_n`` alone clears the ring node and its synchronizers. The core
+side sees the request fall and completes the handshake without starting a
+new access. An access that the core had already taken completes, and only
+its answer is lost with the frame. Queries, fills, requests and a BIST run
+go on. The two resets may overlap in any order.
+
+No port accepts a transfer while the logic behind it is in reset. The core's
+valid and ready outputs are low from the fall of ``rst_n`` until three edges
+after it rises. The lanes leave reset one cycle after the top logic, no
+later than the ports open, and a command or beat accepted at a port takes at
+least two more cycles to reach a lane. No transfer therefore reaches a lane
+in reset. While ``ring_rst_n`` is low ``ring_out`` is idle and ``ring_in`` is
+ignored.
+
+Port budgets
+------------
+
+The functional budgets of the top's ports, and the point they count from,
+are in :doc:`interface`. In ``shift`` and ``capture`` every port,
+``scan_in``, ``scan_out`` and ``scan_en`` included, has 3.0 ns of the
+10.0 ns period outside. In ``func`` and ``mbist`` the test pins are static.
+
+Every lane input is registered at the lane's edge and every lane output
+comes straight from a register. The exceptions are ``clk``, ``rst_n``, the
+tied ``lane_id`` and the test pins. A path between a lane register and a top
+register gives 65% of the period to the top side and 35% to the lane side.
+
+.. list-table:: Lane port budgets
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Top side (lane's external delay)
+     - Inside the lane
+   * - ``func``, ``mbist``
+     - 888.8 ps
+     - 577.7 ps
+     - 311.1 ps
+   * - ``shift``, ``capture``
+     - 10.0 ns
+     - 6.5 ns
+     - 3.5 ns
+
+The lane's own timing holds its side to 311.1 ps, and the flat timing script
+checks that the two sides together close across the boundary.
+
+Memory BIST
+-----------
+
+In ``mbist`` mode a write of 1 to ``CONTROL`` bit 0 starts the controller,
+which tests all 24 macros in parallel at one operation a cycle over
+addresses 0 to 255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Elements
+     - Operations an address
+     - Cycles
+   * - March C-
+     - up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
+     - 10
+     - 2,560
+   * - Checkerboard
+     - up(w cb), up(r cb)
+     - 2
+     - 512
+   * - Total
+     -
+     - 12
+     - 3,072
+
+The data word is all zeros or all ones for March C-, and alternating bits
+(0x5555...), inverted on odd addresses, for the checkerboard. The controller
+pulses a clear at the start, and broadcasts operation, address and data to
+the lanes through one register stage in the spine and the lanes' input
+registers. Each lane compares read data at the capture register and keeps
+one sticky fail bit a macro.
+
+The 128-word buffer halves decode only seven address bits, so they ignore
+every operation whose address bit 7 is set. Otherwise, in up(r0, w1),
+address 0 would write a 1 into word 0 and address 128 would then read that
+word expecting a 0, and every good buffer would fail. The buffers thus see
+1,536 operations, the same March C- and checkerboard over 128 words.
+
+The whole sequence is counted from the start write to the end of the last
+status read and must stay within 6,000 ``clk`` cycles. One ``ring_clk``
+cycle is 4.5 ``clk`` cycles, and a frame is two words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - One engine on the ring (the bench)
+     - Sixteen engines
+   * - Start write, until the controller starts
+     - about 15
+     - about 85
+   * - Operations
+     - 3,072
+     - 3,072
+   * - Pipeline drain to the sticky fail bits
+     - about 10
+     - about 10
+   * - Reads of ``BIST_FAIL1`` until bit 15 is set, at most one read late
+     - about 40
+     - about 160
+   * - Read of ``BIST_FAIL0``
+     - about 40
+     - about 160
+   * - Total, ``clk`` cycles
+     - about 3,180
+     - about 3,490
+
+A read takes two frames, the first answered Retry and the second Done. With
+one engine a read takes about nine ``ring_clk`` cycles, most of them in the
+two synchronizers of the handshake. With sixteen engines the host must wait
+for each frame to come round the ring, 18 ``ring_clk`` cycles, before it
+knows the answer. Both totals leave more than 2,500 cycles under the limit.
+The mbist bench prints the measured count as ``bist_cycles``.
+
+Scan
+----
+
+Each lane has eight scan chains of at most 700 flops, and the top has eight
+of its own held to the same length. Chain c of the top uses ``scan_in[c]``
+and ``scan_out[c]``, and chain c of lane k uses bit 8k+8+c. The top's
+chains start at the west edge. Top chain 0 holds the ``ring_clk`` flops of
+the west-end region first and then passes to ``clk`` flops through a lockup
+latch. The lanes' chain wires run from the west edge to each lane's north
+and south edges on M6 and M7, with repeaters in the channels.
+
+Scan flops replace plain ones after the floorplan, and the chains are
+stitched by location after global placement, which keeps the chain wiring
+short. No chain ends on the first stage of a synchronizer. The four flops
+of the two reset synchronizers need an asynchronous reset, which the ASAP7
+scan flop lacks, so they stay out of the chains. In ``test_mode`` they pass
+their pins, and every clock gate is open. ``scan_en`` gets a buffer tree of
+its own. With ``LANES`` below 8 the absent lanes' ``scan_in`` bits are
+unread and their ``scan_out`` bits are driven to 0.
+
+Flop budget
+-----------
+
+Eight chains of at most 700 flops bound each level at 5,600 scan flops. The
+top's units are counted from their widths.
+
+.. list-table:: Top flops
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Basis
+   * - Merge network
+     - 3,300
+     - Leaf FIFOs at the stream credit depth (8 x 4 x 33 = 1,056), banked
+       FIFOs of the middle and root units, bitonic stages, output register
+   * - Result skid
+     - 534
+     - Two entries of 267 bits
+   * - Match queue and result arbiter
+     - 145
+     - Four entries of 35 bits (ID, slot, last), pointers
+   * - Fill path
+     - 789
+     - Port skid, 2 x 263, and trunk register, 263
+   * - Fill credits
+     - 24
+     - Eight 3-bit counters
+   * - Query command skid
+     - 24
+     - Two entries of slot, operation, mask and valid. The reserved bits
+       are not stored.
+   * - Request arbiter
+     - 83
+     - Eight pending bits, port skid 2 x 36, round-robin pointer
+   * - Candidate loop
+     - 420
+     - ``tree_in`` 8 x 34, then ``tree_mid``, ``cand`` and ``cand_out``
+   * - Sequencer
+     - 80
+     - Four slot entries of about 16 bits, the command register to the
+       lanes, turn counter
+   * - BIST controller
+     - 52
+     - Address and element state, the bus register, 24 fail bits
+   * - Ring node and core registers
+     - 120
+     - About 80 on ``ring_clk``, 40 on ``clk``
+   * - Lane reset registers
+     - 8
+     - One a lane
+   * - Total
+     - 5,579
+     - In eight chains of at most 698
+
+The total is 21 under the bound. That is less than the error of these
+estimates, so the count from the first synthesis decides. Two choices above
+are needed to reach it, and both keep to :doc:`interface`. The query command
+skid stores only the 11 bits that the engine uses, and the lanes hold their
+request data so that the request arbiter keeps a pending bit a lane instead
+of eight 33-bit copies. With 64-bit command entries and eight copies, the
+top would need about 5,940 flops. The RTL must not register a reserved or
+constant bit at all, rather than leave it to synthesis to remove. If the
+first synthesis counts more than 5,600, the trunk register (263 flops) goes
+first, provided that the top placement shows the port skid driving the end
+lanes' fill inputs within the 577.7 ps top-side budget. That change alters
+the fill path, and its design review comes first.
+
+The lane is planned at 5,200 flops, 650 a chain, which leaves 50 a chain
+under the limit. Its largest known groups are the port registers (about
+440, of which 261 are the fill input), the four-beat fill buffer
+(4 x 261 = 1,044) and the three capture registers (192). The decoder, the
+skip search, the request state and the slot state share the rest.
+
+.. list-table:: Cell plan
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Other cells
+     - Cells
+   * - Lane
+     - 5,200
+     - 16,800
+     - 22,000
+   * - Top
+     - 5,600 at most
+     - about 8,400
+     - 14,000
+   * - Engine, ``LANES`` = 8
+     -
+     -
+     - 190,000
+
+Floorplan
+---------
+
+The strip is about 3.6:1, with its long edges north and south, and is held
+between neighbors whose outlines are fixed. The lanes stand in one row,
+``u_lane0`` to ``u_lane3`` west of a central spine and ``u_lane4`` to
+``u_lane7`` east of it. The east four are mirrored about the y axis. The
+first estimate below will be replaced by the outline that follows from the
+first synthesis.
+
+.. list-table:: First floorplan (x from the west edge, y from 2 to 155 um)
+   :header-rows: 1
+
+   * - Region
+     - Width x height (um)
+     - x (um)
+   * - West-end region
+     - 10 x 153
+     - 0 to 10
+   * - ``u_lane0`` to ``u_lane3``
+     - 54 x 153 each, 10 um channels between
+     - 10, 74, 138 and 202
+   * - Gap, spine, gap
+     - 10, 40 and 10 x 153
+     - 256 to 316 (spine 266 to 306)
+   * - ``u_lane4`` to ``u_lane7``, mirrored
+     - 54 x 153 each, 10 um channels between
+     - 316, 380, 444 and 508
+   * - Margin
+     - 2
+     - 562 to 564
+   * - Strip
+     - 564 x 157, ratio 3.59
+     -
+
+The strip sums to 10 + 8 x 54 + 6 x 10 + 2 x 10 + 40 + 2 = 564 um, and
+153 + 2 x 2 = 157 um. The channels, 10 um wide, stay within the 12 um limit.
+The centres of the end lanes lie 249 um from the centre of the spine.
+
+The lane area follows from its cells at 54% utilization (standard cells and
+macros over the lane's area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 5,200 scan flops at 0.3645 um2 (``SDFHx1``, 1.35 x 0.27)
+     - 1,895
+   * - 16,800 other cells at about 0.07 um2
+     - 1,176
+   * - Skip table, 16.72 x 42.00
+     - 702
+   * - Two buffer halves, 2 x 8.36 x 33.60
+     - 562
+   * - Cells and macros
+     - 4,335
+   * - Lane area at 54%
+     - 8,028
+
+The planned 54 x 153 um (8,262 um2) gives 52.5% on this estimate. The first
+synthesis gives the cell area, and the outline is then set to 54%.
+
+The spine holds the candidate tree, the merge network, the sequencer, the
+fill distributor, the request arbiter, the BIST controller and the port
+registers of the north and south interfaces. The top's 5,600 flops and about
+8,400 other cells take about 2,630 um2, 43% of the spine's 6,120 um2, before
+the clock tree and repair, which add 8 to 24% of cell area on ASAP7. The
+west-end region holds the ring node, the buffers of the test pins and the
+top's scan-in repeaters. The channels hold the repeaters of the wires that
+run over the lanes.
+
+In each lane the three macros stand in one column on the lane's outer side,
+109.2 um tall (42.00 + 2 x 33.60) and 16.72 um wide. In the lane's own
+coordinates the column stands at the west edge, flipped about the y axis so
+that the macros' pins, all on their left edge on M4, face the logic. The
+mirrored east lanes then have their column on their east side, again facing
+the spine. The capture registers sit against the read pins, then the
+decoder, the compare and the port registers toward the lane's north and
+south edges. A lane's signal pins are on M5 on its north and south edges
+only, so a mirrored lane connects like an upright one.
+
+The lanes route on M1 to M5. The top routes signals up to M7, and a head or
+candidate wire to an end lane crosses up to four lanes and four channels on
+M6 and M7. About 1,000 top wires cross the cut beside the spine: heads,
+streams and requests of four lanes, the fill trunk, the candidate, command
+and BIST buses, and the scan chains. M6 has about 2,390 tracks over the
+153 um height at its 64 nm pitch, so the cut takes about 42% of them.
+
+Power grid and IR drop
+----------------------
+
+The lanes build their grid up to straps on M5. The top builds its grid on M8
+and M9, and its M8 straps cross every lane at a pitch of 20 um or less,
+dropping through M7 and M6 onto each M5 strap they cross. The static drop
+limit of 2% is shared between the levels, because their drops add. A lane
+gets 0.5% and the top 1.5%, which is 3.5 mV and 10.5 mV of the 0.7 V TT
+supply. The lane's drop is analysed with its supplies fed only at the points
+where the top's straps land, not along the whole strap, so that the two
+shares add up to the flat drop. Each skip table is taken at 4 mW and each
+buffer half at 3 mW, 10 mW a lane.
+
+The design review's hand estimate (:doc:`design_review`) shows why the
+pitch matters. With landings 40 um apart, the middle of a lane strap that
+feeds a 4 mW macro sat about 1.9% low, a drop that neither level's own
+analysis would see, and with 20 um about 0.5%.
+
+Cells and threshold voltage
+---------------------------
+
+Cells are LVT, and SLVT where timing needs it, at most 28% of the cells of
+each level. The clock gate, flops and clock buffers follow the same rule.
+
+Checks outside sign-off
+-----------------------
+
+The sign-off command measures timing, the ports, power and IR drop at each
+level, and the bench figures ``union_ids_per_kcycle``,
+``rounds_per_kcycle`` and ``bist_cycles`` against their goals. The project's
+own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Covered by
+   * - Lane utilization 54%, channels 12 um at most, strip ratio about 3.6:1
+     - The floorplan check
+   * - Macro column and orientation, keep-outs, pin sides, routing layers,
+       landing pitch 20 um or less
+     - The floorplan check
+   * - SLVT at most 28% of cells, LVT otherwise
+     - The cell mix check
+   * - Eight chains of at most 700 flops at each level, lockup latch at the
+       clock change
+     - The chain check
+   * - One mux level on macro inputs, none on read data
+     - The memory path check
+   * - Capture register within 15 um of the read pins
+     - The memory path check
+   * - Timing across both levels in every mode, lane budgets against the top
+     - The flat timing script
+   * - A shift through every chain
+     - The scan shift simulation
+   * - No control output unknown after reset, in four states
+     - The reset simulation
+
+None of these scripts has been run on this design yet. Each must report its
+figure and fail when its input or report is missing.
