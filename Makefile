@@ -1,0 +1,116 @@
+# Rila-PLI build
+
+LANE_DIR ?= build/pli_lane
+TOP_DIR ?= build/rila_pli
+
+RTL := rtl/pli_pkg.sv $(filter-out rtl/pli_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LANE_RTL ?= $(RTL)
+TOP_RTL ?= $(RTL)
+
+LANE_SDC := constraints/pli_lane.sdc
+TOP_SDC := constraints/rila_pli.sdc
+
+FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/scan.tcl
+LANE_FLOW := $(FLOW_COMMON) flow/pli_lane/setup.tcl
+
+LANE_SYNTH := $(LANE_DIR)/pli_lane.synth.v
+LANE_FLOORPLAN := $(LANE_DIR)/floorplan.odb
+LANE_PLACED := $(LANE_DIR)/pli_lane.placed.odb
+LANE_PLACED_DEF := $(LANE_DIR)/pli_lane.placed.def
+LANE_PLACED_NETLIST := $(LANE_DIR)/pli_lane.placed.v
+LANE_VIEWS_DIR := $(LANE_DIR)/views
+LANE_CORNERS := slow typical fast
+LANE_TEST_MODES := mbist shift capture
+LANE_VIEWS := $(LANE_VIEWS_DIR)/pli_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS_DIR)/pli_lane_$(corner).lib)
+TOP_SYNTH := $(TOP_DIR)/rila_pli.synth.v
+
+PYTHON ?= python3
+
+include tools/tools.mk
+-include tb/tb.mk
+include flow/rila_pli/rila_pli.mk
+
+.PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
+        check-floorplan-lane check-floorplan-bad check-place-bad clean
+
+# Synthesis
+synth-lane: $(LANE_SYNTH)
+
+$(LANE_SYNTH): $(LANE_RTL) $(LANE_SDC) tools/synth.tcl flow/platform.tcl
+	$(call synthesize,pli_lane,$(LANE_RTL),none,$(LANE_SDC),$(LANE_DIR))
+
+synth-top: $(TOP_SYNTH)
+
+$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/platform.tcl
+	$(call synthesize,rila_pli,$(TOP_RTL),pli_lane,$(TOP_SDC),$(TOP_DIR))
+
+# Lane layout through global placement
+floorplan-lane: $(LANE_FLOORPLAN)
+
+$(LANE_FLOORPLAN): $(LANE_SYNTH) $(LANE_SDC) $(LANE_FLOW) flow/pli_lane/floorplan.tcl
+	mkdir -p $(LANE_DIR)
+	$(call layout,flow/pli_lane/floorplan.tcl,$(LANE_DIR)/floorplan.log,RESULTS=$(LANE_DIR))
+
+place-lane: $(LANE_PLACED) $(foreach mode,$(LANE_TEST_MODES),$(LANE_DIR)/placed_$(mode).log)
+
+$(LANE_PLACED): $(LANE_FLOORPLAN) $(LANE_SDC) $(LANE_FLOW) flow/pli_lane/place.tcl
+	$(call layout,flow/pli_lane/place.tcl,$(LANE_DIR)/place.log,RESULTS=$(LANE_DIR))
+
+# The other modes' constraints on the placed lane
+$(LANE_DIR)/placed_%.log: $(LANE_PLACED) $(LANE_SDC) $(LANE_FLOW) flow/pli_lane/modes.tcl
+	$(call layout,flow/pli_lane/modes.tcl,$@.partial,RESULTS=$(LANE_DIR) SIGNOFF_MODE=$*)
+	mv $@.partial $@
+
+# Lane views, one corner a session, from constraints without driving cells
+views-lane: $(LANE_VIEWS)
+
+$(LANE_VIEWS_DIR)/pli_lane.views.sdc: $(LANE_SDC)
+	mkdir -p $(LANE_VIEWS_DIR)
+	echo "# Generated from $(LANE_SDC) without its set_driving_cell lines" > $@
+	grep -v '^ *set_driving_cell' $(LANE_SDC) >> $@
+
+$(LANE_VIEWS_DIR)/pli_lane.lef: $(LANE_VIEWS_DIR)/pli_lane_slow.lib
+
+$(LANE_VIEWS_DIR)/pli_lane_%.lib: $(LANE_PLACED) $(LANE_VIEWS_DIR)/pli_lane.views.sdc $(LANE_FLOW) flow/pli_lane/views.tcl
+	$(call layout,flow/pli_lane/views.tcl,$(LANE_VIEWS_DIR)/views_$*.log,RESULTS=$(LANE_DIR) VIEW_CORNER=$* SDC_FILE=$(LANE_VIEWS_DIR)/pli_lane.views.sdc)
+
+# Equivalence of the placed lane with its RTL
+eq-lane: $(LANE_PLACED)
+	$(call equivalence,pli_lane,$(LANE_RTL),$(LANE_PLACED_NETLIST),$(LANE_DIR),$(LANE_DIR)/equivalence)
+
+# Floorplan and scan targets of the placed lane
+check-floorplan-lane: $(LANE_PLACED)
+	$(PYTHON) scripts/check_floorplan.py --def $(LANE_PLACED_DEF) --setup flow/pli_lane/setup.tcl
+
+# The check must fail on the bad placement, not merely stop
+check-floorplan-bad:
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan_bad/pli_lane.placed.def \
+	    --setup flow/pli_lane/setup.tcl; status=$$?; \
+	  test $$status -eq 1 || { echo "check-floorplan-bad: wanted a FAIL (exit 1), got exit $$status"; exit 1; }
+
+# Each check of place-lane must stop its bad case
+PLACE_BAD_SDC := unmatched unconstrained
+PLACE_BAD_SCRIPTS := macro_overlap open_supply
+PLACE_BAD := $(LANE_DIR)/bad
+
+check-place-bad: $(foreach case,$(PLACE_BAD_SDC) $(PLACE_BAD_SCRIPTS),$(PLACE_BAD)/$(case).failed)
+
+$(PLACE_BAD_SDC:%=$(PLACE_BAD)/%.failed): $(PLACE_BAD)/%.failed: tests/cases/place_checks/%.sdc $(LANE_FLOORPLAN)
+	rm -rf $(PLACE_BAD)/$* $@
+	mkdir -p $(PLACE_BAD)/$*
+	cp $(LANE_SYNTH) $(LANE_FLOORPLAN) $(PLACE_BAD)/$*/
+	if SDC_FILE=$< $(MAKE) --no-print-directory $(PLACE_BAD)/$*/pli_lane.placed.odb LANE_DIR=$(PLACE_BAD)/$* \
+	    -o $(PLACE_BAD)/$*/pli_lane.synth.v -o $(PLACE_BAD)/$*/floorplan.odb > $(PLACE_BAD)/$*.log 2>&1; then \
+	  echo "check-place-bad: $* ran through, but must stop"; exit 1; fi
+	grep -E '^(check|layout): ' $(PLACE_BAD)/$*.log | tail -3
+	echo "$* stopped place-lane" > $@
+
+$(PLACE_BAD_SCRIPTS:%=$(PLACE_BAD)/%.failed): $(PLACE_BAD)/%.failed: tests/cases/place_checks/%.tcl $(LANE_PLACED)
+	rm -rf $(PLACE_BAD)/$* $@
+	mkdir -p $(PLACE_BAD)/$*/reports
+	cp $(LANE_PLACED) $(PLACE_BAD)/$*/
+	$(call layout_fails,$<,$(PLACE_BAD)/$*.log,RESULTS=$(PLACE_BAD)/$*)
+	echo "$* stopped its check" > $@
+
+clean:
+	rm -rf $(LANE_DIR) $(TOP_DIR)

@@ -1,0 +1,137 @@
+# Flow procedures shared by the blocks
+
+source [file join [file dirname [info script]] platform.tcl]
+
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# Read the kit's layout views
+proc read_layout_views {} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# Read the timing views of one corner
+proc read_timing_views {corner} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+}
+
+# Read the constraints of one mode
+# SIGNOFF_MODE picks the mode, as in sign-off. Wire values follow, since the SDC sets loads only.
+proc read_constraints {sdc mode} {
+  global rc_file
+  set ::env(SIGNOFF_MODE) $mode
+  puts "flow: constraints $sdc in mode $mode"
+  read_sdc $sdc
+  source $rc_file
+}
+
+# Write a stage
+proc write_stage {results name} {
+  write_db $results/$name.odb
+  write_def $results/$name.def
+  puts "flow: wrote $results/$name.odb and .def"
+}
+
+# Report the timing of a stage
+proc report_stage {reports name} {
+  set file $reports/$name.timing.rpt
+  report_tns > $file
+  report_wns >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  report_checks -path_delay max -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $file
+  report_checks -path_delay min -group_path_count 10 >> $file
+  report_design_area >> $file
+  puts "flow: $name worst setup slack [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]"
+}
+
+# Checks that end a stage
+# Each returns the number of faults and prints them. The caller stops on any.
+proc check_constraints {reports name} {
+  set file $reports/$name.check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $file
+  set faults 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Warning: (.*)} $line -> text]} {
+      puts "check: constraints: $text"
+      incr faults
+    }
+  }
+  close $channel
+  puts "check: constraints: $faults warnings of check_setup"
+  return $faults
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "check: macro $name is [$inst getPlacementStatus], not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "check: macro $name lies outside the core"
+      incr faults
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      puts "check: macro $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach {other other_corners} $boxes {
+      lassign $other_corners ax ay bx by
+      if {[lindex $corners 0] < $bx && $ax < [lindex $corners 2] && [lindex $corners 1] < $by && $ay < [lindex $corners 3]} {
+        puts "check: macros $name and $other overlap"
+        incr faults
+      }
+    }
+    lappend boxes $name $corners
+  }
+  puts "check: macros: [expr {[llength $boxes] / 2}] placed, $faults faults"
+  return $faults
+}
+
+proc check_supplies {reports name} {
+  set block [ord::get_db_block]
+  set faults 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+        incr faults
+        if {$faults <= 20} {
+          puts "check: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    if {[catch {check_power_grid -net [$net getName] -error_file $reports/$name.grid_[$net getName].rpt} message]} {
+      puts "check: grid of [$net getName]: $message"
+      incr faults
+    }
+  }
+  puts "check: supplies: $faults faults"
+  return $faults
+}

@@ -1,0 +1,74 @@
+# Lane partition settings
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common.tcl
+source $flow_dir/scan.tcl
+
+set block_name pli_lane
+set results [flow_setting RESULTS build/pli_lane]
+set reports $results/reports
+file mkdir $reports
+set sdc [flow_setting SDC_FILE constraints/pli_lane.sdc]
+set mode [flow_setting SIGNOFF_MODE func]
+set synth_netlist [flow_setting SYNTH_NETLIST $results/pli_lane.synth.v]
+
+# Outline
+# 562 rows of 0.27 um keep the lane within its 153 um slot of the strip. 1,005 sites hold the
+# first synthesis's cells, their scan flops and the macros at 54% of the core.
+set core_rows 562
+set core_sites [flow_setting LANE_CORE_SITES 1005]
+set core_margin 0.54
+set utilization_target 0.54
+
+# Macro column on the outer (west) edge
+# From south to north: the skip table beside the fill and request ports, then the two buffer
+# halves toward the decoder and the head registers. MY turns the pins on each macro's left edge
+# east, toward the logic.
+set macro_column {
+  skip_table fakeram_256x64     {}
+  buffer_low fakeregfile_128x64 {*lo*}
+  buffer_high fakeregfile_128x64 {*hi*}
+}
+set macro_orientation MY
+set macro_gap 2.16
+set macro_halo 1.08
+
+# Supplies
+# M1 and M2 rails under M5 straps. At a 5.4 um pitch the top can land on every third pair,
+# 16.2 um apart, within its 20 um.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.5
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Signal pins by interface, north and south edges only
+# South faces the fabric side of the spine (fill, block requests), the BIST bus and the clock
+# and test pins. North faces the candidate tree and the merge network.
+set pin_groups {
+  bottom clock_reset {clk rst_n lane_id*}
+  bottom fill        {fill_*}
+  bottom request     {breq_*}
+  bottom bist        {bist_*}
+  bottom test        {test_mode scan_en mbist_en scan_in* scan_out*}
+  top    command     {cmd_*}
+  top    candidate   {cand_*}
+  top    head        {head_*}
+  top    stream      {strm_*}
+}
+
+# Taps
+set tap_distance 25
+
+# Placement
+set place_density [flow_setting PLACE_DENSITY 0.70]
+
+# Scan
+set scan_chains 8
+set scan_longest 700
+set scan_band 2.16

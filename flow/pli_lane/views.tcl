@@ -1,0 +1,24 @@
+# Lane abstract views of one corner
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set corner [flow_setting VIEW_CORNER slow]
+set views [flow_setting VIEWS_DIR $results/views]
+file mkdir $views
+
+# Read the placed lane at this corner alone
+# With several corners loaded, every view gets the slow clock-to-output.
+read_timing_views $corner
+read_db $results/$block_name.placed.odb
+read_constraints $sdc $mode
+estimate_parasitics -placement
+
+# Write the timing model
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $views/${block_name}_$corner.lib
+puts "views: wrote $views/${block_name}_$corner.lib"
+
+# Write the abstract once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$block_name.lef
+  puts "views: wrote $views/$block_name.lef"
+}

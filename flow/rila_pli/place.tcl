@@ -1,0 +1,119 @@
+# Top-level placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the floorplan with the lanes' slow view
+# Without the lane's timing view the paths into and out of the lanes would go untimed, so the
+# stage stops instead.
+if {![file exists $lane_lib]} {
+  error "place: lane timing view $lane_lib is missing"
+}
+read_timing_views slow
+read_liberty $lane_lib
+read_db $results/floorplan.odb
+read_constraints $sdc $mode
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Place the top's cells around the fixed lanes
+global_placement -timing_driven -density $place_density
+
+# Stitch the top's scan chains
+# The top's eight chains pass from ring_clk to clk flops through lockup latches, which the lane's
+# procedures in scan.tcl do not insert. The flops are swapped after the floorplan and stitched
+# here once the top has a procedure of its own. Until then its flops stay plain.
+puts "place: top scan chains not inserted"
+
+# Buffer the ports and repair slew and load
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+
+# Legalize
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name $reports/placed.placement.rpt
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_stage $reports placed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed.limits.rpt
+
+# Report the use of each standard-cell area
+# An area runs the full height of the core between two lanes, or between a lane and the core's
+# edge. Use counts cell area over the row area left inside it.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend lanes [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set edges [list [$core xMin]]
+set lane_names {}
+foreach entry [lsort -integer -index 0 $lanes] {
+  set inst [lindex $entry 1]
+  lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  lappend lane_names [$inst getName]
+}
+lappend edges [$core xMax]
+set area_names [list west_region]
+for {set index 1} {$index < [llength $lane_names]} {incr index} {
+  set left [lindex $lane_names [expr {$index - 1}]]
+  set right [lindex $lane_names $index]
+  if {[lane_index $left] == [lindex $west_lanes end] && [lane_index $right] == [lindex $east_lanes 0]} {
+    lappend area_names spine
+  } else {
+    lappend area_names "channel_[lane_index $left]_[lane_index $right]"
+  }
+}
+lappend area_names east_end
+set file [open $reports/placed.areas.rpt w]
+puts $file [format "%-28s %9s %10s %10s %6s" area width_um rows_um2 cells_um2 use]
+foreach name $area_names {left right} $edges {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set overlap [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+    if {$overlap > 0} {
+      set row_area [expr {$row_area + double($overlap) * [$box dy] / $units / $units}]
+    }
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$centre >= $left && $centre < $right} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+  }
+  set use [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
+  set line [format "%-28s %9.3f %10.1f %10.1f %5.1f%%" $name [expr {($right - $left) / double($units)}] $row_area $cell_area $use]
+  puts $file $line
+  puts "place: $line"
+}
+close $file
+
+# Estimate congestion by a global route
+global_route -allow_congestion -congestion_report_file $reports/placed.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/placed.routed_estimate.rpt
+report_tns >> $reports/placed.routed_estimate.rpt
+puts "place: worst setup slack after global route [format %.1f [sta::worst_slack -max]]"
+
+# Checks for CI
+set faults 0
+incr faults [check_constraints $reports placed]
+incr faults [check_macros]
+incr faults [check_supplies $reports placed]
+
+write_stage $results $block_name.placed
+write_verilog $results/$block_name.placed.v
+if {$faults} {
+  error "place: $faults faults, see above"
+}
+puts "place: checks passed"

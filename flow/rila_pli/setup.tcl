@@ -1,0 +1,99 @@
+# Top-level settings
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common.tcl
+
+set block_name rila_pli
+set results [flow_setting RESULTS build/rila_pli]
+set reports $results/reports
+file mkdir $reports
+set sdc [flow_setting SDC_FILE constraints/rila_pli.sdc]
+set mode [flow_setting SIGNOFF_MODE func]
+set synth_netlist [flow_setting SYNTH_NETLIST $results/rila_pli.synth.v]
+
+# Lane views
+set lane_master pli_lane
+set lane_views [flow_setting LANE_VIEWS build/pli_lane/views]
+set lane_lef [flow_setting LANE_LEF $lane_views/pli_lane.lef]
+set lane_lib [flow_setting LANE_LIB $lane_views/pli_lane_slow.lib]
+
+# Lane number of an instance name
+# The lanes are named u_laneN, or g_lane[N].g_built.u_lane where a generate loop builds them.
+proc lane_index {name} {
+  if {[regexp {^u_lane([0-9]+)$} $name -> index]} {
+    return $index
+  }
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.g_built\.u_lane$} $name -> index]} {
+    return $index
+  }
+  return ""
+}
+
+# Strip, west to east
+# The lane's width and height come from its LEF. The core is as tall as the lane, rounded up
+# to whole rows, so standard cells sit only in the west-end region, the channels and the spine.
+# The west-end region reaches the die's edge, and the other three edges keep a margin.
+set strip_margin 2.0
+set west_region 10.0
+set channel 10.0
+set spine_gap 10.0
+set spine 40.0
+set lane_halo 1.08
+set west_lanes {0 1 2 3}
+set east_lanes {4 5 6 7}
+set west_orientation R0
+set east_orientation MY
+
+# Routing
+# The lanes route on M1 to M5, so the top's long wires cross them on M6 and M7.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Signal pins by interface
+# Pins on the north and south edges stand over the spine, where their port registers are. The
+# clock and core reset enter at the spine's centre on the south edge. The east edge has none.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_pin_layer M7
+set pin_groups {
+  top    spine command  {qcmd_*}
+  top    spine result   {res_*}
+  bottom spine fill     {fill_*}
+  bottom spine request  {breq_*}
+  left   edge  ring     {ring_*}
+  left   edge  test     {test_mode scan_en mbist_en scan_in* scan_out*}
+}
+set clock_pins {clk rst_n}
+set clock_pin_pitch 1.28
+
+# Supplies
+# Standard-cell areas: M1 and M2 rails under M5 straps, as in the lane. Over everything: M8 and
+# M9 at 1.6 um. Each M8 pair crosses every lane strap, so the M8 pitch is the landing pitch on
+# the lanes' M5 straps and must stay at 20 um or less.
+set rail_width 0.018
+set cell_strap_width 0.12
+set cell_strap_spacing 0.072
+set cell_strap_pitch 5.4
+set cell_strap_offset 1.5
+set power_strap_width 1.6
+set landing_pitch 10.8
+set m9_pitch 10.8
+set power_pin_layer M9
+
+# Via cut pitches
+# pdngen's default arrays break the kit's V6 spacing between M6 and M7 (0.078 um passes) and the
+# V8 rule between M8 and M9 (0.114 um passes).
+set stack_cut_pitch 0.078
+set top_cut_pitch 0.114
+
+# Taps
+set tap_distance 25
+
+# Placement
+set place_density [flow_setting PLACE_DENSITY 0.60]
+
+# Clock tree
+# The clk trunk runs from the south pin over the lanes on M6 and M7, so its wires are priced there.
+set clock_wire_layer M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
