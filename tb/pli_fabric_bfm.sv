@@ -1,0 +1,280 @@
+// Memory-fetch fabric model
+
+module pli_fabric_bfm (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic breq_valid,
+  output logic breq_ready,
+  input  logic [47:0] breq_data,
+  output logic fill_valid,
+  input  logic fill_ready,
+  output logic [255:0] fill_data,
+  output logic [2:0] fill_lane,
+  output logic [1:0] fill_slot,
+  output logic fill_kind,
+  output logic fill_last,
+  input  logic qcmd_valid,
+  input  logic qcmd_ready,
+  input  logic [63:0] qcmd_data
+);
+  import pli_model_pkg::*;
+  import pli_bench_pkg::*;
+
+  // set pacing
+  int latency_min = 1;
+  int latency_max = 1;
+  int gap_percent = 0;
+  int request_ready_percent = 100;
+  int slow_slot = -1;
+  int slow_lane = -1;
+  int slow_after = 0;
+  int slow_latency = 0;
+  int slow_seen = 0;
+  bit [SLOTS-1:0] hold_slots = 0;
+
+  pli_images images;
+  pli_rng rng;
+  pli_rng stray_rng;
+
+  pli_answer answers[$];
+  pli_answer strays[$];
+  pli_answer on_port;
+  bit [7:0] active_mask[SLOTS];
+
+  // count traffic
+  int requests_skip = 0;
+  int requests_block = 0;
+  int requests_outside = 0;
+  int beats_sent = 0;
+  int stray_beats_taken = 0;
+  int answers_dropped = 0;
+  int answer_number = 0;
+  int most_outstanding = 0;
+
+  initial begin
+    breq_ready = 1'b0;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    fill_lane = '0;
+    fill_slot = '0;
+    fill_kind = 1'b0;
+    fill_last = 1'b0;
+    on_port = null;
+    for (int s = 0; s < SLOTS; s++)
+      active_mask[s] = 0;
+  end
+
+  function automatic int outstanding(int slot);
+    int count = 0;
+    foreach (answers[i])
+      if (answers[i].slot == slot)
+        count++;
+    return count;
+  endfunction
+
+  function automatic string describe_outstanding(int slot);
+    string text = "";
+    foreach (answers[i])
+      if (answers[i].slot == slot)
+        text = {text, $sformatf(" lane %0d %s at %0d, %0d of %0d beats sent;", answers[i].lane,
+                                answers[i].kind ? "skip" : "block", answers[i].offset, answers[i].sent, answers[i].beats)};
+    return text;
+  endfunction
+
+  // queue beats that answer no request, for the engine to drop
+  function automatic void inject_stray(int lane, int slot, bit kind, int beats);
+    pli_answer answer = new();
+    answer.number = answer_number++;
+    answer.lane = lane;
+    answer.slot = slot;
+    answer.kind = kind;
+    answer.beats = beats;
+    answer.stray = 1'b1;
+    answer.ready_cycle = 0;
+    for (int i = 0; i < beats; i++)
+      answer.data.push_back(stray_rng.word256());
+    strays.push_back(answer);
+  endfunction
+
+  function automatic void take_request(bit [47:0] data);
+    pli_answer answer = new();
+    pli_list list;
+    int block;
+    int latency;
+
+    answer.number = answer_number++;
+    answer.lane = int'(data[2:0]);
+    answer.slot = int'(data[4:3]);
+    answer.kind = data[5];
+    answer.offset = int'(data[31:8]);
+    answer.beats = int'(data[39:32]);
+    answer.stray = 1'b0;
+
+    if (data[7:6] != 0 || data[47:40] != 0)
+      bench_fail($sformatf("block request %h has reserved bits set", data));
+    if (answer.lane >= images.lanes)
+      bench_fail($sformatf("block request %h from lane %0d, which is not built", data, answer.lane));
+    if (!active_mask[answer.slot][answer.lane] || images.current[answer.slot] == null) begin
+      bench_fail($sformatf("block request %h from lane %0d for slot %0d, outside the mask %h of the slot's query",
+                           data, answer.lane, answer.slot, active_mask[answer.slot]));
+      return;
+    end
+    foreach (strays[i])
+      if (strays[i].lane == answer.lane && strays[i].slot == answer.slot && strays[i].sent > 0)
+        bench_fail($sformatf("testbench: request from lane %0d slot %0d meets a stray answer", answer.lane, answer.slot));
+    list = images.current[answer.slot].lists[answer.lane];
+
+    if (answer.kind) begin
+      requests_skip++;
+      if (answer.offset % WINDOW_ENTRIES != 0 || answer.beats != 16)
+        bench_fail($sformatf("skip request lane %0d slot %0d: entry %0d, %0d beats", answer.lane, answer.slot,
+                             answer.offset, answer.beats));
+      if (answer.offset >= list.skip.size())
+        requests_outside++;
+      for (int i = 0; i < answer.beats; i++)
+        if (answer.offset + 4 * i < list.skip.size())
+          answer.data.push_back(skip_beat(list, answer.offset, i));
+        else
+          answer.data.push_back(rng.word256());
+    end else begin
+      requests_block++;
+      block = list.find_block(answer.offset);
+      if (block < 0) begin
+        bench_fail($sformatf("block request lane %0d slot %0d at word %0d matches no block of the list (%0d blocks)",
+                             answer.lane, answer.slot, answer.offset, list.blocks()));
+        return;
+      end
+      if (answer.beats != block_beats(list.block_width[block]))
+        bench_fail($sformatf("block request lane %0d slot %0d block %0d: %0d beats, width %0d needs %0d",
+                             answer.lane, answer.slot, block, answer.beats, list.block_width[block],
+                             block_beats(list.block_width[block])));
+      for (int i = 0; i < answer.beats; i++)
+        if (answer.offset + 2 * i + 1 < list.words.size())
+          answer.data.push_back(block_beat(list, answer.offset, i));
+        else
+          answer.data.push_back(rng.word256());
+    end
+
+    latency = rng.range(latency_min, latency_max);
+    if (answer.slot == slow_slot && (slow_lane < 0 || answer.lane == slow_lane)) begin
+      if (slow_seen >= slow_after)
+        latency = slow_latency;
+      slow_seen++;
+    end
+    answer.ready_cycle = cycle + longint'(latency);
+    answers.push_back(answer);
+  endfunction
+
+  // pick the next beat among the first answers of each lane and slot
+  function automatic pli_answer pick_answer();
+    pli_answer eligible[$];
+    bit [31:0] seen = 0;
+    int key;
+
+    foreach (answers[i]) begin
+      key = answers[i].slot * 8 + answers[i].lane;
+      if (!seen[key]) begin
+        seen[key] = 1'b1;
+        if (answers[i].ready_cycle <= cycle && !hold_slots[answers[i].slot])
+          eligible.push_back(answers[i]);
+      end
+    end
+    // send stray beats first and without gaps, so that a test can place them in a given cycle
+    foreach (strays[i]) begin
+      key = strays[i].slot * 8 + strays[i].lane;
+      if (!seen[key])
+        return strays[i];
+    end
+    if (eligible.size() == 0)
+      return null;
+    if (on_port == null && rng.chance(gap_percent))
+      return null;
+    return eligible[rng.below(eligible.size())];
+  endfunction
+
+  function automatic void drop_answer(pli_answer answer);
+    foreach (answers[i])
+      if (answers[i] == answer) begin
+        answers.delete(i);
+        return;
+      end
+    foreach (strays[i])
+      if (strays[i] == answer) begin
+        strays.delete(i);
+        return;
+      end
+  endfunction
+
+  always @(posedge clk) begin
+    pli_answer next;
+    int slot;
+
+    if (!rst_n || !engine_defined) begin
+      // drop every request and answer before rst_n is released
+      answers_dropped += answers.size();
+      answers.delete();
+      foreach (strays[i])
+        strays[i].sent = 0;
+      on_port = null;
+      for (int s = 0; s < SLOTS; s++) begin
+        active_mask[s] = 0;
+        if (images != null)
+          images.current[s] = null;
+      end
+      fill_valid <= 1'b0;
+      fill_last <= 1'b0;
+      breq_ready <= 1'b0;
+    end else begin
+      if (breq_valid === 1'b1 && breq_ready)
+        take_request(breq_data);
+
+      if (qcmd_valid && qcmd_ready === 1'b1) begin
+        slot = int'(qcmd_data[1:0]);
+        if (outstanding(slot) != 0)
+          bench_fail($sformatf("command for slot %0d accepted while %0d of its requests are unanswered:%s",
+                               slot, outstanding(slot), describe_outstanding(slot)));
+        if (images.presented.size() == 0)
+          bench_fail("testbench: command accepted with no query presented");
+        else begin
+          images.current[slot] = images.presented.pop_front();
+          active_mask[slot] = images.current[slot].used;
+        end
+      end
+
+      if (fill_valid && fill_ready === 1'b1) begin
+        beats_sent++;
+        if (on_port.stray)
+          stray_beats_taken++;
+        on_port.sent++;
+        if (on_port.sent == on_port.beats)
+          drop_answer(on_port);
+        on_port = null;
+      end
+
+      if (on_port == null) begin
+        next = pick_answer();
+        if (next != null) begin
+          on_port = next;
+          fill_valid <= 1'b1;
+          fill_data <= next.data[next.sent];
+          fill_lane <= 3'(next.lane);
+          fill_slot <= 2'(next.slot);
+          fill_kind <= next.kind;
+          fill_last <= next.sent == next.beats - 1;
+        end else begin
+          fill_valid <= 1'b0;
+          fill_last <= 1'b0;
+        end
+      end
+
+      breq_ready <= rng.chance(request_ready_percent);
+    end
+
+    if (images != null)
+      for (int s = 0; s < SLOTS; s++)
+        images.outstanding[s] = outstanding(s);
+    if (answers.size() > most_outstanding)
+      most_outstanding = answers.size();
+  end
+
+endmodule
