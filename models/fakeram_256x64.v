@@ -1,0 +1,60 @@
+// Simulation model of fakeram_256x64
+
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg    [63:0] mem [0:255];
+  reg    [63:0] stuck_mask;
+  reg    [63:0] stuck_value;
+  reg    [7:0]  stuck_addr;
+  reg           stuck_all;
+  string        stuck_macro;
+  string        instance_name;
+  integer       stuck_bit;
+  integer       stuck_level;
+  integer       position;
+
+  // plant a stuck bit when the plusargs name this instance
+  initial begin
+    stuck_mask = 64'h0;
+    stuck_value = 64'h0;
+    stuck_addr = 8'h0;
+    stuck_all = 1'b1;
+    instance_name = $sformatf("%m");
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
+      for (position = 0; position + stuck_macro.len() <= instance_name.len(); position = position + 1) begin
+        if (instance_name.substr(position, position + stuck_macro.len() - 1) == stuck_macro) begin
+          stuck_mask = 64'h1 << stuck_bit;
+        end
+      end
+      if ($value$plusargs("stuck_value=%d", stuck_level)) begin
+        stuck_value = (stuck_level != 0) ? stuck_mask : 64'h0;
+      end
+      if ($value$plusargs("stuck_addr=%d", stuck_level)) begin
+        stuck_addr = stuck_level[7:0];
+        stuck_all = 1'b0;
+      end
+    end
+  end
+
+  // write replaces the word, a read returns the word before the write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        if (stuck_all || addr_in == stuck_addr) begin
+          mem[addr_in] <= (wd_in & ~stuck_mask) | stuck_value;
+        end else begin
+          mem[addr_in] <= wd_in;
+        end
+      end
+    end
+  end
+
+endmodule
