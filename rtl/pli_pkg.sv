@@ -12,7 +12,7 @@ package pli_pkg;
 
   // credit depths across the lane boundary
   localparam int FILL_CREDITS = 4;
-  localparam int STRM_CREDITS = 4;
+  localparam int STRM_CREDITS = 5;
   localparam int BREQ_CREDITS = 1;
 
   // intersection matches waiting for the result port
