@@ -1,0 +1,94 @@
+{
+  "top": "pli_lane",
+  "files": [
+    "rtl/pli_pkg.sv",
+    "rtl/pli_lane.sv",
+    "rtl/pli_lane_bist.sv",
+    "rtl/pli_lane_decoder.sv",
+    "rtl/pli_lane_fill.sv",
+    "rtl/pli_lane_head.sv",
+    "rtl/pli_lane_walker.sv",
+    "rtl/pli_sram_sp256x64.sv",
+    "rtl/pli_sram_tp128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rila_pli_tb",
+    "files": [
+      "rtl/pli_bist_ctrl.sv",
+      "rtl/pli_bitonic_merge.sv",
+      "rtl/pli_breq_arb.sv",
+      "rtl/pli_cand_tree.sv",
+      "rtl/pli_clock_gate.sv",
+      "rtl/pli_fill_dist.sv",
+      "rtl/pli_merge_bank.sv",
+      "rtl/pli_merge_credit.sv",
+      "rtl/pli_merge_net.sv",
+      "rtl/pli_merge_output.sv",
+      "rtl/pli_merge_unit.sv",
+      "rtl/pli_reset_sync.sv",
+      "rtl/pli_result_arb.sv",
+      "rtl/pli_ring_node.sv",
+      "rtl/pli_ring_regs.sv",
+      "rtl/pli_seq.sv",
+      "rtl/pli_skid.sv",
+      "rtl/pli_sync.sv",
+      "rtl/rila_pli.sv",
+      "tb/pli_model_pkg.sv",
+      "tb/pli_bench_pkg.sv",
+      "tb/pli_fabric_bfm.sv",
+      "tb/pli_host_bfm.sv",
+      "tb/pli_ring_bfm.sv",
+      "tb/rila_pli_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_lane[0].g_built.u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_fault +stuck_macro=g_lane[5].g_built.u_lane.u_buf_hi +stuck_bit=37 +expect_fail=020000",
+      "+test=mbist_fault +stuck_macro=g_lane[2].g_built.u_lane.u_skip_table +stuck_bit=63 +stuck_value=1 +expect_fail=000040",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets +seed=3",
+      "+test=reset_sweep +seed=4",
+      "+test=review +seed=5"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/pli_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pli_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
