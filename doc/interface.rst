@@ -234,12 +234,18 @@ Query command
      - reserved
      - Write 0
 
-A command is accepted only when its slot is free, and a union command only
-when no other union runs. Until then ``qcmd_ready`` stays low, and commands
-behind it wait too. A slot is free from reset, and again once the host has
-accepted the slot's ``res_last`` beat and every lane has finished with the
-slot (at most 40 cycles later when the fabric answers at once). Mask bits of
-lanes that are not built (``LANES`` below 8) are ignored.
+The port holds up to two commands in a buffer. The command at its head
+starts when its slot is free and, for a union, when no other union runs.
+Until then it waits, the commands behind it wait too, and ``qcmd_ready``
+falls once the buffer is full. A slot is free from reset, and again once the
+host has accepted the slot's ``res_last`` beat and every lane has finished
+with the slot, which takes a few cycles after the last answer of the fabric.
+
+The host must send a command for a slot only after it has accepted the
+``res_last`` beat of the slot's previous query, because the new query's
+lists replace the old ones in the fabric. A command that is sent then may
+still wait in the buffer until the lanes have finished. Mask bits of lanes
+that are not built (``LANES`` below 8) are ignored.
 
 Results
 -------
@@ -253,7 +259,8 @@ slots interleave in any order.
   as soon as any of its lists has no ID at or above the current candidate.
 * A union returns beats of up to eight IDs. IDs are ascending from bit 0
   upward and from beat to beat, each ID appears once, and ``res_mask`` marks
-  the places that hold one. The last beat may carry IDs too.
+  the places that hold one. A beat may have an empty mask, and the last beat
+  may carry IDs too.
 * A query whose mask is empty, after absent lanes are removed, returns one
   beat with ``res_mask`` = 0 and ``res_last`` set.
 
@@ -502,9 +509,16 @@ From the edge after ``rst_n`` falls until three edges after it rises, every
 ready and valid output of the core is low, so no port transfers while the
 logic behind it is in reset. The first command, fill or result handshake can
 happen in the fourth cycle after ``rst_n`` rises. While ``ring_rst_n`` is
-low, ``ring_out`` is idle and arriving frames are lost. A frame can start in
-the first ``ring_clk`` cycle after ``ring_rst_n`` rises. Both resets may
-overlap in any way.
+low, ``ring_out`` is idle and arriving frames are lost. The ring node leaves
+reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
+so the first header that it takes is the one sampled at the third edge.
+Both resets may overlap in any way.
+
+The ring node sees the core's reset through a synchronizer. A core-register
+access whose header arrives from the fourth ``ring_clk`` edge after ``rst_n``
+falls until ``rst_n`` rises answers Error. Up to eight ``ring_clk`` cycles
+after ``rst_n`` rises, an access may still answer Error, and the host then
+repeats it.
 
 The fabric must drop, without the fill port, every request and answer from
 before a reset of ``rst_n``, and confirm this before it releases ``rst_n``.
@@ -520,8 +534,8 @@ Order where requests meet
      - Outcome
    * - Command port
      - A command for a busy slot, or a union while a union runs
-     - The command waits at the port, ``qcmd_ready`` low, and is accepted
-       once the slot is free
+     - The command waits in the port's buffer, and the commands behind it
+       wait too, until the slot is free
    * - Fabric lists
      - A new query's lists against the running query in the same slot
      - The host may replace a slot's lists only after it has accepted that
