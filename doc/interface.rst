@@ -367,9 +367,8 @@ Fill beats
      - Entries 4i+2 and 4i+3
 
 A lane holds four fill beats. A beat for a lane whose buffer is full waits
-at the port, and ``fill_ready`` falls once the two-beat port buffer ahead of
-it is full, so beats behind it wait too. A lane drains a block beat in two
-cycles and a skip beat in four.
+at the port with ``fill_ready`` low, so the beats behind it wait too. A lane
+drains a block beat in two cycles and a skip beat in four.
 
 A beat for a lane and slot that has no request outstanding, or for a lane
 that is not built, is dropped and counted in ``FILL_DROPS``. Nothing else
