@@ -3,6 +3,8 @@
 package pli_bench_pkg;
   import pli_model_pkg::*;
 
+  localparam longint NO_REQUEST = 64'h7FFF_FFFF_FFFF_FFFF;
+
   int errors = 0;
   longint cycle = 0;
   string test_name = "";
@@ -29,14 +31,18 @@ package pli_bench_pkg;
   class pli_images;
     pli_query presented[$];
     pli_query current[SLOTS];
-    int outstanding[SLOTS];
+    pli_query previous[SLOTS];
+    longint oldest_request[SLOTS];
+    longint ended_at[SLOTS];
     int lanes;
 
     function new();
       lanes = MAX_LANES;
       for (int s = 0; s < SLOTS; s++) begin
         current[s] = null;
-        outstanding[s] = 0;
+        previous[s] = null;
+        oldest_request[s] = NO_REQUEST;
+        ended_at[s] = -1;
       end
     endfunction
   endclass
@@ -52,11 +58,15 @@ package pli_bench_pkg;
     bit stray;
     bit [255:0] data[$];
     longint ready_cycle;
+    longint requested_at;
+    bit late;
     int sent;
 
     function new();
       sent = 0;
       ready_cycle = 0;
+      requested_at = 0;
+      late = 1'b0;
     endfunction
   endclass
 

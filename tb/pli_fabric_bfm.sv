@@ -20,6 +20,8 @@ module pli_fabric_bfm (
   import pli_model_pkg::*;
   import pli_bench_pkg::*;
 
+  localparam longint LATE_WINDOW = 64;
+
   // set pacing
   int latency_min = 1;
   int latency_max = 1;
@@ -50,6 +52,7 @@ module pli_fabric_bfm (
   int answers_dropped = 0;
   int answer_number = 0;
   int most_outstanding = 0;
+  int late_requests = 0;
 
   initial begin
     breq_ready = 1'b0;
@@ -72,15 +75,6 @@ module pli_fabric_bfm (
     return count;
   endfunction
 
-  function automatic string describe_outstanding(int slot);
-    string text = "";
-    foreach (answers[i])
-      if (answers[i].slot == slot)
-        text = {text, $sformatf(" lane %0d %s at %0d, %0d of %0d beats sent;", answers[i].lane,
-                                answers[i].kind ? "skip" : "block", answers[i].offset, answers[i].sent, answers[i].beats)};
-    return text;
-  endfunction
-
   // queue beats that answer no request, for the engine to drop
   function automatic void inject_stray(int lane, int slot, bit kind, int beats);
     pli_answer answer = new();
@@ -96,8 +90,32 @@ module pli_fabric_bfm (
     strays.push_back(answer);
   endfunction
 
+  // A lane may send a request that it had started after its query ended. Once the next command for the slot has
+  // been accepted, the slot's lists are replaced, so a late request that fits only the previous query's lists is
+  // answered with noise of the length it asked for, which the engine must discard.
+  function automatic bit fits(pli_query query, int lane, bit kind, int offset, int beats);
+    int block;
+    if (query == null || !query.used[lane])
+      return 1'b0;
+    if (kind)
+      return 1'b1;
+    block = query.lists[lane].find_block(offset);
+    return block >= 0 && beats == block_beats(query.lists[lane].block_width[block]);
+  endfunction
+
+  function automatic bit late_request(int slot, int lane, bit kind, int offset, int beats);
+    pli_query current = images.current[slot];
+    pli_query previous = images.previous[slot];
+    if (fits(current, lane, kind, offset, beats) || !fits(previous, lane, kind, offset, beats))
+      return 1'b0;
+    if (current != null && current.first_at >= 0)
+      return 1'b0;
+    return images.ended_at[slot] >= 0 && cycle - images.ended_at[slot] <= LATE_WINDOW;
+  endfunction
+
   function automatic void take_request(bit [47:0] data);
     pli_answer answer = new();
+    pli_query query;
     pli_list list;
     int block;
     int latency;
@@ -109,12 +127,20 @@ module pli_fabric_bfm (
     answer.offset = int'(data[31:8]);
     answer.beats = int'(data[39:32]);
     answer.stray = 1'b0;
+    answer.requested_at = cycle;
 
     if (data[7:6] != 0 || data[47:40] != 0)
       bench_fail($sformatf("block request %h has reserved bits set", data));
     if (answer.lane >= images.lanes)
       bench_fail($sformatf("block request %h from lane %0d, which is not built", data, answer.lane));
-    if (!active_mask[answer.slot][answer.lane] || images.current[answer.slot] == null) begin
+    query = images.current[answer.slot];
+    if (late_request(answer.slot, answer.lane, answer.kind, answer.offset, answer.beats)) begin
+      query = images.previous[answer.slot];
+      answer.late = 1'b1;
+      late_requests++;
+      progress($sformatf("late request %h from lane %0d for slot %0d, %0d cycles after res_last of %s", data,
+                         answer.lane, answer.slot, cycle - images.ended_at[answer.slot], query.describe()));
+    end else if (!active_mask[answer.slot][answer.lane] || query == null) begin
       bench_fail($sformatf("block request %h from lane %0d for slot %0d, outside the mask %h of the slot's query",
                            data, answer.lane, answer.slot, active_mask[answer.slot]));
       return;
@@ -122,7 +148,15 @@ module pli_fabric_bfm (
     foreach (strays[i])
       if (strays[i].lane == answer.lane && strays[i].slot == answer.slot && strays[i].sent > 0)
         bench_fail($sformatf("testbench: request from lane %0d slot %0d meets a stray answer", answer.lane, answer.slot));
-    list = images.current[answer.slot].lists[answer.lane];
+    list = query.lists[answer.lane];
+
+    if (answer.late) begin
+      for (int i = 0; i < answer.beats; i++)
+        answer.data.push_back(rng.word256());
+      answer.ready_cycle = cycle + longint'(rng.range(latency_min, latency_max));
+      answers.push_back(answer);
+      return;
+    end
 
     if (answer.kind) begin
       requests_skip++;
@@ -140,8 +174,8 @@ module pli_fabric_bfm (
       requests_block++;
       block = list.find_block(answer.offset);
       if (block < 0) begin
-        bench_fail($sformatf("block request lane %0d slot %0d at word %0d matches no block of the list (%0d blocks)",
-                             answer.lane, answer.slot, answer.offset, list.blocks()));
+        bench_fail($sformatf("block request lane %0d slot %0d at word %0d matches no block of the list of %s (%0d blocks)",
+                             answer.lane, answer.slot, answer.offset, query.describe(), list.blocks()));
         return;
       end
       if (answer.beats != block_beats(list.block_width[block]))
@@ -218,8 +252,11 @@ module pli_fabric_bfm (
       on_port = null;
       for (int s = 0; s < SLOTS; s++) begin
         active_mask[s] = 0;
-        if (images != null)
+        if (images != null) begin
           images.current[s] = null;
+          images.previous[s] = null;
+          images.ended_at[s] = -1;
+        end
       end
       fill_valid <= 1'b0;
       fill_last <= 1'b0;
@@ -228,14 +265,14 @@ module pli_fabric_bfm (
       if (breq_valid === 1'b1 && breq_ready)
         take_request(breq_data);
 
+      // A command may be accepted while answers for its slot's previous query are outstanding. They were formed
+      // when requested, so the lists can be replaced at once.
       if (qcmd_valid && qcmd_ready === 1'b1) begin
         slot = int'(qcmd_data[1:0]);
-        if (outstanding(slot) != 0)
-          bench_fail($sformatf("command for slot %0d accepted while %0d of its requests are unanswered:%s",
-                               slot, outstanding(slot), describe_outstanding(slot)));
         if (images.presented.size() == 0)
           bench_fail("testbench: command accepted with no query presented");
         else begin
+          images.previous[slot] = images.current[slot];
           images.current[slot] = images.presented.pop_front();
           active_mask[slot] = images.current[slot].used;
         end
@@ -270,11 +307,22 @@ module pli_fabric_bfm (
       breq_ready <= rng.chance(request_ready_percent);
     end
 
-    if (images != null)
-      for (int s = 0; s < SLOTS; s++)
-        images.outstanding[s] = outstanding(s);
     if (answers.size() > most_outstanding)
       most_outstanding = answers.size();
   end
+
+  // Publish the oldest outstanding request of each slot between edges, so that the host reads the same value in
+  // every simulator. A late answer counts from cycle 0, because it belongs to the slot's previous query.
+  always @(negedge clk)
+    if (images != null)
+      for (int s = 0; s < SLOTS; s++) begin
+        images.oldest_request[s] = NO_REQUEST;
+        foreach (answers[i])
+          if (answers[i].slot == s && !answers[i].stray)
+            if (answers[i].late)
+              images.oldest_request[s] = 0;
+            else if (answers[i].requested_at < images.oldest_request[s])
+              images.oldest_request[s] = answers[i].requested_at;
+      end
 
 endmodule

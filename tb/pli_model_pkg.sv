@@ -368,6 +368,9 @@ package pli_model_pkg;
     int beats;
     int empty_beats;
     bit finished;
+    longint accepted_at;
+    longint first_at;
+    longint done_at;
 
     function new(int number, int slot, bit union_op, bit [7:0] mask, pli_list lists[MAX_LANES], int lanes);
       this.number = number;
@@ -379,6 +382,9 @@ package pli_model_pkg;
       beats = 0;
       empty_beats = 0;
       finished = 1'b0;
+      accepted_at = -1;
+      first_at = -1;
+      done_at = -1;
       used = built_mask(mask, lanes);
       if (union_op)
         unite_lists(lists, mask, lanes, expected);

@@ -213,6 +213,10 @@ module pli_model_tb;
     reason = run_beats(query, '{{64'd0, 32'd0, 32'd6, 32'd5, 32'd0, 32'd2, 32'd1}}, '{8'b0001_1011}, '{1'b1});
     expect_true(reason == "", $sformatf("good union beat with gaps: %s", reason));
     query = make_query(1'b1, 8'b011, '{32'd1, 32'd5}, '{32'd2, 32'd5, 32'd6}, none);
+    reason = run_beats(query, '{{224'd0, 32'd1}, 256'd0, {160'd0, 32'd6, 32'd5, 32'd2}, 256'd0},
+                       '{8'h01, 8'h00, 8'h07, 8'h00}, '{1'b0, 1'b0, 1'b0, 1'b1});
+    expect_true(reason == "" && query.empty_beats == 1, $sformatf("good union stream with an empty beat: %s", reason));
+    query = make_query(1'b1, 8'b011, '{32'd1, 32'd5}, '{32'd2, 32'd5, 32'd6}, none);
     reason = run_beats(query, '{{192'd0, 32'd1, 32'd2}, {192'd0, 32'd6, 32'd5}}, '{8'h03, 8'h03}, '{1'b0, 1'b1});
     expect_true(reason != "", "union out of order not seen");
     query = make_query(1'b1, 8'b011, '{32'd1, 32'd5}, '{32'd2, 32'd5, 32'd6}, none);

@@ -3,6 +3,7 @@
 module pli_ring_bfm (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic rst_n,
   output logic [15:0] ring_in,
   input  logic [15:0] ring_out
 );
@@ -22,6 +23,20 @@ module pli_ring_bfm (
   int expected = 0;
   bit busy = 1'b0;
 
+  // Keep the core reset's state at each recent rising edge, so that an answer can be judged by the edge at which
+  // its header arrived.
+  localparam longint HISTORY = 64;
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  bit low_at[longint];
+  int low_edges_at[longint];
+  int high_edges_at[longint];
+
+  // describe the last frame's header edge
+  bit header_core_low = 1'b0;
+  int header_low_edges = 0;
+  int header_high_edges = 0;
+
   // count frames
   int frames = 0;
   int owned_latency = -1;
@@ -34,6 +49,21 @@ module pli_ring_bfm (
     ring_cycle++;
 
   always @(posedge ring_clk) begin
+    if (rst_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_high_edges < 1000)
+        core_high_edges++;
+      core_low_edges = 0;
+    end
+    low_at[ring_cycle] = rst_n === 1'b0;
+    low_edges_at[ring_cycle] = core_low_edges;
+    high_edges_at[ring_cycle] = core_high_edges;
+    low_at.delete(ring_cycle - HISTORY);
+    low_edges_at.delete(ring_cycle - HISTORY);
+    high_edges_at.delete(ring_cycle - HISTORY);
+
     if (!ring_defined) begin
       in_frame = 1'b0;
     end else if (!ring_rst_n) begin
@@ -60,10 +90,10 @@ module pli_ring_bfm (
       bench_fail($sformatf("ring_out word %h outside a frame", ring_out));
   end
 
-  // send one frame and wait for it to come back
+  // send one frame and wait for it to come back, or for a frame that may vanish, until it is clearly lost
   task automatic frame(input bit [15:0] header, input bit [15:0] data, input bit now,
                        output bit [15:0] answer_header, output bit [15:0] answer_data, output bit lost,
-                       output int latency);
+                       output int latency, input bit may_vanish = 1'b0);
     longint sample;
     int waited;
 
@@ -105,11 +135,16 @@ module pli_ring_bfm (
         break;
       waited++;
       if (waited > 12) begin
-        bench_fail($sformatf("ring frame %h %h did not come back", header, data));
+        if (!may_vanish)
+          bench_fail($sformatf("ring frame %h %h did not come back", header, data));
+        expected = 0;
         lost = 1'b1;
         break;
       end
     end
+    header_core_low = low_at.exists(sample) && low_at[sample];
+    header_low_edges = low_edges_at.exists(sample) ? low_edges_at[sample] : 0;
+    header_high_edges = high_edges_at.exists(sample) ? high_edges_at[sample] : 0;
     if (!lost) begin
       answer_header = got_header[0];
       answer_data = got_data[0];

@@ -21,12 +21,16 @@ module rila_pli_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam real RING_PERIOD_NS = 4.0;
 
-  // Allow core-register answers other than Error this long after rst_n falls, because the reset state reaches
-  // the ring node through a synchronizer on ring_clk.
-  localparam real ERROR_MARGIN_NS = 3 * RING_PERIOD_NS;
+  // Count ring_clk edges for the core reset's crossing into the ring node. A core-register header that arrives
+  // from the fourth edge after rst_n falls must answer Error, and one up to the eighth edge after it rises may.
+  localparam int ERROR_FROM_EDGE = 4;
+  localparam int ERROR_UNTIL_EDGE = 8;
 
-  // Allow Error answers this long after rst_n rises, while the end of the reset crosses both ways.
-  localparam real RECOVERY_MARGIN_NS = 8 * RING_PERIOD_NS;
+  // The ring node takes its first header at the third ring_clk edge after ring_rst_n rises.
+  localparam int RING_FIRST_EDGE = 3;
+
+  // Judge outputs for X and Z from this many edges after each reset rises.
+  localparam int KNOWN_AFTER_EDGES = 3;
 
   localparam int MEASURE_WINDOW = 2000;
   localparam int MEASURE_WARMUP = 100;
@@ -163,6 +167,7 @@ module rila_pli_tb;
   pli_ring_bfm u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .rst_n(rst_n),
     .ring_in(model_ring_in),
     .ring_out(ring_out)
   );
@@ -212,8 +217,6 @@ module rila_pli_tb;
   int first_commands = 0;
   int first_commands_queued = 0;
   int first_fills = 0;
-  real reset_fell_ns = 0.0;
-  real reset_rose_ns = 0.0;
 
   always @(posedge clk) begin
     if (quiet_after)
@@ -242,11 +245,53 @@ module rila_pli_tb;
     end
   end
 
-  always @(negedge rst_n)
-    reset_fell_ns = $realtime;
+  // Check control outputs for X and Z once each reset has acted. The check has teeth only in the four-state
+  // simulator, because a two-state build never holds X. Each output fails once when it turns unknown, so that
+  // other checks still report, and every unknown cycle is counted.
+  int core_known_edges = 0;
+  int ring_known_edges = 0;
+  longint unknown_cycles = 0;
+  bit [7:0] unknown_now = 0;
+  string control_names[8] = '{"qcmd_ready", "res_valid", "res_last", "res_mask", "res_slot", "breq_valid",
+                              "fill_ready", "ring_out"};
 
-  always @(posedge rst_n)
-    reset_rose_ns = $realtime;
+  function automatic void check_known(int index, bit unknown, string value);
+    if (unknown && !unknown_now[index])
+      bench_fail($sformatf("%s is unknown (%s) after the reset has acted", control_names[index], value));
+    unknown_now[index] = unknown;
+  endfunction
+
+  always @(posedge clk) begin
+    if (engine_defined && rst_n === 1'b1 && core_known_edges < 1000)
+      core_known_edges++;
+    if (core_known_edges >= KNOWN_AFTER_EDGES) begin
+      check_known(0, $isunknown(qcmd_ready), $sformatf("%b", qcmd_ready));
+      check_known(1, $isunknown(res_valid), $sformatf("%b", res_valid));
+      check_known(2, $isunknown(res_last), $sformatf("%b", res_last));
+      check_known(3, $isunknown(res_mask), $sformatf("%b", res_mask));
+      check_known(4, $isunknown(res_slot), $sformatf("%b", res_slot));
+      check_known(5, $isunknown(breq_valid), $sformatf("%b", breq_valid));
+      check_known(6, $isunknown(fill_ready), $sformatf("%b", fill_ready));
+      if ($isunknown({qcmd_ready, res_valid, res_last, res_mask, res_slot, breq_valid, fill_ready}))
+        unknown_cycles++;
+
+      // check the data that a valid beat or request carries
+      if (res_valid === 1'b1)
+        for (int k = 0; k < 8; k++)
+          if (res_mask[k] === 1'b1 && $isunknown(res_id[32 * k +: 32]))
+            bench_fail($sformatf("unknown result ID at place %0d of a beat for slot %0d: %h", k, res_slot,
+                                 res_id[32 * k +: 32]));
+      if (breq_valid === 1'b1 && $isunknown(breq_data))
+        bench_fail($sformatf("unknown block request %h", breq_data));
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_defined && ring_rst_n === 1'b1 && ring_known_edges < 1000)
+      ring_known_edges++;
+    if (ring_known_edges >= KNOWN_AFTER_EDGES)
+      check_known(7, $isunknown(ring_out), $sformatf("%h", ring_out));
+  end
 
   // stop a run that hangs
   initial begin
@@ -282,18 +327,13 @@ module rila_pli_tb;
   endtask
 
   // access registers over the ring
-  function automatic bit error_allowed(real sent_ns);
-    return !rst_n || reset_fell_ns >= sent_ns - RING_PERIOD_NS || sent_ns - reset_rose_ns < RECOVERY_MARGIN_NS;
-  endfunction
 
   // resend on Retry, and on Error while the ring node may still see a core reset
   task automatic ring_access(bit write, bit [7:0] address, bit [15:0] data, output bit [15:0] value,
                              output bit [1:0] status);
     bit lost;
     int count = 0;
-    real sent_ns;
     forever begin
-      sent_ns = $realtime;
       core_access(write, address, data, status, value, lost);
       if (lost) begin
         status = NONE;
@@ -332,20 +372,28 @@ module rila_pli_tb;
       bench_fail($sformatf("write of register %h ended with status %0d", address, status));
   endtask
 
-  // send one frame, which must come back with Error during a core reset
+  // send one frame, which must come back with Error when its header arrives well inside a core reset
   task automatic core_access(bit write, bit [7:0] address, bit [15:0] data, output bit [1:0] status,
                              output bit [15:0] value, output bit lost);
-    real sent_ns = $realtime;
-    bit reset_before = !rst_n && sent_ns - reset_fell_ns >= ERROR_MARGIN_NS;
+    bit must_error;
+    bit may_error;
     u_ring.access(write, address, data, 1'b0, status, value, lost);
     if (lost || address == REG_ID)
       return;
-    if (reset_before && !rst_n && status != ERROR)
-      bench_fail($sformatf("%s of register %h during a core reset answered status %0d, not Error",
-                           write ? "write" : "read", address, status));
-    if (status == ERROR && !error_allowed(sent_ns))
-      bench_fail($sformatf("%s of register %h answered Error %0.1f ns after rst_n rose", write ? "write" : "read",
-                           address, sent_ns - reset_rose_ns));
+    must_error = u_ring.header_core_low && u_ring.header_low_edges >= ERROR_FROM_EDGE;
+    may_error = u_ring.header_core_low || u_ring.header_high_edges <= ERROR_UNTIL_EDGE;
+    if (must_error && status != ERROR)
+      bench_fail($sformatf("%s of register %h whose header arrived at ring_clk edge %0d after rst_n fell answered status %0d, not Error",
+                           write ? "write" : "read", address, u_ring.header_low_edges, status));
+    if (status == ERROR && !may_error)
+      bench_fail($sformatf("%s of register %h whose header arrived %0d ring_clk edges or more after rst_n rose answered Error",
+                           write ? "write" : "read", address, u_ring.header_high_edges));
+  endtask
+
+  // wait for the ring node's first edge after ring_rst_n rose, called at the falling edge where it rose
+  task automatic wait_ring_first_edge();
+    repeat (RING_FIRST_EDGE - 1)
+      @(negedge ring_clk);
   endtask
 
   // build and send queries
@@ -740,6 +788,8 @@ module rila_pli_tb;
       progress($sformatf("%0d union beats carried no ID", u_host.empty_union_beats));
     progress($sformatf("%0d lists of more than 64 blocks, up to %0d slots busy at once", long_lists,
                        u_host.most_running));
+    progress($sformatf("%0d commands accepted while their slot or union was busy, %0d late requests answered",
+                       u_host.waited_for_slot, u_fabric.late_requests));
     if (long_lists == 0 || u_host.most_running < SLOTS)
       bench_fail("random traffic never used a list of more than 64 blocks, or never filled all four slots");
   endtask
@@ -765,7 +815,7 @@ module rila_pli_tb;
   task automatic drop_waiting();
     u_host.waiting.delete();
     images.presented.delete();
-    u_host.head_presented = 1'b0;
+    u_host.drop_presented();
   endtask
 
   // read FILL_DROPS and compare with the allowed counts
@@ -786,8 +836,11 @@ module rila_pli_tb;
 
   task automatic test_resets();
     bit [15:0] value;
+    bit [15:0] header;
+    bit [15:0] data;
     bit [1:0] status;
     bit lost;
+    int latency;
     int stray_lane;
     int stray_slot;
 
@@ -805,9 +858,10 @@ module rila_pli_tb;
       core_reset(RESET_CYCLES);
       begin
         ring_reset(RING_RESET_CYCLES);
+        wait_ring_first_edge();
         u_ring.access(1'b0, REG_ID, 16'h0, 1'b1, status, value, lost);
         if (lost || status != DONE)
-          bench_fail("ID read in the first ring_clk cycle after ring_rst_n rose was not answered");
+          bench_fail("ID read whose header arrived at the third ring_clk edge after ring_rst_n rose was not answered");
       end
       begin
         @(negedge clk);
@@ -877,9 +931,16 @@ module rila_pli_tb;
           bench_fail("a frame sent during the ring reset came back");
       end
     join
+
+    // send a header at the second edge, which the node must not take, then read
+    @(negedge ring_clk);
+    u_ring.frame(ring_header(1'b0, 0, NONE, REG_ID), 16'h0, 1'b1, header, data, lost, latency, 1'b1);
+    if (!lost)
+      bench_fail($sformatf("header sampled at the second ring_clk edge after ring_rst_n rose came back as %h %h",
+                           header, data));
     u_ring.access(1'b0, REG_FILL_DROPS, 16'h0, 1'b1, status, value, lost);
     if (lost || status == NONE || status == ERROR)
-      bench_fail($sformatf("read in the first ring_clk cycle after ring_rst_n rose answered status %0d", status));
+      bench_fail($sformatf("read after the ring reset answered status %0d", status));
     expect_drops(2, 2, "drops across a ring reset");
     wait_idle(60000, "queries across the ring reset");
 
@@ -910,9 +971,10 @@ module rila_pli_tb;
             core_reset(RESET_CYCLES);
             begin
               ring_reset(RING_RESET_CYCLES);
+              wait_ring_first_edge();
               u_ring.access(1'b0, REG_ID, 16'h0, 1'b1, status, value, lost);
               if (lost || status != DONE)
-                bench_fail("ID read in the first ring_clk cycle after both resets was not answered");
+                bench_fail("ID read at the third ring_clk edge after both resets was not answered");
             end
           join
         end
@@ -1148,11 +1210,13 @@ module rila_pli_tb;
     pli_list lists[MAX_LANES];
     pli_query first;
     pli_query second;
+    pli_query third;
+    pli_query fourth;
     id_t ids[$];
     int in_flight;
-    longint first_done;
+    longint released;
 
-    progress("slot reuse with a prefetch in flight");
+    progress("slot reuse with a prefetch in flight, and a full command buffer");
     set_pacing(0, 4, 0, 100, 0, 100);
 
     // answer lane 0's skip entries and first block at once and every later block late
@@ -1168,7 +1232,7 @@ module rila_pli_tb;
     lists[1] = list_of(ids);
     send_query(2, 1'b0, 8'h03, lists, first);
 
-    // queue the next query for the slot while the first one runs
+    // queue the next query for the slot, which the host sends once it has taken the first one's res_last
     empty_lists(lists);
     random_ids(ids, 300, 5, 7);
     lists[1] = list_of(ids);
@@ -1176,16 +1240,42 @@ module rila_pli_tb;
     send_query(2, 1'b1, 8'h03, lists, second);
     while (!first.finished)
       @(negedge clk);
-    first_done = cycle;
+
+    // hold slot 2's answers, so that its lanes stay busy, and queue two commands for free slots behind
+    u_fabric.hold_slots[2] = 1'b1;
     in_flight = u_fabric.outstanding(2);
     progress($sformatf("first query done with %0d requests of slot 2 unanswered", in_flight));
     if (in_flight == 0)
       bench_fail("slot reuse: no request was in flight when the first query ended, so the case was not reached");
+    matching_lists(lists, 40);
+    send_query(0, 1'b0, 8'hFF, lists, third);
+    send_query(1, 1'b0, 8'h0F, lists, fourth);
+    wait_cycles(80);
+
+    // expect two commands in the buffer, neither started, and the third one held at the port
+    if (!u_host.taken(second))
+      bench_fail("slot reuse: the command for slot 2 was not accepted into the port buffer after its res_last");
+    else if (second.accepted_at - first.done_at > 4)
+      bench_fail($sformatf("slot reuse: the command for slot 2 was accepted %0d cycles after res_last, with the buffer empty",
+                           second.accepted_at - first.done_at));
+    if (!u_host.taken(third))
+      bench_fail("full buffer: the command behind the waiting one was not accepted into the port buffer");
+    if (u_host.taken(fourth))
+      bench_fail($sformatf("full buffer: a third command was accepted in cycle %0d while two waited", fourth.accepted_at));
+    else if (u_host.presented != fourth || qcmd_ready !== 1'b0)
+      bench_fail($sformatf("full buffer: qcmd_ready is %b with the third command presented", qcmd_ready));
+    if (second.first_at >= 0 || third.first_at >= 0)
+      bench_fail("full buffer: a command in the port buffer returned results while slot 2's lanes were busy");
+    progress($sformatf("command for slot 2 accepted %0d cycles after res_last, buffer full and qcmd_ready low",
+                       second.accepted_at - first.done_at));
+
+    // release the answers and let all three run
+    u_fabric.hold_slots[2] = 1'b0;
     u_fabric.slow_slot = -1;
-    while (u_host.running[2] != second && !second.finished)
-      @(negedge clk);
-    progress($sformatf("second query taken %0d cycles after the first one's res_last", cycle - first_done));
+    released = cycle;
     wait_idle(20000, "slot reuse");
+    progress($sformatf("second query's first beat %0d cycles after the answers were released, third command accepted after %0d",
+                       second.first_at - released, fourth.accepted_at - released));
   endtask
 
   task automatic review_busy_slot();
@@ -1352,6 +1442,8 @@ module rila_pli_tb;
       bench_fail($sformatf("queries left at the end;%s", u_host.pending()));
     progress($sformatf("%0d queries, %0d result beats, %0d fill beats, %0d ring frames", u_host.completed,
                        u_host.beats, u_fabric.beats_sent, u_ring.frames));
+    if (unknown_cycles != 0)
+      progress($sformatf("%0d cycles with an unknown control output", unknown_cycles));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

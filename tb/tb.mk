@@ -10,8 +10,9 @@ PERIOD_NS ?= 0.8888
 
 RTL_FILES ?= rtl/pli_pkg.sv $(filter-out rtl/pli_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.v))
 MODEL_FILES = tb/pli_model_pkg.sv tb/pli_model_tb.sv
-BENCH_FILES = tb/pli_model_pkg.sv tb/pli_bench_pkg.sv tb/pli_fabric_bfm.sv tb/pli_host_bfm.sv tb/pli_ring_bfm.sv \
-              tb/rila_pli_tb.sv
+BENCH_PARTS = tb/pli_model_pkg.sv tb/pli_bench_pkg.sv tb/pli_fabric_bfm.sv tb/pli_host_bfm.sv tb/pli_ring_bfm.sv
+BENCH_FILES = $(BENCH_PARTS) tb/rila_pli_tb.sv
+LANES6_FILES = $(BENCH_PARTS) tb/rila_pli_lanes6_tb.sv
 
 # Model the LVT and SLVT sequential cells as renamed copies of the RVT ones, because the kit models only RVT.
 KIT_SEQ_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -20,7 +21,7 @@ KIT_MODELS = $(KIT_SEQ_MODEL) $(BENCH_DIR)/kit_seq_L.v $(BENCH_DIR)/kit_seq_SL.v
 RUNS := $(shell awk '!/^\#/ && NF {print $$1}' tb/runs.txt)
 run_args = $(shell awk '$$1 == "$(1)" {$$1 = ""; print}' tb/runs.txt)
 
-.PHONY: model sim parity bench-build $(addprefix sim-,$(RUNS)) $(addprefix parity-,$(RUNS))
+.PHONY: model sim parity lanes6 probes probe-run bench-build $(addprefix sim-,$(RUNS)) $(addprefix parity-,$(RUNS))
 
 $(BENCH_DIR)/kit_seq_%.v: $(KIT_SEQ_MODEL)
 	mkdir -p $(BENCH_DIR)
@@ -42,6 +43,20 @@ $(addprefix sim-,$(RUNS)): sim-%: $(BENCH_DIR)/kit_seq_L.v $(BENCH_DIR)/kit_seq_
 	@$(call sim_verdict,$(BENCH_DIR)/$*.log)
 
 sim: $(addprefix sim-,$(RUNS))
+
+# run the engine built with six lanes, which the sign-off bench cannot do because it may not override parameters
+lanes6: $(BENCH_DIR)/kit_seq_L.v $(BENCH_DIR)/kit_seq_SL.v
+	@echo "run lanes6"
+	$(call sim_run,rila_pli_lanes6_tb,$(RTL_FILES) $(LANES6_FILES),$(KIT_MODELS),+period_ns=$(PERIOD_NS),$(BENCH_DIR)/lanes6.log) || true
+	@grep -e '^FIGURE' -e 'BENCH' $(BENCH_DIR)/lanes6.log | head -n 12
+	@$(call sim_verdict,$(BENCH_DIR)/lanes6.log)
+
+# plant a bad input in a copy of the bench for each probe, and expect the check that it aims at to fire
+probes: $(BENCH_DIR)/kit_seq_L.v $(BENCH_DIR)/kit_seq_SL.v
+	$(PYTHON) tb/probe_checks.py --out $(BENCH_DIR)/probes
+
+probe-run:
+	$(call sim_run,$(PROBE_TOP),$(RTL_FILES) $(PROBE_FILES),$(KIT_MODELS),$(PROBE_ARGS) +period_ns=$(PERIOD_NS),$(PROBE_DIR)/run.log) || true
 
 # repeat the runs on the build that sign-off makes
 bench-build: $(BENCH_DIR)/verilator/rila_pli_tb
