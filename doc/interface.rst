@@ -12,7 +12,8 @@ requests meet on one resource. The implementation is described in the plan
 All ports except the register ring and the test pins are synchronous to the
 rising edge of ``clk``. Every valid/ready port transfers one item at a rising
 edge where both valid and ready are high. Every output is driven from a
-register, and no input reaches an output in the same cycle.
+register, and no input reaches an output in the same cycle. Once a reset has
+acted, every output holds a known value, also while its valid is low.
 
 Ports
 -----
@@ -243,7 +244,8 @@ with the slot, which takes a few cycles after the last answer of the fabric.
 
 The host must send a command for a slot only after it has accepted the
 ``res_last`` beat of the slot's previous query, because the new query's
-lists replace the old ones in the fabric. A command that is sent then may
+lists replace the old ones in the fabric. A union runs until its slot is
+free again. A command that is sent then may
 still wait in the buffer until the lanes have finished. Mask bits of lanes
 that are not built (``LANES`` below 8) are ignored.
 
@@ -349,6 +351,11 @@ The fabric must answer each request with exactly ``beats`` beats, in the
 order of the words or entries, and with ``fill_last`` set on the last one. It
 must answer the requests of one lane for one slot in the order that they
 were made. Answers to different lanes or slots may interleave in any order.
+
+A lane can still send a request for a query for a few cycles after that
+query's ``res_last``, until its stop arrives. The fabric answers it like any
+other, from whatever lists the slot then holds, and the lane drops the
+answer.
 
 Fill beats
 ----------
