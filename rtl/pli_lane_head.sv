@@ -62,6 +62,7 @@ module pli_lane_head
   logic compare_valid;
   logic [1:0] compare_slot;
   logic [3:0] compare_hit;
+  logic [3:0] compare_next_hit;
   logic compare_open;
   logic compare_done;
   logic select_valid;
@@ -70,17 +71,22 @@ module pli_lane_head
   logic select_end;
   logic [31:0] select_id;
 
-  // compare the candidate with the window
+  // Compare the candidate with the group register too, so that a token that finds the window used up takes the
+  // group's first ID and no round is lost to a refill.
   logic [3:0][31:0] cand_window;
+  logic [3:0][31:0] cand_next;
   logic [3:0] cand_reach;
+  logic [3:0] cand_next_reach;
   logic cand_open;
 
   assign cand_window = window_id[lane_cand_slot];
+  assign cand_next = next_id[lane_cand_slot];
   assign cand_open = slot_active[lane_cand_slot] & ~slot_union[lane_cand_slot];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       cand_reach[k] = {cand_window[k], 1'b1} > {lane_cand_id, lane_cand_match};
+      cand_next_reach[k] = {cand_next[k], 1'b1} > {lane_cand_id, lane_cand_match};
     end
   end
 
@@ -96,16 +102,22 @@ module pli_lane_head
   always_ff @(posedge clk) begin
     compare_slot <= lane_cand_slot;
     compare_hit <= cand_reach & window_mask[lane_cand_slot];
+    compare_next_hit <= cand_next_reach & next_mask[lane_cand_slot];
     compare_open <= cand_open;
-    compare_done <= (slot_end[lane_cand_slot] & ~group_full[lane_cand_slot])
+    compare_done <= (slot_end[lane_cand_slot] & ~held[lane_cand_slot])
                   | (lane_cand_match & (&lane_cand_id));
   end
 
   // select the first ID at or above the threshold
   logic [3:0][31:0] select_window;
+  logic [3:0][31:0] select_group;
   logic [31:0] select_next;
+  logic compare_any;
+  logic [3:0] take_next;
 
   assign select_window = window_id[compare_slot];
+  assign select_group = next_id[compare_slot];
+  assign compare_any = (|compare_hit) | (|compare_next_hit);
 
   always_comb begin
     if (compare_hit[0]) begin
@@ -114,8 +126,24 @@ module pli_lane_head
       select_next = select_window[1];
     end else if (compare_hit[2]) begin
       select_next = select_window[2];
-    end else begin
+    end else if (compare_hit[3]) begin
       select_next = select_window[3];
+    end else if (compare_next_hit[0]) begin
+      select_next = select_group[0];
+    end else if (compare_next_hit[1]) begin
+      select_next = select_group[1];
+    end else if (compare_next_hit[2]) begin
+      select_next = select_group[2];
+    end else begin
+      select_next = select_group[3];
+    end
+  end
+
+  // move the group into a window that the token has used up
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      take_next[s] = compare_valid & compare_open & (compare_slot == 2'(s)) & ~(|compare_hit)
+                   & (|compare_next_hit);
     end
   end
 
@@ -126,8 +154,8 @@ module pli_lane_head
       select_end <= 1'b0;
     end else begin
       select_valid <= compare_valid;
-      select_ready <= compare_valid & compare_open & (|compare_hit);
-      select_end <= compare_valid & compare_open & ~(|compare_hit) & compare_done;
+      select_ready <= compare_valid & compare_open & compare_any;
+      select_end <= compare_valid & compare_open & ~compare_any & compare_done;
     end
   end
 
@@ -190,9 +218,14 @@ module pli_lane_head
     end
   end
 
-  assign stream_pop = stream_on & ~end_sent[stream_slot] & (credits != 3'd0) & (|stream_mask);
-  assign stream_close = stream_on & ~end_sent[stream_slot] & (credits != 3'd0) & ~(|stream_mask)
-                      & ~group_full[stream_slot] & slot_end[stream_slot];
+  // Spend a returning credit in the cycle that it arrives, because the counter would add a cycle to a credit
+  // loop that STRM_CREDITS only just covers.
+  logic credit_open;
+
+  assign credit_open = (credits != 3'd0) | strm_credit_q;
+  assign stream_pop = stream_on & ~end_sent[stream_slot] & credit_open & (|stream_mask);
+  assign stream_close = stream_on & ~end_sent[stream_slot] & credit_open & ~(|stream_mask)
+                      & ~held[stream_slot] & slot_end[stream_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,9 +251,25 @@ module pli_lane_head
     strm_id <= stream_pop ? stream_next : 32'd0;
   end
 
+  // Queue two more decoded groups behind the stream slot's group register, because the decoder pauses for about
+  // ten cycles between two blocks and a window and a group register alone last eight.
+  localparam int QUEUE_GROUPS = 2;
+
+  logic [QUEUE_GROUPS-1:0][3:0][31:0] queue_id;
+  logic [QUEUE_GROUPS-1:0][3:0] queue_mask;
+  logic [1:0] queue_count;
+  logic [1:0] queue_slot;
+  logic queue_on;
+  logic queue_pop;
+  logic queue_push;
+  logic [3:0] queue_held;
+  logic [3:0] group_into_next;
+
   // move a decoded group into an empty window
   logic [3:0] next_full;
   logic [3:0] next_stale;
+  logic [3:0] next_open;
+  logic [3:0] held;
   logic [3:0] window_busy;
   logic [3:0] window_free;
   logic [3:0] load;
@@ -245,10 +294,53 @@ module pli_lane_head
       window_free[s] = (window_mask[s] == 4'd0)
                      | (stream_pop & (stream_slot == 2'(s)) & (stream_mask == stream_first));
       load[s] = next_full[s] & ~next_stale[s] & ~window_busy[s] & window_free[s];
+      next_open[s] = ~next_full[s] | load[s] | next_stale[s] | take_next[s];
     end
   end
 
-  assign group_full = next_full;
+  // queue groups while the group register is taken
+  assign queue_on = stream_on & (queue_slot == stream_slot);
+  assign queue_pop = (queue_count != 2'd0) & next_open[queue_slot];
+  assign queue_push = group_valid & queue_on & (group_slot == queue_slot)
+                    & ((queue_count != 2'd0) | ~next_open[group_slot]);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      queue_held[s] = (queue_count != 2'd0) & (queue_slot == 2'(s));
+      held[s] = next_full[s] | queue_held[s];
+      group_into_next[s] = group_valid & (group_slot == 2'(s)) & ~queue_push;
+      group_full[s] = next_full[s]
+                    & ~(queue_on & (stream_slot == 2'(s)) & (queue_count != 2'(QUEUE_GROUPS)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_slot <= 2'd0;
+    end else if (slot_start[queue_slot] || slot_stop[queue_slot] || !queue_on) begin
+      queue_count <= 2'd0;
+      queue_slot <= stream_slot;
+    end else begin
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_id[0] <= queue_id[1];
+      queue_mask[0] <= queue_mask[1];
+    end
+    if (queue_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue_id[0] <= group_id;
+        queue_mask[0] <= group_mask;
+      end else begin
+        queue_id[1] <= group_id;
+        queue_mask[1] <= group_mask;
+      end
+    end
+  end
 
   // window and group masks
   always_ff @(posedge clk) begin
@@ -263,6 +355,8 @@ module pli_lane_head
       for (int s = 0; s < 4; s++) begin
         if (slot_start[s] || slot_stop[s]) begin
           window_mask[s] <= 4'd0;
+        end else if (take_next[s]) begin
+          window_mask[s] <= compare_next_hit;
         end else if (compare_valid && compare_open && compare_slot == 2'(s)) begin
           window_mask[s] <= compare_hit;
         end else if (load[s]) begin
@@ -273,9 +367,11 @@ module pli_lane_head
 
         if (slot_start[s] || slot_stop[s]) begin
           next_mask[s] <= 4'd0;
-        end else if (group_valid && group_slot == 2'(s)) begin
+        end else if (queue_pop && queue_slot == 2'(s)) begin
+          next_mask[s] <= queue_mask[0];
+        end else if (group_into_next[s]) begin
           next_mask[s] <= group_mask;
-        end else if (load[s] || next_stale[s]) begin
+        end else if (next_open[s]) begin
           next_mask[s] <= 4'd0;
         end
 
@@ -293,10 +389,12 @@ module pli_lane_head
   // window and group IDs
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (load[s]) begin
+      if (load[s] || take_next[s]) begin
         window_id[s] <= next_id[s];
       end
-      if (group_valid && group_slot == 2'(s)) begin
+      if (queue_pop && queue_slot == 2'(s)) begin
+        next_id[s] <= queue_id[0];
+      end else if (group_into_next[s]) begin
         next_id[s] <= group_id;
       end
     end
