@@ -4,7 +4,11 @@ module pli_merge_net
   import pli_pkg::*;
 #(
   parameter int LANES = 8,
-  parameter int CREDITS = STRM_CREDITS
+  parameter int CREDITS = STRM_CREDITS,
+  // With unequal lane counts under its two inputs the root idles one cycle in four or eight
+  // unless it has a second tail row. Two rows keep a union of fewer lanes than are built at one
+  // ID a cycle for each of its lanes, for 264 more flops than one row.
+  parameter int ROOT_ROWS = 2
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -30,8 +34,13 @@ module pli_merge_net
   output logic          busy
 );
 
-  // leaf banks hold every credit of a lane
-  localparam int LEAF_DEPTH = (CREDITS + 1) / 2;
+  // a leaf input holds every credit of its lane, two in the heads
+  localparam int LEAF_ROWS = CREDITS - 2;
+
+  // check the credit count against the leaf heads and the credit counter
+  if (CREDITS < 3 || CREDITS > 7) begin : g_bad_credits
+    $error("pli_merge_net: CREDITS is %0d, it must be 3 to 7", CREDITS);
+  end
 
   logic [7:0]    lane_push;
   logic [7:0]    lane_stop;
@@ -80,7 +89,7 @@ module pli_merge_net
 
   // leaf units, two IDs a cycle
   for (genvar u = 0; u < 4; u++) begin : g_leaf
-    pli_merge_unit #(.W(2), .DEPTH(LEAF_DEPTH)) u_unit (
+    pli_merge_unit #(.W(2), .ROWS(LEAF_ROWS)) u_unit (
       .clk       (clk),
       .rst_n     (rst_n),
       .clear     (finish),
@@ -100,9 +109,10 @@ module pli_merge_net
     );
   end
 
-  // middle units, four IDs a cycle
+  // Middle units, four IDs a cycle. They count their own pops as space, which saves a tail
+  // slot. The root counts its registered state only, so out_ready reaches no unit upstream.
   for (genvar u = 0; u < 2; u++) begin : g_middle
-    pli_merge_unit #(.W(4), .DEPTH(2)) u_unit (
+    pli_merge_unit #(.W(4), .POP_SPACE(1'b1)) u_unit (
       .clk       (clk),
       .rst_n     (rst_n),
       .clear     (finish),
@@ -123,7 +133,7 @@ module pli_merge_net
   end
 
   // root unit, eight IDs a cycle
-  pli_merge_unit #(.W(8), .DEPTH(2)) u_root (
+  pli_merge_unit #(.W(8), .ROWS(ROOT_ROWS)) u_root (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (finish),
@@ -158,17 +168,18 @@ module pli_merge_net
   end
 
   pli_merge_output u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (root_valid),
-    .in_keys   (root_partial),
-    .in_ready  (beat_ready),
-    .out_valid (out_valid),
-    .out_id    (out_id),
-    .out_mask  (out_mask),
-    .out_last  (out_last),
-    .out_ready (out_ready),
-    .done      (finish)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (root_valid),
+    .in_keys     (root_partial),
+    .in_unsorted (root_keys),
+    .in_ready    (beat_ready),
+    .out_valid   (out_valid),
+    .out_id      (out_id),
+    .out_mask    (out_mask),
+    .out_last    (out_last),
+    .out_ready   (out_ready),
+    .done        (finish)
   );
 
   // a union runs from start to its last beat

@@ -6,6 +6,7 @@ module pli_merge_output (
 
   input  logic          in_valid,
   input  logic [263:0]  in_keys,
+  input  logic [263:0]  in_unsorted,
   output logic          in_ready,
 
   output logic          out_valid,
@@ -25,7 +26,8 @@ module pli_merge_output (
   logic [3:0]    swap;
   logic [3:0]    pair_equal;
   logic [3:0]    cross_equal [4];
-  logic [31:0]   last_id;
+  logic [7:0]    seen;
+  logic          repeat_first;
   logic          have_last;
   logic          transfer;
 
@@ -76,19 +78,30 @@ module pli_merge_output (
     assign sorted_keys[(2*p+1)*33 +: 33] = swap[p] ? low : high;
 
     assign pair_equal[p] = beat_id[2*p] == beat_id[2*p+1];
-    if (p == 0) begin : g_last
-      assign cross_equal[p] = {2'b00, beat_id[1] == last_id, beat_id[0] == last_id};
-    end else begin : g_cross
+    if (p > 0) begin : g_cross
       for (genvar a = 0; a < 2; a++) begin : g_low
         for (genvar b = 0; b < 2; b++) begin : g_high
           assign cross_equal[p][2*a+b] = beat_id[2*p+a] == beat_id[2*p-2+b];
         end
       end
+    end else begin : g_none
+      assign cross_equal[p] = '0;
     end
   end
 
+  // The register still holds the beat sent before, so a beat that enters compares its keys with
+  // that beat's top ID. No key is below it, so any equal key is the new first ID.
+  for (genvar j = 0; j < 8; j++) begin : g_seen
+    assign seen[j] = !in_unsorted[j*33 + 32] && in_unsorted[j*33 +: 32] == sorted_keys[7*33 +: 32];
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready && in_valid)
+      repeat_first <= |seen;
+  end
+
   // mask equal IDs after the first
-  assign out_mask[0] = !sorted_keys[32] && !(have_last && cross_equal[0][{1'b0, swap[0]}]);
+  assign out_mask[0] = !sorted_keys[32] && !(have_last && repeat_first);
   for (genvar p = 0; p < 4; p++) begin : g_mask
     assign out_mask[2*p+1] = !sorted_keys[(2*p+1)*33 + 32] && !pair_equal[p];
     if (p > 0) begin : g_low
@@ -107,12 +120,6 @@ module pli_merge_output (
   assign transfer = out_valid && out_ready;
   assign in_ready = !beat_valid || out_ready;
   assign done = transfer && out_last;
-
-  // keep the top ID for the next beat
-  always_ff @(posedge clk) begin
-    if (transfer && !out_last)
-      last_id <= sorted_keys[7*33 +: 32];
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || done)

@@ -2,7 +2,8 @@
 
 module pli_merge_unit #(
   parameter int W = 2,
-  parameter int DEPTH = 2
+  parameter int ROWS = 1,
+  parameter bit POP_SPACE = 0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -26,65 +27,37 @@ module pli_merge_unit #(
     return (a[32] != b[32]) ? b[32] : (a[31:0] <= b[31:0]);
   endfunction
 
-  logic [W-1:0]  bank_valid [2];
-  logic [W-1:0]  bank_full [2];
-  logic [W-1:0]  bank_pop [2];
-  logic [31:0]   bank_head [2][W];
-  logic [32:0]   head_key [2][W];
-  logic [W-1:0]  head_ready [2];
-  logic [1:0]    half;
-  logic [1:0]    ended;
-  logic [W-1:0]  take_a;
-  logic          go;
+  logic [W-1:0]    bank_valid [2];
+  logic [W-1:0]    bank_take [2];
+  logic [W*32-1:0] bank_head [2];
+  logic [1:0]      ended;
+  logic [32:0]     head_key [2][W];
+  logic [W-1:0]    head_ready [2];
+  logic [W-1:0]    take_a;
+  logic            go;
 
   for (genvar x = 0; x < 2; x++) begin : g_input
-    logic [HALF-1:0] half_full [2];
+    pli_merge_bank #(.W(W), .ROWS(ROWS), .POP_SPACE(POP_SPACE)) u_bank (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (clear),
+      .push      (in_push[x]),
+      .push_keys (in_keys[x*HALF*33 +: HALF*33]),
+      .stop      (in_stop[x]),
+      .space     (in_space[x]),
+      .take      (bank_take[x]),
+      .fire      (go),
+      .head      (bank_head[x]),
+      .valid     (bank_valid[x]),
+      .ended     (ended[x])
+    );
 
-    // spread each beat over one half of the banks
-    for (genvar i = 0; i < W; i++) begin : g_bank
-      logic [32:0] push_key;
-      logic        push;
-
-      assign push_key = in_keys[(x*HALF + i%HALF)*33 +: 33];
-      assign push = in_push[x] && half[x] == 1'(i / HALF);
-
-      pli_merge_bank #(.WIDTH(32), .DEPTH(DEPTH)) u_bank (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .clear     (clear),
-        .push      (push),
-        .push_end  (push_key[32]),
-        .push_data (push_key[31:0]),
-        .pop       (bank_pop[x][i]),
-        .head      (bank_head[x][i]),
-        .valid     (bank_valid[x][i]),
-        .full      (bank_full[x][i])
-      );
-
-      // an empty bank reads as an end item, which only counts once the input has ended
-      assign head_key[x][i] = {!bank_valid[x][i], bank_head[x][i]};
-      assign head_ready[x][i] = bank_valid[x][i] | ended[x];
-      assign half_full[i / HALF][i % HALF] = bank_full[x][i];
+    // an empty bank reads as an end key, which only counts once the input has ended
+    for (genvar i = 0; i < W; i++) begin : g_head
+      assign head_key[x][i] = {!bank_valid[x][i], bank_head[x][i*32 +: 32]};
     end
-
-    // alternate halves beat by beat
-    always_ff @(posedge clk) begin
-      if (!rst_n || clear)
-        half[x] <= 1'b0;
-      else if (in_push[x])
-        half[x] <= ~half[x];
-    end
-
-    // end item sorts last in a beat
-    always_ff @(posedge clk) begin
-      if (!rst_n || clear)
-        ended[x] <= 1'b0;
-      else if (in_stop[x] || (in_push[x] && in_keys[(x*HALF + HALF-1)*33 + 32]))
-        ended[x] <= 1'b1;
-    end
-
-    assign in_space[x] = !ended[x] && !(half[x] ? |half_full[1] : |half_full[0]);
-    assign in_popped[x*W +: W] = bank_pop[x] & bank_valid[x];
+    assign head_ready[x] = bank_valid[x] | {W{ended[x]}};
+    assign in_popped[x*W +: W] = {W{go}} & bank_take[x] & bank_valid[x];
   end
 
   // fire only with every head known
@@ -93,8 +66,8 @@ module pli_merge_unit #(
   // compare bank i of A with bank W-1-i of B
   for (genvar i = 0; i < W; i++) begin : g_select
     assign take_a[i] = key_below_or_equal(head_key[0][i], head_key[1][W-1-i]);
-    assign bank_pop[0][i] = go & take_a[i];
-    assign bank_pop[1][W-1-i] = go & ~take_a[i];
+    assign bank_take[0][i] = take_a[i];
+    assign bank_take[1][W-1-i] = ~take_a[i];
     assign out_keys[i*33 +: 33] = take_a[i] ? head_key[0][i] : head_key[1][W-1-i];
   end
 
