@@ -19,13 +19,9 @@ module pli_breq_arb #(
 
   localparam logic [7:0] PRESENT = 8'((1 << LANES) - 1);
 
-  // Keep only the fields a lane fills in, and rebuild the lane number from the position
-  logic [7:0]  hold_valid;
-  logic [1:0]  hold_slot [8];
-  logic        hold_kind [8];
-  logic [23:0] hold_offset [8];
-  logic [7:0]  hold_beats [8];
-
+  // One pending bit a lane. The lane holds its request on its breq_data pins until the credit for it
+  // returns, so the grant reads the fields straight from the pins.
+  logic [7:0]  pending;
   logic        skid_ready;
   logic [7:0]  choice;
   logic [7:0]  grant;
@@ -33,20 +29,9 @@ module pli_breq_arb #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= '0;
+      pending <= '0;
     end else begin
-      hold_valid <= (hold_valid & ~grant) | (lane_valid & PRESENT);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (lane_valid[k]) begin
-        hold_slot[k] <= lane_data[48*k+3 +: 2];
-        hold_kind[k] <= lane_data[48*k+5];
-        hold_offset[k] <= lane_data[48*k+8 +: 24];
-        hold_beats[k] <= lane_data[48*k+32 +: 8];
-      end
+      pending <= (pending & ~grant) | (lane_valid & PRESENT);
     end
   end
 
@@ -56,21 +41,26 @@ module pli_breq_arb #(
   logic [7:0] first_upper;
   logic [7:0] first_any;
 
-  assign upper = hold_valid & above_last;
+  assign upper = pending & above_last;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       first_upper[k] = upper[k];
-      first_any[k] = hold_valid[k];
+      first_any[k] = pending[k];
       for (int j = 0; j < k; j++) begin
         first_upper[k] = first_upper[k] & !upper[j];
-        first_any[k] = first_any[k] & !hold_valid[j];
+        first_any[k] = first_any[k] & !pending[j];
       end
     end
   end
 
   assign choice = (|upper) ? first_upper : first_any;
   assign grant = choice & {8{skid_ready}};
+
+  // Some lane is chosen whenever one waits, so the buffer's load skips the priority logic
+  logic any_pending;
+
+  assign any_pending = |pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,34 +76,44 @@ module pli_breq_arb #(
     end
   end
 
-  // request buffer
-  logic [47:0] request;
+  // Select the granted lane's fields, and rebuild the lane number from the position
+  logic [37:0] request;
+  logic [37:0] request_out;
 
   always_comb begin
     request = '0;
     for (int k = 0; k < 8; k++) begin
-      request = request | ({48{choice[k]}} & {8'h00, hold_beats[k], hold_offset[k], 2'b00, hold_kind[k], hold_slot[k], 3'(k)});
+      request = request | ({38{choice[k]}} & {lane_data[48*k+32 +: 8], lane_data[48*k+8 +: 24],
+                                              lane_data[48*k+5], lane_data[48*k+3 +: 2], 3'(k)});
     end
   end
 
+  // request buffer, without the reserved bits, cleared in reset so breq_data is known
   pli_skid #(
-    .WIDTH(48)
+    .WIDTH(38),
+    .CLEAR_WIDTH(38)
   ) u_breq_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(|grant),
+    .in_valid(any_pending & skid_ready),
     .in_ready(skid_ready),
     .in_data(request),
     .out_valid(breq_valid),
     .out_ready(breq_ready),
-    .out_data(breq_data)
+    .out_data(request_out)
   );
 
-  // A lane holds one credit, so its holding register is empty whenever it sends
+  assign breq_data = {8'h00, request_out[37:30], request_out[29:6], 2'b00, request_out[5], request_out[4:3],
+                      request_out[2:0]};
+
+  // Check that a lane sends only with its credit back and holds its pins while it waits
   for (genvar k = 0; k < 8; k++) begin : g_check
     always @(posedge clk) begin
       if (rst_n && lane_valid[k]) begin
-        one_request: assert (!hold_valid[k] || grant[k]);
+        one_request: assert (!pending[k] || grant[k]);
+      end
+      if (rst_n && pending[k] && !lane_valid[k]) begin
+        held_request: assert (lane_data[48*k +: 48] == $past(lane_data[48*k +: 48]));
       end
     end
   end

@@ -15,12 +15,12 @@ module pli_fill_dist #(
   input  logic         fill_kind,
   input  logic         fill_last,
 
-  // trunk to the lanes
-  output logic [7:0]   trunk_valid,
-  output logic [255:0] trunk_data,
-  output logic [1:0]   trunk_slot,
-  output logic         trunk_kind,
-  output logic         trunk_last,
+  // beat register, straight to the lanes
+  output logic [7:0]   lane_valid,
+  output logic [255:0] beat_data,
+  output logic [1:0]   beat_slot,
+  output logic         beat_kind,
+  output logic         beat_last,
   input  logic [7:0]   lane_credit,
 
   // beat for a lane that is not built
@@ -31,78 +31,77 @@ module pli_fill_dist #(
 
   localparam logic [7:0] PRESENT = 8'((1 << LANES) - 1);
   localparam int CREDIT_BITS = $clog2(FILL_CREDITS + 1);
-  localparam int BEAT_BITS = 256 + 3 + 2 + 1 + 1;
 
-  // port buffer
-  logic                 head_valid;
-  logic                 head_ready;
-  logic [BEAT_BITS-1:0] head_beat;
-  logic [255:0]         head_data;
-  logic [2:0]           head_lane;
-  logic [1:0]           head_slot;
-  logic                 head_kind;
-  logic                 head_last;
-
-  pli_skid #(
-    .WIDTH(BEAT_BITS)
-  ) u_fill_skid (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(fill_valid),
-    .in_ready(fill_ready),
-    .in_data({fill_data, fill_lane, fill_slot, fill_kind, fill_last}),
-    .out_valid(head_valid),
-    .out_ready(head_ready),
-    .out_data(head_beat)
-  );
-
-  assign {head_data, head_lane, head_slot, head_kind, head_last} = head_beat;
-
-  // Send a beat only to a lane with a free buffer entry, and drop one for an absent lane
+  // The held beat's lane is one-hot and zero when the register is empty. While the register holds a
+  // beat, ready_q is set exactly when that beat's lane has a credit, so the beat leaves in any cycle
+  // with ready_q set and a new one can take its place.
+  logic [7:0]             beat_lane;
+  logic                   ready_q;
   logic [CREDIT_BITS-1:0] credit [8];
-  logic                   lane_built;
-  logic                   lane_free;
-  logic                   send;
-  logic                   discard;
 
-  assign lane_built = PRESENT[head_lane];
-  assign lane_free = credit[head_lane] != '0;
-  assign send = head_valid & lane_built & lane_free;
-  assign discard = head_valid & !lane_built;
-  assign head_ready = send | discard;
+  logic                   take;
+  logic [7:0]             take_lane;
+  logic [7:0]             next_lane;
+  logic [7:0]             credit_free;
 
-  // credit counters
+  assign take = fill_valid & ready_q;
+  assign lane_valid = beat_lane & {8{ready_q}};
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      take_lane[k] = fill_valid & (fill_lane == 3'(k)) & PRESENT[k];
+    end
+  end
+
+  assign next_lane = ready_q ? take_lane : beat_lane;
+
+  // count credits a cycle ahead
+  logic [CREDIT_BITS-1:0] credit_next [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      credit_next[k] = credit[k] - CREDIT_BITS'(lane_valid[k]) + CREDIT_BITS'(lane_credit[k] & PRESENT[k]);
+      credit_free[k] = credit_next[k] != '0;
+    end
+  end
+
+  // Raise ready for the next cycle when the register will be empty or its beat will have a credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_lane <= '0;
+      ready_q <= 1'b0;
+      drop <= 1'b0;
       for (int k = 0; k < 8; k++) begin
         credit[k] <= CREDIT_BITS'(FILL_CREDITS);
       end
     end else begin
+      beat_lane <= next_lane;
+      ready_q <= !(|(next_lane & ~credit_free));
+      drop <= take & !PRESENT[fill_lane];
       for (int k = 0; k < 8; k++) begin
-        credit[k] <= credit[k] - CREDIT_BITS'(send && head_lane == 3'(k)) + CREDIT_BITS'(lane_credit[k] & PRESENT[k]);
+        credit[k] <= credit_next[k];
       end
     end
   end
 
-  // trunk
+  // beat register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      trunk_valid <= '0;
-      drop <= 1'b0;
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        trunk_valid[k] <= send && head_lane == 3'(k);
-      end
-      drop <= discard;
+    if (take) begin
+      beat_data <= fill_data;
+      beat_slot <= fill_slot;
+      beat_kind <= fill_kind;
+      beat_last <= fill_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      trunk_data <= head_data;
-      trunk_slot <= head_slot;
-      trunk_kind <= head_kind;
-      trunk_last <= head_last;
+  assign fill_ready = ready_q;
+
+  // A lane never holds more beats than its credits
+  for (genvar k = 0; k < 8; k++) begin : g_check
+    always @(posedge clk) begin
+      if (rst_n) begin
+        credit_bound: assert (credit[k] <= CREDIT_BITS'(FILL_CREDITS));
+      end
     end
   end
 

@@ -164,11 +164,12 @@ module pli_result_arb (
     end
   end
 
-  // result buffer
+  // result buffer, cleared in reset so the port is known while res_valid is low
   logic [BEAT_BITS-1:0] port_beat;
 
   pli_skid #(
-    .WIDTH(BEAT_BITS)
+    .WIDTH(BEAT_BITS),
+    .CLEAR_WIDTH(BEAT_BITS)
   ) u_res_skid (
     .clk(clk),
     .rst_n(rst_n),

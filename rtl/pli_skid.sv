@@ -1,7 +1,8 @@
 // Two-entry skid buffer
 
 module pli_skid #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int CLEAR_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -44,12 +45,35 @@ module pli_skid #(
   end
 
   // move data
+  logic             head_load;
+  logic [WIDTH-1:0] head_next;
+
+  assign head_load = advance & (spare_valid | take);
+  assign head_next = spare_valid ? spare_data : in_data;
+
   always_ff @(posedge clk) begin
-    if (advance & (spare_valid | take)) begin
-      head_data <= spare_valid ? spare_data : in_data;
-    end
     if (ready_q) begin
       spare_data <= in_data;
+    end
+  end
+
+  // Clear the low CLEAR_WIDTH bits of the head in reset, so a port's outputs are known while its valid
+  // is low. The other bits follow their valid.
+  for (genvar i = 0; i < WIDTH; i++) begin : g_head
+    if (i < CLEAR_WIDTH) begin : g_clear
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          head_data[i] <= 1'b0;
+        end else if (head_load) begin
+          head_data[i] <= head_next[i];
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (head_load) begin
+          head_data[i] <= head_next[i];
+        end
+      end
     end
   end
 

@@ -54,7 +54,6 @@ module rila_pli #(
   // reset synchronizers
   logic core_rst_n;
   logic ring_rst_sync_n;
-  logic [7:0] lane_rst_n;
 
   pli_reset_sync u_core_rst (
     .clk(clk),
@@ -70,7 +69,10 @@ module rila_pli #(
     .rst_n_out(ring_rst_sync_n)
   );
 
-  // Give every lane its own reset register, placed at the lane
+  // Give every lane its own reset register, placed at the lane. The keep attribute stops synthesis
+  // from joining the eight equal registers into one.
+  (* keep *) logic [7:0] lane_rst_n;
+
   always_ff @(posedge clk) begin
     lane_rst_n <= {8{core_rst_n}};
   end
@@ -100,11 +102,11 @@ module rila_pli #(
   logic [255:0] strm_id;
   logic [7:0]   strm_credit;
 
-  logic [7:0]   trunk_valid;
-  logic [255:0] trunk_data;
-  logic [1:0]   trunk_slot;
-  logic         trunk_kind;
-  logic         trunk_last;
+  logic [7:0]   beat_valid;
+  logic [255:0] beat_data;
+  logic [1:0]   beat_slot;
+  logic         beat_kind;
+  logic         beat_last;
   logic [7:0]   lane_fill_credit;
   logic [7:0]   lane_fill_drop;
 
@@ -146,11 +148,11 @@ module rila_pli #(
         .strm_end(strm_end[k]),
         .strm_id(strm_id[32*k +: 32]),
         .strm_credit(strm_credit[k]),
-        .fill_valid(trunk_valid[k]),
-        .fill_slot(trunk_slot),
-        .fill_kind(trunk_kind),
-        .fill_last(trunk_last),
-        .fill_data(trunk_data),
+        .fill_valid(beat_valid[k]),
+        .fill_slot(beat_slot),
+        .fill_kind(beat_kind),
+        .fill_last(beat_last),
+        .fill_data(beat_data),
         .fill_credit(lane_fill_credit[k]),
         .fill_drop(lane_fill_drop[k]),
         .breq_valid(lane_breq_valid[k]),
@@ -350,7 +352,7 @@ module rila_pli #(
   );
 
   // result port
-  logic res_skid_valid;
+  logic res_port_valid;
 
   pli_result_arb u_result_arb (
     .clk(clk),
@@ -369,7 +371,7 @@ module rila_pli #(
     .push_room(push_room),
     .empty_valid(empty_valid),
     .empty_slot(empty_slot),
-    .res_valid(res_skid_valid),
+    .res_valid(res_port_valid),
     .res_ready(res_ready),
     .res_id(res_id),
     .res_mask(res_mask),
@@ -380,7 +382,7 @@ module rila_pli #(
   );
 
   // fill port
-  logic fill_skid_ready;
+  logic fill_port_ready;
   logic fill_absent_drop;
 
   pli_fill_dist #(
@@ -389,17 +391,17 @@ module rila_pli #(
     .clk(clk),
     .rst_n(core_rst_n),
     .fill_valid(fill_valid),
-    .fill_ready(fill_skid_ready),
+    .fill_ready(fill_port_ready),
     .fill_data(fill_data),
     .fill_lane(fill_lane),
     .fill_slot(fill_slot),
     .fill_kind(fill_kind),
     .fill_last(fill_last),
-    .trunk_valid(trunk_valid),
-    .trunk_data(trunk_data),
-    .trunk_slot(trunk_slot),
-    .trunk_kind(trunk_kind),
-    .trunk_last(trunk_last),
+    .lane_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_slot(beat_slot),
+    .beat_kind(beat_kind),
+    .beat_last(beat_last),
     .lane_credit(lane_fill_credit),
     .drop(fill_absent_drop)
   );
@@ -422,8 +424,8 @@ module rila_pli #(
 
   // Hold every handshake output low while the core is in reset
   assign qcmd_ready = qcmd_skid_ready & core_rst_n;
-  assign res_valid = res_skid_valid & core_rst_n;
-  assign fill_ready = fill_skid_ready & core_rst_n;
+  assign res_valid = res_port_valid & core_rst_n;
+  assign fill_ready = fill_port_ready & core_rst_n;
   assign breq_valid = breq_skid_valid & core_rst_n;
 
   // BIST controller
