@@ -114,3 +114,38 @@ $(PLACE_BAD_SCRIPTS:%=$(PLACE_BAD)/%.failed): $(PLACE_BAD)/%.failed: tests/cases
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR)
+
+# Sign-off runs that need only the sources, and the early constraint checks
+SIGNOFF ?= signoff
+SIGNOFF_CI_DIR ?= build/signoff_ci
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-rtl-top signoff-rtl-lane early-lane early-top ci
+
+signoff-rtl-top:
+	$(SIGNOFF) run signoff/rila_pli.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_DIR)/rila_pli
+
+signoff-rtl-lane:
+	$(SIGNOFF) run signoff/pli_lane.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_DIR)/pli_lane
+
+early-lane: $(LANE_PLACED)
+	$(SIGNOFF) run signoff/pli_lane.toml --early $(LANE_PLACED_DEF) --out $(SIGNOFF_CI_DIR)/pli_lane_early
+
+early-top: $(TOP_SYNTH) $(LANE_VIEWS)
+	$(SIGNOFF) run signoff/rila_pli.toml --early $(TOP_SYNTH) --out $(SIGNOFF_CI_DIR)/rila_pli_early
+
+# The test command: every step runs, and the last line counts them
+ci:
+	scripts/ci_steps.sh \
+	  "model=$(MAKE) --no-print-directory model" \
+	  "signoff-rtl-top=$(MAKE) --no-print-directory signoff-rtl-top" \
+	  "signoff-rtl-lane=$(MAKE) --no-print-directory signoff-rtl-lane" \
+	  "place-lane=$(MAKE) --no-print-directory place-lane" \
+	  "check-place-bad=$(MAKE) --no-print-directory check-place-bad" \
+	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
+	  "check-floorplan-bad=$(MAKE) --no-print-directory check-floorplan-bad" \
+	  "check-floorplan-top-bad=$(MAKE) --no-print-directory check-floorplan-top-bad" \
+	  "eq-lane=$(MAKE) --no-print-directory eq-lane" \
+	  "views-lane=$(MAKE) --no-print-directory views-lane" \
+	  "early-lane=$(MAKE) --no-print-directory early-lane" \
+	  "early-top=$(MAKE) --no-print-directory early-top"
