@@ -6,22 +6,32 @@ statement of work alone, by working concrete cases through it and
 recomputing its budgets. Only faults that could be shown with a failing case
 were kept. Rows 1 to 12 are the findings on the first plan. Rows 13 to 17
 come from a second reading of the revised plan, and row 18 from counting the
-top's flops for the flop budget. The fix of each row is in the plan, and no
-requirement was eased.
+top's flops for the flop budget. Rows 19 and 20 record what synthesis of
+the RTL changed. The fix of each row is in the plan, and no requirement was
+eased.
 
-The last column names the bench run or the layout run that must show the
-fix. None of them has been run yet, because the RTL, the testbench and the
-flow are still being written. Until a run has passed, its row is open.
+The column "Covered by" names the test or run that shows the fix. A bench
+run is one of the nine runs of the testbench (workload, mbist,
+mbist_buffer, mbist_skip, random_1, random_2, resets, reset_sweep and
+review) or ``make lanes6``, which builds the engine with six lanes. All nine
+runs passed on the committed RTL in the simulator (``make sim``) and in the
+parity build that sign-off uses (``make parity``), and ``make lanes6``
+passed in the simulator. The column "State" says which part of a row rests
+on a run that has not been made yet. Placement of the current lane and of
+the top is under way, and its figures are kept in the run records under
+``runs/``. No routing, clock tree, IR drop analysis or scan chain check of
+the current design has been run, so every row that needs one stays open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 34 20
+   :widths: 4 28 7 28 20 13
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - 1
      - A union of lane 0 (IDs 3 and 7) and lane 1 (IDs 1 to 1,000) ended when
        lane 0 ran out, and 991 IDs were lost. Waiting for every lane instead
@@ -32,8 +42,9 @@ flow are still being written. Until a run has passed, its row is open.
        outside the mask or not built read as ended. A union ends when the end
        item leaves the root, an intersection at its first exhausted lane, and
        a query with an empty mask returns one ``res_last`` beat.
-     - Bench run review: very unequal lists, a mask that leaves lanes out, an
-       empty mask
+     - review: very unequal unions, masks that leave lanes out, empty masks.
+       ``make lanes6``: masks that name absent lanes 6 and 7.
+     - Passed
    * - 2
      - Slot 2 ended while lane 1 still had six beats of a prefetch in flight.
        The next query in slot 2 took those beats, tagged lane 1 and slot 2, as
@@ -43,8 +54,10 @@ flow are still being written. Until a run has passed, its row is open.
        only when every count is zero. A beat with no request outstanding is
        dropped and counted. The fabric answers one lane's requests for one
        slot in order.
-     - Bench run review: slot reuse with a prefetch in flight, a stray beat
-       counted in ``FILL_DROPS``
+     - review: slot reuse with requests in flight, and 12 stray beats
+       counted in ``FILL_DROPS``. random_1, random_2: no drop in random
+       traffic.
+     - Passed
    * - 3
      - A union needs a result beat every cycle, and three intersections that
        match every round need three more in eight cycles, 11 beats against
@@ -53,8 +66,9 @@ flow are still being written. Until a run has passed, its row is open.
      - Medium
      - A slot repeats its round while its match cannot be queued, and the
        union rate is stated for a union alone.
-     - Bench run review: one union and three matching intersections with
-       ``res_ready`` low in bursts. Bench run random.
+     - review: one union and three matching intersections with
+       ``res_ready`` low in bursts. random_1, random_2.
+     - Passed
    * - 4
      - One list of 8,000 IDs and seven of 1,000 gave 1.9 IDs a cycle. Blocks
        wider than 16 bits left no room to prefetch, which gave 7.3 IDs a
@@ -66,8 +80,10 @@ flow are still being written. Until a run has passed, its row is open.
        measured for even, interleaved lists of width 16 or less, and the rate
        on random lists is printed. A full lane still holds up the fill port,
        a cost that the plan states (row 16).
-     - Bench run workload: ``union_ids_per_kcycle`` and the random-list
-       rate. Bench run review: a union at width 32.
+     - workload: ``union_ids_per_kcycle`` 8,000 and
+       ``union_random_ids_per_kcycle`` 1,193. review: a union and an
+       intersection at width 32.
+     - Passed
    * - 5
      - A separate head register, or a register in a channel, made the
        candidate loop nine cycles long, and four slots then completed a round
@@ -75,8 +91,10 @@ flow are still being written. Until a run has passed, its row is open.
      - Medium
      - The loop is listed register by register, the head register is the
        lane's output port register, and the wires carry repeaters only.
-     - Bench run workload: ``rounds_per_kcycle`` of 500, and the loop
-       assertions in every run. Top placement.
+     - workload: ``rounds_per_kcycle`` 500. The candidate tree's assertion
+       that each lane answers four cycles after a token, in every run. Top
+       placement: no register on the lane wires.
+     - Bench part passed. Placement under way.
    * - 6
      - With ``rst_n`` held low, a ring read of BIST status waited for an
        acknowledge forever and stalled the frames of the engines behind it. A
@@ -88,8 +106,11 @@ flow are still being written. Until a run has passed, its row is open.
        core registers with Error while it is asserted. Either reset clears
        both ends of the handshake, and each minimum reset length covers a
        handshake in flight.
-     - Bench run reset_core: a ring read with ``rst_n`` low, and an ``rst_n``
-       pulse of minimum length in each cycle of a ring access
+     - review: ring accesses with ``rst_n`` held low. reset_sweep: an
+       ``rst_n`` pulse of minimum length at each cycle of a ring write and a
+       ring read. resets: both resets at their minimum, and each alone in
+       mid-traffic.
+     - Passed
    * - 7
      - One 256-address March C- drives all 24 macros, but the buffer halves
        decode seven address bits. In up(r0, w1), address 0 sets word 0 to
@@ -98,24 +119,30 @@ flow are still being written. Until a run has passed, its row is open.
      - High
      - The buffer halves ignore every BIST operation whose address bit 7 is
        set.
-     - Bench run mbist on good memories. Bench run mbist_fault with a stuck
-       bit planted in one buffer half's model.
+     - mbist on good memories (``bist_cycles`` 3,171). mbist_buffer and
+       mbist_skip, each with a stuck bit planted in one macro's model.
+     - Passed
    * - 8
      - At ``LANES`` = 6 the merge units fed by lanes 6 and 7 waited forever,
        and ``scan_out[71:56]`` had no driver.
      - Medium
      - Absent lanes read as ended, and their scan outputs are driven to 0.
-     - Bench run review at ``LANES`` = 6: elaboration and a short union
+     - ``make lanes6``: a union and intersections whose masks name lanes 6
+       and 7, and a fill beat for lane 6 dropped and counted.
+     - Passed. No run checks the absent lanes' ``scan_out`` bits.
    * - 9
      - At 22,000 cells with 5,600 scan flops of 0.3645 um2, other cells at
        0.07 um2 and 1,264 um2 of macros, a lane needed 4,453 um2, which is
        61% of the planned 52 x 140 um. The strip also summed to 530 um, not
        516.
      - High
-     - The lane is planned at 54 x 153 um with 5,200 flops, the spine at
-       40 um and the strip at about 564 x 157 um (3.6:1), until the first
-       synthesis gives the outline.
-     - First synthesis: cell area. Floorplan check.
+     - The lane's outline is set from its synthesis, first at 54%
+       (55.35 x 152.82 um) and now 59.40 x 152.82 um. The spine is 40 um
+       wide, and the strip follows from the lane at about 591 x 157 um.
+     - Lane first synthesis: cell area. Lane floorplan check.
+     - Open. The lane after the throughput fix filled 57.6% of the first
+       core at synthesis, and 53.6% of the wider one. Its placement is under
+       way.
    * - 10
      - The top planned 5,600 flops in eight chains of 700, but keeping the
        ``ring_clk`` flops apart took a chain of about 100 and left 786 a
@@ -124,7 +151,10 @@ flow are still being written. Until a run has passed, its row is open.
      - A lockup latch lets a top chain pass from ``ring_clk`` to ``clk``
        flops. The top is held to 5,600 flops with its buffers sized to their
        credit loops, and the lanes are planned at 5,200.
-     - First synthesis: flop counts. Chain check.
+     - Top synthesis after the flop cuts: 5,421 flops. Lane synthesis after
+       the throughput fix: 4,639 flops. Chain check of each level.
+     - Counts met. The top's chains and lockup latch are not stitched yet,
+       and no chain check has been run.
    * - 11
      - With the top's M8 straps 40 um apart over a lane, the middle of a lane
        M5 strap that feeds a 4 mW macro sat 13.6 mV (1.9%) low. The lane's
@@ -133,14 +163,19 @@ flow are still being written. Until a run has passed, its row is open.
      - The top lands on the lane straps at a pitch of 20 um or less (about
        0.5% in the same case), and the lane's analysis is fed only at the
        landing points.
-     - Sign-off runs of the lane and the top. Floorplan check.
+     - IR drop in the sign-off runs of the lane and the top. Top floorplan
+       check: landing pitch, set to 10.8 um.
+     - Open. No IR drop analysis has been run.
    * - 12
      - A 24 x 140 um spine held about 4,600 flops and 4,400 other cells at 59%
        before the clock tree and repair, which add 8 to 24% on ASAP7, where
        the lanes' wires and about 650 port pins converge.
      - Medium
      - The spine is 40 um wide, 43% full at 5,600 flops before the tree.
-     - Top placement: spine utilization and congestion
+     - Top placement: use of the spine and the areas beside it, congestion
+       at routing.
+     - Open. The top's cells at synthesis with their scan swap fill 68% of
+       the spine. Placement under way, routing not run.
    * - 13
      - A lane that had started a request for a slot sent it after the
        sequencer had released the slot, and the answer reached the next
@@ -149,8 +184,11 @@ flow are still being written. Until a run has passed, its row is open.
      - The sequencer sends a stop to every lane and releases the slot only
        when every lane reports it quiet. A lane does so no earlier than six
        cycles after the stop.
-     - Bench run review: a query end in each cycle of a lane's request.
-       Bench run random.
+     - review: a query that ends with requests of its slot in flight, the
+       run failing if none was. random_1, random_2: late requests answered
+       and dropped.
+     - Passed. No run moves the query's end through each cycle of a
+       request.
    * - 14
      - Nothing told a lane where its list ended, and a list of more than 64
        blocks did not fit the slot's 64 skip entries.
@@ -159,8 +197,9 @@ flow are still being written. Until a run has passed, its row is open.
        to a multiple of 64 entries. ``fill_last`` ends one answer, not the
        list. The lane refills its 64-entry window and keeps the last ID of
        the previous block as the base.
-     - Bench run review: an empty list, lists of 64 blocks and longer. Bench
-       run random.
+     - review: empty lists, lists of more than 64 blocks. random_1,
+       random_2, each failing if no list of more than 64 blocks was used.
+     - Passed
    * - 15
      - While a command waited for a busy slot, the host could place the next
        query's lists while the running query still read the old ones.
@@ -168,8 +207,9 @@ flow are still being written. Until a run has passed, its row is open.
      - The host replaces a slot's lists only after it has accepted that
        slot's ``res_last``, and the slot is released only after that. The
        engine cannot detect a host that breaks this rule.
-     - Bench run random, whose host model follows the rule and whose results
-       are compared with the reference model
+     - random_1, random_2, whose host model follows the rule and whose
+       results are compared with the reference model
+     - Passed
    * - 16
      - The planned top buffers, a queue of fill beats for each lane among
        them, did not fit eight chains of 700 flops.
@@ -177,7 +217,8 @@ flow are still being written. Until a run has passed, its row is open.
      - The lanes' four-beat input buffers are the only per-lane fill queues,
        the merge banks are sized to their credit loops, and the plan gives a
        flop budget by unit.
-     - First synthesis: flops by unit. Chain check.
+     - Top synthesis after the flop cuts: flops by unit. Chain check.
+     - Counts met. No chain check run.
    * - 17
      - While the engine was in reset, the fabric could not drain old answers
        through the fill port, whose ready is low, and delivered them after
@@ -187,15 +228,47 @@ flow are still being written. Until a run has passed, its row is open.
        the reset, and confirms this before it releases ``rst_n``. The engine
        only counts such a beat when no request for its lane and slot is
        outstanding.
-     - Bench run reset_core, whose fabric model follows the rule
+     - resets, whose fabric model follows the rule, with one stray beat
+       after each core reset counted
+     - Passed
    * - 18
      - Counted from their widths, the top's units came to about 5,940 flops
        with eight 33-bit request copies in the arbiter and 64-bit command
        entries, over the 5,600 that eight chains of 700 hold.
      - High
      - The lanes hold their request data until the credit returns, so the
-       arbiter keeps a pending bit a lane, and the command skid stores only
-       the 11 bits in use. The budget is then 5,579, which leaves 21 flops.
-       If the first synthesis counts more, the trunk register goes first,
-       after its own review.
-     - First synthesis: flops by unit. Chain check.
+       arbiter keeps a pending bit a lane, and the command buffer stores
+       only the 11 bits in use. The budget was then 5,579, which left 21
+       flops. Row 19 gives the outcome.
+     - Top synthesis after the flop cuts: request arbiter 103 flops,
+       command buffer 25
+     - Met
+   * - 19
+     - The first synthesis of the top counted 6,928 flops, over the 5,600
+       that eight chains of 700 hold.
+     - High
+     - The fill port keeps one beat register that drives the lanes, with a
+       registered ``fill_ready`` computed a cycle ahead from the lane
+       credits, in place of the port skid and the trunk register. The
+       request skid stores 38 bits. The merge network keeps heads per bank
+       with shared tail queues (3,385 flops).
+     - Top synthesis after the flop cuts: 5,421 flops, 179 under 5,600. All
+       nine bench runs on the new fill path. Top placement: the beat
+       register reaching the end lanes' fill inputs within 577.7 ps. Chain
+       check.
+     - Count met and bench passed. Placement under way, no chain check
+       run.
+   * - 20
+     - A single result register in place of the result skid made
+       ``res_ready`` reach back through the merge network's ready chain, and
+       a synthesis trial of the top missed by 212.7 ps.
+     - High
+     - The result port keeps its two-entry skid (534 flops), so
+       ``res_ready`` ends at a register. The merge root judges space from
+       its own registers, so its ``out_ready`` reaches no unit upstream.
+     - Top synthesis after the flop cuts. Top placement and sign-off
+       timing.
+     - Open. With ideal clocks the path from ``res_ready`` into the skid
+       misses by 18.1 ps, and the worst path, inside the merge network, by
+       29.8 ps. Synthesis's layout estimate meets by 7 ps. Placement under
+       way.

@@ -2,12 +2,13 @@ Rila-PLI integration notes
 ==========================
 
 Rila-PLI is one posting-list intersection engine, a hardened block of
-about 564 x 157 um with 24 SRAM macros inside. It takes query commands from
+about 591 x 157 um with 24 SRAM macros inside. It takes query commands from
 the ranking cluster and returns results on its north edge, fetches lists
 from the memory-fetch fabric on its south edge, and joins the register ring
 and the test controller on its west edge. The east edge has no pins. The
 ports, formats and registers are specified in :doc:`interface`, and the
-implementation in :doc:`plan`. The design is not yet signed off (see
+implementation in :doc:`plan`. The outline may still grow (see
+`Floorplan and supplies`_), and the design is not yet signed off (see
 `Status`_).
 
 Memory-fetch fabric
@@ -23,20 +24,24 @@ fill beat carries no query identity. The fabric must:
   were made (answers for different lanes or slots may interleave freely),
 * serve a request from the list that the host has placed for its lane and
   slot, at the offset that the request gives,
+* answer a request that arrives for a few cycles after its query's
+  ``res_last`` like any other, from whatever lists the slot then holds,
 * at every reset of ``rst_n``, discard internally every request and answer
   from before the reset, send none of them through the fill port, and
   confirm this before ``rst_n`` is released.
 
-The engine drops and counts a beat for which no request is outstanding, but
-it cannot tell an old answer from a new one once a new request for the same
-lane and slot is out. The last rule is therefore the fabric's alone.
+The engine drops and counts a beat for which no request is outstanding, and
+it drops the answer to a late request of an ended query. It cannot tell an
+old answer from a new one once a new request for the same lane and slot is
+out, so the rule on resets is the fabric's alone.
 
-A lane takes a block beat every two cycles and a skip beat every four, and a
-beat for a full lane holds up the beats behind it at the port. Interleave
-answers for different lanes to keep the port at one beat a cycle. A union
-at block widths of 16 or less keeps its rate of eight IDs a cycle with a
-fabric latency of up to about 100 cycles. ``breq_ready`` and
-``fill_valid`` may stay low for any length of time.
+A lane takes a block beat every two cycles and a skip beat every four. A
+beat for a full lane waits at the port with ``fill_ready`` low and holds up
+the beats behind it. Interleave answers for different lanes to keep the
+port at one beat a cycle. A union at block widths of 16 or less keeps its
+rate of eight IDs a cycle with a fabric latency of up to about 100
+cycles. ``breq_ready`` and ``fill_valid`` may
+stay low for any length of time.
 
 Ranking cluster
 ---------------
@@ -50,18 +55,32 @@ The host must:
   beat, and send the slot's next command only after that,
 * accept result beats of different slots in any interleaving.
 
-A command for a busy slot, or a union while another union runs, waits at the
-port with ``qcmd_ready`` low and holds up the commands behind it. Send a
-command for a slot only when you expect the slot to be free, so that the
-other slots are not held up. A slot is free again shortly after its
-``res_last`` has been accepted, once every lane has finished with it. After
-a reset every slot is free, and queries that were running return no
-``res_last``.
+The command port holds two commands. A command for a busy slot, or a union
+while another union's slot is busy, waits in the port and holds up the
+command behind it, and ``qcmd_ready`` falls once both places are taken. A
+slot is free again a few cycles after its ``res_last`` has been accepted,
+once every lane has finished with it, so a command sent right after
+``res_last`` may wait briefly. A union counts as running until its slot is
+free. Send a command for a slot only when you expect the slot to be free,
+so that the other slots are not held up. After a reset every slot is free,
+and queries that were running return no ``res_last``.
 
 A union runs at eight IDs a cycle only when it runs alone on lists of equal
 density that interleave evenly, with block widths of 16 or less. Other
 lists give a lower rate. Intersection matches and union beats share the
 result port, which may be held not ready at any time without loss.
+
+.. list-table:: Rates from the workload run (``make parity-workload``, committed RTL)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Union of eight even, interleaved lists (``union_ids_per_kcycle``)
+     - 8,000 IDs per 1,000 cycles
+   * - Union of eight random lists (``union_random_ids_per_kcycle``)
+     - 1,193 IDs per 1,000 cycles
+   * - Intersection rounds (``rounds_per_kcycle``)
+     - 500 per 1,000 cycles
 
 Register ring
 -------------
@@ -74,9 +93,13 @@ host after two cycles for its words and one cycle for each engine.
 Only ``ID`` answers at once. A read of any other register takes two frames.
 The first is answered Retry and starts the access, and the same frame sent
 again is answered Done with the data. Send a frame again whenever it comes
-back with Retry. A frame answered Error found the core in reset, and has had
-no effect. While ``ring_rst_n`` is low ``ring_out`` is idle and frames are
-lost, so send again any frame that does not come back.
+back with Retry. A frame answered Error found the core in or near a reset
+and has had no effect, so send it again. Error can still come back for a
+few ``ring_clk`` cycles after ``rst_n`` rises. While ``ring_rst_n`` is low
+``ring_out`` is idle and frames are lost, and a header sent in the first
+two ``ring_clk`` edges after it rises is lost too. Send again any frame that
+does not come back. :doc:`interface` gives the exact edges of both
+windows.
 
 Modes and test pins
 -------------------
@@ -86,9 +109,10 @@ static, and you may change them only while ``rst_n`` is low.
 
 To run the memory BIST, hold ``rst_n`` low, set ``mbist_en``, release
 ``rst_n``, write 1 to ``CONTROL`` bit 0, read ``BIST_FAIL1`` until bit 15 is
-set, and read ``BIST_FAIL0``. Send no queries in ``mbist``. On a ring of
-sixteen engines the sequence takes about 3,500 ``clk`` cycles, against a
-limit of 6,000.
+set, and read ``BIST_FAIL0``. Send no queries in ``mbist``. With one engine
+on the ring the mbist run measures the sequence at 3,171 ``clk`` cycles. On
+a ring of sixteen engines it is estimated at about 3,500, against a limit of
+6,000.
 
 In ``shift`` and ``capture`` the tester must drive ``clk`` and ``ring_clk``
 at 10.0 ns and in phase, because one top chain passes from ``ring_clk``
@@ -96,7 +120,8 @@ flops to ``clk`` flops. Every port then has 3.0 ns outside. Each of the 72
 chains holds at most 700 flops. With ``LANES`` below 8 the scan outputs of
 the absent lanes are 0 and their scan inputs are unused. In ``test_mode``
 every clock gate is open and both reset pins pass straight through their
-synchronizers.
+synchronizers. The top's eight chains are not yet stitched (see
+`Status`_).
 
 Clocks and resets
 -----------------
@@ -116,47 +141,83 @@ transfers while the logic behind it is in reset.
 Floorplan and supplies
 ----------------------
 
-The outline of about 564 x 157 um is a first estimate and will be replaced
-by the outline that follows from the first synthesis. Pins are on the north,
-south and west edges. The engine routes signals on M1 to M7 and builds its
-supply grid on M8 and M9. Feed its supplies onto its M9 straps. The engine's
-static drop, 2% in all, counts from those straps, so the drop of your own
-grid adds to it.
+The outline follows from the lane's. Eight lanes of 59.40 x 152.82 um with
+their channels, the spine and the margins give about 590.6 x 156.6 um. The
+lane's outline is being set with its placement, so the engine's may still
+change, and the plan gives the figures. Pins are on the north, south and
+west edges. The engine routes signals on M1 to M7 and builds its supply
+grid on M8 and M9. Feed its supplies onto its M9 straps. The engine's static drop, 2% in all, counts
+from those straps, so the drop of your own grid adds to it.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout with the installed
-tools. The README names the targets.
+The Makefile builds the views from a clean checkout with the installed
+tools, and the page "Layout flow" names the lane's targets. Only the lane's
+views can be built today.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - State
    * - LEF
      - Abstract of the engine: outline, pins, routing blockages
+     - The lane's LEF is built by ``make views-lane``. The engine's needs
+       routing.
    * - Liberty
      - One file for each corner (SS at 0.63 V and 100 C, FF, TT), each
        written with that corner alone and without driving cells
+     - The lane's three corners are built by ``make views-lane``. The
+       engine's need routing and extraction.
    * - Netlist
      - Gate-level Verilog of ``rila_pli`` and of ``pli_lane``, which all
        lane instances share
+     - Synthesis netlists of both levels. Placement is under way, and no
+       routed netlist exists yet.
    * - SPEF
      - One for each corner for the top and for the lane. Read the lane's
        for each instance by its path.
+     - Not built, no extraction yet
    * - SDC
      - One for each mode: ``func``, ``mbist``, ``shift``, ``capture``
+     - One file for each level, read with the mode's name
    * - GDS
      - The top merged with the lane layout and the standard cells. The kit
        has no layout for its SRAM macros, so their cells are empty and
        their LEF gives their shape.
+     - Not built, no routing yet
 
 Status
 ------
 
-The design is not yet signed off. No synthesis, placement or sign-off run
-of this design has been made yet, so the outline, cell counts, timing and
-IR drop above are plans, not results. The SRAM views have typical timing
-only, and every figure that rests on them is an estimate. Each target that
-is not yet met is listed with its figure in the project's pending list.
+The design is not yet signed off. The RTL passes all nine bench runs in the
+simulator and in the parity build that sign-off uses, and the six-lane
+build passes its run. Both levels have been synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures
+   * - Lane synthesis after the throughput fix (``make synth-lane``)
+     - 21,316 cells, 4,639 flops. Worst slack -25.5 ps with ideal clocks,
+       met by 9 ps on synthesis's layout estimate.
+   * - Top synthesis after the flop cuts (``make synth-top``, lanes as
+       black boxes)
+     - 27,505 cells, 5,421 flops. Worst slack -29.8 ps with ideal clocks,
+       met by 7 ps on synthesis's layout estimate.
+   * - Bench runs workload, mbist, mbist_buffer, mbist_skip, random_1,
+       random_2, resets, reset_sweep, review, and ``make lanes6``
+     - All pass. Figures as in `Ranking cluster`_ and `Modes and test
+       pins`_.
+
+The placement of the current lane and of the top is being made, and its
+figures are kept in the run records under ``runs/``. The clock tree,
+routing, extraction, IR drop analysis and the stitching and check of the
+top's scan chains have not been run. The lane's core was widened to
+1,080 sites for the lane after the throughput fix, and the strip's west-end
+region and channels were narrowed to keep its ratio within 3.8. The SRAM
+views have typical timing only, and every figure that rests on them is an
+estimate.

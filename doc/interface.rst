@@ -12,7 +12,8 @@ requests meet on one resource. The implementation is described in the plan
 All ports except the register ring and the test pins are synchronous to the
 rising edge of ``clk``. Every valid/ready port transfers one item at a rising
 edge where both valid and ready are high. Every output is driven from a
-register, and no input reaches an output in the same cycle. Once a reset has
+register, and no input other than a reset reaches an output in the same
+cycle. Once a reset has
 acted, every output holds a known value, also while its valid is low.
 
 Ports

@@ -8,15 +8,17 @@ once and placed eight times, and each lane holds one list of every running
 query in three SRAM macros. The top ``rila_pli`` holds the candidate tree,
 the merge network, the sequencer, the fill and request paths, the register
 ring node and the BIST controller. With eight lanes the engine has about
-190,000 cells and 24 macros.
+198,000 cells by synthesis, the 24 macros included.
 
 This page specifies the implementation. What you see at the ports and
 registers is specified in :doc:`interface`, and this page does not repeat
-it. Sizes below are derived from the port widths, the planned cell counts
-and the kit's views. The SRAM views have typical timing only, so every
-figure that rests on them is an estimate. Cell counts, areas and slack will
-come from the first synthesis and placement, and none has been measured
-yet.
+it. Sizes were first derived from the port widths, the planned cell counts
+and the kit's views. Where a figure has since been measured, the run that
+gave it is named beside it. Cell and flop counts come from synthesis, and
+bench figures from the testbench on the committed RTL. Placed figures are
+kept in the run records under ``runs/`` and are not repeated here. The
+SRAM views have typical timing only, so every figure that rests on them is
+an estimate.
 
 Function
 --------
@@ -24,12 +26,20 @@ Function
 Queries and slots
 ~~~~~~~~~~~~~~~~~
 
-A query runs in one of four slots. A command is admitted when its slot is
-free, and a union command only when no other union runs. A command that
-cannot be admitted waits at the port with ``qcmd_ready`` low, and the
-commands behind it wait too. On admission the sequencer clears the mask bits
-of lanes that are not built, records the operation and sends a start for the
-slot to every lane. A lane takes part when its mask bit is set.
+A query runs in one of four slots. The command port takes commands into a
+two-entry buffer with a registered ready. The command at its head is
+admitted when its slot is free and, for a union, when no other union's slot
+is busy. A union counts as running until its slot is free again, not only
+until its last beat. A command that cannot be admitted waits at the
+head of the buffer, the command behind it waits too, and ``qcmd_ready``
+falls once both entries are full. On admission the sequencer clears the
+mask bits of lanes that are not built, records the operation and sends a
+start for the slot to every lane. A lane takes part when its mask bit is
+set.
+
+The host sends a slot's next command only after it has accepted that
+slot's ``res_last`` (:doc:`interface`). That command may still wait in the
+buffer for a few cycles, until every lane has finished with the slot.
 
 List k of a query lives in lane k. The lane fetches the list's skip entries
 and blocks itself, over the block-request port, into its slot's quarter of
@@ -91,7 +101,9 @@ Slot release
 The sequencer sends a stop for a slot to every lane as soon as the query
 ends. A lane that registers a stop issues no more requests for the slot,
 discards the slot's state, and accepts and discards the beats still
-outstanding. It raises its quiet bit for the slot when its outstanding count
+outstanding. A request that left the lane just before the stop arrived is
+answered by the fabric like any other, and the lane drops that answer too.
+It raises its quiet bit for the slot when its outstanding count
 for the slot is zero, and no earlier than six cycles (``STOP_GUARD``) after
 the stop. The six cycles cover the stop's way into the lane, a request that
 is leaving the lane as the stop arrives, and the quiet bit's way back to the
@@ -119,13 +131,13 @@ Block diagram
                             |                                 ^
    +------------------------|---------------------------------|--------+
    | rila_pli               v                                 |        |
-   |   qcmd skid --> sequencer --> match queue --> result arbiter,     |
+   |   cmd buffer --> sequencer --> match queue --> result arbiter,    |
    |                  |     ^                       ^     result skid  |
    |            cmd   |     | quiet                 |                  |
    |                  |     |              merge network (gated clock) |
    |   cand_out <-- cand <-- tree_mid <-- tree_in   ^                  |
-   |   fill skid --> trunk register      ^          |                  |
-   |   request arbiter --> breq skid     |          |                  |
+   |   fill beat register, to every lane    ^       |                  |
+   |   request arbiter --> request skid     |       |                  |
    |   BIST controller, ring node (ring_clk), reset synchronizers      |
    +-------|--------------------------------|-------|------------------+
            | cmd, cand, fill, BIST bus      | head  | stream
@@ -159,14 +171,15 @@ Block diagram
      - Four intersection beats, and the choice between them and union beats
    * - Fill distributor
      - ``pli_fill_dist``
-     - Port skid, trunk register, a credit counter per lane, drops for
-       absent lanes
+     - One beat register that drives the lanes, a credit counter per lane,
+       the registered ``fill_ready``, drops for absent lanes
    * - Request arbiter
      - ``pli_breq_arb``
-     - Round robin over the lanes' requests, and the port skid
-   * - Command and result skids
+     - A pending bit per lane, round robin, and the request skid
+   * - Command buffer, result skid
      - ``pli_skid``
-     - Two-entry skid buffers with a registered ready
+     - Two-entry buffers with a registered ready, 11 bits for commands and
+       267 bits for results
    * - BIST controller
      - ``pli_bist_ctrl``
      - March C- and checkerboard operations for every macro
@@ -194,8 +207,11 @@ Block diagram
    * - Decoder
      - Unpacks four deltas a cycle and adds them onto the running base
    * - Head compare
-     - Compares the candidate with the four IDs in the window and selects
-       the new head
+     - Compares the candidate with the four IDs in the window and the four
+       decoded IDs behind them, and selects the new head
+   * - Union stream
+     - Sends the union slot's IDs against five stream credits, with two
+       more decoded groups queued behind the slot's group register
    * - Request and fill control
      - Block and window requests, the outstanding count of each slot, buffer
        writes
@@ -218,11 +234,12 @@ The candidate loop has exactly eight registers, port registers included.
    * - 1
      - ``lane_cand`` (lane input port)
      - lane
-     - The broadcast wire from the spine, up to about 250 um
+     - The broadcast wire from the spine, about 262 um to an end lane
    * - 2
      - ``compare``
      - lane
-     - The candidate against the four window IDs
+     - The candidate against the four window IDs and the four decoded IDs
+       behind them
    * - 3
      - ``select``
      - lane
@@ -234,7 +251,7 @@ The candidate loop has exactly eight registers, port registers included.
    * - 5
      - ``tree_in``
      - top
-     - The wire from the lane, up to about 250 um
+     - The wire from the lane, about 262 um from an end lane
    * - 6
      - ``tree_mid``
      - top
@@ -252,16 +269,25 @@ A lane answers each candidate token with one head token for the same slot,
 four cycles later. A slot's token therefore goes round the loop once every
 eight cycles. The sequencer starts the four slots two cycles apart, so the
 loop holds a token of every slot at once and completes a round every two
-cycles. That is 4 rounds in 8 cycles, or 500 rounds per 1,000 cycles, the
-figure ``rounds_per_kcycle`` that the workload bench prints.
+cycles. That is 4 rounds in 8 cycles, or 500 rounds per 1,000 cycles. The
+workload run (``make parity-workload`` on the committed RTL) measures
+``rounds_per_kcycle`` at 500.
+
+The rate holds only if no token finds its lane's window used up. The
+compare stage therefore also tests the group of four decoded IDs that
+stands behind the window. A token that finds no window ID at or above the
+candidate takes the group's first such ID, and the group moves into the
+window. When the compare stage tested the window alone, one round in five
+was lost to the refill, and the workload run on that RTL gave 400.
 
 The wires between the lanes and the spine carry repeaters only, never a
 register. A ninth register would make the loop nine cycles long, and four
 slots would then complete 4 rounds in 9 cycles, 444 per 1,000. Each of the
 two wire stages has the top side of the lane's port budget, 577.7 ps (see
-`Port budgets`_). The testbench must check by assertion that every lane
-answers four cycles after a candidate and that a slot's token returns after
-eight.
+`Port budgets`_). An assertion in the candidate tree checks in every bench
+run that each lane answers a token four cycles after it. No assertion
+checks the eight-cycle return of a slot's token itself. The rate figure
+shows it.
 
 Union merge network
 -------------------
@@ -269,18 +295,57 @@ Union merge network
 The merge network is a tree of two-way merge units in the style of FLiMS.
 Four leaf units each merge two lane streams into 2 IDs a cycle, two middle
 units merge those into 4 IDs a cycle, and the root merges into 8 IDs a
-cycle. A unit with an output of w IDs a cycle holds each input in w banked
-FIFOs and compares bank i of one input with bank w-1-i of the other. Its only
-loop is that 33-bit compare and select. The bitonic stages after it are
-feed-forward and pipelined, and the root ends in an eight-input bitonic merge
-network. Keys are 33 bits, the end flag above the ID, so the end item sorts
-above every ID.
+cycle. A unit with an output of w IDs a cycle keeps one head register per
+bank on each input, w heads in all, and compares head i of one input with
+head w-1-i of the other. Its only loop is that 33-bit compare and select.
+The bitonic stages after it are feed-forward and pipelined, and the root
+ends in an eight-input bitonic merge network. Keys are 33 bits, the end flag
+above the ID, so the end item sorts above every ID.
+
+Behind the heads, each input has short tail queues that two banks share.
+Keys for banks j and j+w/2 alternate, so one queue holds them in order and
+its front key refills the older head. The tail of each level follows from
+how that level judges space:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Keys behind each input's heads
+     - Reason
+   * - Leaf
+     - Three
+     - The two heads and three tail keys hold exactly the lane's five stream
+       credits (``STRM_CREDITS``)
+   * - Middle
+     - One, in the second of its two queues
+     - A middle counts the keys that leave in the same cycle as free space,
+       so its first queue needs no tail
+   * - Root
+     - Two rows of four (``ROOT_ROWS`` = 2)
+     - The root judges space from its registers alone, so ``out_ready``
+       stops there and reaches no unit upstream
+
+One root row is enough for eight equal lanes. With unequal lane counts
+under its two inputs, for a union of fewer lanes than are built, the root
+then idles one cycle in four or eight. The second row keeps such a union at
+one ID a cycle for each of its lanes, for 264 more flops. The workload run
+measures only the eight-lane union.
 
 After the root, equal IDs are adjacent. A place whose ID equals the one
-before it is masked, and the comparison carries across beats through a
-register that holds the last ID sent. The leaves take the lane streams with
-four credits a lane (``STRM_CREDITS``), and every bank is sized to its credit
-loop and no deeper. The network's clock is gated while no union runs.
+before it is masked. Across beats, a one-bit flag records whether a beat
+that enters repeats the top ID of the beat still held in the output
+register. The network's clock is gated while no union runs, and it stays
+on until every stream credit has gone back to its lane.
+
+A lane spends a returned stream credit in the cycle it reaches the lane's
+input register. Five credits cover the loop from a lane's stream register
+to the leaf and back only without a counter stage in between. Each lane
+also queues two more decoded groups behind the union slot's group register.
+The decoder pauses for about ten cycles between two blocks, while the
+window and the group register hold only eight IDs, so without the queue the
+stream stalled at every block boundary. On the RTL before these two
+changes the workload run gave 6,284 IDs per 1,000 cycles.
 
 Eight lanes streaming one ID a cycle give 8 IDs a cycle, or 8,000 per 1,000
 cycles (``union_ids_per_kcycle``). The union reaches that rate only when all
@@ -298,43 +363,64 @@ At a width of 16, eight lanes need 8 x 16 = 128 bits of block words a cycle,
 half of the fill port's 256. A block of 128 IDs streams for 128 cycles, which
 is the time that the fetch of its successor has, so a fabric latency of up
 to about 100 cycles keeps the rate. On other lists the rate is lower and has
-no bound. The workload bench prints it on random lists beside the even-list
-figure.
+no bound.
+
+.. list-table:: Union rates from the workload run (``make parity-workload``, committed RTL)
+   :header-rows: 1
+
+   * - Figure
+     - Lists
+     - IDs per 1,000 cycles
+   * - ``union_ids_per_kcycle``
+     - Eight even, interleaved lists
+     - 8,000
+   * - ``union_random_ids_per_kcycle``
+     - Eight random lists
+     - 1,193
 
 Fill path
 ---------
 
 A fill beat passes through these registers on its way to a lane:
 
-#. the port skid, two beats of 263 bits (data, lane, slot, kind and last),
-#. the trunk register in the spine, which drives the west and east branches,
+#. the beat register at the port, 260 bits of data, slot, kind and last,
+   with the lane held one-hot, which drives the west and east branches and
+   every lane's fill input directly,
 #. the lane's fill input register,
 #. the lane's four-beat fill buffer (``FILL_CREDITS``).
 
-The top keeps a credit counter for each lane, which starts at four. A beat
-leaves the port skid only when its lane has a credit, and the lane returns a
-credit when it frees a buffer entry. A lane writes a block beat as two
+The top keeps a credit counter for each lane, which starts at four. The
+beat in the register goes to its lane in any cycle in which the lane has a
+credit, and the lane returns a credit when it frees a buffer entry.
+``fill_ready`` comes from a register. It is computed a cycle ahead from the
+counters as they will stand, and is set when the beat register will be
+empty or its beat's lane will have a credit. A new beat can therefore enter
+in the same cycle as the held one leaves. A lane writes a block beat as two
 buffer words over two cycles and a skip beat as four entries over four
 cycles. Fill writes take priority over the skip search on the single-port
 skip table.
 
 The lanes' four-beat buffers are the only per-lane queues. A beat for a lane
-with no credit waits at the head of the port skid, and the beats behind it
-wait too, even those for other lanes. The first plan had a queue for each
-lane in the distributor, so that a full lane held up no other lane. That
-queue was given up to keep the top within its 5,600 flops, since even two
-beats a lane would take 8 x 2 x 263 = 4,208 flops.
+with no credit waits in the beat register with ``fill_ready`` low, and the
+beats behind it wait at the port, even those for other lanes. The first
+plan had a queue for each lane in the distributor, so that a full lane held
+up no other lane. That queue was given up to keep the top within its 5,600
+flops, since even two beats a lane would take 8 x 2 x 263 = 4,208 flops.
+The port skid and the trunk register of the first plan went for the same
+reason (see `Flop budget`_). The beat register must now reach the fill
+inputs of the end lanes, about 262 um away, within the top side of the lane
+budget (577.7 ps), and the top placement must show that.
 
 A lane drains at most one block beat every two cycles or one skip beat every
-four. Its four credits cover its credit loop, about seven cycles from the
-top's counter to the returned credit, at that rate. The port therefore runs
-at one beat a cycle while the fabric interleaves answers for two or more
-lanes. It loses cycles when the fabric sends one lane's answer faster than
-the lane drains it. A 16-beat window answer sent back to back holds the port
-at one beat every four cycles for most of the 64 cycles that the lane needs
-to write it, and a block answer at one beat every two. A union at widths of 16 or less needs half the port's rate
-and absorbs such stalls. At a width of 32 it needs the whole port, and every
-stall lowers the union rate.
+four. Its four credits cover its credit loop, from the top's counter to the
+returned credit, at that rate. The port therefore runs at one beat a cycle
+while the fabric interleaves answers for two or more lanes. It loses cycles
+when the fabric sends one lane's answer faster than the lane drains it. A
+16-beat window answer sent back to back holds the port at one beat every
+four cycles for most of the 64 cycles that the lane needs to write it, and
+a block answer at one beat every two. A union at widths of 16 or less needs
+half the port's rate and absorbs such stalls. At a width of 32 it needs the
+whole port, and every stall lowers the union rate.
 
 Requests and outstanding counts
 -------------------------------
@@ -350,10 +436,15 @@ so lists longer than 64 blocks decode without a break.
 
 A lane has one request credit (``BREQ_CREDITS``). It sends a request as a
 one-cycle pulse and holds ``breq_data`` in its output register until the
-credit comes back. The request arbiter keeps one pending bit for each lane,
-grants round robin, copies the granted lane's request from the lane's pins
-into the port skid, and returns that lane's credit. The lane holds the data
-so that the top needs no copy of eight requests (see `Flop budget`_).
+credit comes back. The request arbiter keeps one pending bit for each lane
+and grants round robin. At the grant it reads the request from the granted
+lane's held output register into the request skid and returns that lane's
+credit. The skid stores the 38 bits in use (lane, slot, kind, offset and
+beat count), two entries deep, and drives the reserved bits of
+``breq_data`` as 0. The lane holds the data so that the top needs no copy
+of eight requests (see `Flop budget`_). Two assertions in the arbiter check
+in every bench run that a lane sends only with its credit back and holds
+its pins while it waits.
 
 Each lane counts the requests of each slot that are still unanswered. The
 count rises when a request leaves the lane and falls at a beat with
@@ -453,7 +544,9 @@ synchronizer asserts at once and releases after two clock edges, and in
 logic and, through one lane reset register a lane, each lane's ``rst_n``
 port. Every other register uses a synchronous reset, because the ASAP7 scan
 flop has no asynchronous one. Data registers that a valid bit qualifies have
-no reset. Every valid and ready output of the core is gated by the
+no reset, except the head registers of the result and request skids. Those
+drive ports and are cleared in reset, so that every output is known while
+its valid is low. Every valid and ready output of the core is gated by the
 synchronizer's output, so it falls as soon as ``rst_n`` falls.
 
 The minimum lengths in :doc:`interface` are derived as follows.
@@ -486,8 +579,16 @@ A reset of ``rst_n`` alone clears the slots, the lanes, the queues, the BIST
 controller and its fail bits, and the core side of the ring handshake.
 Queries in progress are lost and return no ``res_last``. The ring node goes
 on forwarding frames, answers ``ID`` as usual and answers every core
-register with Error until it sees the core out of reset. A reset of
-``ring_rst_n`` alone clears the ring node and its synchronizers. The core
+register with Error until it sees the core out of reset. It sees the core
+reset through its own two-flop synchronizer on ``ring_clk``, so the Error
+window starts a few ``ring_clk`` edges after ``rst_n`` falls and ends a few
+edges after it rises. :doc:`interface` gives the window's edges, and the
+host repeats an access that answers Error.
+
+A reset of ``ring_rst_n`` alone clears the ring node and its synchronizers.
+The node's reset synchronizer releases it at the second ``ring_clk`` edge
+after ``ring_rst_n`` rises, so the first header it takes is the one sampled
+at the third edge. The core
 side sees the request fall and completes the handshake without starting a
 new access. An access that the core had already taken completes, and only
 its answer is lost with the frame. Queries, fills, requests and a BIST run
@@ -607,7 +708,9 @@ one engine a read takes about nine ``ring_clk`` cycles, most of them in the
 two synchronizers of the handshake. With sixteen engines the host must wait
 for each frame to come round the ring, 18 ``ring_clk`` cycles, before it
 knows the answer. Both totals leave more than 2,500 cycles under the limit.
-The mbist bench prints the measured count as ``bist_cycles``.
+The mbist run measures ``bist_cycles`` at 3,171 for one engine on the ring.
+The mbist_buffer and mbist_skip runs plant a stuck bit in one buffer half
+and in one skip table and find exactly that fail bit set.
 
 Scan
 ----
@@ -629,171 +732,229 @@ their pins, and every clock gate is open. ``scan_en`` gets a buffer tree of
 its own. With ``LANES`` below 8 the absent lanes' ``scan_in`` bits are
 unread and their ``scan_out`` bits are driven to 0.
 
+The lane's flow swaps and stitches its chains today. The top's flow keeps
+its flops plain until it has a stitch step of its own with the lockup
+latch, and until then the RTL drives ``scan_out[7:0]`` to 0.
+
 Flop budget
 -----------
 
 Eight chains of at most 700 flops bound each level at 5,600 scan flops. The
-top's units are counted from their widths.
+plan counted the top's units from their widths. The measured column counts
+the flops of the netlist of the run "top synthesis after the flop cuts"
+(``make synth-top``, lanes as black boxes) by the unit in their names.
 
-.. list-table:: Top flops
+.. list-table:: Top flops, planned and measured
    :header-rows: 1
 
    * - Unit
-     - Flops
-     - Basis
+     - Planned
+     - Measured
+     - Measured content
    * - Merge network
      - 3,300
-     - Leaf FIFOs at the stream credit depth (8 x 4 x 33 = 1,056), banked
-       FIFOs of the middle and root units, bitonic stages, output register
-   * - Result skid
-     - 534
-     - Two entries of 267 bits
-   * - Match queue and result arbiter
-     - 145
-     - Four entries of 35 bits (ID, slot, last), pointers
-   * - Fill path
-     - 789
-     - Port skid, 2 x 263, and trunk register, 263
-   * - Fill credits
+     - 3,385
+     - Heads and shared tail queues, the output beat register, credit
+       returns, control
+   * - Result arbiter, match queue and result skid
+     - 679
+     - 695
+     - Skid 2 x 267, queue of four matches, grant state
+   * - Fill distributor
+     - 813
+     - 294
+     - Beat register 260, one-hot lane 8, eight 3-bit credit counters,
+       ready and drop
+   * - Command buffer
      - 24
-     - Eight 3-bit counters
-   * - Query command skid
-     - 24
-     - Two entries of slot, operation, mask and valid. The reserved bits
-       are not stored.
+     - 25
+     - Two entries of 11 bits, valid and ready bits
    * - Request arbiter
      - 83
-     - Eight pending bits, port skid 2 x 36, round-robin pointer
-   * - Candidate loop
-     - 420
-     - ``tree_in`` 8 x 34, then ``tree_mid``, ``cand`` and ``cand_out``
-   * - Sequencer
-     - 80
-     - Four slot entries of about 16 bits, the command register to the
-       lanes, turn counter
-   * - BIST controller
+     - 103
+     - Request skid 2 x 38, pending bits, round-robin state, credits
+   * - Candidate tree and sequencer
+     - 500
+     - 713
+     - ``tree_in``, ``tree_mid``, ``cand`` (438), and in the sequencer
+       ``cand_out``, the held candidate of each slot and the slot table
+       (275)
+   * - BIST controller, bus register and fail bits
      - 52
-     - Address and element state, the bus register, 24 fail bits
+     - 70
+     - Controller 33, bus register 13, fail bits 24
    * - Ring node and core registers
      - 120
-     - About 80 on ``ring_clk``, 40 on ``clk``
+     - 123
+     - 70 on ``ring_clk``, 53 on ``clk``
    * - Lane reset registers
      - 8
+     - 8
      - One a lane
+   * - Reset synchronizers, merge clock flag
+     - 0
+     - 5
+     - Four synchronizer flops, outside the chains, and one flag
    * - Total
      - 5,579
-     - In eight chains of at most 698
+     - 5,421
+     - 179 under 5,600, at most 678 a chain
 
-The total is 21 under the bound. That is less than the error of these
-estimates, so the count from the first synthesis decides. Two choices above
-are needed to reach it, and both keep to :doc:`interface`. The query command
-skid stores only the 11 bits that the engine uses, and the lanes hold their
-request data so that the request arbiter keeps a pending bit a lane instead
-of eight 33-bit copies. With 64-bit command entries and eight copies, the
-top would need about 5,940 flops. The RTL must not register a reserved or
-constant bit at all, rather than leave it to synthesis to remove. If the
-first synthesis counts more than 5,600, the trunk register (263 flops) goes
-first, provided that the top placement shows the port skid driving the end
-lanes' fill inputs within the 577.7 ps top-side budget. That change alters
-the fill path, and its design review comes first.
+The first synthesis of the top counted 6,928 flops (run record "Top first
+synthesis"). Three changes brought the count down, and each keeps to
+:doc:`interface`:
 
-The lane is planned at 5,200 flops, 650 a chain, which leaves 50 a chain
-under the limit. Its largest known groups are the port registers (about
-440, of which 261 are the fill input), the four-beat fill buffer
-(4 x 261 = 1,044) and the three capture registers (192). The decoder, the
-skip search, the request state and the slot state share the rest.
+* The fill port keeps one beat register that drives the lanes, in place of
+  the two-entry port skid and the trunk register (789 flops planned).
+* The request arbiter reads the request from the lane's held output
+  register at the grant, so it keeps a pending bit a lane and a request
+  skid of the 38 bits in use.
+* The merge network keeps heads per bank with shared tail queues, and went
+  from 4,056 to 3,385 flops.
 
-.. list-table:: Cell plan
+The result port keeps its two-entry skid (534 flops). A synthesis trial of
+the top with a single result register missed by 212.7 ps on the path from
+``res_ready`` through the merge network's ready chain. With the skid,
+``res_ready`` ends at a register. The RTL registers no reserved or constant
+bit, rather than leave it to synthesis to remove.
+
+The lane was planned at 5,200 flops, 650 a chain. The run "lane synthesis
+after the throughput fix" (``make synth-lane``) counts 4,639, which gives
+eight chains of at most 580. The flops added by that fix over the first
+synthesis (4,367) are the two queued groups of the union stream (268) and
+the compare stage's four hit bits for the group register.
+
+.. list-table:: Cells, planned and measured at synthesis
    :header-rows: 1
 
    * - Level
-     - Flops
-     - Other cells
-     - Cells
-   * - Lane
-     - 5,200
-     - 16,800
+     - Planned cells
+     - Measured cells
+     - Measured flops
+     - Limit
+   * - Lane (lane synthesis after the throughput fix)
      - 22,000
-   * - Top
-     - 5,600 at most
-     - about 8,400
+     - 21,316, the three macros included
+     - 4,639
+     - 44,000 cells
+   * - Top (top synthesis after the flop cuts)
      - 14,000
+     - 27,505, the eight lane boxes included
+     - 5,421
+     - 28,000 cells
    * - Engine, ``LANES`` = 8
-     -
-     -
      - 190,000
+     - about 198,000
+     -
+     -
+
+The top has about 22,000 cells besides its flops, far above the 8,400 of
+the plan, and its 27,505 cells stand 495 under its limit.
 
 Floorplan
 ---------
 
-The strip is about 3.6:1, with its long edges north and south, and is held
-between neighbors whose outlines are fixed. The lanes stand in one row,
+The strip stands with its long edges north and south and is held between
+neighbors whose outlines are fixed. The lanes stand in one row,
 ``u_lane0`` to ``u_lane3`` west of a central spine and ``u_lane4`` to
 ``u_lane7`` east of it. The east four are mirrored about the y axis. The
-first estimate below will be replaced by the outline that follows from the
-first synthesis.
+layout flow sizes the strip from the lane's LEF. Widths are rounded to
+whole sites of 0.054 um and heights to rows of 0.27 um, and x is given to
+0.1 um.
 
-.. list-table:: First floorplan (x from the west edge, y from 2 to 155 um)
+.. list-table:: Floorplan (x from the west edge, core from y = 1.9 to 154.7 um)
    :header-rows: 1
 
    * - Region
-     - Width x height (um)
+     - Width (um)
      - x (um)
    * - West-end region
-     - 10 x 153
-     - 0 to 10
+     - 5
+     - 0 to 5.0
    * - ``u_lane0`` to ``u_lane3``
-     - 54 x 153 each, 10 um channels between
-     - 10, 74, 138 and 202
+     - 59.40 each, 8 um channels between
+     - 5.0, 72.4, 139.8 and 207.2
    * - Gap, spine, gap
-     - 10, 40 and 10 x 153
-     - 256 to 316 (spine 266 to 306)
+     - 10, 40 and 10
+     - 266.6 to 326.6 (spine 276.6 to 316.6)
    * - ``u_lane4`` to ``u_lane7``, mirrored
-     - 54 x 153 each, 10 um channels between
-     - 316, 380, 444 and 508
-   * - Margin
-     - 2
-     - 562 to 564
+     - 59.40 each, 8 um channels between
+     - 326.6, 394.0, 461.4 and 528.8
+   * - Room for pin alignment, margin
+     - 0.4 and 2
+     - 588.2 to 590.6
    * - Strip
-     - 564 x 157, ratio 3.59
+     - 590.6 x 156.6, ratio 3.77
      -
 
-The strip sums to 10 + 8 x 54 + 6 x 10 + 2 x 10 + 40 + 2 = 564 um, and
-153 + 2 x 2 = 157 um. The channels, 10 um wide, stay within the 12 um limit.
-The centres of the end lanes lie 249 um from the centre of the spine.
+The strip sums to 5 + 8 x 59.40 + 6 x 8 + 2 x 10 + 40 + 0.4 + 2 =
+590.6 um. The height is the lane's 152.82 um with a margin of 1.89 um
+(seven rows) north and south. The flow moves each lane east by up to one
+M5 track to put its pins on the tracks, and the 0.4 um at the east end is
+room for the eight moves. The channels, 8 um wide, stay within the 12 um
+limit. The ratio stays within the 3.4 to 3.8 that the top's floorplan check
+allows, with about 4.5 um of strip to spare, so each lane can widen by at
+most ten more sites. The centres of the end lanes lie about 262 um from the
+centre of the spine.
 
-The lane area follows from its cells at 54% utilization (standard cells and
-macros over the lane's area):
+The first plan gave the west-end region and the channels 10 um each. They
+are 5 and 8 um now, because the lane grew and the strip must stay within
+the ratio of 3.8. They hold only the ring node, the buffers of the test pins
+and repeaters.
 
-.. list-table::
+The lane's core is 1,080 sites by 562 rows (58.32 x 151.74 um) inside a
+0.54 um margin, so the lane is 59.40 x 152.82 um. The run record "Lane
+first synthesis" set the first outline at 1,005 sites from 54% utilization
+(standard cells, their scan swap and the macros over the core). The same
+count on the lane synthesis after the throughput fix overfilled that core,
+and the core was widened:
+
+.. list-table:: Lane utilization at synthesis
    :header-rows: 1
 
-   * - Item
-     - Area (um2)
-   * - 5,200 scan flops at 0.3645 um2 (``SDFHx1``, 1.35 x 0.27)
-     - 1,895
-   * - 16,800 other cells at about 0.07 um2
-     - 1,176
-   * - Skip table, 16.72 x 42.00
-     - 702
-   * - Two buffer halves, 2 x 8.36 x 33.60
-     - 562
+   * - Item (um2)
+     - First synthesis, 1,005 sites
+     - After the throughput fix, 1,005 sites
+     - After the throughput fix, 1,080 sites
+   * - Standard cells of the netlist
+     - 2,862.3
+     - 3,144.5
+     - 3,144.5
+   * - Scan swap at 0.0729 um2 a flop
+     - 318.4
+     - 338.2
+     - 338.2
+   * - Skip table and two buffer halves
+     - 1,264.0
+     - 1,264.0
+     - 1,264.0
    * - Cells and macros
-     - 4,335
-   * - Lane area at 54%
-     - 8,028
+     - 4,444.7
+     - 4,746.7
+     - 4,746.7
+   * - Core
+     - 8,234.9
+     - 8,234.9
+     - 8,849.5
+   * - Share of the core
+     - 54.0%
+     - 57.6%
+     - 53.6%
 
-The planned 54 x 153 um (8,262 um2) gives 52.5% on this estimate. The first
-synthesis gives the cell area, and the outline is then set to 54%.
+Placement adds port and repair buffers to these figures. The lane's
+floorplan check allows 54 +- 2.5%, and the placed figures are in
+``runs/``.
 
 The spine holds the candidate tree, the merge network, the sequencer, the
 fill distributor, the request arbiter, the BIST controller and the port
-registers of the north and south interfaces. The top's 5,600 flops and about
-8,400 other cells take about 2,630 um2, 43% of the spine's 6,120 um2, before
-the clock tree and repair, which add 8 to 24% of cell area on ASAP7. The
-west-end region holds the ring node, the buffers of the test pins and the
-top's scan-in repeaters. The channels hold the repeaters of the wires that
-run over the lanes.
+registers of the north and south interfaces. The top's cells take
+3,791.5 um2 at synthesis (top synthesis after the flop cuts), and about
+4,190 um2 once the scan swap is counted. That is 68% of the spine's
+6,115 um2, against 43% in the first plan, before the clock tree and repair,
+which add 8 to 24% of cell area on ASAP7. The west-end region holds the
+ring node, the buffers of the test pins and the top's scan-in repeaters.
+The channels hold the repeaters of the wires that run over the lanes. The
+placed use of each area is in ``runs/``.
 
 In each lane the three macros stand in one column on the lane's outer side,
 109.2 um tall (42.00 + 2 x 33.60) and 16.72 um wide. In the lane's own
@@ -808,16 +969,17 @@ only, so a mirrored lane connects like an upright one.
 The lanes route on M1 to M5. The top routes signals up to M7, and a head or
 candidate wire to an end lane crosses up to four lanes and four channels on
 M6 and M7. About 1,000 top wires cross the cut beside the spine: heads,
-streams and requests of four lanes, the fill trunk, the candidate, command
-and BIST buses, and the scan chains. M6 has about 2,390 tracks over the
+streams and requests of four lanes, the fill beat bus, the candidate,
+command and BIST buses, and the scan chains. M6 has about 2,390 tracks over the
 153 um height at its 64 nm pitch, so the cut takes about 42% of them.
 
 Power grid and IR drop
 ----------------------
 
 The lanes build their grid up to straps on M5. The top builds its grid on M8
-and M9, and its M8 straps cross every lane at a pitch of 20 um or less,
-dropping through M7 and M6 onto each M5 strap they cross. The static drop
+and M9, and its M8 straps cross every lane at a pitch of 10.8 um, within
+the bound of 20 um, dropping through M7 and M6 onto each M5 strap they
+cross. The static drop
 limit of 2% is shared between the levels, because their drops add. A lane
 gets 0.5% and the top 1.5%, which is 3.5 mV and 10.5 mV of the 0.7 V TT
 supply. The lane's drop is analysed with its supplies fed only at the points
@@ -828,7 +990,8 @@ buffer half at 3 mW, 10 mW a lane.
 The design review's hand estimate (:doc:`design_review`) shows why the
 pitch matters. With landings 40 um apart, the middle of a lane strap that
 feeds a 4 mW macro sat about 1.9% low, a drop that neither level's own
-analysis would see, and with 20 um about 0.5%.
+analysis would see, and with 20 um about 0.5%. No IR drop analysis of
+either level has been run yet.
 
 Cells and threshold voltage
 ---------------------------
@@ -842,33 +1005,44 @@ Checks outside sign-off
 The sign-off command measures timing, the ports, power and IR drop at each
 level, and the bench figures ``union_ids_per_kcycle``,
 ``rounds_per_kcycle`` and ``bist_cycles`` against their goals. The project's
-own scripts cover the rest.
+own checks cover the rest. Each must report its figure and fail when its
+input or report is missing.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Covered by
-   * - Lane utilization 54%, channels 12 um at most, strip ratio about 3.6:1
-     - The floorplan check
-   * - Macro column and orientation, keep-outs, pin sides, routing layers,
-       landing pitch 20 um or less
-     - The floorplan check
-   * - SLVT at most 28% of cells, LVT otherwise
-     - The cell mix check
-   * - Eight chains of at most 700 flops at each level, lockup latch at the
+     - State
+   * - Lane utilization 54%, macro column and orientation, keep-outs, pin
+       sides, routing layers, eight chains of at most 700 flops
+     - The lane's floorplan check (``make check-floorplan-lane``)
+     - Passed on the lane placement of the earlier synthesis (run record
+       "Lane placement"). The current lane is being placed.
+   * - Channels 12 um at most, strip ratio 3.6 +- 0.2, lane orientation,
+       pin edges, landing pitch 20 um or less, supply layers
+     - The top's floorplan check (``make check-floorplan-top``)
+     - Fails on its bad case (``make check-floorplan-top-bad``). The top is
+       being placed.
+   * - Eight chains of at most 700 flops at the top, lockup latch at the
        clock change
-     - The chain check
-   * - One mux level on macro inputs, none on read data
-     - The memory path check
-   * - Capture register within 15 um of the read pins
-     - The memory path check
+     - A chain check of the top
+     - Not written, because the top's chains are not stitched yet
+   * - SLVT at most 28% of cells, LVT otherwise
+     - The share that synthesis and placement report
+     - Reported in the run records. No separate check is written.
+   * - One mux level on macro inputs, none on read data, capture register
+       within 15 um of the read pins
+     - A memory path check
+     - Not written
    * - Timing across both levels in every mode, lane budgets against the top
-     - The flat timing script
+     - A flat timing script
+     - Not written
    * - A shift through every chain
-     - The scan shift simulation
-   * - No control output unknown after reset, in four states
-     - The reset simulation
-
-None of these scripts has been run on this design yet. Each must report its
-figure and fail when its input or report is missing.
+     - A scan shift simulation
+     - Not written
+   * - No control output unknown after reset
+     - Every bench run and ``make lanes6`` check the control outputs for X
+       and Z after each reset
+     - Passed in all nine runs and ``make lanes6`` in the simulator. The
+       parity build is two-state, so there the check cannot fail.
