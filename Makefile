@@ -29,6 +29,7 @@ PYTHON ?= python3
 include tools/tools.mk
 -include tb/tb.mk
 include flow/rila_pli/rila_pli.mk
+include scripts/checks.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
         check-floorplan-lane check-floorplan-bad check-place-bad clean
@@ -148,4 +149,10 @@ ci:
 	  "eq-lane=$(MAKE) --no-print-directory eq-lane" \
 	  "views-lane=$(MAKE) --no-print-directory views-lane" \
 	  "early-lane=$(MAKE) --no-print-directory early-lane" \
+	  "check-vt-lane=$(MAKE) --no-print-directory check-vt-lane" \
+	  "check-vt-top=$(MAKE) --no-print-directory check-vt-top" \
+	  "check-vt-bad=$(MAKE) --no-print-directory check-vt-bad" \
+	  "scan-shift-lane=$(MAKE) --no-print-directory scan-shift-lane" \
+	  "scan-shift-bad=$(MAKE) --no-print-directory scan-shift-bad" \
+	  "check-memory-paths-bad=$(MAKE) --no-print-directory check-memory-paths-bad" \
 	  "early-top=$(MAKE) --no-print-directory early-top"
