@@ -56,18 +56,40 @@ proc report_stage {reports name} {
 
 # Checks that end a stage
 # Each returns the number of faults and prints them. The caller stops on any.
-proc check_constraints {reports name} {
+# open_pins names endpoints that are left unconstrained on purpose, such as the SI pins of
+# chains not yet stitched. Each is counted and printed, and any other pin under the warning
+# still makes it a fault.
+proc check_constraints {reports name {open_pins {}}} {
   set file $reports/$name.check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $file
-  set faults 0
+  set warnings {}
   set channel [open $file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^Warning: (.*)} $line -> text]} {
       puts "check: constraints: $text"
-      incr faults
+      lappend warnings [list 0 0]
+    } elseif {[llength $warnings] && [regexp {^\s+(\S+)$} $line -> pin]} {
+      lassign [lindex $warnings end] listed open
+      incr listed
+      if {$open_pins ne {} && [string match $open_pins $pin]} {
+        incr open
+      }
+      lset warnings end [list $listed $open]
     }
   }
   close $channel
+  set faults 0
+  set left_open 0
+  foreach warning $warnings {
+    lassign $warning listed open
+    incr left_open $open
+    if {$listed == 0 || $listed > $open} {
+      incr faults
+    }
+  }
+  if {$left_open} {
+    puts "check: constraints: $left_open endpoints left open on purpose ($open_pins), not counted"
+  }
   puts "check: constraints: $faults warnings of check_setup"
   return $faults
 }

@@ -3,7 +3,10 @@ Runs
 
 Slack is at the slow corner with 5% derates and 27 ps of setup uncertainty,
 in the ``func`` mode. Placed runs have ideal clocks and estimated wires.
-Overflow and DRC are not measured before routing.
+DRC is not measured before routing. Overflow is that of the global route
+that ``place-top`` runs as a congestion estimate, after its repair passes.
+The area of a lane run is the design area (cells, taps and macros), and that
+of a top placement is the cell and tap area outside the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +75,65 @@ Overflow and DRC are not measured before routing.
      - n/a
      - n/a
      - 4,346.8
+   * - Lane synthesis, final RTL
+     - Synthesis
+     - -25.5
+     - -325.2
+     - not timed
+     - n/a
+     - n/a
+     - 4,382.8
+   * - Top synthesis, final RTL
+     - Synthesis
+     - -29.8
+     - -3,294.8
+     - not timed
+     - n/a
+     - n/a
+     - 3,791.5
+   * - Lane placement, final RTL, 1,005 sites
+     - Detailed placement
+     - +19.0
+     - 0
+     - +4.2
+     - not run
+     - not run
+     - 4,949
+   * - Lane placement, final RTL, 1,080 sites
+     - Detailed placement
+     - +50.2
+     - 0
+     - +6.4
+     - not run
+     - not run
+     - 4,955
+   * - Top placement, earlier RTL, first flow
+     - Detailed placement
+     - -241.3
+     - -116,278.0
+     - +18.9
+     - 0
+     - not run
+     - 6,254.5
+   * - Top placement, final RTL, first flow
+     - Detailed placement
+     - -163.2
+     - -30,089.9
+     - +20.1
+     - 0
+     - not run
+     - 6,071.9
+   * - Top placement, final RTL, spine region and setup repair
+     - Detailed placement
+     - +40.9
+     - 0
+     - +31.3
+     - 0
+     - not run
+     - 7,136.7
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
-first synthesis" describe these runs.
+first synthesis" describe the earlier runs, and "Lane placement on the final
+RTL" and "Top placement" the later ones. The two top runs on the final RTL
+use the same floorplan, and only the last has scan flops in.

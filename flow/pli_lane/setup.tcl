@@ -13,10 +13,11 @@ set mode [flow_setting SIGNOFF_MODE func]
 set synth_netlist [flow_setting SYNTH_NETLIST $results/pli_lane.synth.v]
 
 # Outline
-# 562 rows of 0.27 um keep the lane within its 153 um slot of the strip. 1,005 sites hold the
-# first synthesis's cells, their scan flops and the macros at 54% of the core.
+# 562 rows of 0.27 um keep the lane within its 153 um slot of the strip. 1,080 sites hold the
+# placed cells of the current RTL and the macros at about 55.5% of the core. At 54% the strip
+# would pass its 3.8 ratio, so the lane takes the upper part of its utilization band.
 set core_rows 562
-set core_sites [flow_setting LANE_CORE_SITES 1005]
+set core_sites [flow_setting LANE_CORE_SITES 1080]
 set core_margin 0.54
 set utilization_target 0.54
 

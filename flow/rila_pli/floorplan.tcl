@@ -110,6 +110,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
+# Swap in the scan flops
+# The chains are not stitched yet, so every SI pin stays open. The swap is made now so that
+# placement times the scan flops' setup and drive.
+swap_scan_flops scan_en
+global_connect
+
 # Checks for CI
 set faults 0
 incr faults [check_macros]

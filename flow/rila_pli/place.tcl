@@ -15,19 +15,96 @@ read_constraints $sdc $mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Find the spine's rows
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($lane_halo * $units)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set index [lane_index [$inst getName]]
+  if {$index == [lindex $west_lanes end]} {
+    set spine_left [expr {[[$inst getBBox] xMax] + $halo}]
+  }
+  if {$index == [lindex $east_lanes 0]} {
+    set spine_right [expr {[[$inst getBBox] xMin] - $halo}]
+  }
+}
+
+# Hold the top's logic in the spine
+# The netlist is flat, so the held cells are the registers and the logic cones that feed them,
+# up to the next register, lane or port. Left free, the placer pulls the merge network's leaf
+# units and the candidate tree's input registers toward their lanes into the channels, and the
+# paths between the units then run out and back across the spine. The placer keeps the other
+# cells out of the region, so every register but the ring node's is held.
+set spine_region [odb::dbRegion_create $block spine_logic]
+odb::dbBox_create $spine_region $spine_left [$core yMin] $spine_right [$core yMax]
+$spine_region setRegionType INCLUSIVE
+set cone {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set west 0
+  foreach pattern $west_groups {
+    if {[string match $pattern $name]} {
+      set west 1
+    }
+  }
+  if {!$west} {
+    lappend cone $inst
+  }
+}
+set held 0
+while {[llength $cone]} {
+  set inst [lindex $cone end]
+  set cone [lrange $cone 0 end-1]
+  if {[$inst getRegion] ne "NULL"} continue
+  $spine_region addInst $inst
+  incr held
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$source getRegion] ne "NULL"} continue
+      lappend cone $source
+    }
+  }
+}
+puts "place: $held cells held in the spine, x [format %.3f [expr {$spine_left / double($units)}]] to [format %.3f [expr {$spine_right / double($units)}]] um"
+
 # Place the top's cells around the fixed lanes
 global_placement -timing_driven -density $place_density
 
-# Stitch the top's scan chains
+# Release the spine
+# The placer keeps every cell outside the region out of its box, and so does the legalizer.
+# Port buffers and repair buffers are not members, so the region goes before they are added.
+foreach inst [$spine_region getRegionInsts] {
+  $spine_region removeInst $inst
+}
+odb::dbRegion_destroy $spine_region
+file mkdir $results/steps
+write_db $results/steps/global_placed.odb
+
+# Leave the top's scan chains open
 # The top's eight chains pass from ring_clk to clk flops through lockup latches, which the lane's
-# procedures in scan.tcl do not insert. The flops are swapped after the floorplan and stitched
-# here once the top has a procedure of its own. Until then its flops stay plain.
-puts "place: top scan chains not inserted"
+# procedures in scan.tcl do not insert. The scan flops are in since the floorplan, and their SI
+# pins stay open until the top has a stitch procedure of its own.
+puts "place: top scan chains not stitched"
 
 # Buffer the ports and repair slew and load
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+
+# Repair setup, leaving hold for the clock tree
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+write_db $results/steps/setup_repaired.odb
 
 # Legalize
 detailed_placement
@@ -42,9 +119,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Report the use of each standard-cell area
 # An area runs the full height of the core between two lanes, or between a lane and the core's
 # edge. Use counts cell area over the row area left inside it.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -107,7 +181,7 @@ puts "place: worst setup slack after global route [format %.1f [sta::worst_slack
 
 # Checks for CI
 set faults 0
-incr faults [check_constraints $reports placed]
+incr faults [check_constraints $reports placed $open_scan_pins]
 incr faults [check_macros]
 incr faults [check_supplies $reports placed]
 

@@ -2,6 +2,7 @@
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common.tcl
+source $flow_dir/scan.tcl
 
 set block_name rila_pli
 set results [flow_setting RESULTS build/rila_pli]
@@ -33,9 +34,12 @@ proc lane_index {name} {
 # The lane's width and height come from its LEF. The core is as tall as the lane, rounded up
 # to whole rows, so standard cells sit only in the west-end region, the channels and the spine.
 # The west-end region reaches the die's edge, and the other three edges keep a margin.
+# The west-end region and the channels are 5 and 8 um rather than 10, because the lane grew to
+# 59.4 um and the strip must stay within a ratio of 3.8. With the top's registers held in the
+# spine they hold only the ring node, the test-pin buffers and repeaters.
 set strip_margin 2.0
-set west_region 10.0
-set channel 10.0
+set west_region 5.0
+set channel 8.0
 set spine_gap 10.0
 set spine 40.0
 set lane_halo 1.08
@@ -90,7 +94,18 @@ set top_cut_pitch 0.114
 set tap_distance 25
 
 # Placement
+# Every register but those of the ring node and its reset synchronizer, and the logic that
+# feeds them, is held in the spine. The ring node stays by its pins on the west edge.
 set place_density [flow_setting PLACE_DENSITY 0.60]
+set west_groups {u_ring_node.* u_ring_rst.*}
+
+# Setup repair aims at zero slack. A 20 ps margin gained about 28 ps at placement but took the
+# SLVT share to 33.6%, over the 28% that a level may hold.
+set setup_margin 0
+
+# Scan
+# The top's chains are not stitched, so the SI pins of its scan flops are left unconstrained.
+set open_scan_pins */SI
 
 # Clock tree
 # The clk trunk runs from the south pin over the lanes on M6 and M7, so its wires are priced there.

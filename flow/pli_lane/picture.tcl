@@ -1,0 +1,18 @@
+# Lane layout picture
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage [flow_setting PICTURE_STAGE pli_lane.placed]
+set picture [flow_setting PICTURE $results/$stage.png]
+
+# Read the stage as DEF
+read_layout_views
+read_def $results/$stage.def
+
+# Draw cells and macros
+set options {}
+foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Misc/Instances/Pins} {
+  lappend options -display_option [list $control false]
+}
+save_image -width 500 {*}$options $picture
+puts "picture: wrote $picture"
