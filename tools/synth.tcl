@@ -58,5 +58,6 @@ report_results
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
-write_netlist $out/$top.synth.v
+# Kept modules are written flat, with their paths in the cell names, for the layout and checks
+write_netlist -flat -paths $out/$top.synth.v
 puts "synth: wrote $out/$top.synth.v"
