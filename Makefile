@@ -154,5 +154,7 @@ ci:
 	  "check-vt-bad=$(MAKE) --no-print-directory check-vt-bad" \
 	  "scan-shift-lane=$(MAKE) --no-print-directory scan-shift-lane" \
 	  "scan-shift-bad=$(MAKE) --no-print-directory scan-shift-bad" \
+	  "check-memory-paths=$(MAKE) --no-print-directory check-memory-paths" \
 	  "check-memory-paths-bad=$(MAKE) --no-print-directory check-memory-paths-bad" \
+	  "check-memory-paths-bad-bist=$(MAKE) --no-print-directory check-memory-paths-bad-bist" \
 	  "early-top=$(MAKE) --no-print-directory early-top"

@@ -1,5 +1,8 @@
 // Skip-table memory, 256 x 64 single port
 
+// Synthesis keeps this module whole, so the BIST select stays one mux level in front of the macro
+// and is not merged into the functional logic.
+(* keep_hierarchy *)
 module pli_sram_sp256x64 (
   input  logic        clk,
   input  logic        mbist_en,

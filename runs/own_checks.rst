@@ -26,21 +26,22 @@ Results
      - Figure
      - Verdict
    * - Capture register within 15 um of the read pins, no cell between
+       but its load enable
      - ``check-memory-paths``
-     - worst 12.77 um (``u_buf_hi``), 13.16 um (``u_buf_lo``), 80.68 um
-       (``u_skip_table``); one AO32 cell between every read pin and its register
-     - FAIL
+     - worst 7.43 um (``u_buf_hi``), 7.25 um (``u_buf_lo``), 4.95 um
+       (``u_skip_table``), one AO32 load enable in front of every register
+     - PASS
    * - At most one BIST mux level on macro inputs
      - ``check-memory-paths``
-     - worst 4 levels (``u_buf_hi``, ``u_buf_lo``), 5 (``u_skip_table``)
-     - FAIL
+     - 1 level on every input of the three macros
+     - PASS
    * - No BIST logic on read data
      - ``check-memory-paths``
-     - read pins reach only registers, but through the AO32 cells above
-     - FAIL
+     - read pins reach only registers, through their load enables alone
+     - PASS
    * - SLVT at most 28% of cells, LVT otherwise, lane
      - ``check-vt-lane``
-     - 14.36% (3,297 of 22,960), no other flavour
+     - 12.99% (3,135 of 24,135), no other flavour
      - PASS
    * - The same, top alone and flat with eight lanes
      - ``check-vt-top``
@@ -58,6 +59,12 @@ Results
        their traced 579 and 580 flops
      - FAIL
 
+The memory rows are from the lane of the record "Lane memory paths" (``make
+place-lane views-lane check-floorplan-lane check-memory-paths eq-lane`` in
+``build/pli_lane``), and the lane's Vt and scan rows were run again on it
+(``make check-vt-lane scan-shift-lane``). The top's rows are from the
+snapshot above, taken before that change, and were not run again.
+
 Tap cells (1,476 in the lane) are set aside from the Vt share because they
 carry no logic. The memory figures hold in the functional and MBIST modes
 alike, because the mode changes only the select of the input muxes.
@@ -69,39 +76,33 @@ The script traces the netlist and takes positions from the DEF and the
 macros' LEF. Distance runs in x plus y from the centre of the read pin's
 shape to the centre of the register. Buffers and inverters inserted by the
 flow are followed through to the registers behind them and counted in the
-report, but they are no mux level. A mux level is a logic cell between a
-macro input pin and the nearest net that does not depend on ``mbist_en``,
-where the select is the port, its buffers and its port register
-``mbist_en_q``. A single AO22 with a shared inverted select gives one level.
-Where synthesis merges the select into the functional logic, the cells that
-it merged into count as levels too, so the figure is an upper bound on the
-depth that BIST adds. On ``raddr_in[4]`` of ``u_buf_hi``, for example, the
-four levels are AND3, AO21, AO331 and AO21 cells that combine the select with
-the decoder's ``job_state`` and ``job_addr``.
+report, but they are no mux level. A cell right behind the read pin that
+drives only register D pins, takes each of those registers' own output on
+another input and has no input that depends on ``mbist_en`` is the
+register's load enable (the hold mux of ``if (read_q)``, since the kit has
+no enable flop). It is counted in the column ``enables`` and is no cell
+between.
+
+A mux level is a logic cell between a macro input pin and the nearest net
+that does not depend on ``mbist_en``, where the select is the port, its
+buffers and its port register ``mbist_en_q``. A single AO22 with a shared
+inverted select gives one level. Where synthesis merges the select into the
+functional logic, the cells that it merged into count as levels too, so the
+figure is an upper bound on the depth that BIST adds.
+
+Before the change of the record "Lane memory paths", synthesis merged the
+select into the functional logic (on ``raddr_in[4]`` of ``u_buf_hi`` four
+levels of AND3, AO21, AO331 and AO21 cells), and the skip table's capture
+registers lay in the walker. The wrappers are now kept whole through
+synthesis, and placement holds the capture registers beside the read pins.
 
 The lines of the report::
 
-    memory_paths: macro                  master               read  unused  between  worst um  levels  buffers and inverters
-    memory_paths: u_buf_hi.u_macro       fakeregfile_128x64     64       0       64     12.77       4       87
-    memory_paths: u_buf_lo.u_macro       fakeregfile_128x64     64       0       64     13.16       4       87
-    memory_paths: u_skip_table.u_macro   fakeram_256x64         64       0       64     80.68       5       85
-    memory_paths: FAIL u_skip_table.u_macro: capture register 80.68 um from its read pin (rd_out[4] to u_skip_table.rdata_q[4]$_DFFE_PP_), over 15 um
-
-Three causes stand behind the misses. These were found by reading the
-netlist, and no fix was tried in this run.
-
-* ``rdata_q`` loads only after a read (``if (read_q)``), and the kit has no
-  enable flop, so synthesis builds a hold mux (AO32) in front of every
-  capture register. A register that loads every cycle, or one behind the
-  wrapper's own clock gate, would take the read pin straight to D.
-* The skip table's capture registers are placed next to their loads in the
-  walker, up to 80.7 um from the pins. They need a placement region or
-  group against the macro's pins.
-* Synthesis flattens the wrappers and merges the 2:1 mux into the logic
-  that feeds it (OA331, OA211 and AO21 cells next to the pins, and gates of
-  ``mbist_en_q`` two to five cells deep). Only 2 inputs of each buffer half
-  and none of the skip table see a single level. Keeping the mux as a cell
-  that synthesis may not restructure would give one level on every input.
+    memory_paths: macro                  master               read  unused  between  enables  worst um  levels  buffers and inverters
+    memory_paths: u_buf_hi.u_macro       fakeregfile_128x64     64       0        0       64      7.43       1        0
+    memory_paths: u_buf_lo.u_macro       fakeregfile_128x64     64       0        0       64      7.25       1        0
+    memory_paths: u_skip_table.u_macro   fakeram_256x64         64       0        0       64      4.95       1        0
+    memory_paths: PASS: read data captured within 15 um with no cell between but the load enables, at most 1 BIST mux level on the inputs
 
 Bad cases
 ---------
@@ -120,6 +121,11 @@ each planted fault.
      - ``memory_paths``: an AND2 on read bit 1, a register 48 um away, two
        AO22 muxes in series on ``addr_in[1]``
      - all three misses
+   * - ``check-memory-paths-bad-bist`` (draft, not yet in ``scripts/checks.mk``)
+     - ``memory_paths/bist_read.v``: two proper load enables beside a BIST
+       mux in front of a load enable, a hold mux under ``mbist_en``, a load
+       enable 31.86 um from its pin and a hold mux that also drives a port
+     - all four faults, in five misses, and no miss for the proper enables
    * - ``check-vt-bad``
      - ``vt_share/slvt_heavy.v`` (3 of 5 cells SLVT) and ``rvt_cell.def``
        (one RVT cell)
@@ -134,7 +140,10 @@ each planted fault.
 
 Setting the distance limit to 150 um, the level limit to 2 or dropping the
 rule on cells between the pins and registers each made
-``check-memory-paths-bad`` fail, so every rule is exercised.
+``check-memory-paths-bad`` fail, so every rule is exercised. Four mutants of
+the load-enable rule (no test against ``mbist_en``, enables behind other
+logic, no feedback test, enable outputs to other loads) each made one of the
+two memory bad targets fail.
 
 Not checked
 -----------

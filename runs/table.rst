@@ -107,6 +107,22 @@ of a top placement is the cell and tap area outside the lanes.
      - not run
      - not run
      - 4,955
+   * - Lane synthesis, wrappers kept whole
+     - Synthesis
+     - -32.6
+     - -1,597.7
+     - not timed
+     - n/a
+     - n/a
+     - 4,410.5
+   * - Lane placement, capture bands and wrappers kept whole
+     - Detailed placement
+     - +34.6
+     - 0
+     - +3.6
+     - not run
+     - not run
+     - 4,983
    * - Top placement, earlier RTL, first flow
      - Detailed placement
      - -241.3
@@ -136,4 +152,5 @@ Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
 first synthesis" describe the earlier runs, and "Lane placement on the final
 RTL" and "Top placement" the later ones. The two top runs on the final RTL
-use the same floorplan, and only the last has scan flops in.
+use the same floorplan, and only the last has scan flops in. The two runs
+with the wrappers kept whole are those of the record "Lane memory paths".

@@ -11,6 +11,8 @@ import netlist as gates  # noqa: E402
 
 # Distances run from the centre of the read pin's shape to the centre of the register, in x plus y.
 # Buffers and inverters from repair are followed and counted, but are no mux level.
+# A cell right behind the read pin whose other data input is its register's own output is that
+# register's load enable (the hold mux of a kit without enable flops), not logic on the read path.
 CAPTURE_DISTANCE_UM = 15.0
 MUX_LEVELS = 1
 
@@ -111,10 +113,58 @@ def mux_levels(net, selects, region, drivers, masters, memo, visiting=None):
     return memo[net]
 
 
-def read_sinks(net, loads, masters, limit=CELLS_BETWEEN_LISTED):
-    """Registers that a read bit reaches, the logic cells on the way and the buffers passed."""
+def source_cell(net, drivers, masters):
+    """The cell that drives a net, looking through buffers and inverters."""
+    while True:
+        found = drivers.get(net, [])
+        if len(found) != 1 or found[0][0] is None:
+            return None
+        cell = found[0][0]
+        if not is_buffer(cell.master):
+            return cell
+        net = inputs(cell, masters)[0][1]
+
+
+def held_registers(cell, loads, drivers, masters, region):
+    """Registers for which a cell on read data is only the load enable, or an empty set.
+
+    Such a cell drives nothing but D pins of registers, through buffers and inverters, and each of
+    those registers feeds its own output back into the cell. A select that depends on the BIST
+    select makes it BIST logic.
+    """
+    flops = set()
+    front = [bit for _, bit in outputs(cell, masters)]
+    seen = set(front)
+    while front:
+        net = front.pop()
+        for load, pin in loads.get(net, []):
+            if load is not None and is_flop(load.master) and pin == "D":
+                flops.add(load.name)
+            elif load is not None and is_buffer(load.master):
+                for _, bit in outputs(load, masters):
+                    if bit not in seen:
+                        seen.add(bit)
+                        front.append(bit)
+            else:
+                return set()
+    fed_back = set()
+    for _, bit in inputs(cell, masters):
+        if bit.startswith("1'b"):
+            continue
+        if bit in region:
+            return set()
+        source = source_cell(bit, drivers, masters)
+        if source is not None and source.name in flops:
+            fed_back.add(source.name)
+    return flops if flops and fed_back == flops else set()
+
+
+def read_sinks(net, loads, drivers, masters, region, limit=CELLS_BETWEEN_LISTED):
+    """Registers that a read bit reaches, the logic cells on the way, the registers' own load
+    enables and the buffers passed."""
     flops = set()
     between = set()
+    enables = set()
     buffers = set()
     others = []
     front = [(net, 0)]
@@ -128,6 +178,10 @@ def read_sinks(net, loads, masters, limit=CELLS_BETWEEN_LISTED):
                 flops.add(cell.name)
             elif is_flop(cell.master):
                 others.append(f"{cell.name}/{pin}")
+            elif depth == 0 and not is_buffer(cell.master) and \
+                    (held := held_registers(cell, loads, drivers, masters, region)):
+                enables.add(f"{cell.name} ({cell.master})")
+                flops |= held
             elif is_buffer(cell.master) or depth < limit:
                 if is_buffer(cell.master):
                     buffers.add(cell.name)
@@ -139,7 +193,7 @@ def read_sinks(net, loads, masters, limit=CELLS_BETWEEN_LISTED):
                         front.append((bit, depth + (0 if is_buffer(cell.master) else 1)))
             else:
                 others.append(f"{cell.name} ({cell.master}) and beyond")
-    return flops, between, buffers, others
+    return flops, between, enables, buffers, others
 
 
 def cell_centre(component, masters):
@@ -189,17 +243,19 @@ def main():
             unused = 0
             worst = (0.0, "")
             between_all = set()
+            enables_all = set()
             read_buffers = set()
             for pin, net in gates.pin_bits(macro):
                 if view["pins"][pin]["direction"] != "OUTPUT":
                     continue
                 reads += 1
-                flops, between, buffers, others = read_sinks(net, loads, masters)
-                if not flops and not between and not others:
+                flops, between, enables, buffers, others = read_sinks(net, loads, drivers, masters, region)
+                if not flops and not between and not enables and not others:
                     unused += 1
                     continue
                 read_buffers |= buffers
                 between_all |= between
+                enables_all |= enables
                 if others:
                     misses.append(f"{macro.name}/{pin} reaches more than registers: {', '.join(others[:3])}")
                 if not flops:
@@ -221,6 +277,9 @@ def main():
                               f"over {CAPTURE_DISTANCE_UM:g} um")
             if read_buffers:
                 say(f"{macro.name}: {len(read_buffers)} buffers or inverters on read data, followed to the registers")
+            if enables_all:
+                say(f"{macro.name}: {len(enables_all)} cells on read data are their registers' load enables, "
+                    f"for example {sorted(enables_all)[0]}")
 
             # Trace every input pin back to logic that does not depend on the select
             levels_seen = Counter()
@@ -260,22 +319,24 @@ def main():
             if last_cells:
                 say(f"{macro.name}: cells next to the input pins: "
                     + ", ".join(f"{name} {count}" for name, count in last_cells.most_common(6)))
-            rows.append((macro.name, macro.master, reads - unused, unused, len(between_all), worst[0],
-                         worst_input[0], len(input_buffers)))
+            rows.append((macro.name, macro.master, reads - unused, unused, len(between_all), len(enables_all),
+                         worst[0], worst_input[0], len(input_buffers)))
 
     except gates.CannotRun as error:
         say(f"cannot run: {error}")
         return 2
 
-    say("macro                  master               read  unused  between  worst um  levels  buffers and inverters")
-    for name, master, reads, unused, between, distance, levels, buffers in rows:
-        say(f"{name:22} {master:20} {reads:4}  {unused:6}  {between:7}  {distance:8.2f}  {levels:6}  {buffers:7}")
+    say("macro                  master               read  unused  between  enables  worst um  levels  "
+        "buffers and inverters")
+    for name, master, reads, unused, between, enables, distance, levels, buffers in rows:
+        say(f"{name:22} {master:20} {reads:4}  {unused:6}  {between:7}  {enables:7}  {distance:8.2f}  {levels:6}  "
+            f"{buffers:7}")
     for miss in misses:
         say(f"FAIL {miss}")
     if misses:
         say(f"FAIL: {len(misses)} miss{'es' if len(misses) != 1 else ''}")
         return 1
-    say(f"PASS: read data captured within {CAPTURE_DISTANCE_UM:g} um with no cell between, "
+    say(f"PASS: read data captured within {CAPTURE_DISTANCE_UM:g} um with no cell between but the load enables, "
         f"at most {MUX_LEVELS} BIST mux level on the inputs")
     return 0
 

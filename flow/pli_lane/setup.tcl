@@ -69,6 +69,13 @@ set tap_distance 25
 # Placement
 set place_density [flow_setting PLACE_DENSITY 0.70]
 
+# Capture registers beside the read pins
+# Each band holds eight bits level with their pins and is sized for its cells at 60% of its area,
+# so the placer can still order them by pin.
+set capture_wrappers {u_skip_table u_buf_lo u_buf_hi}
+set capture_band_bits 8
+set capture_fill 0.6
+
 # Scan
 set scan_chains 8
 set scan_longest 700
