@@ -41,8 +41,14 @@ The lines of ``build/pli_lane/synth_results.txt`` and
     cells 27505
     registers 5421
 
-Eight lanes come to 198,025 cells, 4.2% over the estimate, and seven would
-come to about 176,700, 7% under it, so ``LANES`` stays at 8. The top is
+The lane count was set at the first synthesis of both levels (records
+"Lane first synthesis" and "Top first synthesis"): 19,867 cells a lane and
+31,786 standard cells at the top gave 190,722 cells with ``LANES`` = 8,
+0.4% over the estimate, against about 170,900 with seven, so ``LANES`` is 8.
+Since then the lane has grown by its throughput fix and, after this run, by
+the wrappers that keep their hierarchy (22,399 cells, record "Lane memory
+paths"), and the top has shrunk by its flop cuts. Eight lanes now come to
+about 206,700 cells, 8.8% over the estimate. The top is
 twice its planned size because the union merge network alone holds about
 17,000 cells: its eight-input bitonic stages and the compare in every bank
 head are wider than the plan's estimate allowed for. Its 27,505 cells stay
