@@ -19,6 +19,7 @@ module fakeram_256x64 (
   integer       stuck_bit;
   integer       stuck_level;
   integer       position;
+  reg    [63:0] bridge_mask;
 
   // plant a stuck bit when the plusargs name this instance
   initial begin
@@ -26,12 +27,19 @@ module fakeram_256x64 (
     stuck_value = 64'h0;
     stuck_addr = 8'h0;
     stuck_all = 1'b1;
+    bridge_mask = 64'h0;
     instance_name = $sformatf("%m");
     if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
       for (position = 0; position + stuck_macro.len() <= instance_name.len(); position = position + 1) begin
         if (instance_name.substr(position, position + stuck_macro.len() - 1) == stuck_macro) begin
           stuck_mask = 64'h1 << stuck_bit;
         end
+      end
+      // A bridge ties the bit to the one below it, so a write keeps it only where both are 1. Solid data
+      // backgrounds never show it, and only a checkerboard of the right phase does.
+      if ($value$plusargs("stuck_bridge=%d", stuck_level) && stuck_level != 0) begin
+        bridge_mask = stuck_mask;
+        stuck_mask = 64'h0;
       end
       if ($value$plusargs("stuck_value=%d", stuck_level)) begin
         stuck_value = (stuck_level != 0) ? stuck_mask : 64'h0;
@@ -49,7 +57,7 @@ module fakeram_256x64 (
       rd_out <= mem[addr_in];
       if (we_in) begin
         if (stuck_all || addr_in == stuck_addr) begin
-          mem[addr_in] <= (wd_in & ~stuck_mask) | stuck_value;
+          mem[addr_in] <= (wd_in & ~stuck_mask & ~bridge_mask) | stuck_value | (wd_in & (wd_in << 1) & bridge_mask);
         end else begin
           mem[addr_in] <= wd_in;
         end

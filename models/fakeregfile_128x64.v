@@ -18,11 +18,13 @@ module fakeregfile_128x64 (
   reg    [6:0]  stuck_addr;
   reg           stuck_all;
   wire   [63:0] word_stuck;
+  wire   [63:0] word_bridge;
   string        stuck_macro;
   string        instance_name;
   integer       stuck_bit;
   integer       stuck_level;
   integer       position;
+  reg    [63:0] bridge_mask;
 
   // plant a stuck bit when the plusargs name this instance
   initial begin
@@ -30,12 +32,19 @@ module fakeregfile_128x64 (
     stuck_value = 64'h0;
     stuck_addr = 7'h0;
     stuck_all = 1'b1;
+    bridge_mask = 64'h0;
     instance_name = $sformatf("%m");
     if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
       for (position = 0; position + stuck_macro.len() <= instance_name.len(); position = position + 1) begin
         if (instance_name.substr(position, position + stuck_macro.len() - 1) == stuck_macro) begin
           stuck_mask = 64'h1 << stuck_bit;
         end
+      end
+      // A bridge ties the bit to the one below it, so a write keeps it only where both are 1. Solid data
+      // backgrounds never show it, and only a checkerboard of the right phase does.
+      if ($value$plusargs("stuck_bridge=%d", stuck_level) && stuck_level != 0) begin
+        bridge_mask = stuck_mask;
+        stuck_mask = 64'h0;
       end
       if ($value$plusargs("stuck_value=%d", stuck_level)) begin
         stuck_value = (stuck_level != 0) ? stuck_mask : 64'h0;
@@ -49,11 +58,14 @@ module fakeregfile_128x64 (
 
   // stuck bits of this word
   assign word_stuck = (stuck_all || waddr_in == stuck_addr) ? stuck_mask : 64'h0;
+  assign word_bridge = (stuck_all || waddr_in == stuck_addr) ? bridge_mask : 64'h0;
 
   // write the bits that the mask enables
   always @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in & ~word_stuck) | (wdata_in & wmask_in & ~word_stuck) | (stuck_value & word_stuck);
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in & ~word_stuck)
+                     | (wdata_in & wmask_in & ~word_stuck & ~word_bridge) | (stuck_value & word_stuck)
+                     | (wdata_in & (wdata_in << 1) & wmask_in & word_bridge);
     end
   end
 
