@@ -219,6 +219,11 @@ module pli_cand_tree #(
         head_in_turn: assert (shadow_valid[LANE_STAGES-1] && head_slot[2*k +: 2] == shadow_slot[LANE_STAGES-1]);
       end
     end
+
+    // check that every lane in the mask answers
+    head_answers: assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, LANE_STAGES) && $past(token_valid && token_mask[k], LANE_STAGES)
+      |-> head_valid[k] && head_slot[2*k +: 2] == $past(token_slot, LANE_STAGES));
   end
 
 endmodule

@@ -291,4 +291,13 @@ module pli_seq #(
   assign union_running = union_busy;
   assign slot_busy = busy;
 
+  // check the candidate loop
+  // A token comes back as its slot's candidate seven cycles after cand_out and meets the slot's next turn, which
+  // holds only while the loop has exactly eight registers. A turn that finds no candidate resends the held token,
+  // so a loop of another length would otherwise go unnoticed. A reset lasts at least 24 cycles, so rst_n high at
+  // both ends of the seven cycles means that none came between.
+  loop_eight: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 7) && $past(cand_out_valid, 7)
+    |-> cand_valid && cand_slot == $past(cand_out_slot, 7) && !phase[0] && turn_slot == cand_slot);
+
 endmodule
