@@ -63,6 +63,7 @@
       "+test=mbist",
       "+test=mbist_fault +stuck_macro=g_lane[5].g_built.u_lane.u_buf_hi +stuck_bit=37 +expect_fail=020000",
       "+test=mbist_fault +stuck_macro=g_lane[2].g_built.u_lane.u_skip_table +stuck_bit=63 +stuck_value=1 +expect_fail=000040",
+      "+test=mbist_fault +stuck_macro=g_lane[3].g_built.u_lane.u_skip_table +stuck_bit=37 +stuck_bridge=1 +stuck_addr=101 +expect_fail=000200",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets +seed=3",

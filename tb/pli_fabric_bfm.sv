@@ -22,6 +22,10 @@ module pli_fabric_bfm (
 
   localparam longint LATE_WINDOW = 64;
 
+  // A lane holds four beats and drains each in four cycles at most, so every beat has left the lane well within
+  // this many cycles of being taken.
+  localparam longint FULL_WINDOW = 64;
+
   // set pacing
   int latency_min = 1;
   int latency_max = 1;
@@ -53,6 +57,11 @@ module pli_fabric_bfm (
   int answer_number = 0;
   int most_outstanding = 0;
   int late_requests = 0;
+
+  // beats taken for each lane since the last reset
+  longint taken_at[8][$];
+  int last_lane = -1;
+  int live_edges = 0;
 
   initial begin
     breq_ready = 1'b0;
@@ -239,11 +248,37 @@ module pli_fabric_bfm (
       end
   endfunction
 
+  // Check that fill_ready falls only behind a full lane. The beat taken last waits in the port, and its lane
+  // holds four more, so five beats of that lane were taken in the window.
+  function automatic void check_fill_ready();
+    int recent = 0;
+
+    if (live_edges < 4 || fill_ready !== 1'b0 || last_lane < 0)
+      return;
+    for (int i = 0; i < taken_at[last_lane].size(); i++)
+      if (cycle - taken_at[last_lane][i] <= FULL_WINDOW)
+        recent++;
+    if (recent < 5)
+      bench_fail($sformatf("fill_ready low behind a beat for lane %0d, which took only %0d beats in %0d cycles",
+                           last_lane, recent, FULL_WINDOW));
+  endfunction
+
+  function automatic void note_beat(int lane);
+    taken_at[lane].push_back(cycle);
+    while (cycle - taken_at[lane][0] > FULL_WINDOW)
+      void'(taken_at[lane].pop_front());
+    last_lane = lane;
+  endfunction
+
   always @(posedge clk) begin
     pli_answer next;
     int slot;
 
     if (!rst_n || !engine_defined) begin
+      for (int k = 0; k < 8; k++)
+        taken_at[k].delete();
+      last_lane = -1;
+      live_edges = 0;
       // drop every request and answer before rst_n is released
       answers_dropped += answers.size();
       answers.delete();
@@ -262,6 +297,10 @@ module pli_fabric_bfm (
       fill_last <= 1'b0;
       breq_ready <= 1'b0;
     end else begin
+      if (live_edges < 4)
+        live_edges++;
+      check_fill_ready();
+
       if (breq_valid === 1'b1 && breq_ready)
         take_request(breq_data);
 
@@ -279,6 +318,7 @@ module pli_fabric_bfm (
       end
 
       if (fill_valid && fill_ready === 1'b1) begin
+        note_beat(int'(fill_lane));
         beats_sent++;
         if (on_port.stray)
           stray_beats_taken++;

@@ -34,10 +34,17 @@ SECOND_EDGE_PROBE = (
 ONLY_SLOT_REUSE = (
     "    review_unions();\n"
     "    review_width32();\n"
+    "    review_block_edges();\n"
     "    review_long_list();\n"
     "    review_drops();\n"
     "    review_slot_reuse();\n"
 )
+HELD_QUERIES = (
+    "    send_query(1, 1'b1, 8'hFF, lists, query);\n"
+    "    send_query(2, 1'b0, 8'h01, lists, query);\n"
+    "    wait_cycles(300);\n"
+)
+FOUR_INTERSECTIONS = "    progress(\"four intersections at once\");\n"
 
 # name, top, file, text, replacement, plusargs, text that the failing check prints
 PROBES = [
@@ -83,6 +90,19 @@ PROBES = [
     ("ring_second_edge_taken", MAIN_TOP, "tb/rila_pli_tb.sv",
      SECOND_EDGE_PROBE, "    @(negedge ring_clk);\n" + SECOND_EDGE_PROBE,
      "+test=resets +seed=3", "header sampled at the second ring_clk edge"),
+    ("fill_ready_full_lane", MAIN_TOP, "tb/pli_fabric_bfm.sv",
+     "        note_beat(int'(fill_lane));\n", "        last_lane = int'(fill_lane);\n",
+     "+test=random +seed=1", "fill_ready low behind a beat"),
+    ("result_waits_for_ready", MAIN_TOP, "tb/rila_pli_tb.sv",
+     HELD_QUERIES, "    wait_cycles(300);\n",
+     "+test=review +seed=5", "no result beat presented"),
+    ("union_rate", MAIN_TOP, "tb/rila_pli_tb.sv",
+     "    set_pacing(2, 6, 0, 100, 0, 100);\n    start_engine(1'b0);\n",
+     "    set_pacing(2, 6, 0, 100, 1, 90);\n    start_engine(1'b0);\n",
+     "+test=workload", "below eight a cycle"),
+    ("round_rate", MAIN_TOP, "tb/rila_pli_tb.sv",
+     FOUR_INTERSECTIONS, FOUR_INTERSECTIONS + "    set_pacing(2, 6, 0, 100, 1, 30);\n",
+     "+test=workload", "below one every two cycles"),
     ("lanes6_absent_lanes", LANES6_TOP, "tb/rila_pli_lanes6_tb.sv",
      "mask, lists, BUILT_LANES);", "mask, lists, MAX_LANES);",
      "", "slot 0, query 0 (slot 0, union"),

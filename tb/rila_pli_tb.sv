@@ -34,6 +34,7 @@ module rila_pli_tb;
 
   localparam int MEASURE_WINDOW = 2000;
   localparam int MEASURE_WARMUP = 100;
+  localparam int RATE_WINDOW = 800;
 
   // drive clocks, resets and mode pins
   real period_ns = 0.8888;
@@ -625,6 +626,8 @@ module rila_pli_tb;
     if (union_query.finished)
       bench_fail("the union ended inside its measuring window");
     $display("FIGURE union_ids_per_kcycle %0d", rate);
+    if (rate < 8000)
+      bench_fail($sformatf("interleaved union gave %0d IDs per 1000 cycles, below eight a cycle", rate));
     wait_idle(20000, "interleaved union");
 
     // unite random lists
@@ -659,6 +662,9 @@ module rila_pli_tb;
       if (queries[s].finished && u_host.done_at[s] < window_end)
         bench_fail($sformatf("intersection of slot %0d ended inside the measuring window", s));
     $display("FIGURE rounds_per_kcycle %0d", rate);
+    if (rate < 500)
+      bench_fail($sformatf("four matching intersections gave %0d rounds per 1000 cycles, below one every two cycles",
+                           rate));
     wait_idle(20000, "four intersections");
     expect_register(REG_FILL_DROPS, 16'hFFFF, 16'h0, "no fill beat dropped");
   endtask
@@ -1180,6 +1186,30 @@ module rila_pli_tb;
     wait_idle(60000, "long-list intersections");
   endtask
 
+  // Each partner ID is the last ID of a block that the lane reaches only by skipping, so the lane must stop at
+  // that block and not at the next one.
+  task automatic review_block_edges();
+    pli_list lists[MAX_LANES];
+    pli_query query;
+    id_t ids[$];
+    id_t partner[$];
+    int other;
+
+    progress("candidates equal to the last ID of a skipped block, in every lane");
+    set_pacing(0, 6, 0, 100, 0, 100);
+    for (int k = 0; k < MAX_LANES; k++) begin
+      other = (k + 1) % MAX_LANES;
+      empty_lists(lists);
+      random_ids(ids, 12 * BLOCK_IDS + 40, 5000 * k, 6);
+      lists[k] = list_of(ids, 1 + 3 * k);
+      partner = '{ids[3 * BLOCK_IDS - 1], ids[6 * BLOCK_IDS - 1], ids[7 * BLOCK_IDS - 1], ids[11 * BLOCK_IDS - 1],
+                  ids[$] + 7};
+      lists[other] = list_of(partner);
+      send_query(k % SLOTS, 1'b0, 8'(1 << k) | 8'(1 << other), lists, query);
+    end
+    wait_idle(30000, "block-edge intersections");
+  endtask
+
   task automatic review_drops();
     pli_list lists[MAX_LANES];
     pli_query query;
@@ -1330,11 +1360,49 @@ module rila_pli_tb;
     send_query(1, 1'b1, 8'hFF, lists, query);
     send_query(2, 1'b0, 8'h01, lists, query);
     wait_cycles(300);
+
+    // expect a beat on the port, because valid never waits for ready
+    if (res_valid !== 1'b1)
+      bench_fail("no result beat presented after 300 cycles with res_ready held low");
     expect_register(REG_STATUS, 16'h01F0, 16'h0160, "slots 1 and 2 busy, union running");
     u_host.ready_mode = 0;
     wait_idle(10000, "held queries");
     wait_cycles(50);
     expect_register(REG_STATUS, 16'h01F7, 16'h0, "engine idle");
+  endtask
+
+  // Run the even, interleaved union of the workload in the other slots too, because a lane's stream logic is
+  // built once for each slot.
+  task automatic review_union_rates();
+    pli_list lists[MAX_LANES];
+    pli_query query;
+    id_t ids[$];
+    longint ids_before;
+    longint rate;
+
+    set_pacing(2, 6, 0, 100, 0, 100);
+    for (int s = 1; s < SLOTS; s++) begin
+      progress($sformatf("union of eight interleaved lists in slot %0d", s));
+      for (int k = 0; k < MAX_LANES; k++) begin
+        make_stride(ids, 4096 * s + k, 8, 1200);
+        lists[k] = list_of(ids);
+      end
+      ids_before = u_host.union_ids;
+      send_query(s, 1'b1, 8'hFF, lists, query);
+      while (u_host.union_ids == ids_before)
+        @(negedge clk);
+      wait_cycles(MEASURE_WARMUP);
+      ids_before = u_host.union_ids;
+      wait_cycles(RATE_WINDOW);
+      rate = (u_host.union_ids - ids_before) * 1000 / longint'(RATE_WINDOW);
+      progress($sformatf("%0d union IDs per 1000 cycles in slot %0d", rate, s));
+      if (query.finished)
+        bench_fail($sformatf("the union in slot %0d ended inside its measuring window", s));
+      if (rate < 8000)
+        bench_fail($sformatf("interleaved union in slot %0d gave %0d IDs per 1000 cycles, below eight a cycle", s,
+                             rate));
+      wait_idle(10000, "interleaved union");
+    end
   endtask
 
   task automatic review_ring();
@@ -1389,12 +1457,14 @@ module rila_pli_tb;
     set_pacing(0, 8, 5, 90, 1, 85);
     review_unions();
     review_width32();
+    review_block_edges();
     review_long_list();
     review_drops();
     review_slot_reuse();
     review_busy_slot();
     review_mixed_backpressure();
     review_status();
+    review_union_rates();
   endtask
 
   // select and run the test
