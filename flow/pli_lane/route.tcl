@@ -1,0 +1,198 @@
+# Lane routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Report slack, latency and skew at each corner
+proc report_corners {reports name} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set file $reports/$name.$corner.clock.rpt
+    report_clock_latency -scenes $corner > $file
+    report_clock_skew -scenes $corner >> $file
+    report_clock_skew -hold -scenes $corner >> $file
+    with_output_to_variable text {report_clock_latency -scenes $corner}
+    regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> early late
+    with_output_to_variable text {report_clock_skew -scenes $corner}
+    regexp {([-0-9.]+) setup skew} $text -> skew
+    set mean [mean_clock_arrival clk $corner]
+    set slacks {}
+    foreach side {max min} {
+      lappend slacks [format %.1f [expr {[sta::worst_slack_scene $scene $side] * 1e12}]] \
+        [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+    lassign $slacks setup_worst setup_total hold_worst hold_total
+    puts "flow: $name $corner insertion delay mean [format %.1f $mean], earliest $early, latest $late, skew $skew"
+    puts "flow: $name $corner setup WNS $setup_worst TNS $setup_total, hold WNS $hold_worst TNS $hold_total"
+  }
+}
+
+# Read the lane with its tree at both corners
+# With the rules file set first, estimates foretell extraction, and setRC.tcl leaves them so.
+set rcx_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file -flow $rcx_rules
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/$block_name.cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc $mode
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Lay M4 tracks through the macros' pins
+# The floorplan places the macros on rows, not on M4 tracks, so their 24 nm pins lie off the
+# 48 nm track grid and the router finds no access to them (DRT-0073). A track 6 nm off a pin's
+# centre still blocks access, so the main grid is moved into step with the macro nearest it, and
+# each other macro gets a pattern of its own over its height.
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer M4]
+set track_grid [$block findTrackGrid $layer]
+lassign [$track_grid getGridPatternY 0] track_origin - track_pitch
+set macro_tracks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    lappend pins [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pins [lsort -integer $pins]
+  set first [lindex $pins 0]
+  foreach pin $pins {
+    if {($pin - $first) % $track_pitch} {
+      error "route: pins of [$inst getName] are not on one $track_pitch grid"
+    }
+  }
+  set phase [expr {($first - $track_origin) % $track_pitch}]
+  lappend macro_tracks [list [expr {min($phase, $track_pitch - $phase)}] $phase $first \
+    [expr {([lindex $pins end] - $first) / $track_pitch + 1}] [$inst getName]]
+}
+set macro_tracks [lsort -integer -index 0 $macro_tracks]
+set main_origin [expr {$track_origin + [lindex $macro_tracks 0 1]}]
+set top [[$block getDieArea] yMax]
+set patterns_x {}
+for {set index 0} {$index < [$track_grid getNumGridPatternsX]} {incr index} {
+  lappend patterns_x [$track_grid getGridPatternX $index]
+}
+odb::dbTrackGrid_destroy $track_grid
+set track_grid [odb::dbTrackGrid_create $block $layer]
+foreach pattern $patterns_x {
+  $track_grid addGridPatternX {*}$pattern
+}
+$track_grid addGridPatternY $main_origin [expr {($top - $main_origin) / $track_pitch + 1}] $track_pitch
+foreach macro $macro_tracks {
+  lassign $macro - - first count name
+  if {($first - $main_origin) % $track_pitch} {
+    $track_grid addGridPatternY $first $count $track_pitch
+    puts "flow: $count M4 tracks laid through the pins of $name"
+  } else {
+    puts "flow: M4 grid moved [expr {$main_origin - $track_origin}] nm into step with the pins of $name"
+  }
+}
+
+# Reserve capacity on the lower layers
+# M2 holds the rails and most pin access, and the straps already take part of M5.
+set layer_adjustments [flow_setting ROUTE_LAYER_ADJUSTMENTS {M2 0.45 M3 0.3 M4 0.2 M5 0.2}]
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route globally
+# Without -allow_congestion the router stops on overflow, which is the first judgement.
+global_route -congestion_iterations 50 -congestion_report_file $reports/grouted.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners $reports grouted_before_repair
+
+# Repair on the global routes
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set setup_margin [flow_setting SETUP_MARGIN 0]
+set hold_margin [flow_setting HOLD_MARGIN 5]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Judge the global route
+estimate_parasitics -global_routing
+report_stage $reports grouted
+report_corners $reports grouted
+write_stage $results $block_name.grouted
+set judge_setup [flow_setting ROUTE_JUDGE_SETUP -15]
+set judge_hold [flow_setting ROUTE_JUDGE_HOLD -5]
+set setup_worst [expr {[sta::worst_slack -max]}]
+set hold_worst [expr {[sta::worst_slack -min]}]
+if {$setup_worst < $judge_setup || $hold_worst < $judge_hold} {
+  error "route: global route misses by [format %.1f $setup_worst] ps setup and [format %.1f $hold_worst] ps hold,\
+    beyond $judge_setup and $judge_hold; detailed route not started"
+}
+if {[flow_setting ROUTE_STOP_AFTER ""] eq "global"} {
+  puts "flow: stopped after the global route"
+  return
+}
+
+# Route in detail on M2 to M5
+# The time limit ends a route that does not converge, with its violations left and counted below.
+set route_time_limit [flow_setting ROUTE_TIME_LIMIT 2700]
+detailed_route -output_drc $reports/routed.drc.rpt -top_routing_layer M5 \
+  -droute_time_limit $route_time_limit -verbose 1
+
+# Fill the rows
+filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose -report_file_name $reports/routed.placement.rpt
+
+# Count violations and antennas
+if {![file exists $reports/routed.drc.rpt]} {
+  error "route: the router wrote no violation report"
+}
+set violations [regexp -all -line {^\s*violation type:} [read [open $reports/routed.drc.rpt]]]
+set antennas [check_antennas -report_file $reports/routed.antenna.rpt]
+puts "check: router violations $violations, antenna violations $antennas"
+
+# Write the routed lane before extraction, which drops the router's patches
+write_stage $results $block_name.routed
+write_verilog $results/$block_name.routed.v
+
+# Extract and time both corners
+# One SPEF read for each corner, so that the fast corner is not left on the first reading.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/$block_name.routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$block_name.routed.spef
+}
+report_stage $reports routed
+report_corners $reports routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed.limits.rpt
+
+# Report wire length
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set length 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr length [$wire getLength]
+  }
+}
+puts "flow: routed wire length [format %.0f [expr {double($length) / $units}]] um"
+
+# Stop on violations and unconstrained endpoints
+set faults [expr {$violations + $antennas}]
+incr faults [check_constraints $reports routed]
+incr faults [check_macros]
+incr faults [check_supplies $reports routed]
+if {$faults} {
+  error "route: $faults faults, see above"
+}
+puts "flow: route checks passed"
