@@ -62,7 +62,7 @@ written after global placement (``steps/global_placed.odb``) and after the
 setup repair (``steps/setup_repaired.odb``).
 
 The top's flops are now swapped for scan flops at the end of the floorplan,
-as in the lane. Their chains are not stitched yet, so their 5,417 SI pins
+as in the lane. Their chains were not stitched in these runs, so their 5,417 SI pins
 are open. The constraint check counts them and leaves them out, and it still
 fails on any other unconstrained endpoint: with the ``qcmd`` budget taken
 out of the constraints it reported 5,418 endpoints and stopped with one
@@ -195,9 +195,8 @@ south ends of the channels beside the spine (126% at x = 382 um), where the
 fill beat bus leaves the spine for the lanes' south pins. No detailed route
 was run, so the DRC count is unknown.
 
-The top's scan chains are not stitched: its flops are scan flops with open
-SI pins, and ``scan_in[7:0]`` and ``scan_out[7:0]`` still end at tie cells
-and open inputs. No clock tree was built, so hold, skew and the lanes' clock
+In these runs the top's scan chains were not stitched: its flops were scan
+flops with open SI pins. The record "Top scan chains" stitches them. No clock tree was built, so hold, skew and the lanes' clock
 insertion are not judged. Only the ``func`` mode was timed at the top, and
 the ``mbist``, ``shift`` and ``capture`` modes were not.
 

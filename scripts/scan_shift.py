@@ -39,6 +39,10 @@ def is_scan_flop(master):
     return master.startswith("SDF")
 
 
+def is_lockup_latch(master):
+    return master.startswith(("DLL", "DHL"))
+
+
 def source_of(net, drivers):
     sources = drivers.get(net, [])
     if not sources:
@@ -82,6 +86,9 @@ def trace_chain(drivers, output, blocks):
             net = pins.get("SI", "")
             if not net:
                 return None, flops, inversions, f"{cell.name} has no SI connection"
+        elif is_lockup_latch(cell.master) and pin == "Q":
+            # a lockup latch passes the bit within the same cycle, so it adds no flop
+            net = pins["D"]
         elif cell.master in blocks and re.fullmatch(r"scan_out\[\d+\]", pin):
             inner = blocks[cell.master]["chains"].get(pin.replace("out", "in"))
             if inner is None:

@@ -67,3 +67,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Lockup latch where top chain 0 passes from the ring_clk flops to the clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "a lockup latch on ring_clk holds the last ring flop's value across the shared shift edge into the first clk flop"

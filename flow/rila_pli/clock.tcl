@@ -41,7 +41,7 @@ report_clock_latency > $reports/cts.latency.rpt
 
 # Checks
 set faults 0
-incr faults [check_constraints $reports cts $open_scan_pins]
+incr faults [check_constraints $reports cts]
 incr faults [check_macros]
 incr faults [check_supplies $reports cts]
 

@@ -111,7 +111,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 # Swap in the scan flops
-# The chains are not stitched yet, so every SI pin stays open. The swap is made now so that
+# The chains are stitched after global placement, by location. The swap is made now so that
 # placement times the scan flops' setup and drive.
 swap_scan_flops scan_en
 global_connect

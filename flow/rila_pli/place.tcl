@@ -89,11 +89,23 @@ odb::dbRegion_destroy $spine_region
 file mkdir $results/steps
 write_db $results/steps/global_placed.odb
 
-# Leave the top's scan chains open
-# The top's eight chains pass from ring_clk to clk flops through lockup latches, which the lane's
-# procedures in scan.tcl do not insert. The scan flops are in since the floorplan, and their SI
-# pins stay open until the top has a stitch procedure of its own.
-puts "place: top scan chains not stitched"
+# Stitch the chains by location
+# The ring node's flops sit by the west-edge scan ports, so they open chain 0 ahead of a lockup
+# latch on ring_clk. The first stage of a synchronizer must not drive a scan output.
+set scan_chains 8
+set scan_longest 700
+set scan_band 2.16
+set lockup_latch DLLx1_ASAP7_75t_L
+set sync_first_stages {*.u_sync.meta_q*}
+stitch_scan_chains_lockup $scan_chains $scan_longest $scan_band ring_clk $lockup_latch $sync_first_stages
+
+# Build the scan enable tree
+# scan_en is constant in every mode, so the timer never sees its delay. Left to the placer's
+# repair it was a chain of buffers 25 levels deep.
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+set scan_enable_tile 10.8
+buffer_scan_enable scan_en $scan_enable_buffer $scan_enable_fanout $scan_enable_tile
 
 # Buffer the ports and repair slew and load
 estimate_parasitics -placement
@@ -105,6 +117,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 write_db $results/steps/setup_repaired.odb
+
+# Give spare slack back to LVT
+# Setup repair reaches for SLVT cells, which took the top to a third of its cells in SLVT. This
+# turns cells on paths with slack to spare back to LVT, to hold the share under 28%.
+estimate_parasitics -placement
+repair_timing -recover_power $vt_recover_percent
+
+# Repair setup again toward the margin that the routes will want
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $route_margin
 
 # Legalize
 detailed_placement
@@ -181,7 +203,7 @@ puts "place: worst setup slack after global route [format %.1f [sta::worst_slack
 
 # Checks for CI
 set faults 0
-incr faults [check_constraints $reports placed $open_scan_pins]
+incr faults [check_constraints $reports placed]
 incr faults [check_macros]
 incr faults [check_supplies $reports placed]
 

@@ -103,9 +103,14 @@ set west_groups {u_ring_node.* u_ring_rst.*}
 # SLVT share to 33.6%, over the 28% that a level may hold.
 set setup_margin 0
 
-# Scan
-# The top's chains are not stitched, so the SI pins of its scan flops are left unconstrained.
-set open_scan_pins */SI
+# Vt recovery after setup repair
+# Any share above 0 gives back all spare slack, so the whole top returns to LVT where it can.
+set vt_recover_percent 100
+
+# Setup margin of the second repair
+# At 80 ps the top kept 24.2% SLVT and -35.5 ps on global routes, against 21.9% and -58.7 ps at
+# 40 ps (record "Top Vt recovery").
+set route_margin 80
 
 # Clock tree
 # The clk trunk runs from the south pin over the lanes on M6 and M7, so its wires are priced there.
