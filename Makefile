@@ -30,6 +30,7 @@ include tools/tools.mk
 -include tb/tb.mk
 include flow/rila_pli/rila_pli.mk
 include scripts/checks.mk
+include flow/pli_lane/route.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
         check-floorplan-lane check-floorplan-bad check-place-bad clean
@@ -119,7 +120,7 @@ clean:
 # Sign-off runs that need only the sources, and the early constraint checks
 SIGNOFF ?= signoff
 SIGNOFF_CI_DIR ?= build/signoff_ci
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: signoff-rtl-top signoff-rtl-lane early-lane early-top ci
 

@@ -147,10 +147,45 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - not run
      - 7,136.7
+   * - Top placement, scan chains stitched, ``scan_en`` tree
+     - Detailed placement
+     - +37.0
+     - 0
+     - +28.5
+     - 0
+     - not run
+     - 7,056.5
+   * - Lane clock tree, hold at FF
+     - Clock tree and repair
+     - +24.0
+     - 0
+     - +7.0
+     - not run
+     - not run
+     - 5,086
+   * - Lane global route, hold at FF
+     - Global route and repair
+     - +15.2
+     - 0
+     - +7.9
+     - 0
+     - not run
+     - 5,108
+   * - Lane detailed route, extracted, hold at FF
+     - Detailed route, not closed
+     - +20.8
+     - 0
+     - +6.6
+     - n/a
+     - 3
+     - 5,108
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
 first synthesis" describe the earlier runs, and "Lane placement on the final
-RTL" and "Top placement" the later ones. The two top runs on the final RTL
-use the same floorplan, and only the last has scan flops in. The two runs
+RTL" and "Top placement" the later ones. The three top runs on the final
+RTL use the same floorplan, and only the last two have scan flops in. The
+run with stitched chains is that of the record "Top scan chains". Its top
+synthesis was the one in the integration build at the time, on which the
+flow with open chains gave +38.1 ps rather than +40.9 ps. The two runs
 with the wrappers kept whole are those of the record "Lane memory paths".
