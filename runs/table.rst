@@ -155,6 +155,14 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - not run
      - 7,056.5
+   * - Top placement, Vt recovery and second setup repair
+     - Detailed placement
+     - +53.7
+     - 0
+     - +28.6
+     - 0
+     - not run
+     - not measured
    * - Lane clock tree, hold at FF
      - Clock tree and repair
      - +24.0
@@ -189,3 +197,5 @@ run with stitched chains is that of the record "Top scan chains". Its top
 synthesis was the one in the integration build at the time, on which the
 flow with open chains gave +38.1 ps rather than +40.9 ps. The two runs
 with the wrappers kept whole are those of the record "Lane memory paths".
+The run with Vt recovery is that of the record "Top Vt recovery", whose
+top held 24.2% SLVT cells.
