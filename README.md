@@ -14,9 +14,10 @@ node and the memory BIST.
 ![Placed top level: eight lanes around the central spine](runs/rila_pli_placed.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed on their floorplans. Clock trees, routing, GDS, flat timing and
-the whole sign-off run are the next work, and every open target is listed
-below and in `signoff/pending`.
+and placed on their floorplans with their scan chains stitched, and the lane
+has a first clock tree and route. The top's clock tree and routing, GDS,
+flat timing, IR drop and the whole sign-off run are the next work, and every
+open target is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,14 +32,14 @@ Each figure names the run that gave it. Run records are in `runs/`, and
 | Bench, all nine runs | pass | pass in both simulators | `make parity`, `make sim` | met |
 | Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,399 a lane, 27,497 top, 206,689 in all | synthesis counts, lane memory paths | see note 1 |
 | Flops for eight chains of 700 | 5,600 a level at most | 4,639 a lane, 5,421 top | synthesis counts | met |
-| Setup at SS, placed, ideal clocks | 888.8 ps, -44 ps or better at placement | +34.6 ps lane, +40.9 ps top (-85.5 ps on global routes) | lane memory paths, top placement | met at placement, open after routing |
-| Hold at FF | no violation | not measured | none yet | open |
+| Setup at SS, placed, ideal clocks | 888.8 ps, -44 ps or better at placement | +34.6 ps lane, +53.7 ps top (-35.5 ps on the top's global routes) | lane memory paths, top Vt recovery | met at placement |
+| Setup and hold after the clock tree and routing | no violation at SS and FF | lane, routed and extracted: +20.8 ps setup at SS, +6.6 ps hold at FF, 3 router violations left; top not run | lane clock tree and routing | open |
 | Lane utilization | 54% | 55.8% (check tolerance 2.5 points) | lane memory paths | met |
 | Channels between partitions | 12 um at most | 8 um | top placement | met |
 | Strip aspect ratio | about 3.6:1 | 590.6 x 156.6 um, 3.77:1 | top placement | see note 2 |
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks | met |
-| SLVT share | 28% of cells at most | 13.0% lane, 26.4% top alone | own checks, top placement | met |
-| Scan chains | eight of at most 700 in each lane and at the top | lane: 8 chains of 579 to 580, shifted in simulation; top: not stitched | own checks | open at the top |
+| SLVT share | 28% of cells at most | 13.0% lane, 24.2% top alone | own checks, top Vt recovery | met |
+| Scan chains | eight of at most 700 in each lane and at the top | lane: 8 of 579 to 580; top: 8 of 677 to 678 with a lockup latch; all 72 shift in simulation | top scan chains | met |
 | Static IR drop | 2% (0.5% lane, 1.5% top) | not measured | none yet | open |
 | Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 7.4 um at most, one level, none | lane memory paths | met |
 | Flat timing across both levels, every mode | closes | not run | none yet | open |
@@ -61,11 +62,12 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-test, the sign-off command on the sources
-of both levels (lock, design, bench), the lane through synthesis and global
-placement with its checks and the cases that must make them fail, the
-equivalence check of the placed lane against the RTL, the lane's views, and
-the sign-off command's early constraint checks at both levels. The last line
-counts the steps that passed and failed.
+of both levels (lock, design, bench, mutants), the lane through synthesis
+and placement with its checks and the cases that must make them fail, the
+equivalence check of the placed lane against the RTL, the lane's views, the
+own checks of the memory paths, the Vt mix and a scan shift through every
+lane chain, and the sign-off command's early constraint checks at both
+levels. The last line counts the steps that passed and failed.
 
 Other targets: `make synth-lane`, `make place-lane`, `make views-lane`,
 `make synth-top`, `make place-top`, `make sim` and `make parity` (the bench
