@@ -56,7 +56,7 @@ check-vt-lane:
 	$(PYTHON) scripts/vt_share.py $(LANE_PLACED_DEF)
 
 # The top is counted alone and with its eight lanes, from its placement or else its synthesis
-check-vt-top:
+check-vt-top: $(if $(wildcard $(TOP_PLACED_DEF)),,$(TOP_SYNTH))
 	$(PYTHON) scripts/vt_share.py $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_SYNTH)) \
 	  --block pli_lane=$(LANE_PLACED_DEF)
 
