@@ -11,16 +11,19 @@ the RTL changed. The fix of each row is in the plan, and no requirement was
 eased.
 
 The column "Covered by" names the test or run that shows the fix. A bench
-run is one of the nine runs of the testbench (workload, mbist,
-mbist_buffer, mbist_skip, random_1, random_2, resets, reset_sweep and
-review) or ``make lanes6``, which builds the engine with six lanes. All nine
-runs passed on the committed RTL in the simulator (``make sim``) and in the
-parity build that sign-off uses (``make parity``), and ``make lanes6``
-passed in the simulator. The column "State" says which part of a row rests
-on a run that has not been made yet. Placement of the current lane and of
-the top is under way, and its figures are kept in the run records under
-``runs/``. No routing, clock tree, IR drop analysis or scan chain check of
-the current design has been run, so every row that needs one stays open.
+run is one of the ten runs of the testbench (workload, mbist,
+mbist_buffer, mbist_skip, mbist_bridge, random_1, random_2, resets,
+reset_sweep and review) or ``make lanes6``, which builds the engine with
+six lanes. The first nine runs passed on the committed RTL in the simulator
+(``make sim``) and in the parity build that sign-off uses (``make
+parity``), and ``make lanes6`` passed in the simulator. All ten passed in
+the parity build of the top's sign-off run with mutants. The column "State"
+says which part of a row rests on a run that has not been made yet. Both
+levels are placed with their chains stitched, and the lane has a first
+clock tree and route that is not yet clean. The figures are kept in the run
+records under ``runs/``. The top has no clock tree or route, and no IR drop
+analysis or flat timing has been run, so every row that needs one stays
+open.
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +94,14 @@ the current design has been run, so every row that needs one stays open.
      - Medium
      - The loop is listed register by register, the head register is the
        lane's output port register, and the wires carry repeaters only.
-     - workload: ``rounds_per_kcycle`` 500. The candidate tree's assertion
-       that each lane answers four cycles after a token, in every run. Top
-       placement: no register on the lane wires.
-     - Bench part passed. Placement under way.
+     - workload: ``rounds_per_kcycle`` 500. In every run, ``loop_eight``
+       in ``pli_seq`` (a token returns to its slot after exactly eight
+       registers) and ``head_answers`` in ``pli_cand_tree`` (every lane in
+       the mask answers four cycles after the candidate). Top placement: no
+       register on the lane wires.
+     - Passed. The placed top meets the loop's wires with +281.2 ps into
+       the tree and +295.7 ps out to the lanes (run record "Top
+       placement"). Not yet routed.
    * - 6
      - With ``rst_n`` held low, a ring read of BIST status waited for an
        acknowledge forever and stalled the frames of the engines behind it. A
@@ -121,7 +128,9 @@ the current design has been run, so every row that needs one stays open.
        set.
      - mbist on good memories (``bist_cycles`` 3,171). mbist_buffer and
        mbist_skip, each with a stuck bit planted in one macro's model.
-     - Passed
+       mbist_bridge, with a bridge between two bits of one skip-table word,
+       which only the checkerboard finds.
+     - Passed. mbist_bridge has run in the parity build only.
    * - 8
      - At ``LANES`` = 6 the merge units fed by lanes 6 and 7 waited forever,
        and ``scan_out[71:56]`` had no driver.
@@ -139,10 +148,12 @@ the current design has been run, so every row that needs one stays open.
      - The lane's outline is set from its synthesis, first at 54%
        (55.35 x 152.82 um) and now 59.40 x 152.82 um. The spine is 40 um
        wide, and the strip follows from the lane at about 591 x 157 um.
-     - Lane first synthesis: cell area. Lane floorplan check.
-     - Open. The lane after the throughput fix filled 57.6% of the first
-       core at synthesis, and 53.6% of the wider one. Its placement is under
-       way.
+     - Lane first synthesis: cell area. Lane floorplan check on the placed
+       lane: 55.8% (run record "Lane memory paths"). Top floorplan check:
+       strip 590.6 x 156.6 um, ratio 3.77 (run record "Top placement").
+     - Met at placement. After the lane's clock tree and hold repair its
+       cells fill 57.5% of the core (run record "Lane clock tree and
+       routing"), which no check reads yet.
    * - 10
      - The top planned 5,600 flops in eight chains of 700, but keeping the
        ``ring_clk`` flops apart took a chain of about 100 and left 786 a
@@ -152,9 +163,13 @@ the current design has been run, so every row that needs one stays open.
        flops. The top is held to 5,600 flops with its buffers sized to their
        credit loops, and the lanes are planned at 5,200.
      - Top synthesis after the flop cuts: 5,421 flops. Lane synthesis after
-       the throughput fix: 4,639 flops. Chain check of each level.
-     - Counts met. The top's chains and lockup latch are not stitched yet,
-       and no chain check has been run.
+       the throughput fix: 4,639 flops. ``make scan-shift-lane``: eight
+       chains of 579 and 580. ``make scan-shift-top``: top chains of 677
+       and 678 with the 70 ``ring_clk`` flops and one ``DLLx1`` lockup
+       latch leading chain 0, all 72 chains shifting (run record "Top scan
+       chains").
+     - Met at placement. The latch is timed with ideal clocks only, and
+       the top's clock tree is not built.
    * - 11
      - With the top's M8 straps 40 um apart over a lane, the middle of a lane
        M5 strap that feeds a 4 mW macro sat 13.6 mV (1.9%) low. The lane's
@@ -164,8 +179,10 @@ the current design has been run, so every row that needs one stays open.
        0.5% in the same case), and the lane's analysis is fed only at the
        landing points.
      - IR drop in the sign-off runs of the lane and the top. Top floorplan
-       check: landing pitch, set to 10.8 um.
-     - Open. No IR drop analysis has been run.
+       check: landings at most 10.8 um apart on the placed top (run record
+       "Top scan chains").
+     - Open. The pitch is met, but no IR drop analysis has been run at
+       either level.
    * - 12
      - A 24 x 140 um spine held about 4,600 flops and 4,400 other cells at 59%
        before the clock tree and repair, which add 8 to 24% on ASAP7, where
@@ -174,8 +191,10 @@ the current design has been run, so every row that needs one stays open.
      - The spine is 40 um wide, 43% full at 5,600 flops before the tree.
      - Top placement: use of the spine and the areas beside it, congestion
        at routing.
-     - Open. The top's cells at synthesis with their scan swap fill 68% of
-       the spine. Placement under way, routing not run.
+     - Open. The placed top uses 59.3% of the spine's rows and 41% of the
+       channels beside it, and 5.4% of the die is over what detailed
+       routing can fill on the global route (run record "Top placement").
+       The top is not routed.
    * - 13
      - A lane that had started a request for a slot sent it after the
        sequencer had released the slot, and the answer reached the next
@@ -217,8 +236,10 @@ the current design has been run, so every row that needs one stays open.
      - The lanes' four-beat input buffers are the only per-lane fill queues,
        the merge banks are sized to their credit loops, and the plan gives a
        flop budget by unit.
-     - Top synthesis after the flop cuts: flops by unit. Chain check.
-     - Counts met. No chain check run.
+     - Top synthesis after the flop cuts: flops by unit. ``make
+       scan-shift-top``: chains of 677 and 678 (run record "Top scan
+       chains").
+     - Met
    * - 17
      - While the engine was in reset, the fabric could not drain old answers
        through the fill port, whose ready is low, and delivered them after
@@ -241,7 +262,8 @@ the current design has been run, so every row that needs one stays open.
        only the 11 bits in use. The budget was then 5,579, which left 21
        flops. Row 19 gives the outcome.
      - Top synthesis after the flop cuts: request arbiter 103 flops,
-       command buffer 25
+       command buffer 25. The stitched top: 5,417 scan flops in chains of
+       677 and 678 (run record "Top scan chains").
      - Met
    * - 19
      - The first synthesis of the top counted 6,928 flops, over the 5,600
@@ -252,12 +274,14 @@ the current design has been run, so every row that needs one stays open.
        credits, in place of the port skid and the trunk register. The
        request skid stores 38 bits. The merge network keeps heads per bank
        with shared tail queues (3,385 flops).
-     - Top synthesis after the flop cuts: 5,421 flops, 179 under 5,600. All
-       nine bench runs on the new fill path. Top placement: the beat
-       register reaching the end lanes' fill inputs within 577.7 ps. Chain
-       check.
-     - Count met and bench passed. Placement under way, no chain check
-       run.
+     - Top synthesis after the flop cuts: 5,421 flops, 179 under 5,600.
+       Every bench run on the new fill path. Top placement: the beat
+       register reaching the end lanes' fill inputs within 577.7 ps.
+       ``make scan-shift-top``.
+     - Count, bench and chains met. The placed top meets every setup path,
+       these included, by +53.7 ps with ideal clocks, and reads
+       -35.5 ps on its global routes (run record "Top Vt recovery"). Not
+       yet routed.
    * - 20
      - A single result register in place of the result skid made
        ``res_ready`` reach back through the merge network's ready chain, and
@@ -268,7 +292,8 @@ the current design has been run, so every row that needs one stays open.
        its own registers, so its ``out_ready`` reaches no unit upstream.
      - Top synthesis after the flop cuts. Top placement and sign-off
        timing.
-     - Open. With ideal clocks the path from ``res_ready`` into the skid
-       misses by 18.1 ps, and the worst path, inside the merge network, by
-       29.8 ps. Synthesis's layout estimate meets by 7 ps. Placement under
-       way.
+     - Open. Synthesis with ideal clocks missed by 18.1 ps into the skid
+       and 29.8 ps inside the merge network. The placed top meets setup by
+       +53.7 ps with ideal clocks and reads -35.5 ps on its global
+       routes (run record "Top Vt recovery"). The top's clock tree, route
+       and sign-off timing have not been run.

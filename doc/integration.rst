@@ -120,8 +120,8 @@ flops to ``clk`` flops. Every port then has 3.0 ns outside. Each of the 72
 chains holds at most 700 flops. With ``LANES`` below 8 the scan outputs of
 the absent lanes are 0 and their scan inputs are unused. In ``test_mode``
 every clock gate is open and both reset pins pass straight through their
-synchronizers. The top's eight chains are not yet stitched (see
-`Status`_).
+synchronizers. The top's chains hold 677 or 678 flops, and chain 0 passes
+from ``ring_clk`` to ``clk`` through a lockup latch.
 
 Clocks and resets
 -----------------
@@ -142,10 +142,10 @@ Floorplan and supplies
 ----------------------
 
 The outline follows from the lane's. Eight lanes of 59.40 x 152.82 um with
-their channels, the spine and the margins give about 590.6 x 156.6 um. The
-lane's outline is being set with its placement, so the engine's may still
-change, and the plan gives the figures. Pins are on the north, south and
-west edges. The engine routes signals on M1 to M7 and builds its supply
+their channels, the spine and the margins give 590.6 x 156.6 um, and both
+levels are placed on that floorplan. The lane's floorplan is still being
+changed to put its macros' pins on M4 tracks, and the plan gives the
+figures. Pins are on the north, south and west edges. The engine routes signals on M1 to M7 and builds its supply
 grid on M8 and M9. Feed its supplies onto its M9 straps. The engine's static drop, 2% in all, counts
 from those straps, so the drop of your own grid adds to it.
 
@@ -174,12 +174,13 @@ views can be built today.
    * - Netlist
      - Gate-level Verilog of ``rila_pli`` and of ``pli_lane``, which all
        lane instances share
-     - Synthesis netlists of both levels. Placement is under way, and no
-       routed netlist exists yet.
+     - Placed netlists of both levels. The lane's routed netlist is from a
+       route that is not yet clean, and the top is not routed.
    * - SPEF
      - One for each corner for the top and for the lane. Read the lane's
        for each instance by its path.
-     - Not built, no extraction yet
+     - The lane's, from its first route, which is not yet clean. None for
+       the top.
    * - SDC
      - One for each mode: ``func``, ``mbist``, ``shift``, ``capture``
      - One file for each level, read with the mode's name
@@ -192,32 +193,51 @@ views can be built today.
 Status
 ------
 
-The design is not yet signed off. The RTL passes all nine bench runs in the
-simulator and in the parity build that sign-off uses, and the six-lane
-build passes its run. Both levels have been synthesized.
+The design is not yet signed off. The RTL passes all ten bench runs in the
+parity build that sign-off uses, the first nine also in the simulator, and
+the six-lane build passes its run. Both levels are synthesized and placed
+with their scan chains stitched, and the lane has a first clock tree and
+route.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Figures
-   * - Lane synthesis after the throughput fix (``make synth-lane``)
-     - 21,316 cells, 4,639 flops. Worst slack -25.5 ps with ideal clocks,
-       met by 9 ps on synthesis's layout estimate.
+   * - Lane synthesis with the wrappers kept whole (run record "Lane memory
+       paths")
+     - 22,399 cells, 4,639 flops. About 206,700 cells for the engine with
+       eight lanes (run record "Synthesis counts at full size").
    * - Top synthesis after the flop cuts (``make synth-top``, lanes as
        black boxes)
-     - 27,505 cells, 5,421 flops. Worst slack -29.8 ps with ideal clocks,
-       met by 7 ps on synthesis's layout estimate.
-   * - Bench runs workload, mbist, mbist_buffer, mbist_skip, random_1,
-       random_2, resets, reset_sweep, review, and ``make lanes6``
-     - All pass. Figures as in `Ranking cluster`_ and `Modes and test
-       pins`_.
+     - 27,505 cells, 5,421 flops
+   * - Lane placement (run record "Lane memory paths")
+     - +34.6 ps setup with ideal clocks, 55.8% utilization, 13.0% SLVT.
+       Capture registers at most 7.43 um from the read pins.
+   * - Lane clock tree and route (run record "Lane clock tree and routing")
+     - Insertion delay 192 ps at SS and 118 ps at FF after the tree, 185 ps
+       and 114 ps routed. Routed and extracted, +20.8 ps setup at SS and
+       +6.6 ps hold at FF. 3 router violations left, so the route is not
+       yet clean.
+   * - Top placement (run records "Top scan chains" and "Top Vt recovery")
+     - +53.7 ps setup with ideal clocks, -35.5 ps on global routes, 24.2%
+       SLVT. Eight chains of 677 and 678 flops, and all 72 chains of the
+       engine shift in simulation.
+   * - Sign-off runs on the sources with mutants, and with coverage
+     - All ten bench runs pass. Mutants caught: 26 of 30 and 18 of 20 in
+       the lane, 27 of 30 and 16 of 20 at the top, both over their bars. Coverage at
+       the top is 99.3% of lines and 98.8% of branches (sign-off run
+       "bench,coverage", on the nine runs before mbist_bridge).
 
-The placement of the current lane and of the top is being made, and its
-figures are kept in the run records under ``runs/``. The clock tree,
-routing, extraction, IR drop analysis and the stitching and check of the
-top's scan chains have not been run. The lane's core was widened to
-1,080 sites for the lane after the throughput fix, and the strip's west-end
-region and channels were narrowed to keep its ratio within 3.8. The SRAM
-views have typical timing only, and every figure that rests on them is an
+``make ci`` runs the reference model, the sign-off checks on the sources
+of both levels with mutants, the lane through placement with its floorplan
+checks, equivalence and views, the own checks of the memory paths, the Vt
+mix and the lane's scan shift, and the early checks at both levels.
+
+The router leaves 3 violations at one pin of ``u_buf_lo`` in the lane,
+because the macros stand on rows and not on M4 tracks, and the lane's
+floorplan is being changed to cure it. The top's clock tree and route, the
+views of the engine, flat timing across both levels, IR drop analysis and
+a whole sign-off run of either level have not been made. The SRAM views
+have typical timing only, and every figure that rests on them is an
 estimate.

@@ -8,7 +8,7 @@ once and placed eight times, and each lane holds one list of every running
 query in three SRAM macros. The top ``rila_pli`` holds the candidate tree,
 the merge network, the sequencer, the fill and request paths, the register
 ring node and the BIST controller. With eight lanes the engine has about
-198,000 cells by synthesis, the 24 macros included.
+206,700 cells by synthesis, the 24 macros included (see `Flop budget`_).
 
 This page specifies the implementation. What you see at the ports and
 registers is specified in :doc:`interface`, and this page does not repeat
@@ -16,8 +16,8 @@ it. Sizes were first derived from the port widths, the planned cell counts
 and the kit's views. Where a figure has since been measured, the run that
 gave it is named beside it. Cell and flop counts come from synthesis, and
 bench figures from the testbench on the committed RTL. Placed figures are
-kept in the run records under ``runs/`` and are not repeated here. The
-SRAM views have typical timing only, so every figure that rests on them is
+kept in the run records under ``runs/``, and only those that set a rule
+or a size are repeated here. The SRAM views have typical timing only, so every figure that rests on them is
 an estimate.
 
 Function
@@ -284,10 +284,12 @@ The wires between the lanes and the spine carry repeaters only, never a
 register. A ninth register would make the loop nine cycles long, and four
 slots would then complete 4 rounds in 9 cycles, 444 per 1,000. Each of the
 two wire stages has the top side of the lane's port budget, 577.7 ps (see
-`Port budgets`_). An assertion in the candidate tree checks in every bench
-run that each lane answers a token four cycles after it. No assertion
-checks the eight-cycle return of a slot's token itself. The rate figure
-shows it.
+`Port budgets`_). Two assertions check the loop's latency in every bench
+run. ``head_answers`` in ``pli_cand_tree`` checks that every lane in a
+token's mask answers with a head four cycles after the candidate reaches
+it. ``loop_eight`` in ``pli_seq`` checks that a token sent on ``cand_out``
+comes back as its slot's candidate seven cycles later, at the slot's next
+turn, which holds only while the loop has exactly eight registers.
 
 Union merge network
 -------------------
@@ -409,7 +411,8 @@ flops, since even two beats a lane would take 8 x 2 x 263 = 4,208 flops.
 The port skid and the trunk register of the first plan went for the same
 reason (see `Flop budget`_). The beat register must now reach the fill
 inputs of the end lanes, about 262 um away, within the top side of the lane
-budget (577.7 ps), and the top placement must show that.
+budget (577.7 ps). The placed top meets setup on every path, these
+included, by +53.7 ps with ideal clocks (run record "Top Vt recovery").
 
 A lane drains at most one block beat every two cycles or one skip beat every
 four. Its four credits cover its credit loop, from the top's counter to the
@@ -476,19 +479,66 @@ Memories
      - ``{slot, word[4:0]}``
 
 Each wrapper holds the macro, one 2:1 mux on every macro input (functional
-or BIST, selected by ``mbist_en``) and the read capture register. Nothing
-stands between the macro's read pins and the capture register, which must be
-placed within 15 um of those pins. The read pins lie on the lower 18.2 um of
-the skip table's pin edge and the lower 9.1 um of a buffer half's, so each
-capture register forms a short column beside them. Hold buffers that repair
-adds between the mux and a macro input are buffers, not a second mux level.
+or BIST, selected by ``mbist_en``) and the read capture register
+``rdata_q``. The wrappers carry ``keep_hierarchy``, so synthesis builds each
+of them apart and the select stays one cell (AO32 or AO22) in front of each
+macro input. When synthesis was free to flatten them, it merged the select
+into the address and enable logic, two to five cells deep. The netlist is
+still written flat, with the wrappers' paths in the cell names, so the
+layout scripts and checks find ``u_skip_table.rdata_q[*]`` as before. Hold
+buffers that repair adds between the mux and a macro input are buffers, not
+a second mux level.
+
+The capture register must be placed within 15 um of the macro's read pins,
+with nothing between them but its own load enable. The kit has no enable
+flop, so ``if (read_q) rdata_q <= macro_rdata`` leaves a hold mux (an AO32)
+in front of each register, whose other data input is the register's own
+output. That mux is functional, not BIST logic. The memory-path check
+counts a cell as a load enable only when it stands right behind the read
+pin, drives nothing but D pins of registers, takes each of those registers'
+outputs on another input, and has no input that depends on ``mbist_en``.
+
+The read pins lie on the lower 18.2 um of the skip table's pin edge and the
+lower 9.1 um of a buffer half's. Left alone, the placer pulled the skip
+table's capture registers into the walker, up to 80.7 um from its pins.
+Global placement therefore holds each wrapper's capture registers and their
+hold muxes in bands of eight registers beside the read pins, just outside
+the macro's halo. A band is sized for 60% fill, 2.646 um wide for the skip
+table and 5.940 um for a buffer half. The bands are released after global
+placement, before the chains are stitched and the ports buffered, because
+the placer keeps every other cell, repair buffers included, out of a
+region.
+
+.. list-table:: Read paths of the placed lane (run record "Lane memory paths")
+   :header-rows: 1
+
+   * - Macro
+     - Worst distance, read pin to capture register
+     - BIST mux levels on the inputs
+     - Cells between, load enables aside
+   * - ``u_buf_hi``
+     - 7.43 um
+     - 1
+     - none
+   * - ``u_buf_lo``
+     - 7.25 um
+     - 1
+     - none
+   * - ``u_skip_table``
+     - 4.95 um
+     - 1
+     - none
 
 The macro views give 218 ps from clock to read data and 50 ps of setup and
 hold, at the typical corner only. Sign-off derates such views by 10%, so a
 read takes about 240 ps of the 888.8 ps cycle before the capture register.
-These are estimates. The macros' clock pins hang on the lane's register
-tree, not on a tree of their own, to keep the macros' clock near that of the
-capture registers. The decoder reads only buffer words written in an
+These are estimates. The macros' clock pins are kept off the lane's clock
+tree while it is built, so that they do not get a tree of their own. Each
+macro then gets one buffer beside its pins, fed from the net that feeds
+the leaf of its nearest capture registers, and is clocked at most 30 ps
+after the mean of the registers (run record "Lane clock tree and
+routing"). Without the buffer, a register file's two 25 fF clock pins and
+30 um of wire gave a 139 ps slew and a clock 60 ps late. The decoder reads only buffer words written in an
 earlier cycle, and a read and a write of the same word never meet in one
 cycle.
 
@@ -530,6 +580,32 @@ feeds the spine, the west-end region, the channels and each lane's clock
 pin, and its arrival at each lane pin is balanced to the lane's own
 insertion delay, so that flat timing across both levels sees little skew.
 ``ring_clk`` feeds only the west-end region.
+
+The lane's tree is built of ``BUFx12f_ASAP7_75t_L`` alone, with its wires
+priced on M5 and a skew bound of 30 ps. Its mean insertion delay at the
+registers is the figure that the top's trunk balances to:
+
+.. list-table:: Lane insertion delay (run record "Lane clock tree and routing")
+   :header-rows: 1
+
+   * - Stage
+     - SS
+     - FF
+   * - After the clock tree
+     - 192 ps
+     - 118 ps
+   * - Routed and extracted
+     - 185 ps
+     - 114 ps
+
+The routed figures are the ones to use, but they can still move, because
+the lane's route is not yet clean. Routed and extracted, the lane meets
+setup at SS by +20.8 ps and hold at FF by +6.6 ps, and the router leaves 3
+violations on M4 at one pin of ``u_buf_lo``. The macros stand on rows and
+not on M4 tracks, so their pins lie off the track grid, and the route stage
+only works around it with track patterns through the pins. The floorplan
+is being changed to put the macros' pins on M4 tracks. The top's own tree
+has not been built.
 
 Clock gates stand behind ``pli_clock_gate``, on the kit's ICG cell. The top
 gates the merge network's clock while no union runs, from a registered
@@ -710,7 +786,10 @@ for each frame to come round the ring, 18 ``ring_clk`` cycles, before it
 knows the answer. Both totals leave more than 2,500 cycles under the limit.
 The mbist run measures ``bist_cycles`` at 3,171 for one engine on the ring.
 The mbist_buffer and mbist_skip runs plant a stuck bit in one buffer half
-and in one skip table and find exactly that fail bit set.
+and in one skip table and find exactly that fail bit set. The mbist_bridge
+run ties a bit of one skip-table word to the bit below it. Only a
+checkerboard of the right phase shows such a bridge, and the run finds
+exactly that macro's fail bit set.
 
 Scan
 ----
@@ -718,23 +797,63 @@ Scan
 Each lane has eight scan chains of at most 700 flops, and the top has eight
 of its own held to the same length. Chain c of the top uses ``scan_in[c]``
 and ``scan_out[c]``, and chain c of lane k uses bit 8k+8+c. The top's
-chains start at the west edge. Top chain 0 holds the ``ring_clk`` flops of
-the west-end region first and then passes to ``clk`` flops through a lockup
-latch. The lanes' chain wires run from the west edge to each lane's north
-and south edges on M6 and M7, with repeaters in the channels.
+chains start at the west edge. The lanes' chain wires run from the west
+edge to each lane's north and south edges on M6 and M7, with repeaters in
+the channels.
 
-Scan flops replace plain ones after the floorplan, and the chains are
-stitched by location after global placement, which keeps the chain wiring
-short. No chain ends on the first stage of a synchronizer. The four flops
-of the two reset synchronizers need an asynchronous reset, which the ASAP7
-scan flop lacks, so they stay out of the chains. In ``test_mode`` they pass
-their pins, and every clock gate is open. ``scan_en`` gets a buffer tree of
-its own. With ``LANES`` below 8 the absent lanes' ``scan_in`` bits are
-unread and their ``scan_out`` bits are driven to 0.
+Scan flops replace plain ones at the end of the floorplan, and the chains
+are stitched by location after global placement, in a serpentine over
+bands of 2.16 um, which keeps the chain wiring short. The four flops of the
+two reset synchronizers need an asynchronous reset, which the ASAP7 scan
+flop lacks, so they stay out of the chains. In ``test_mode`` they pass
+their pins, and every clock gate is open. With ``LANES`` below 8 the absent
+lanes' ``scan_in`` bits are unread and their ``scan_out`` bits are driven
+to 0.
 
-The lane's flow swaps and stitches its chains today. The top's flow keeps
-its flops plain until it has a stitch step of its own with the lockup
-latch, and until then the RTL drives ``scan_out[7:0]`` to 0.
+.. list-table:: Chains of the placed design
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Run record
+   * - Lane
+     - 579, and 580 in the other seven
+     - "Lane memory paths"
+   * - Top, chain 0
+     - 677: the 70 ``ring_clk`` flops of the ring node, the lockup latch,
+       607 ``clk`` flops
+     - "Top scan chains"
+   * - Top, chains 1 to 7
+     - 677 in chains 1 to 6, 678 in chain 7, ``clk`` flops only
+     - "Top scan chains"
+
+The ring node's flops are found by their clock, not by name, and lead
+chain 0 next to the west-edge scan ports. They pass to the ``clk`` flops
+through one lockup latch, a ``DLLx1_ASAP7_75t_L`` on ``ring_clk``. The latch
+is open while ``ring_clk`` is low, so it holds the ring node's last bit
+through the rising edge at which both clocks shift. The stitch stops if a
+chain would exceed the limit or the ring node's flops do not fit in
+chain 0. No chain may end on the first stage of a synchronizer. Where a
+cut falls there, the chain ends on the nearest flop before it.
+
+``scan_en`` is held by case analysis in every mode, so the placer's repair
+sees no slew on it and left 388 buffers in a deep chain. The flow removes
+them and builds a tree of its own in two levels of ``BUFx4_ASAP7_75t_L``,
+with at most 24 loads a buffer gathered in tiles of 10.8 um: 285 buffers
+for the 5,417 SE pins and 23 above them. Read in ``shift`` with the case
+analysis lifted, the worst slew at an SE pin was 168 ps, against a limit of
+320 ps (run record "Top scan chains").
+
+The scan shift simulation (``make scan-shift-top``, run record "Top scan
+chains") passes on all 72 chains of the top with its lanes, each with its
+traced length and polarity, and steps through the lockup latch as a stage
+that adds no flop. It drives both clocks from one wire with no delay, so it
+cannot show what the latch is for. Only timing sessions with ideal clocks
+have judged the latch so far. In ``shift`` the latch meets hold by
++50.9 ps, and in ``func`` the path from the latch to the first ``clk`` flop
+leaves +624.3 ps under the 888.8 ps bound between the clocks. The latch's
+place on the ``ring_clk`` tree and the hold of the chain links
+wait for the top's clock tree.
 
 Flop budget
 -----------
@@ -832,9 +951,9 @@ the compare stage's four hit bits for the group register.
      - Measured cells
      - Measured flops
      - Limit
-   * - Lane (lane synthesis after the throughput fix)
+   * - Lane (run record "Lane memory paths", wrappers kept whole)
      - 22,000
-     - 21,316, the three macros included
+     - 22,399, the three macros included
      - 4,639
      - 44,000 cells
    * - Top (top synthesis after the flop cuts)
@@ -844,12 +963,22 @@ the compare stage's four hit bits for the group register.
      - 28,000 cells
    * - Engine, ``LANES`` = 8
      - 190,000
-     - about 198,000
+     - about 206,700
      -
      -
 
 The top has about 22,000 cells besides its flops, far above the 8,400 of
-the plan, and its 27,505 cells stand 495 under its limit.
+the plan, and its 27,505 cells stand 495 under its limit. The union merge
+network alone holds about 17,000 of them.
+
+``LANES`` was set to 8 at the first synthesis of both levels (run records
+"Lane first synthesis" and "Top first synthesis"), where eight lanes and
+the top came to 190,722 cells, 0.4% over the estimate, against about
+170,900 with seven. Since then the lane has grown by its throughput fix and
+by the wrappers that keep their hierarchy (21,316 and then 22,399 cells),
+and the top has shrunk by its flop cuts. Eight lanes of 22,399 cells and
+the top's 27,497 standard cells now come to about 206,700, 8.8% over the
+estimate (run record "Synthesis counts at full size").
 
 Floorplan
 ---------
@@ -942,8 +1071,11 @@ and the core was widened:
      - 53.6%
 
 Placement adds port and repair buffers to these figures. The lane's
-floorplan check allows 54 +- 2.5%, and the placed figures are in
-``runs/``.
+floorplan check allows 54 +- 2.5%, and the placed lane with its kept
+wrappers and capture bands stands at 55.8% (run record "Lane memory
+paths"). The clock tree and hold repair take the lane's cells to 57.5% of
+the core after legalization (run record "Lane clock tree and routing"),
+which the floorplan check, run on the placed lane, does not see.
 
 The spine holds the candidate tree, the merge network, the sequencer, the
 fill distributor, the request arbiter, the BIST controller and the port
@@ -998,6 +1130,44 @@ Cells and threshold voltage
 
 Cells are LVT, and SLVT where timing needs it, at most 28% of the cells of
 each level. The clock gate, flops and clock buffers follow the same rule.
+``make check-vt-lane`` and ``make check-vt-top`` count the share on the
+placed DEF, with taps set aside, and fail above 28% or on any other
+flavour.
+
+The setup repair after placement reaches for SLVT cells first, and at the
+top the share moved between 17% and 33% with small changes of the flow.
+With the chains stitched it reached 32.8%. The top's flow therefore gives
+the spare slack back after the setup repair, which turns every cell that
+can be LVT back to LVT, and then repairs setup a second time toward a
+margin of 80 ps for the wires that routing adds.
+
+.. list-table:: SLVT share and setup of the placed levels
+   :header-rows: 1
+
+   * - Level
+     - SLVT share
+     - Setup at placement, ideal clocks
+     - Setup on global routes
+     - Run record
+   * - Lane
+     - 13.0% (3,135 of 24,135)
+     - +34.6 ps
+     - not run at placement
+     - "Lane memory paths"
+   * - Top, setup repair only
+     - 32.8%
+     - +37.0 ps
+     - -0.4 ps
+     - "Top scan chains"
+   * - Top, recovery and second repair
+     - 24.2%
+     - +53.7 ps
+     - -35.5 ps
+     - "Top Vt recovery"
+
+The top trades some 35 ps on the global-route estimate for a share within
+the limit. That estimate moved by tens of picoseconds between runs of
+nearly the same netlist, and the top's clock tree and route will decide it.
 
 Checks outside sign-off
 -----------------------
@@ -1006,7 +1176,8 @@ The sign-off command measures timing, the ports, power and IR drop at each
 level, and the bench figures ``union_ids_per_kcycle``,
 ``rounds_per_kcycle`` and ``bist_cycles`` against their goals. The project's
 own checks cover the rest. Each must report its figure and fail when its
-input or report is missing.
+input or report is missing, and each has a bad input that it must reject
+(run record "Own checks on the placed lane and top").
 
 .. list-table::
    :header-rows: 1
@@ -1017,32 +1188,47 @@ input or report is missing.
    * - Lane utilization 54%, macro column and orientation, keep-outs, pin
        sides, routing layers, eight chains of at most 700 flops
      - The lane's floorplan check (``make check-floorplan-lane``)
-     - Passed on the lane placement of the earlier synthesis (run record
-       "Lane placement"). The current lane is being placed.
+     - Passes at 55.8% on the placed lane (run record "Lane memory
+       paths"). It reads the placed lane only.
    * - Channels 12 um at most, strip ratio 3.6 +- 0.2, lane orientation,
        pin edges, landing pitch 20 um or less, supply layers
      - The top's floorplan check (``make check-floorplan-top``)
-     - Fails on its bad case (``make check-floorplan-top-bad``). The top is
-       being placed.
+     - Passes on the placed top with 8 um channels, a ratio of 3.77 and
+       landings 10.8 um apart (run records "Top placement" and "Top scan
+       chains"). Fails on its bad case (``make check-floorplan-top-bad``).
    * - Eight chains of at most 700 flops at the top, lockup latch at the
        clock change
-     - A chain check of the top
-     - Not written, because the top's chains are not stitched yet
+     - The top's stitch, which stops over the limit, and the scan shift
+       simulation
+     - Passes with chains of 677 and 678 flops and one latch (run record
+       "Top scan chains"). The latch is timed with ideal clocks only.
    * - SLVT at most 28% of cells, LVT otherwise
-     - The share that synthesis and placement report
-     - Reported in the run records. No separate check is written.
+     - ``make check-vt-lane`` and ``make check-vt-top``
+     - Passes at 13.0% in the lane (run record "Lane memory paths") and
+       24.2% at the top (run record "Top Vt recovery")
    * - One mux level on macro inputs, none on read data, capture register
        within 15 um of the read pins
-     - A memory path check
-     - Not written
+     - The memory path check (``make check-memory-paths``)
+     - Passes, worst 7.43 um, one level on every input, and no cell between
+       but the load enables (run record "Lane memory paths")
+   * - A shift through every chain
+     - The scan shift simulation (``make scan-shift-lane`` and ``make
+       scan-shift-top``)
+     - Passes on the eight lane chains and on all 72 chains of the top with
+       its lanes (run records "Lane memory paths" and "Top scan chains").
+       Shift only, without timing, and capture is not simulated.
    * - Timing across both levels in every mode, lane budgets against the top
      - A flat timing script
-     - Not written
-   * - A shift through every chain
-     - A scan shift simulation
-     - Not written
+     - Does not exist yet. It needs both levels routed and extracted.
+   * - Static drop of the two levels together, the lane fed at the top's
+       landings
+     - An IR drop analysis of each level
+     - Does not exist yet. No power or drop analysis has run at either
+       level.
    * - No control output unknown after reset
      - Every bench run and ``make lanes6`` check the control outputs for X
        and Z after each reset
-     - Passed in all nine runs and ``make lanes6`` in the simulator. The
-       parity build is two-state, so there the check cannot fail.
+     - Passed in the nine runs that preceded ``mbist_bridge`` and in ``make
+       lanes6`` in the simulator. All ten runs pass in the parity build of
+       the top's sign-off run with mutants, but that build is two-state,
+       so there the check cannot fail.
