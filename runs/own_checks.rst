@@ -121,7 +121,7 @@ each planted fault.
      - ``memory_paths``: an AND2 on read bit 1, a register 48 um away, two
        AO22 muxes in series on ``addr_in[1]``
      - all three misses
-   * - ``check-memory-paths-bad-bist`` (draft, not yet in ``scripts/checks.mk``)
+   * - ``check-memory-paths-bad-bist``
      - ``memory_paths/bist_read.v``: two proper load enables beside a BIST
        mux in front of a load enable, a hold mux under ``mbist_en``, a load
        enable 31.86 um from its pin and a hold mux that also drives a port

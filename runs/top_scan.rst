@@ -124,14 +124,14 @@ Over the whole top, ``shift`` and ``capture`` read +3,293.1 ps of setup and
 Shift simulation
 ----------------
 
-``make scan-shift-top`` fails on the stitched netlist, because
-``scripts/scan_shift.py`` does not walk through a latch::
+``make scan-shift-top`` first failed on the stitched netlist, because
+``scripts/scan_shift.py`` did not walk through a latch::
 
     scan_shift: FAIL chain not stitched or broken: scan_out[0]: driven by scan_lockup_0 (DLLx1_ASAP7_75t_L) pin Q after 607 flops
 
-With the script taught to pass a lockup latch's Q to its D (which adds no
-flop) the same simulation passes. That change was run from a copy outside
-the repository and is not in ``scripts/``::
+The script now passes a lockup latch's Q to its D, which adds no flop, and
+the same simulation passes. The integration build gave the same lines after
+the Vt recovery (record "Top Vt recovery")::
 
     scan_shift: 5417 of 5417 scan flops of rila_pli lie on traced chains, beside 4 flops without scan
     scan_shift: scan_in[0] to scan_out[0]: measured 677 flops, inverted; netlist gives 677, inverted
