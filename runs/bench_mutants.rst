@@ -2,7 +2,7 @@ Bench, mutants and coverage
 ===========================
 
 These runs judge the testbench itself. The mutant figures are from the
-test command ``make ci`` in a fresh clone at commit 0e0f4a5 (``signoff run
+test command ``make ci`` in a fresh clone at commit 51de72d (``signoff run
 --only lock,design,bench,mutants`` at both levels); the coverage figures are
 from ``signoff run signoff/rila_pli.toml --only bench,coverage`` on the bench
 of nine runs, before the run ``mbist_bridge`` was added.
