@@ -29,7 +29,9 @@ Each figure names the run that gave it. Run records are in `runs/`, and
 | Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench run workload | met |
 | Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench run workload | met |
 | BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench run mbist | met |
-| Bench, all nine runs | pass | pass in both simulators | `make parity`, `make sim` | met |
+| Bench, all ten runs | pass | pass in the sign-off build at both levels | CI | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic, at each level | top 27 and 16, lane 26 and 18 | bench, mutants and coverage | met |
+| Coverage (bar from RTL freeze) | 90% of lines and branches | 99.3% and 98.8% | bench, mutants and coverage | met |
 | Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,399 a lane, 27,497 top, 206,689 in all | synthesis counts, lane memory paths | see note 1 |
 | Flops for eight chains of 700 | 5,600 a level at most | 4,639 a lane, 5,421 top | synthesis counts | met |
 | Setup at SS, placed, ideal clocks | 888.8 ps, -44 ps or better at placement | +34.6 ps lane, +53.7 ps top (-35.5 ps on the top's global routes) | lane memory paths, top Vt recovery | met at placement |
