@@ -59,15 +59,15 @@ probe-run:
 	$(call sim_run,$(PROBE_TOP),$(RTL_FILES) $(PROBE_FILES),$(KIT_MODELS),$(PROBE_ARGS) +period_ns=$(PERIOD_NS),$(PROBE_DIR)/run.log) || true
 
 # repeat the runs on the build that sign-off makes
-bench-build: $(BENCH_DIR)/verilator/rila_pli_tb
+bench-build: $(BENCH_DIR)/parity/rila_pli_tb
 
-$(BENCH_DIR)/verilator/rila_pli_tb: $(RTL_FILES) $(BENCH_FILES) $(BENCH_DIR)/kit_seq_L.v $(BENCH_DIR)/kit_seq_SL.v
-	mkdir -p $(BENCH_DIR)/verilator
-	$(call sim_build,rila_pli_tb,$(BENCH_DIR)/verilator,$(RTL_FILES) $(BENCH_FILES),$(KIT_MODELS))
+$(BENCH_DIR)/parity/rila_pli_tb: $(RTL_FILES) $(BENCH_FILES) $(BENCH_DIR)/kit_seq_L.v $(BENCH_DIR)/kit_seq_SL.v
+	mkdir -p $(BENCH_DIR)/parity
+	$(call sim_build,rila_pli_tb,$(BENCH_DIR)/parity,$(RTL_FILES) $(BENCH_FILES),$(KIT_MODELS))
 
 $(addprefix parity-,$(RUNS)): parity-%: bench-build
 	@echo "parity run $*: $(call run_args,$*)"
-	set -f; $(call sim_exec,$(BENCH_DIR)/verilator/rila_pli_tb,$(call run_args,$*) +period_ns=$(PERIOD_NS),$(BENCH_DIR)/$*.parity.log) || true
+	set -f; $(call sim_exec,$(BENCH_DIR)/parity/rila_pli_tb,$(call run_args,$*) +period_ns=$(PERIOD_NS),$(BENCH_DIR)/$*.parity.log) || true
 	@grep -e '^FIGURE' -e 'BENCH' $(BENCH_DIR)/$*.parity.log | head -n 12
 	@$(call sim_verdict,$(BENCH_DIR)/$*.parity.log)
 
