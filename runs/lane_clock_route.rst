@@ -97,10 +97,11 @@ Detailed route
 
 The first detailed route stopped at once with ``DRT-0073``: 559 pins of the
 three macros had no access point. The floorplan places the macros on rows,
-not on M4 tracks, so their 24 nm pins lie off the 48 nm M4 grid. The route
-stage now moves the M4 grid 6 nm into step with the pins of ``u_buf_lo``,
-whose pins a main track crossed off-centre, and lays a pattern of tracks
-through the pins of each other macro over its height. With tracks through
+not on M4 tracks, so their 24 nm pins lie off the 48 nm M4 grid. For this
+run the route stage moved the M4 grid 6 nm into step with the pins of
+``u_buf_lo``, whose pins a main track crossed off-centre, and laid a pattern
+of tracks through the pins of each other macro over its height. The section
+"Macros on M4 tracks" replaces this with a change to the floorplan. With tracks through
 the pins alone, 210 pins of ``u_buf_lo`` still had none.
 
 The route on M2 to M5 took 38 s and did not close. It left 3 violations on
@@ -162,12 +163,132 @@ TNS is 0 at both corners on every stage after the tree. The routed signal
 and clock wire, summed over the database's wires, is 156,998 um. No
 slew, capacitance or fanout limit was violated after the tree or the route.
 
+Macros on M4 tracks
+-------------------
+
+The floorplan now places each macro on a row that also puts its pins on the
+lane's own M4 tracks. It finds the first row of the column as before, reads
+the M4 track grid and the pin centres from the database, and moves the macro
+by whole rows until every pin centre lies on a track. Rows (270 nm) and
+tracks (48 nm) meet every 2.16 um. The skip table may move up or down from
+its centred row, and each macro above it moves up only, so that the gap
+between macros never falls below 2.16 um. The floorplan stops with an error
+if no row within one period puts the pins on tracks, and it was seen to do
+so on a copy of the kit whose M4 tracks were moved by 3 nm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - y before (um)
+     - y after (um)
+     - Rows moved
+     - Gap below (um)
+   * - ``u_skip_table.u_macro``
+     - 19.710
+     - 19.440
+     - -1
+     - n/a
+   * - ``u_buf_lo.u_macro``
+     - 63.990
+     - 64.800
+     - +4 from the row after the gap
+     - 3.36
+   * - ``u_buf_hi.u_macro``
+     - 99.630
+     - 101.520
+     - +3 from the row after the gap
+     - 3.12
+
+The route stage no longer moves the M4 grid or lays track patterns. It stops
+instead if any macro pin lies off the M4 tracks. On the clock tree of the
+first run this stop reported all 559 pins, the same count as ``DRT-0073``.
+
+With the pins on tracks, the route still left 7 violations on M4 at two
+write-data pins (``u_buf_lo`` and ``u_buf_hi``). These are the same kind as
+the 3 of the first run, and the cause is in the macro's abstract rather than
+in the placement. 52 of the 210 pins of ``fakeregfile_128x64`` lie in line
+with one of the macro's M4 supply stripes, which ends 24 nm from the pin.
+The router came down an M5 wire along the pin edge and dropped a ``VIA45``
+onto the pin. That via's M4 pad is 46 nm long, and it reaches 17 nm from the
+stripe::
+
+    u_buf_lo._179_  NEW M4 ( 8892 79020 ) VIA45
+    violation type: Metal Spacing
+        srcs: net:u_buf_lo._179_ net:VDD
+        bbox = (8.8520, 79.0080) - (8.8690, 79.0320) on Layer M4
+
+The route stage therefore blocks V4 and M5 over each macro's column of pins,
+just before the detailed route. Every pin is then reached on M4 from outside
+the macro. V4 blocked over the pins alone left 6 violations, with one via
+still placed through the blockage. Note that the pin blockages stay in the
+routed database and its DEF (``BLOCKAGES``), but they are not drawn in the
+GDS.
+
+The runs below share one synthesis of the committed RTL, made in
+``build/lanetrack/run1``. The last row is::
+
+    make place-lane cts-lane route-lane views-lane check-floorplan-lane \
+      check-memory-paths eq-lane scan-shift-lane LANE_DIR=build/lanetrack/run1 \
+      CHECKS_DIR=build/lanetrack/run1/checks LAYOUT_THREADS=4
+
+The first row is the committed floorplan and route stage, run on the same
+netlist in ``build/lanetrack/base``. It gave exactly the figures of the first
+run above. The middle rows are the route stage of ``build/lanetrack/run1``
+at each step of the change. TNS is 0 at both corners in every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Violations
+     - Setup WNS SS / FF (ps)
+     - Hold WNS SS / FF (ps)
+     - Wire (um)
+   * - Macros on rows, track patterns in the route stage
+     - 3
+     - +20.8 / +156.2
+     - +17.4 / +6.6
+     - 156,998
+   * - Macros on tracks, no blockage
+     - 7
+     - +24.8 / +158.6
+     - +21.3 / +7.2
+     - 157,986
+   * - Macros on tracks, V4 blocked over the pins
+     - 6
+     - +24.9 / +158.1
+     - +21.3 / +7.2
+     - 157,985
+   * - Macros on tracks, V4 and M5 blocked over the pin columns
+     - 0
+     - +25.1 / +157.3
+     - +21.4 / +7.1
+     - 158,001
+
+The last route was run twice more from the same clock tree, and both gave the
+same figures and 0 violations. The router's own line reads::
+
+    check: router violations 0, antenna violations 0
+
+The placed lane stays within its checks. Setup is +35.0 ps and hold +3.7 ps
+with ideal clocks, utilization is 55.8%, the capture registers lie at most
+7.32 um from their read pins, and ``check-floorplan-lane``,
+``check-memory-paths``, ``eq-lane`` and ``scan-shift-lane`` pass.
+
+The clock tree came out deeper on the new placement. The tree builder's line
+reads ``Latency 191.1 - 205.9 ps, skew 14.8 ps`` before and
+``Latency 216.0 - 221.8 ps, skew 5.8 ps`` after. The routed lane's insertion delay is 202.5 ps at SS and 125.0 ps at
+FF, against 184.6 ps and 114.3 ps before, and the skew is 57.9 ps and
+46.0 ps. The design area after routing is 5,117 um2.
+
 Open items
 ----------
 
-* The 3 router violations at the ``u_buf_lo`` pin are not cleared. The
-  lasting cure is in the floorplan: place each macro so that its pins lie
-  on M4 tracks. The route stage's track patterns are a workaround.
+* The top's trunk must take the lane's new insertion delay, 202.5 ps at SS
+  and 125.0 ps at FF, 18 ps and 11 ps later than the figures above.
+* The floorplan's stop on pins that lie on no single track grid was not
+  seen to fail, because no macro of the kit has such pins.
 * ``.DELETE_ON_ERROR`` of the make files removes ``pli_lane.routed.odb``
   when the route stage ends with an error. ``pli_lane.routed.def``, the
   netlist and the SPEF stay.

@@ -47,13 +47,56 @@ set column_height [expr {$macro_gap * ([llength $column] / 2 - 1)}]
 foreach {role inst} $column {
   set column_height [expr {$column_height + [[$inst getMaster] getHeight] / double($units)}]
 }
-set y [expr {$core_margin + round(($core_height - $column_height) / 2 / $row_height) * $row_height}]
+set row_units [expr {round($row_height * $units)}]
+set margin_units [expr {round($core_margin * $units)}]
+set gap_units [expr {round($macro_gap * $units)}]
+set y [expr {$margin_units + round(($core_height - $column_height) / 2 / $row_height) * $row_units}]
+
+# Find the lane's M4 tracks
+set macro_pin_layer M4
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]]
+lassign [$track_grid getGridPatternY 0] track_origin - track_pitch
+
+# Move each macro to the nearest row that puts its pins on the tracks
+# On rows alone the 24 nm pins lie up to 24 nm off the 48 nm tracks, and the router finds no
+# access to them. Rows and tracks meet every 2.16 um. The skip table may move up or down from its
+# centred row, and each macro above it moves up only, to keep at least the gap.
+set first_macro 1
 foreach {role inst} $column {
-  set height [expr {[[$inst getMaster] getHeight] / double($units)}]
-  place_macro -macro_name [$inst getName] -location [list $core_margin $y] -orientation $macro_orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $core_margin [expr {$y / double($units)}]] \
+    -orientation $macro_orientation -exact
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    lappend offsets [expr {([$box yMin] + [$box yMax]) / 2 - $y}]
+  }
+  set phases [lsort -unique -integer [lmap offset $offsets {expr {$offset % $track_pitch}}]]
+  if {[llength $phases] != 1} {
+    error "floorplan: pins of [$inst getName] lie on no single $track_pitch grid"
+  }
+  set shift {}
+  for {set step 0} {$step < $track_pitch && $shift eq {}} {incr step} {
+    foreach rows [expr {$first_macro ? [list $step [expr {-$step}]] : $step}] {
+      if {($y + $rows * $row_units + $phases - $track_origin) % $track_pitch == 0} {
+        set shift $rows
+        break
+      }
+    }
+  }
+  if {$shift eq {}} {
+    error "floorplan: no row puts the pins of [$inst getName] on the $macro_pin_layer tracks"
+  }
+  set y [expr {$y + $shift * $row_units}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $core_margin [expr {$y / double($units)}]] \
+    -orientation $macro_orientation -exact
   $inst setPlacementStatus LOCKED
-  puts "floorplan: $role [$inst getName] at ([format %.3f $core_margin], [format %.3f $y]) $macro_orientation"
-  set y [expr {$y + round(($height + $macro_gap) / $row_height) * $row_height}]
+  puts "floorplan: $role [$inst getName] at ([format %.3f $core_margin], [format %.3f [expr {$y / double($units)}]])\
+    $macro_orientation, $shift rows onto the $macro_pin_layer tracks"
+  set y [expr {$y + [[$inst getMaster] getHeight] + $gap_units}]
+  set y [expr {$margin_units + ($y - $margin_units + $row_units - 1) / $row_units * $row_units}]
+  set first_macro 0
 }
 
 # Keep cells off the macros' edges

@@ -43,57 +43,27 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# Lay M4 tracks through the macros' pins
-# The floorplan places the macros on rows, not on M4 tracks, so their 24 nm pins lie off the
-# 48 nm track grid and the router finds no access to them (DRT-0073). A track 6 nm off a pin's
-# centre still blocks access, so the main grid is moved into step with the macro nearest it, and
-# each other macro gets a pattern of its own over its height.
+# Stop on macro pins off the M4 tracks
+# The router finds no access to a pin that a track misses or crosses off-centre (DRT-0073), and
+# the floorplan places every macro so that none does.
 set block [ord::get_db_block]
-set layer [[ord::get_db_tech] findLayer M4]
-set track_grid [$block findTrackGrid $layer]
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$track_grid getGridPatternY 0] track_origin - track_pitch
-set macro_tracks {}
+set off_track 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pins {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
     set box [$iterm getBBox]
-    lappend pins [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set pins [lsort -integer $pins]
-  set first [lindex $pins 0]
-  foreach pin $pins {
-    if {($pin - $first) % $track_pitch} {
-      error "route: pins of [$inst getName] are not on one $track_pitch grid"
+    if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch} {
+      incr off_track
     }
   }
-  set phase [expr {($first - $track_origin) % $track_pitch}]
-  lappend macro_tracks [list [expr {min($phase, $track_pitch - $phase)}] $phase $first \
-    [expr {([lindex $pins end] - $first) / $track_pitch + 1}] [$inst getName]]
 }
-set macro_tracks [lsort -integer -index 0 $macro_tracks]
-set main_origin [expr {$track_origin + [lindex $macro_tracks 0 1]}]
-set top [[$block getDieArea] yMax]
-set patterns_x {}
-for {set index 0} {$index < [$track_grid getNumGridPatternsX]} {incr index} {
-  lappend patterns_x [$track_grid getGridPatternX $index]
+if {$off_track} {
+  error "route: $off_track macro pins lie off the M4 tracks"
 }
-odb::dbTrackGrid_destroy $track_grid
-set track_grid [odb::dbTrackGrid_create $block $layer]
-foreach pattern $patterns_x {
-  $track_grid addGridPatternX {*}$pattern
-}
-$track_grid addGridPatternY $main_origin [expr {($top - $main_origin) / $track_pitch + 1}] $track_pitch
-foreach macro $macro_tracks {
-  lassign $macro - - first count name
-  if {($first - $main_origin) % $track_pitch} {
-    $track_grid addGridPatternY $first $count $track_pitch
-    puts "flow: $count M4 tracks laid through the pins of $name"
-  } else {
-    puts "flow: M4 grid moved [expr {$main_origin - $track_origin}] nm into step with the pins of $name"
-  }
-}
+puts "flow: every macro pin lies on an M4 track"
 
 # Reserve capacity on the lower layers
 # M2 holds the rails and most pin access, and the straps already take part of M5.
@@ -138,6 +108,33 @@ if {$setup_worst < $judge_setup || $hold_worst < $judge_hold} {
 if {[flow_setting ROUTE_STOP_AFTER ""] eq "global"} {
   puts "flow: stopped after the global route"
   return
+}
+
+# Keep vias and M5 off the macro pins
+# A VIA45 dropped on a pin has an M4 pad 46 nm long, which comes within 17 nm of the macro's own
+# supply stripe where the stripe runs in line with the pin and ends 24 nm from it. Blocking V4
+# over the pins alone still left the router one via there, fed by an M5 wire along the pin edge,
+# so V4 and M5 are both blocked over each macro's column of pins, and every pin is reached on M4.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set left {}
+  set right {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    if {$left eq {} || [$box xMin] < $left} {
+      set left [$box xMin]
+    }
+    if {$right eq {} || [$box xMax] > $right} {
+      set right [$box xMax]
+    }
+  }
+  set macro [$inst getBBox]
+  foreach name {V4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+      $left [$macro yMin] $right [$macro yMax]
+  }
+  puts "flow: V4 and M5 blocked over the pins of [$inst getName]"
 }
 
 # Route in detail on M2 to M5
