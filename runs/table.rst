@@ -187,6 +187,38 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 3
      - 5,108
+   * - Lane placement, macros on M4 tracks
+     - Detailed placement
+     - +35.0
+     - 0
+     - +3.7
+     - not run
+     - not run
+     - 4,980
+   * - Lane clock tree, macros on M4 tracks, hold at FF
+     - Clock tree and repair
+     - +20.8
+     - 0
+     - +6.3
+     - not run
+     - not run
+     - 5,084
+   * - Lane global route, macros on M4 tracks, hold at FF
+     - Global route and repair
+     - +17.9
+     - 0
+     - +7.7
+     - 0
+     - not run
+     - 5,117
+   * - Lane detailed route, macros on M4 tracks, extracted, hold at FF
+     - Detailed route
+     - +25.1
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 5,117
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -198,4 +230,6 @@ synthesis was the one in the integration build at the time, on which the
 flow with open chains gave +38.1 ps rather than +40.9 ps. The two runs
 with the wrappers kept whole are those of the record "Lane memory paths".
 The run with Vt recovery is that of the record "Top Vt recovery", whose
-top held 24.2% SLVT cells.
+top held 24.2% SLVT cells. The four lane runs with macros on M4 tracks are
+those of the section "Macros on M4 tracks" of the record "Lane clock tree
+and routing", where their pin blockages are described.
