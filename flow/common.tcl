@@ -157,3 +157,27 @@ proc check_supplies {reports name} {
   puts "check: supplies: $faults faults"
   return $faults
 }
+
+# Report slack, latency and skew at each corner
+proc report_corners {reports name} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set file $reports/$name.$corner.clock.rpt
+    report_clock_latency -scenes $corner > $file
+    report_clock_skew -scenes $corner >> $file
+    report_clock_skew -hold -scenes $corner >> $file
+    with_output_to_variable text {report_clock_latency -scenes $corner}
+    regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> early late
+    with_output_to_variable text {report_clock_skew -scenes $corner}
+    regexp {([-0-9.]+) setup skew} $text -> skew
+    set mean [mean_clock_arrival clk $corner]
+    set slacks {}
+    foreach side {max min} {
+      lappend slacks [format %.1f [expr {[sta::worst_slack_scene $scene $side] * 1e12}]] \
+        [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+    lassign $slacks setup_worst setup_total hold_worst hold_total
+    puts "flow: $name $corner insertion delay mean [format %.1f $mean], earliest $early, latest $late, skew $skew"
+    puts "flow: $name $corner setup WNS $setup_worst TNS $setup_total, hold WNS $hold_worst TNS $hold_total"
+  }
+}
