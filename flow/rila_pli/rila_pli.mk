@@ -63,8 +63,9 @@ check-floorplan-top-bad:
 	done
 	echo "check-floorplan-top-bad: every planted fault found"
 
-# Clock tree, after placement and outside the CI flow
+# Clock tree and global route, after placement and outside the CI flow
 clock-top: $(TOP_DIR)/rila_pli.cts.odb
 
-$(TOP_DIR)/rila_pli.cts.odb: $(TOP_PLACED) $(TOP_SDC) $(LANE_VIEWS_DIR)/pli_lane_slow.lib $(TOP_FLOW) flow/rila_pli/clock.tcl
+$(TOP_DIR)/rila_pli.cts.odb: $(TOP_PLACED) $(TOP_SDC) $(LANE_VIEWS_DIR)/pli_lane_slow.lib $(LANE_VIEWS_DIR)/pli_lane_fast.lib \
+    $(TOP_FLOW) flow/rila_pli/clock.tcl
 	$(call layout,flow/rila_pli/clock.tcl,$(TOP_DIR)/clock.log,$(TOP_LAYOUT_VARIABLES))
