@@ -219,6 +219,30 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0
      - 5,117
+   * - Top clock tree, hold at FF
+     - Clock tree and repair
+     - +4.1
+     - 0
+     - +5.1
+     - not run
+     - not run
+     - 6,664
+   * - Top global route, hold at FF
+     - Global route and repair
+     - +8.5
+     - 0
+     - +8.1
+     - 0
+     - not run
+     - 6,864
+   * - Lane sign-off, whole run
+     - Routed, GDS and sign-off
+     - +31.4
+     - 0
+     - +6.8
+     - n/a
+     - 0 judged
+     - 3,810
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -233,3 +257,11 @@ The run with Vt recovery is that of the record "Top Vt recovery", whose
 top held 24.2% SLVT cells. The four lane runs with macros on M4 tracks are
 those of the section "Macros on M4 tracks" of the record "Lane clock tree
 and routing", where their pin blockages are described.
+The two top runs with hold at FF are those of the record "Top clock tree".
+Their overflow is that of the stage's own global route after repair, and
+the lanes in them are timed by copies of the lane views that carry the
+lane's insertion delay.
+The sign-off row is that of the record "Lane sign-off". Its slack is the
+sign-off run's own, over every mode and corner, its DRC counts only rules
+that stock blocks do not break, and its area is the placed cell area that
+sign-off reports (no fill, decap or taps).

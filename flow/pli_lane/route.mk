@@ -17,3 +17,29 @@ route-lane: $(LANE_ROUTED)
 
 $(LANE_ROUTED): $(LANE_CTS) $(LANE_SDC) $(LANE_FLOW) flow/pli_lane/route.tcl
 	$(call layout,flow/pli_lane/route.tcl,$(LANE_DIR)/route.log,RESULTS=$(LANE_DIR))
+
+# Lane GDS from the routed DEF
+# The DEF is written before extraction. Neither macro has a layout in the kit, so both stay empty
+# cells that sign-off takes as black boxes, as the flow's allowance for fake macros does.
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LANE_ROUTED_DEF := $(LANE_DIR)/pli_lane.routed.def
+LANE_GDS := $(LANE_DIR)/pli_lane.gds
+LANE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LANE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LANE_GDS_MACROS := $(wildcard $(PLATFORM_DIR)/gds/fakeram_256x64.gds $(PLATFORM_DIR)/gds/fakeregfile_128x64.gds)
+GDS_ALLOW_EMPTY ?= fake.*
+
+.PHONY: gds-lane
+
+gds-lane: $(LANE_GDS)
+
+$(LANE_ROUTED_DEF): $(LANE_ROUTED)
+
+$(LANE_GDS): $(LANE_ROUTED_DEF) flow/pli_lane/gds.py
+	$(PYTHON) flow/pli_lane/gds.py --def $(LANE_ROUTED_DEF) --top pli_lane \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LANE_GDS_LEFS) \
+	  --gds $(LANE_GDS_CELLS) $(LANE_GDS_MACROS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LANE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
+	grep -E '^gds: ' $(LANE_DIR)/gds.log

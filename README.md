@@ -15,7 +15,8 @@ node and the memory BIST.
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on their floorplans with their scan chains stitched, and the lane
-has a clock tree and a clean route. The top's clock tree and routing, GDS,
+has a clock tree and a clean route. The top has its clock tree and a global
+route. The top's detailed route, GDS,
 flat timing, IR drop and the whole sign-off run are the next work, and every
 open target is listed below and in `signoff/pending`.
 
@@ -35,7 +36,7 @@ Each figure names the run that gave it. Run records are in `runs/`, and
 | Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,399 a lane, 27,497 top, 206,689 in all | synthesis counts, lane memory paths | see note 1 |
 | Flops for eight chains of 700 | 5,600 a level at most | 4,639 a lane, 5,421 top | synthesis counts | met |
 | Setup at SS, placed, ideal clocks | 888.8 ps, -44 ps or better at placement | +34.6 ps lane, +53.7 ps top (-35.5 ps on the top's global routes) | lane memory paths, top Vt recovery | met at placement |
-| Setup and hold after the clock tree and routing | no violation at SS and FF | lane, routed and extracted: +25.1 ps setup at SS, +7.1 ps hold at FF, no router violation; top not routed | lane clock tree and routing | met in the lane, open at the top |
+| Setup and hold after the clock tree and routing | no violation at SS and FF | lane, routed and extracted: +25.1 ps setup at SS, +7.1 ps hold at FF, no router violation; top after its tree, on global routes: +8.5 ps and +8.1 ps | lane clock tree and routing, top clock tree | met in the lane, open at the top (no detailed route) |
 | Lane utilization | 54% | 55.8% (check tolerance 2.5 points) | lane memory paths | met |
 | Channels between partitions | 12 um at most | 8 um | top placement | met |
 | Strip aspect ratio | about 3.6:1 | 590.6 x 156.6 um, 3.77:1 | top placement | see note 2 |
