@@ -16,8 +16,9 @@ node and the memory BIST.
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on their floorplans with their scan chains stitched, and the lane
 has a clock tree and a clean route. The top has its clock tree and a global
-route. The top's detailed route, GDS,
-flat timing, IR drop and the whole sign-off run are the next work, and every
+route, and the lane has a GDS and a whole sign-off run. The top's detailed
+route and GDS, flat timing, the top's IR drop and its whole sign-off run are
+the next work, and every
 open target is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -43,10 +44,10 @@ Each figure names the run that gave it. Run records are in `runs/`, and
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks | met |
 | SLVT share | 28% of cells at most | 13.0% lane, 24.2% top alone | own checks, top Vt recovery | met |
 | Scan chains | eight of at most 700 in each lane and at the top | lane: 8 of 579 to 580; top: 8 of 677 to 678 with a lockup latch; all 72 shift in simulation | top scan chains | met |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | not measured | none yet | open |
+| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 1.14% at the register-file supply pins, fed at the top's landings; top not measured | lane sign-off | open |
 | Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 7.4 um at most, one level, none | lane memory paths | met |
 | Flat timing across both levels, every mode | closes | not run | none yet | open |
-| Sign-off | SIGNOFF PASS at both levels | sources only (lock, design, bench) pass | CI | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF OPEN, 25 checks pass (slack, DRC, LVS, routing, equivalence among them), open on gate-level simulation, IR drop and the record; top: sources and early checks only | lane sign-off, CI | open |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane has since grown
