@@ -26,6 +26,27 @@ module fakeregfile_128x64 (
   integer       position;
   reg    [63:0] bridge_mask;
 
+  // Compare instance paths without escapes, spaces or leading "u_" on each name. A flattened
+  // netlist names a macro inside a wrapper u_<wrapper>.u_macro, one "u_" more than the RTL path.
+  function automatic string canonical_path(input string path);
+    string result;
+    string part;
+    integer index;
+    result = "";
+    part = "";
+    for (index = 0; index <= path.len(); index = index + 1) begin
+      if (index == path.len() || path[index] == ".") begin
+        while (part.len() > 2 && part.substr(0, 1) == "u_")
+          part = part.substr(2, part.len() - 1);
+        result = (result.len() == 0) ? part : {result, ".", part};
+        part = "";
+      end else if (path[index] != "\\" && path[index] != " ") begin
+        part = {part, string'(path[index])};
+      end
+    end
+    return result;
+  endfunction
+
   // plant a stuck bit when the plusargs name this instance
   initial begin
     stuck_mask = 64'h0;
@@ -33,8 +54,9 @@ module fakeregfile_128x64 (
     stuck_addr = 7'h0;
     stuck_all = 1'b1;
     bridge_mask = 64'h0;
-    instance_name = $sformatf("%m");
+    instance_name = canonical_path($sformatf("%m"));
     if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
+      stuck_macro = canonical_path(stuck_macro);
       for (position = 0; position + stuck_macro.len() <= instance_name.len(); position = position + 1) begin
         if (instance_name.substr(position, position + stuck_macro.len() - 1) == stuck_macro) begin
           stuck_mask = 64'h1 << stuck_bit;

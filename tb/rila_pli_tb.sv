@@ -562,6 +562,12 @@ module rila_pli_tb;
   task automatic start_engine(bit mbist);
     bit [15:0] value;
     mbist_en = mbist;
+
+    // Drop both resets 50 ps after time 0, ahead of the first clock edge. The reset synchronizers
+    // assert on the falling edge, and a pin that starts low from a random start state gives none.
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.05;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     engine_defined = 1'b1;
@@ -851,8 +857,10 @@ module rila_pli_tb;
     int stray_slot;
 
     // run from an unknown state with noise on every input, then apply both resets at their minimum
+    // The design's assertions hold only from a reset on, so they are off until rst_n has fallen.
     progress("noise from an unknown start state");
     rng = new(64'(seed) * 64'd7919);
+    $assertoff(0, dut);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     noise = 1'b1;
@@ -862,6 +870,11 @@ module rila_pli_tb;
     progress("both resets at their minimum length");
     fork
       core_reset(RESET_CYCLES);
+      begin
+        @(negedge rst_n);
+        @(negedge clk);
+        $asserton(0, dut);
+      end
       begin
         ring_reset(RING_RESET_CYCLES);
         wait_ring_first_edge();
@@ -1470,6 +1483,7 @@ module rila_pli_tb;
   // select and run the test
   initial begin
     string name;
+
     images = new();
     u_host.images = images;
     u_fabric.images = images;
@@ -1512,8 +1526,7 @@ module rila_pli_tb;
       bench_fail($sformatf("queries left at the end;%s", u_host.pending()));
     progress($sformatf("%0d queries, %0d result beats, %0d fill beats, %0d ring frames", u_host.completed,
                        u_host.beats, u_fabric.beats_sent, u_ring.frames));
-    if (unknown_cycles != 0)
-      progress($sformatf("%0d cycles with an unknown control output", unknown_cycles));
+    progress($sformatf("%0d cycles with an unknown control output", unknown_cycles));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
