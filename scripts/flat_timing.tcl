@@ -1,0 +1,318 @@
+# Flat timing of the top with its lanes
+
+source [file join [file dirname [info script]] .. flow platform.tcl]
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq ""} { fail "$name is not set" }
+  return $default
+}
+
+proc fail {text} {
+  puts "flat_timing: FAIL $text"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file isfile $path] || ![file readable $path]} { fail "missing file $path" }
+  return $path
+}
+
+# Take the number that ends a report after its label, in the session's time unit
+proc report_number {label text} {
+  if {![regexp "$label\\s+(-?\[0-9\]+(\\.\[0-9\]+)?(\[eE\]\[-+\]?\[0-9\]+)?)\\s*\$" [string trim $text] -> value]} {
+    fail "unparsed '$label' in: [string trim $text]"
+  }
+  return $value
+}
+
+# Check that a SPEF describes the expected design
+proc check_spef_design {path design} {
+  set channel [open $path]
+  set found ""
+  for {set line 0} {$line < 40 && [gets $channel text] >= 0} {incr line} {
+    if {[regexp {^\*DESIGN\s+"([^"]*)"} $text -> found]} break
+  }
+  close $channel
+  if {$found ne $design} { fail "$path describes design '$found', not $design" }
+}
+
+# Ports named in the *P connections of a SPEF
+proc spef_ports {path} {
+  set names {}
+  set ports {}
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} continue
+    if {[regexp {^\*(\d+)\s+(\S+)} $line -> index name]} {
+      dict set names *$index $name
+    } elseif {[regexp {^\*P\s+(\S+)} $line -> port]} {
+      if {[dict exists $names $port]} { set port [dict get $names $port] }
+      dict set ports [regsub -all {\\(.)} $port {\1}] 1
+    }
+  }
+  close $channel
+  return $ports
+}
+
+# Read one SPEF, and stop on any warning of the reader
+proc read_parasitics {args} {
+  with_output_to_variable text {read_spef {*}$args}
+  set faults [regexp -all -line -inline {^.*(WARNING|ERROR).*$} $text]
+  if {[llength $faults]} {
+    foreach {line kind} $faults { puts "flat_timing: FAIL [string trim $line]" }
+    fail "read_spef $args did not read cleanly"
+  }
+}
+
+# Run the session
+# A tool error stops the script, and the catch gives it a FAIL line like every other fault.
+if {[catch {
+
+  # Settings
+  set top_out [setting FLAT_TOP_OUT]
+  set lane_out [setting FLAT_LANE_OUT]
+  set mode [setting FLAT_MODE]
+  set corner [setting FLAT_CORNER]
+  set results [setting FLAT_RESULTS]
+  set top [setting FLAT_TOP rila_pli]
+  set sdc [setting FLAT_SDC [file join [file dirname [info script]] .. constraints rila_pli.sdc]]
+  set lane_count [setting FLAT_LANES 8]
+  set skipped_lane [setting FLAT_SKIP_SPEF none]
+  set lane_master pli_lane
+
+  if {$mode ni {func mbist shift capture}} { fail "unknown mode '$mode'" }
+  if {![dict exists {slow SS fast FF} $corner]} { fail "unknown corner '$corner', slow or fast" }
+  set code [dict get {slow SS fast FF} $corner]
+  if {![string is integer -strict $lane_count]} { fail "FLAT_LANES '$lane_count' is not a count" }
+  file mkdir $results
+  puts "flat_timing: $top in mode $mode at corner $corner ($code)"
+
+  set top_netlist [need_file $top_out/layout/final.v]
+  set lane_netlist [need_file $lane_out/layout/final.v]
+  set top_spef [need_file $top_out/parasitics/$code.spef]
+  set lane_spef [need_file $lane_out/parasitics/$code.spef]
+  need_file $sdc
+
+  # Read the kit's timing views
+  foreach lib [corner_libraries $corner] {
+    read_liberty [need_file $lib]
+  }
+  puts "flat_timing: read [llength [corner_libraries $corner]] Liberty files of corner $corner"
+
+  # Link both levels
+  # A lane with no netlist would link as an empty box, which the -no_black_boxes switch refuses.
+  read_verilog $lane_netlist
+  if {[file normalize $top_netlist] ne [file normalize $lane_netlist]} {
+    read_verilog $top_netlist
+  }
+  if {![link_design -no_black_boxes $top]} {
+    fail "$top does not link from $top_netlist and $lane_netlist, a cell has no Liberty view"
+  }
+  puts "flat_timing: linked $top, [sta::network_leaf_instance_count] leaf cells"
+
+  # Find the lanes
+  set lane_cells {}
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $lane_master"] {
+    dict set lane_cells [get_full_name $cell] $cell
+  }
+  set lanes [lsort -dictionary [dict keys $lane_cells]]
+  if {[llength $lanes] != $lane_count} {
+    fail "$top holds [llength $lanes] instances of $lane_master, not $lane_count: [join $lanes {, }]"
+  }
+  puts "flat_timing: [llength $lanes] instances of $lane_master"
+  if {$skipped_lane ne "none" && $skipped_lane ni $lanes} {
+    fail "FLAT_SKIP_SPEF names $skipped_lane, which is no instance of $lane_master"
+  }
+
+  # Read the parasitics, the top's first
+  check_spef_design $top_spef $top
+  read_parasitics $top_spef
+  puts "flat_timing: read $top_spef"
+  if {[llength $lanes]} {
+    check_spef_design $lane_spef $lane_master
+  }
+  foreach lane $lanes {
+    if {$lane eq $skipped_lane} {
+      puts "flat_timing: left out the parasitics of $lane (FLAT_SKIP_SPEF)"
+      continue
+    }
+    read_parasitics -path $lane $lane_spef
+  }
+  puts "flat_timing: read $lane_spef into [expr {[llength $lanes] - ($skipped_lane ne "none")}] lanes"
+
+  # Check the annotation
+  # The report lists every driver without full parasitics, loaded or not. A driver with no load
+  # (an adder's unused carry, a port that the lane leaves unused) has no wire to extract, so only
+  # drivers with loads count.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set section ""
+  set listed {}
+  set counts {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section $kind
+      dict set counts $kind $count
+      dict set listed $kind {}
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $section ne ""} {
+      dict lappend listed $section $pin
+    } elseif {[string trim $line] ne ""} {
+      fail "unparsed line of report_parasitic_annotation: $line"
+    }
+  }
+  set missing {}
+  set unloaded 0
+  foreach kind {unannotated {partially unannotated}} {
+    if {![dict exists $counts $kind]} { fail "report_parasitic_annotation gave no count of $kind drivers" }
+    if {[dict get $counts $kind] != [llength [dict get $listed $kind]]} {
+      fail "report_parasitic_annotation counts [dict get $counts $kind] $kind drivers and lists [llength [dict get $listed $kind]]"
+    }
+    foreach pin [dict get $listed $kind] {
+      if {[catch {with_output_to_variable net_report {report_net $pin}}]} {
+        # An output left open in the netlist has no net to report
+        if {[llength [get_pins -quiet $pin]] == 1 && ![llength [get_nets -quiet -of_objects [get_pins $pin]]]} {
+          incr unloaded
+          continue
+        }
+        fail "report_net $pin stopped on an error"
+      }
+      if {![regexp {Number of loads:\s+(\d+)} $net_report -> loads]} {
+        fail "no load count in report_net $pin"
+      }
+      if {$loads == 0} {
+        incr unloaded
+      } else {
+        lappend missing [list [string map {\\\[ \[ \\\] \]} $pin] $kind $loads]
+      }
+    }
+  }
+  set annotation_file $results/annotation.rpt
+  set channel [open $annotation_file w]
+  puts $channel $annotation
+  puts $channel "Drivers without loads, not counted: $unloaded"
+  puts $channel "Loaded drivers without full parasitics: [llength $missing]"
+  foreach entry $missing {
+    lassign $entry pin kind loads
+    puts $channel "  $pin ($kind, $loads loads)"
+  }
+  close $channel
+  if {[llength $missing]} {
+    set places {}
+    foreach entry $missing {
+      set place top
+      foreach lane $lanes {
+        if {[string first $lane/ [lindex $entry 0]] == 0} { set place $lane }
+      }
+      dict incr places $place
+    }
+    dict for {place count} $places {
+      puts "flat_timing: FAIL $count loaded nets in [expr {$place eq "top" ? "the top" : $place}] lack parasitics"
+    }
+    foreach entry [lrange $missing 0 19] {
+      lassign $entry pin kind loads
+      puts "flat_timing: FAIL $kind net driven by $pin ($loads loads)"
+    }
+    fail "[llength $missing] loaded nets lack parasitics, all listed in $annotation_file"
+  }
+  puts "flat_timing: every loaded net is annotated ($unloaded drivers without loads left aside)"
+
+  # Check the lanes' port nets
+  # A net that enters a lane takes its parasitics from the top's file up to the lane's pin and from
+  # the lane's file inside it. The annotation report goes by drivers, and a lane file without the
+  # inner part of a port's net passes it while the cells behind the port are timed with no wire.
+  # Every port with a cell behind it is looked up in the lane's file instead, on the first lane,
+  # since all lanes share one netlist and one file.
+  if {[llength $lanes]} {
+    set spef_port_names [spef_ports $lane_spef]
+    set lane [lindex $lanes 0]
+    set open_ports {}
+    set inner_ports 0
+    foreach pin [get_pins -of_objects [dict get $lane_cells $lane]] {
+      with_output_to_variable net_report {report_net [get_full_name $pin]}
+      if {[string first "\n $lane/" "\n$net_report"] < 0} continue
+      incr inner_ports
+      if {![dict exists $spef_port_names [get_name $pin]]} {
+        lappend open_ports [get_name $pin]
+      }
+    }
+    if {[llength $open_ports]} {
+      foreach port [lrange $open_ports 0 19] {
+        puts "flat_timing: FAIL port $port of $lane_master has cells behind it and no net in $lane_spef"
+      }
+      fail "[llength $open_ports] connected ports of $lane_master have no parasitics in $lane_spef"
+    }
+    puts "flat_timing: all $inner_ports connected ports of $lane_master have their nets in $lane_spef"
+  }
+
+  # Read the constraints of the mode
+  # The SDC's port budgets count from the mean clock arrival once the tree is taken as built.
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_MODE) $mode
+  source $sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
+      set_propagated_clock $clock
+      puts "flat_timing: set [get_name $clock] propagated"
+    }
+  }
+  puts "flat_timing: read $sdc in mode $mode, clocks [lmap clock [all_clocks] {get_name $clock}]"
+
+  # Time the design once and check how the parasitics joined
+  # A net that crosses into a lane has its parts in two files. A part missing at the lane's side
+  # passes the annotation report and shows only here, when the parts are joined for delay
+  # calculation.
+  with_output_to_variable first_timing {report_worst_slack -max}
+  set joins [regexp -all -line -inline {^.*(not joined to their drivers|have no parasitics).*$} $first_timing]
+  if {[llength $joins]} {
+    foreach {line cause} $joins {
+      puts "flat_timing: FAIL parasitics: [string trim $line]"
+    }
+    fail "the parasitics of some nets do not join their drivers to their loads"
+  }
+  puts "flat_timing: every net's parasitics join its driver to its loads"
+
+  # Find the time unit
+  with_output_to_variable units {report_units}
+  if {![regexp {time\s+1(f|p|n|u)?s\M} $units -> prefix]} {
+    fail "unparsed time unit in: [string trim $units]"
+  }
+  set to_ns [dict get {f 1e-6 p 1e-3 n 1.0 u 1e3 {} 1e9} $prefix]
+
+  # Measure the slack
+  set figures {}
+  foreach {side kind} {max setup min hold} {
+    with_output_to_variable text {report_worst_slack -$side -digits 4}
+    set worst [report_number "worst slack $side" $text]
+    with_output_to_variable text {report_tns -$side -digits 4}
+    set total [report_number "tns $side" $text]
+    set violations [sta::endpoint_violation_count $side]
+    if {![string is integer -strict $violations]} { fail "unparsed count of $kind violations: $violations" }
+    dict set figures ${kind}_wns_ns [format %.4f [expr {$worst * $to_ns}]]
+    dict set figures ${kind}_tns_ns [format %.4f [expr {$total * $to_ns}]]
+    dict set figures ${kind}_violations $violations
+    puts "flat_timing: $kind worst slack [dict get $figures ${kind}_wns_ns] ns, TNS [dict get $figures ${kind}_tns_ns] ns, $violations violating endpoints"
+  }
+
+  # Report the worst paths
+  set paths_file $results/paths.rpt
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout input_pins nets} -digits 2 > $paths_file
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout input_pins nets} -digits 2 >> $paths_file
+  puts "flat_timing: three worst paths of each group and side in $paths_file"
+
+  # Write the figures
+  # The file is renamed into place last, so it exists only after a whole session.
+  set channel [open $results/figures.txt.partial w]
+  puts $channel "top $top"
+  puts $channel "mode $mode"
+  puts $channel "corner $corner"
+  puts $channel "lanes [llength $lanes]"
+  dict for {name value} $figures {
+    puts $channel "$name $value"
+  }
+  close $channel
+  file rename -force $results/figures.txt.partial $results/figures.txt
+  puts "flat_timing: done, figures in $results/figures.txt"
+
+} message]} {
+  fail "the session stopped on an error: $message"
+}
