@@ -181,3 +181,29 @@ proc report_corners {reports name} {
     puts "flow: $name $corner setup WNS $setup_worst TNS $setup_total, hold WNS $hold_worst TNS $hold_total"
   }
 }
+
+# Hold the cells that drive macro inputs
+# Each is the one BIST mux level that a macro input may see. Left free, the setup repair after the
+# lane's tree rebuilt two of the skip table's address muxes as two levels of gates. Buffers may
+# still go on their nets.
+proc hold_macro_input_drivers {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getIoType] ne "OUTPUT"} continue
+        set driver [$pin getInst]
+        if {![$driver isDoNotTouch]} {
+          $driver setDoNotTouch 1
+          incr held
+        }
+      }
+    }
+  }
+  puts "flow: $held drivers of macro inputs held"
+}

@@ -96,6 +96,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_corners $reports cts_built
 
+# Hold the BIST muxes at the macro inputs
+hold_macro_input_drivers
+
 # Repair setup, then hold, with both corners loaded
 # 5 ps of hold margin covers the 4 to 6 ps that flat timing across the top loses inside a block.
 set setup_margin [flow_setting SETUP_MARGIN 0]

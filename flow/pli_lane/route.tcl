@@ -55,6 +55,7 @@ estimate_parasitics -global_routing
 report_corners $reports grouted_before_repair
 
 # Repair on the global routes
+hold_macro_input_drivers
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -13,11 +13,10 @@ set mode [flow_setting SIGNOFF_MODE func]
 set synth_netlist [flow_setting SYNTH_NETLIST $results/pli_lane.synth.v]
 
 # Outline
-# 562 rows of 0.27 um keep the lane within its 153 um slot of the strip. 1,080 sites hold the
-# placed cells of the current RTL and the macros at about 55.5% of the core. At 54% the strip
-# would pass its 3.8 ratio, so the lane takes the upper part of its utilization band.
-set core_rows 562
-set core_sites [flow_setting LANE_CORE_SITES 1080]
+# The placed cells and macros fill 54% of a 57.83 x 158.22 um core. The lane is made tall and
+# narrow enough that eight of them, the channels and the spine give a strip of 3.6:1.
+set core_rows [flow_setting LANE_CORE_ROWS 586]
+set core_sites [flow_setting LANE_CORE_SITES 1071]
 set core_margin 0.54
 set utilization_target 0.54
 
@@ -35,9 +34,11 @@ set macro_gap 2.16
 set macro_halo 1.08
 
 # Supplies
-# M1 and M2 rails under M5 straps. At a 5.4 um pitch the top can land on every third pair,
-# 16.2 um apart, within its 20 um.
-set strap_width 0.12
+# M1 and M2 rails under M5 straps at a 5.4 um pitch, where the top lands every 5.4 um along each
+# strap. The straps are 0.312 um wide because the register files' 3 mW reach their M4 pins only
+# through the two straps that cross each of them. At 0.12 um the drop at their pins was 1.14%
+# against the lane's 0.5% with landings 10.8 um apart, and 0.66% with either change alone.
+set strap_width [flow_setting LANE_STRAP_WIDTH 0.312]
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.5
