@@ -1,4 +1,4 @@
-# Lane GDS stream
+# GDS stream of a routed level
 
 import argparse
 import re
@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--tech", required=True, help="the platform's .lyt, read in place")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", nargs="+", required=True, help="cell and macro layouts")
+    parser.add_argument("--block", nargs="*", default=[], help="NAME=GDS of a hardened block placed in this level")
     parser.add_argument("--allow-empty", default="", help="pattern of macros that may have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -51,14 +52,48 @@ def main():
         layout.read(path)
         print(f"gds: merged {path}")
 
-    # Copy the lane's own tree into a clean layout
+    # Merge each hardened block's own stream into its master
+    # The block's via cells can share the top's names with other shapes, so they are renamed with
+    # the block's name. Its standard cells and macros keep their names and lose their shapes, so
+    # that they merge into the masters above without doubled shapes.
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    library_cells = set()
+    for path in args.gds:
+        library = db.Layout()
+        library.read(path)
+        library_cells.update(cell.name for cell in library.each_cell())
+    for entry in args.block:
+        name, path = entry.split("=", 1)
+        if not layout.has_cell(name):
+            sys.exit(f"gds: the DEF places no block {name}")
+        block = db.Layout()
+        block.read(path)
+        if not block.has_cell(name):
+            sys.exit(f"gds: {path} has no cell {name}")
+        renamed = 0
+        for cell in block.each_cell():
+            if cell.name == name:
+                continue
+            if cell.name in library_cells or (allowed and allowed.fullmatch(cell.name)):
+                cell.clear_shapes()
+            else:
+                cell.name = f"{name}_{cell.name}"
+                renamed += 1
+        layout.cell(name).clear()
+        scratch = Path(args.out).with_suffix(f".{name}.gds")
+        scratch.parent.mkdir(parents=True, exist_ok=True)
+        block.write(str(scratch))
+        layout.read(str(scratch))
+        scratch.unlink()
+        print(f"gds: merged block {name} from {path}, {block.cells()} cells, {renamed} renamed")
+
+    # Copy the level's own tree into a clean layout
     stream = db.Layout()
     stream.dbu = layout.dbu
     top = stream.create_cell(args.top)
     top.copy_tree(layout.cell(args.top))
 
     # Check every master for a layout
-    allowed = re.compile(args.allow_empty) if args.allow_empty else None
     errors = 0
     for cell in stream.each_cell():
         if cell.cell_index() == top.cell_index() or not cell.is_empty():

@@ -37,8 +37,8 @@ gds-lane: $(LANE_GDS)
 
 $(LANE_ROUTED_DEF): $(LANE_ROUTED)
 
-$(LANE_GDS): $(LANE_ROUTED_DEF) flow/pli_lane/gds.py
-	$(PYTHON) flow/pli_lane/gds.py --def $(LANE_ROUTED_DEF) --top pli_lane \
+$(LANE_GDS): $(LANE_ROUTED_DEF) flow/gds.py
+	$(PYTHON) flow/gds.py --def $(LANE_ROUTED_DEF) --top pli_lane \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LANE_GDS_LEFS) \
 	  --gds $(LANE_GDS_CELLS) $(LANE_GDS_MACROS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LANE_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/gds.log; exit 1; }

@@ -67,74 +67,26 @@ proc repair_test_modes {sdc main_mode parasitics} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# Write a clocked lane view
-# The lane views are written from the placed lane with an ideal clock, so their clk pin carries
-# the whole leaf load (2.27 pF) and every arc counts from the pin. The copy gives clk the load of
-# the lane tree's root buffer and its wire, states the lane's insertion delay as the clock tree
-# path that the tree builder balances against, and moves each clocked arc by it, as a view of
-# the clocked lane would. Output arcs and hold grow by the insertion, and setup shrinks by it.
-proc write_clocked_view {source target insertion clock_load} {
-  set input [open $source]
-  set output [open $target w]
-  set in_clock_pin 0
-  set shift 0
-  set related ""
-  set type ""
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-      set in_clock_pin [expr {$pin eq "clk"}]
-    }
-    if {$in_clock_pin && [regexp {^(\s*)(rise_|fall_)?capacitance : } $line -> indent edge]} {
-      set line "$indent${edge}capacitance : $clock_load;"
-    } elseif {$in_clock_pin && [regexp {^(\s*)(rise_|fall_)capacitance_range } $line -> indent edge]} {
-      set line "$indent${edge}capacitance_range ($clock_load, $clock_load);"
-    }
-    if {[regexp {^\s*timing\(\)} $line]} {
-      set related ""
-      set type ""
-    }
-    regexp {related_pin : "([^"]+)"} $line -> related
-    regexp {timing_type : (\w+)} $line -> type
-    if {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table]} {
-      set shift 0
-      if {$related eq "clk" || $type in {min_clock_tree_path max_clock_tree_path}} {
-        switch -glob -- $type,$table {
-          rising_edge,cell_* { set shift $insertion }
-          *_clock_tree_path,cell_* { set shift $insertion }
-          hold_rising,*_constraint { set shift $insertion }
-          setup_rising,*_constraint { set shift [expr {-$insertion}] }
-        }
-      }
-    } elseif {[regexp {^\s*\}} $line]} {
-      set shift 0
-    }
-    if {$shift != 0 && [regexp {^\s*(values\()?"} $line]} {
-      set numbers [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?} [regsub {^\s*values\(} $line ""]]
-      set moved [lmap number $numbers { format %.4f [expr {$number + $shift}] }]
-      regexp {^(\s*(?:values\()?")} $line -> head
-      regexp {("(?:\);|,\\)?)\s*$} $line -> tail
-      set line "$head[join $moved ,]$tail"
-    }
-    puts $output $line
+# Read the lane's insertion delay from its view
+# The routed lane's views state its tree as the clk pin's clock tree path. The middle of the
+# max_clock_tree_path rise table stands for the lane's registers in the reports below.
+proc view_insertion {path} {
+  set text [read [open $path]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([^"]+)"\)} $text -> row]} {
+    error "clock: no max_clock_tree_path in $path"
   }
-  close $input
-  close $output
+  set values [split $row ,]
+  return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# Make clocked copies of the lane views
-# The insertion delays are the lane tree's mean at its registers (record "Lane clock tree and
-# routing"), 192 ps at SS and 118 ps at FF. The clock load is BUFx12f's input and the pin's wire.
-set lane_insertion {slow 192.1 fast 118.1}
-set lane_clock_load 2.5
-set clocked_views $results/views
-file mkdir $clocked_views
+set lane_insertion {}
 foreach corner {slow fast} {
-  set source $lane_views/pli_lane_$corner.lib
-  if {![file exists $source]} {
-    error "clock: lane timing view $source is missing"
+  set view $lane_views/pli_lane_$corner.lib
+  if {![file exists $view]} {
+    error "clock: lane timing view $view is missing"
   }
-  write_clocked_view $source $clocked_views/pli_lane_$corner.lib [dict get $lane_insertion $corner] $lane_clock_load
-  puts "flow: clocked lane view $clocked_views/pli_lane_$corner.lib, insertion [dict get $lane_insertion $corner] ps"
+  dict set lane_insertion $corner [view_insertion $view]
+  puts "flow: lane view $view, insertion [dict get $lane_insertion $corner] ps"
 }
 
 # Read the placed top at both corners
@@ -143,7 +95,7 @@ foreach corner {slow fast} {
   foreach lib [corner_libraries $corner] {
     read_liberty -corner $corner $lib
   }
-  read_liberty -corner $corner $clocked_views/pli_lane_$corner.lib
+  read_liberty -corner $corner $lane_views/pli_lane_$corner.lib
 }
 read_db $results/$block_name.placed.odb
 read_constraints $sdc $mode

@@ -1,11 +1,113 @@
-# Top-level ECO (not yet run)
-
-# This stage changes a routed top and is not part of the flow through placement. Intended
-# steps: read the routed database with sign-off's parasitics of each corner (read_spef -corner),
-# remove the fillers, start an incremental global route, make the edits by repair_timing or by
-# hand with the unchanged cells locked, detailed_placement, odb::dbWire_destroy on every net
-# whose pins changed or moved, end the incremental route, detailed_route, then fill and
-# global_connect. The lanes stay locked, and their straps keep the landing pitch of pdn.tcl.
+# Top-level timing ECO
 
 source [file join [file dirname [info script]] setup.tcl]
-error "eco.tcl: the ECO stage is not written yet"
+
+# Read the routed top with its extracted wires at both corners
+set rcx_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file -flow $rcx_rules
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $lane_views/pli_lane_$corner.lib
+}
+read_db $results/$block_name.routed.odb
+set ::clock_tree_built 1
+read_constraints $sdc $mode
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$block_name.routed.spef
+}
+report_corners $reports eco_before
+set block [ord::get_db_block]
+
+# Note each cell's master, and lock every placed cell
+# Only new and resized cells then move in legalization.
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Repair on the extracted wires
+global_route -start_incremental
+set eco_setup_margin [flow_setting ECO_SETUP_MARGIN 5]
+set eco_hold_margin [flow_setting ECO_HOLD_MARGIN 3]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off every net of a new or resized cell
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "flow: eco changed $changed cells, rerouting [dict size $nets] nets"
+global_route -end_incremental
+
+# Route the changed nets in detail
+set route_time_limit [flow_setting ROUTE_TIME_LIMIT 2700]
+detailed_route -output_drc $reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_time_limit $route_time_limit -verbose 1
+
+# Fill the rows again
+filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose -report_file_name $reports/eco.placement.rpt
+
+# Count violations and antennas
+if {![file exists $reports/eco.drc.rpt]} {
+  error "eco: the router wrote no violation report"
+}
+set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco.drc.rpt]]]
+set antennas [check_antennas -report_file $reports/eco.antenna.rpt]
+puts "check: router violations $violations, antenna violations $antennas"
+
+# Write the final top before extraction
+write_stage $results $block_name.final
+write_verilog $results/$block_name.final.v
+
+# Extract and time both corners
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/$block_name.final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$block_name.final.spef
+}
+report_stage $reports final
+report_corners $reports final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.limits.rpt
+
+# Stop on violations and unconstrained endpoints
+set faults [expr {$violations + $antennas}]
+incr faults [check_constraints $reports final {qcmd_data\[*\]}]
+incr faults [check_macros]
+incr faults [check_supplies $reports final]
+if {$faults} {
+  error "eco: $faults faults, see above"
+}
+puts "flow: eco checks passed"

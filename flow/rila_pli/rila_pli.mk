@@ -1,4 +1,4 @@
-# Top-level layout through placement
+# Top-level layout
 # Included by the Makefile after tools/tools.mk, whose layout call runs each stage.
 
 TOP_DIR ?= build/rila_pli
@@ -15,7 +15,7 @@ TOP_PLACED_DEF := $(TOP_DIR)/rila_pli.placed.def
 TOP_PICTURE := $(TOP_DIR)/rila_pli.placed.png
 TOP_LAYOUT_VARIABLES := RESULTS=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_SYNTH) LANE_VIEWS=$(LANE_VIEWS_DIR)
 
-.PHONY: floorplan-top place-top picture-top clock-top check-floorplan-top check-floorplan-top-bad
+.PHONY: floorplan-top place-top picture-top clock-top route-top eco-top gds-top picture-final check-floorplan-top check-floorplan-top-bad
 
 # A stage that stops on a failed check has already written its database
 .DELETE_ON_ERROR:
@@ -69,3 +69,49 @@ clock-top: $(TOP_DIR)/rila_pli.cts.odb
 $(TOP_DIR)/rila_pli.cts.odb: $(TOP_PLACED) $(TOP_SDC) $(LANE_VIEWS_DIR)/pli_lane_slow.lib $(LANE_VIEWS_DIR)/pli_lane_fast.lib \
     $(TOP_FLOW) flow/rila_pli/clock.tcl
 	$(call layout,flow/rila_pli/clock.tcl,$(TOP_DIR)/clock.log,$(TOP_LAYOUT_VARIABLES))
+
+# Detailed route, fill and extraction
+route-top: $(TOP_DIR)/rila_pli.routed.odb
+
+$(TOP_DIR)/rila_pli.grouted.odb: $(TOP_DIR)/rila_pli.cts.odb
+
+$(TOP_DIR)/rila_pli.routed.odb: $(TOP_DIR)/rila_pli.grouted.odb $(TOP_SDC) $(LANE_VIEWS_DIR)/pli_lane_slow.lib \
+    $(LANE_VIEWS_DIR)/pli_lane_fast.lib $(TOP_FLOW) flow/rila_pli/route.tcl
+	$(call layout,flow/rila_pli/route.tcl,$(TOP_DIR)/route.log,$(TOP_LAYOUT_VARIABLES))
+
+# Timing ECO on the routed top
+eco-top: $(TOP_DIR)/rila_pli.final.odb
+
+$(TOP_DIR)/rila_pli.final.odb: $(TOP_DIR)/rila_pli.routed.odb $(TOP_FLOW) flow/rila_pli/eco.tcl
+	$(call layout,flow/rila_pli/eco.tcl,$(TOP_DIR)/eco.log,$(TOP_LAYOUT_VARIABLES))
+
+# Top GDS with the lane's own stream in each lane
+TOP_GDS := $(TOP_DIR)/rila_pli.gds
+
+gds-top: $(TOP_GDS)
+
+$(TOP_DIR)/rila_pli.final.def: $(TOP_DIR)/rila_pli.final.odb
+
+$(TOP_GDS): $(TOP_DIR)/rila_pli.final.def $(LANE_VIEWS_DIR)/pli_lane.lef $(LANE_GDS) flow/gds.py
+	$(PYTHON) flow/gds.py --def $(TOP_DIR)/rila_pli.final.def --top rila_pli \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LANE_GDS_LEFS) $(LANE_VIEWS_DIR)/pli_lane.lef \
+	  --gds $(LANE_GDS_CELLS) $(LANE_GDS_MACROS) --block pli_lane=$(LANE_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	grep -E '^gds: ' $(TOP_DIR)/gds.log
+
+# Pictures of the final top and the routed lane, with their signal layers
+# The supply straps above the signal layers are left out, so the wires show.
+picture-final: $(TOP_DIR)/rila_pli.final.png $(LANE_DIR)/pli_lane.routed.png
+
+$(TOP_DIR)/rila_pli.final.png: $(TOP_DIR)/rila_pli.final.def flow/rila_pli/picture.tcl
+	$(TOP_LAYOUT_VARIABLES) PICTURE_STAGE=rila_pli.final PICTURE_HIDE="Layers/M8 Layers/M9" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/rila_pli/picture.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/picture_final.log; exit 1; }
+	test -s $@
+
+$(LANE_DIR)/pli_lane.routed.png: $(LANE_DIR)/pli_lane.routed.def flow/pli_lane/picture.tcl
+	RESULTS=$(LANE_DIR) PICTURE_STAGE=pli_lane.routed PICTURE_HIDE="Layers/M8 Layers/M9" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/pli_lane/picture.tcl > $(LANE_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/picture_routed.log; exit 1; }
+	test -s $@

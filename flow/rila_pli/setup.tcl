@@ -71,16 +71,30 @@ set clock_pins {clk rst_n}
 set clock_pin_pitch 1.28
 
 # Supplies
-# Standard-cell areas: M1 and M2 rails under M5 straps, as in the lane. Over everything: M8 and
-# M9 at 1.6 um. Each M8 pair crosses every lane strap, so the M8 pitch is the landing pitch on
-# the lanes' M5 straps and must stay at 20 um or less.
+# Standard-cell areas: M1 and M2 rails under M5 straps, as in the lane. Over everything: M8 at
+# 0.544 um and M9 at 1.6 um. Each M8 pair crosses every lane strap, so the M8 pitch is the landing
+# pitch on the lanes' M5 straps and must stay at 20 um or less. At 5.4 um rather than 10.8 it
+# halves the strap length that feeds each register file, which the lane's drop needs. Each via
+# stack to a lane strap is as tall as its M8 strap and closes the M6 tracks under it. At this pitch
+# 1.6 um straps closed 59% of the M6 tracks over the lanes and global routing overflowed on 1,100
+# edges, and 0.8 um straps still overflowed on 38 edges at the lanes' strap columns by the spine.
 set rail_width 0.018
 set cell_strap_width 0.12
 set cell_strap_spacing 0.072
 set cell_strap_pitch 5.4
 set cell_strap_offset 1.5
+set landing_strap_width [flow_setting TOP_LANDING_STRAP_WIDTH 0.544]
+set landing_pitch [flow_setting TOP_LANDING_PITCH 5.4]
+# The first M8 strap lies 2.0 um above the lanes' south edge and the last 3.4 um below their north
+# edge, so that no via stack closes the M6 tracks where the top's wires reach the lanes' pins.
+# With the first at 1.35 um, global routing overflowed on 104 edges there beside the spine.
+set landing_offset 2.0
+set landing_columns [flow_setting TOP_LANDING_COLUMNS 2]
+# Every M8 strap lands over a lane's macro column, within 21 um of its outer edge and from 18 to
+# 145 um above its south edge, and every other one elsewhere.
+set landing_column_reach 21.0
+set landing_column_span {18.0 145.0}
 set power_strap_width 1.6
-set landing_pitch 10.8
 set m9_pitch 10.8
 set power_pin_layer M9
 
