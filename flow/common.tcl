@@ -29,6 +29,15 @@ proc read_constraints {sdc mode} {
   global rc_file
   set ::env(SIGNOFF_MODE) $mode
   puts "flow: constraints $sdc in mode $mode"
+
+  # Take out the path exceptions of a mode read before
+  # read_sdc adds to the constraints in place, so the crossings of the functional modes would
+  # otherwise stay in force in the scan modes, where both clocks are timed together.
+  if {[llength [all_clocks]]} {
+    unset_path_exceptions -from [all_clocks]
+    unset_path_exceptions -to [all_clocks]
+    unset_path_exceptions -from [all_inputs]
+  }
   read_sdc $sdc
   source $rc_file
 }
