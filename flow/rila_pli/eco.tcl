@@ -41,6 +41,28 @@ set eco_setup_margin [flow_setting ECO_SETUP_MARGIN 5]
 set eco_hold_margin [flow_setting ECO_HOLD_MARGIN 3]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair hold in the test modes
+# In shift and capture both clocks come from the tester in phase, and the ring node's words reach
+# the clk registers of u_ring_regs through a ring_clk tree some 140 ps shorter than the core's.
+# The clock stage's repair on estimated wires left 17 of them up to 51 ps short at sign-off.
+# Each reading of the constraints sets the port loads again, which are timed wrongly until the
+# parasitics are read again too.
+set main_mode $mode
+foreach test_mode {mbist shift capture} {
+  read_constraints $sdc $test_mode
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/$block_name.routed.spef
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts "flow: eco hold repaired in mode $test_mode, worst [format %.1f [sta::worst_slack -min]]"
+}
+read_constraints $sdc $main_mode
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$block_name.routed.spef
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -101,6 +123,18 @@ foreach corner {slow fast} {
 report_stage $reports final
 report_corners $reports final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.limits.rpt
+
+# Report hold in the test modes
+foreach test_mode {mbist shift capture} {
+  read_constraints $sdc $test_mode
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/$block_name.final.spef
+  }
+  puts "flow: final $test_mode hold WNS [format %.1f [sta::worst_slack -min]], setup WNS [format %.1f [sta::worst_slack -max]]"
+}
+read_constraints $sdc $main_mode
+set_propagated_clock [all_clocks]
 
 # Stop on violations and unconstrained endpoints
 set faults [expr {$violations + $antennas}]
