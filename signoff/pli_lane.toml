@@ -66,33 +66,66 @@ names = ["test_mode"]
 reason = "the lane has no clock gate and its reset is a plain register stage, so nothing in it is held open or bypassed in test_mode and it never reads the pin; its scan flops take scan_en and scan_in alone"
 
 # Supply feeds where the top's M8 straps land on the lane's M5 straps
-# The top's straps cross the lane every 10.8 um, VSS 2.7 um and VDD 8.1 um above the lane's
-# origin, and each point stands on the centre line of one of the eleven straps of its net. The
-# lane is fed there alone, not along the whole strap, so that its drop and the top's add up.
+# The lane is fed there alone, not along the whole strap, so that its drop and the top's add up.
 [power]
+# Begin of the generated sources
+# Written by scripts/lane_sources.py from the top's layout; do not edit by hand.
 sources.VDD = [
-  ["M5", 2.232, 8.1], ["M5", 2.232, 18.9], ["M5", 2.232, 29.7], ["M5", 2.232, 40.5], ["M5", 2.232, 51.3], ["M5", 2.232, 62.1], ["M5", 2.232, 72.9], ["M5", 2.232, 83.7], ["M5", 2.232, 94.5], ["M5", 2.232, 105.3], ["M5", 2.232, 116.1], ["M5", 2.232, 126.9], ["M5", 2.232, 137.7], ["M5", 2.232, 148.5],
-  ["M5", 7.632, 8.1], ["M5", 7.632, 18.9], ["M5", 7.632, 29.7], ["M5", 7.632, 40.5], ["M5", 7.632, 51.3], ["M5", 7.632, 62.1], ["M5", 7.632, 72.9], ["M5", 7.632, 83.7], ["M5", 7.632, 94.5], ["M5", 7.632, 105.3], ["M5", 7.632, 116.1], ["M5", 7.632, 126.9], ["M5", 7.632, 137.7], ["M5", 7.632, 148.5],
-  ["M5", 13.032, 8.1], ["M5", 13.032, 18.9], ["M5", 13.032, 29.7], ["M5", 13.032, 40.5], ["M5", 13.032, 51.3], ["M5", 13.032, 62.1], ["M5", 13.032, 72.9], ["M5", 13.032, 83.7], ["M5", 13.032, 94.5], ["M5", 13.032, 105.3], ["M5", 13.032, 116.1], ["M5", 13.032, 126.9], ["M5", 13.032, 137.7], ["M5", 13.032, 148.5],
-  ["M5", 18.432, 8.1], ["M5", 18.432, 18.9], ["M5", 18.432, 29.7], ["M5", 18.432, 40.5], ["M5", 18.432, 51.3], ["M5", 18.432, 62.1], ["M5", 18.432, 72.9], ["M5", 18.432, 83.7], ["M5", 18.432, 94.5], ["M5", 18.432, 105.3], ["M5", 18.432, 116.1], ["M5", 18.432, 126.9], ["M5", 18.432, 137.7], ["M5", 18.432, 148.5],
-  ["M5", 23.832, 8.1], ["M5", 23.832, 18.9], ["M5", 23.832, 29.7], ["M5", 23.832, 40.5], ["M5", 23.832, 51.3], ["M5", 23.832, 62.1], ["M5", 23.832, 72.9], ["M5", 23.832, 83.7], ["M5", 23.832, 94.5], ["M5", 23.832, 105.3], ["M5", 23.832, 116.1], ["M5", 23.832, 126.9], ["M5", 23.832, 137.7], ["M5", 23.832, 148.5],
-  ["M5", 29.232, 8.1], ["M5", 29.232, 18.9], ["M5", 29.232, 29.7], ["M5", 29.232, 40.5], ["M5", 29.232, 51.3], ["M5", 29.232, 62.1], ["M5", 29.232, 72.9], ["M5", 29.232, 83.7], ["M5", 29.232, 94.5], ["M5", 29.232, 105.3], ["M5", 29.232, 116.1], ["M5", 29.232, 126.9], ["M5", 29.232, 137.7], ["M5", 29.232, 148.5],
-  ["M5", 34.632, 8.1], ["M5", 34.632, 18.9], ["M5", 34.632, 29.7], ["M5", 34.632, 40.5], ["M5", 34.632, 51.3], ["M5", 34.632, 62.1], ["M5", 34.632, 72.9], ["M5", 34.632, 83.7], ["M5", 34.632, 94.5], ["M5", 34.632, 105.3], ["M5", 34.632, 116.1], ["M5", 34.632, 126.9], ["M5", 34.632, 137.7], ["M5", 34.632, 148.5],
-  ["M5", 40.032, 8.1], ["M5", 40.032, 18.9], ["M5", 40.032, 29.7], ["M5", 40.032, 40.5], ["M5", 40.032, 51.3], ["M5", 40.032, 62.1], ["M5", 40.032, 72.9], ["M5", 40.032, 83.7], ["M5", 40.032, 94.5], ["M5", 40.032, 105.3], ["M5", 40.032, 116.1], ["M5", 40.032, 126.9], ["M5", 40.032, 137.7], ["M5", 40.032, 148.5],
-  ["M5", 45.432, 8.1], ["M5", 45.432, 18.9], ["M5", 45.432, 29.7], ["M5", 45.432, 40.5], ["M5", 45.432, 51.3], ["M5", 45.432, 62.1], ["M5", 45.432, 72.9], ["M5", 45.432, 83.7], ["M5", 45.432, 94.5], ["M5", 45.432, 105.3], ["M5", 45.432, 116.1], ["M5", 45.432, 126.9], ["M5", 45.432, 137.7], ["M5", 45.432, 148.5],
-  ["M5", 50.832, 8.1], ["M5", 50.832, 18.9], ["M5", 50.832, 29.7], ["M5", 50.832, 40.5], ["M5", 50.832, 51.3], ["M5", 50.832, 62.1], ["M5", 50.832, 72.9], ["M5", 50.832, 83.7], ["M5", 50.832, 94.5], ["M5", 50.832, 105.3], ["M5", 50.832, 116.1], ["M5", 50.832, 126.9], ["M5", 50.832, 137.7], ["M5", 50.832, 148.5],
-  ["M5", 56.232, 8.1], ["M5", 56.232, 18.9], ["M5", 56.232, 29.7], ["M5", 56.232, 40.5], ["M5", 56.232, 51.3], ["M5", 56.232, 62.1], ["M5", 56.232, 72.9], ["M5", 56.232, 83.7], ["M5", 56.232, 94.5], ["M5", 56.232, 105.3], ["M5", 56.232, 116.1], ["M5", 56.232, 126.9], ["M5", 56.232, 137.7], ["M5", 56.232, 148.5]
+  ["M5", 2.424, 4.700], ["M5", 2.424, 15.500], ["M5", 2.424, 20.900], ["M5", 2.424, 26.300], ["M5", 2.424, 31.700], ["M5", 2.424, 37.100], ["M5", 2.424, 42.500], ["M5", 2.424, 47.900],
+  ["M5", 2.424, 53.300], ["M5", 2.424, 58.700], ["M5", 2.424, 64.100], ["M5", 2.424, 69.500], ["M5", 2.424, 74.900], ["M5", 2.424, 80.300], ["M5", 2.424, 85.700], ["M5", 2.424, 91.100],
+  ["M5", 2.424, 96.500], ["M5", 2.424, 101.900], ["M5", 2.424, 107.300], ["M5", 2.424, 112.700], ["M5", 2.424, 118.100], ["M5", 2.424, 123.500], ["M5", 2.424, 128.900], ["M5", 2.424, 134.300],
+  ["M5", 2.424, 139.700], ["M5", 2.424, 145.100], ["M5", 2.424, 155.900], ["M5", 7.824, 4.700], ["M5", 7.824, 15.500], ["M5", 7.824, 20.900], ["M5", 7.824, 26.300], ["M5", 7.824, 31.700],
+  ["M5", 7.824, 37.100], ["M5", 7.824, 42.500], ["M5", 7.824, 47.900], ["M5", 7.824, 53.300], ["M5", 7.824, 58.700], ["M5", 7.824, 64.100], ["M5", 7.824, 69.500], ["M5", 7.824, 74.900],
+  ["M5", 7.824, 80.300], ["M5", 7.824, 85.700], ["M5", 7.824, 91.100], ["M5", 7.824, 96.500], ["M5", 7.824, 101.900], ["M5", 7.824, 107.300], ["M5", 7.824, 112.700], ["M5", 7.824, 118.100],
+  ["M5", 7.824, 123.500], ["M5", 7.824, 128.900], ["M5", 7.824, 134.300], ["M5", 7.824, 139.700], ["M5", 7.824, 145.100], ["M5", 7.824, 155.900], ["M5", 13.224, 4.700], ["M5", 13.224, 15.500],
+  ["M5", 13.224, 20.900], ["M5", 13.224, 26.300], ["M5", 13.224, 31.700], ["M5", 13.224, 37.100], ["M5", 13.224, 42.500], ["M5", 13.224, 47.900], ["M5", 13.224, 53.300], ["M5", 13.224, 58.700],
+  ["M5", 13.224, 64.100], ["M5", 13.224, 69.500], ["M5", 13.224, 74.900], ["M5", 13.224, 80.300], ["M5", 13.224, 85.700], ["M5", 13.224, 91.100], ["M5", 13.224, 96.500], ["M5", 13.224, 101.900],
+  ["M5", 13.224, 107.300], ["M5", 13.224, 112.700], ["M5", 13.224, 118.100], ["M5", 13.224, 123.500], ["M5", 13.224, 128.900], ["M5", 13.224, 134.300], ["M5", 13.224, 139.700], ["M5", 13.224, 145.100],
+  ["M5", 13.224, 155.900], ["M5", 18.624, 4.700], ["M5", 18.624, 15.500], ["M5", 18.624, 20.900], ["M5", 18.624, 26.300], ["M5", 18.624, 31.700], ["M5", 18.624, 37.100], ["M5", 18.624, 42.500],
+  ["M5", 18.624, 47.900], ["M5", 18.624, 53.300], ["M5", 18.624, 58.700], ["M5", 18.624, 64.100], ["M5", 18.624, 69.500], ["M5", 18.624, 74.900], ["M5", 18.624, 80.300], ["M5", 18.624, 85.700],
+  ["M5", 18.624, 91.100], ["M5", 18.624, 96.500], ["M5", 18.624, 101.900], ["M5", 18.624, 107.300], ["M5", 18.624, 112.700], ["M5", 18.624, 118.100], ["M5", 18.624, 123.500], ["M5", 18.624, 128.900],
+  ["M5", 18.624, 134.300], ["M5", 18.624, 139.700], ["M5", 18.624, 145.100], ["M5", 18.624, 155.900], ["M5", 24.024, 4.700], ["M5", 24.024, 15.500], ["M5", 24.024, 26.300], ["M5", 24.024, 37.100],
+  ["M5", 24.024, 47.900], ["M5", 24.024, 58.700], ["M5", 24.024, 69.500], ["M5", 24.024, 80.300], ["M5", 24.024, 91.100], ["M5", 24.024, 101.900], ["M5", 24.024, 112.700], ["M5", 24.024, 123.500],
+  ["M5", 24.024, 134.300], ["M5", 24.024, 145.100], ["M5", 24.024, 155.900], ["M5", 29.424, 4.700], ["M5", 29.424, 15.500], ["M5", 29.424, 26.300], ["M5", 29.424, 37.100], ["M5", 29.424, 47.900],
+  ["M5", 29.424, 58.700], ["M5", 29.424, 69.500], ["M5", 29.424, 80.300], ["M5", 29.424, 91.100], ["M5", 29.424, 101.900], ["M5", 29.424, 112.700], ["M5", 29.424, 123.500], ["M5", 29.424, 134.300],
+  ["M5", 29.424, 145.100], ["M5", 29.424, 155.900], ["M5", 34.824, 4.700], ["M5", 34.824, 15.500], ["M5", 34.824, 26.300], ["M5", 34.824, 37.100], ["M5", 34.824, 47.900], ["M5", 34.824, 58.700],
+  ["M5", 34.824, 69.500], ["M5", 34.824, 80.300], ["M5", 34.824, 91.100], ["M5", 34.824, 101.900], ["M5", 34.824, 112.700], ["M5", 34.824, 123.500], ["M5", 34.824, 134.300], ["M5", 34.824, 145.100],
+  ["M5", 34.824, 155.900], ["M5", 40.224, 4.700], ["M5", 40.224, 15.500], ["M5", 40.224, 26.300], ["M5", 40.224, 37.100], ["M5", 40.224, 47.900], ["M5", 40.224, 58.700], ["M5", 40.224, 69.500],
+  ["M5", 40.224, 80.300], ["M5", 40.224, 91.100], ["M5", 40.224, 101.900], ["M5", 40.224, 112.700], ["M5", 40.224, 123.500], ["M5", 40.224, 134.300], ["M5", 40.224, 145.100], ["M5", 40.224, 155.900],
+  ["M5", 45.624, 4.700], ["M5", 45.624, 15.500], ["M5", 45.624, 26.300], ["M5", 45.624, 37.100], ["M5", 45.624, 47.900], ["M5", 45.624, 58.700], ["M5", 45.624, 69.500], ["M5", 45.624, 80.300],
+  ["M5", 45.624, 91.100], ["M5", 45.624, 101.900], ["M5", 45.624, 112.700], ["M5", 45.624, 123.500], ["M5", 45.624, 134.300], ["M5", 45.624, 145.100], ["M5", 45.624, 155.900], ["M5", 51.024, 4.700],
+  ["M5", 51.024, 15.500], ["M5", 51.024, 26.300], ["M5", 51.024, 37.100], ["M5", 51.024, 47.900], ["M5", 51.024, 58.700], ["M5", 51.024, 69.500], ["M5", 51.024, 80.300], ["M5", 51.024, 91.100],
+  ["M5", 51.024, 101.900], ["M5", 51.024, 112.700], ["M5", 51.024, 123.500], ["M5", 51.024, 134.300], ["M5", 51.024, 145.100], ["M5", 51.024, 155.900], ["M5", 56.424, 4.700], ["M5", 56.424, 15.500],
+  ["M5", 56.424, 26.300], ["M5", 56.424, 37.100], ["M5", 56.424, 47.900], ["M5", 56.424, 58.700], ["M5", 56.424, 69.500], ["M5", 56.424, 80.300], ["M5", 56.424, 91.100], ["M5", 56.424, 101.900],
+  ["M5", 56.424, 112.700], ["M5", 56.424, 123.500], ["M5", 56.424, 134.300], ["M5", 56.424, 145.100], ["M5", 56.424, 155.900]
 ]
 sources.VSS = [
-  ["M5", 2.040, 2.7], ["M5", 2.040, 13.5], ["M5", 2.040, 24.3], ["M5", 2.040, 35.1], ["M5", 2.040, 45.9], ["M5", 2.040, 56.7], ["M5", 2.040, 67.5], ["M5", 2.040, 78.3], ["M5", 2.040, 89.1], ["M5", 2.040, 99.9], ["M5", 2.040, 110.7], ["M5", 2.040, 121.5], ["M5", 2.040, 132.3], ["M5", 2.040, 143.1],
-  ["M5", 7.440, 2.7], ["M5", 7.440, 13.5], ["M5", 7.440, 24.3], ["M5", 7.440, 35.1], ["M5", 7.440, 45.9], ["M5", 7.440, 56.7], ["M5", 7.440, 67.5], ["M5", 7.440, 78.3], ["M5", 7.440, 89.1], ["M5", 7.440, 99.9], ["M5", 7.440, 110.7], ["M5", 7.440, 121.5], ["M5", 7.440, 132.3], ["M5", 7.440, 143.1],
-  ["M5", 12.840, 2.7], ["M5", 12.840, 13.5], ["M5", 12.840, 24.3], ["M5", 12.840, 35.1], ["M5", 12.840, 45.9], ["M5", 12.840, 56.7], ["M5", 12.840, 67.5], ["M5", 12.840, 78.3], ["M5", 12.840, 89.1], ["M5", 12.840, 99.9], ["M5", 12.840, 110.7], ["M5", 12.840, 121.5], ["M5", 12.840, 132.3], ["M5", 12.840, 143.1],
-  ["M5", 18.240, 2.7], ["M5", 18.240, 13.5], ["M5", 18.240, 24.3], ["M5", 18.240, 35.1], ["M5", 18.240, 45.9], ["M5", 18.240, 56.7], ["M5", 18.240, 67.5], ["M5", 18.240, 78.3], ["M5", 18.240, 89.1], ["M5", 18.240, 99.9], ["M5", 18.240, 110.7], ["M5", 18.240, 121.5], ["M5", 18.240, 132.3], ["M5", 18.240, 143.1],
-  ["M5", 23.640, 2.7], ["M5", 23.640, 13.5], ["M5", 23.640, 24.3], ["M5", 23.640, 35.1], ["M5", 23.640, 45.9], ["M5", 23.640, 56.7], ["M5", 23.640, 67.5], ["M5", 23.640, 78.3], ["M5", 23.640, 89.1], ["M5", 23.640, 99.9], ["M5", 23.640, 110.7], ["M5", 23.640, 121.5], ["M5", 23.640, 132.3], ["M5", 23.640, 143.1],
-  ["M5", 29.040, 2.7], ["M5", 29.040, 13.5], ["M5", 29.040, 24.3], ["M5", 29.040, 35.1], ["M5", 29.040, 45.9], ["M5", 29.040, 56.7], ["M5", 29.040, 67.5], ["M5", 29.040, 78.3], ["M5", 29.040, 89.1], ["M5", 29.040, 99.9], ["M5", 29.040, 110.7], ["M5", 29.040, 121.5], ["M5", 29.040, 132.3], ["M5", 29.040, 143.1],
-  ["M5", 34.440, 2.7], ["M5", 34.440, 13.5], ["M5", 34.440, 24.3], ["M5", 34.440, 35.1], ["M5", 34.440, 45.9], ["M5", 34.440, 56.7], ["M5", 34.440, 67.5], ["M5", 34.440, 78.3], ["M5", 34.440, 89.1], ["M5", 34.440, 99.9], ["M5", 34.440, 110.7], ["M5", 34.440, 121.5], ["M5", 34.440, 132.3], ["M5", 34.440, 143.1],
-  ["M5", 39.840, 2.7], ["M5", 39.840, 13.5], ["M5", 39.840, 24.3], ["M5", 39.840, 35.1], ["M5", 39.840, 45.9], ["M5", 39.840, 56.7], ["M5", 39.840, 67.5], ["M5", 39.840, 78.3], ["M5", 39.840, 89.1], ["M5", 39.840, 99.9], ["M5", 39.840, 110.7], ["M5", 39.840, 121.5], ["M5", 39.840, 132.3], ["M5", 39.840, 143.1],
-  ["M5", 45.240, 2.7], ["M5", 45.240, 13.5], ["M5", 45.240, 24.3], ["M5", 45.240, 35.1], ["M5", 45.240, 45.9], ["M5", 45.240, 56.7], ["M5", 45.240, 67.5], ["M5", 45.240, 78.3], ["M5", 45.240, 89.1], ["M5", 45.240, 99.9], ["M5", 45.240, 110.7], ["M5", 45.240, 121.5], ["M5", 45.240, 132.3], ["M5", 45.240, 143.1],
-  ["M5", 50.640, 2.7], ["M5", 50.640, 13.5], ["M5", 50.640, 24.3], ["M5", 50.640, 35.1], ["M5", 50.640, 45.9], ["M5", 50.640, 56.7], ["M5", 50.640, 67.5], ["M5", 50.640, 78.3], ["M5", 50.640, 89.1], ["M5", 50.640, 99.9], ["M5", 50.640, 110.7], ["M5", 50.640, 121.5], ["M5", 50.640, 132.3], ["M5", 50.640, 143.1],
-  ["M5", 56.040, 2.7], ["M5", 56.040, 13.5], ["M5", 56.040, 24.3], ["M5", 56.040, 35.1], ["M5", 56.040, 45.9], ["M5", 56.040, 56.7], ["M5", 56.040, 67.5], ["M5", 56.040, 78.3], ["M5", 56.040, 89.1], ["M5", 56.040, 99.9], ["M5", 56.040, 110.7], ["M5", 56.040, 121.5], ["M5", 56.040, 132.3], ["M5", 56.040, 143.1]
+  ["M5", 2.040, 2.000], ["M5", 2.040, 12.800], ["M5", 2.040, 18.200], ["M5", 2.040, 23.600], ["M5", 2.040, 29.000], ["M5", 2.040, 34.400], ["M5", 2.040, 39.800], ["M5", 2.040, 45.200],
+  ["M5", 2.040, 50.600], ["M5", 2.040, 56.000], ["M5", 2.040, 61.400], ["M5", 2.040, 66.800], ["M5", 2.040, 72.200], ["M5", 2.040, 77.600], ["M5", 2.040, 83.000], ["M5", 2.040, 88.400],
+  ["M5", 2.040, 93.800], ["M5", 2.040, 99.200], ["M5", 2.040, 104.600], ["M5", 2.040, 110.000], ["M5", 2.040, 115.400], ["M5", 2.040, 120.800], ["M5", 2.040, 126.200], ["M5", 2.040, 131.600],
+  ["M5", 2.040, 137.000], ["M5", 2.040, 142.400], ["M5", 2.040, 153.200], ["M5", 7.440, 2.000], ["M5", 7.440, 12.800], ["M5", 7.440, 18.200], ["M5", 7.440, 23.600], ["M5", 7.440, 29.000],
+  ["M5", 7.440, 34.400], ["M5", 7.440, 39.800], ["M5", 7.440, 45.200], ["M5", 7.440, 50.600], ["M5", 7.440, 56.000], ["M5", 7.440, 61.400], ["M5", 7.440, 66.800], ["M5", 7.440, 72.200],
+  ["M5", 7.440, 77.600], ["M5", 7.440, 83.000], ["M5", 7.440, 88.400], ["M5", 7.440, 93.800], ["M5", 7.440, 99.200], ["M5", 7.440, 104.600], ["M5", 7.440, 110.000], ["M5", 7.440, 115.400],
+  ["M5", 7.440, 120.800], ["M5", 7.440, 126.200], ["M5", 7.440, 131.600], ["M5", 7.440, 137.000], ["M5", 7.440, 142.400], ["M5", 7.440, 153.200], ["M5", 12.840, 2.000], ["M5", 12.840, 12.800],
+  ["M5", 12.840, 18.200], ["M5", 12.840, 23.600], ["M5", 12.840, 29.000], ["M5", 12.840, 34.400], ["M5", 12.840, 39.800], ["M5", 12.840, 45.200], ["M5", 12.840, 50.600], ["M5", 12.840, 56.000],
+  ["M5", 12.840, 61.400], ["M5", 12.840, 66.800], ["M5", 12.840, 72.200], ["M5", 12.840, 77.600], ["M5", 12.840, 83.000], ["M5", 12.840, 88.400], ["M5", 12.840, 93.800], ["M5", 12.840, 99.200],
+  ["M5", 12.840, 104.600], ["M5", 12.840, 110.000], ["M5", 12.840, 115.400], ["M5", 12.840, 120.800], ["M5", 12.840, 126.200], ["M5", 12.840, 131.600], ["M5", 12.840, 137.000], ["M5", 12.840, 142.400],
+  ["M5", 12.840, 153.200], ["M5", 18.240, 2.000], ["M5", 18.240, 12.800], ["M5", 18.240, 18.200], ["M5", 18.240, 23.600], ["M5", 18.240, 29.000], ["M5", 18.240, 34.400], ["M5", 18.240, 39.800],
+  ["M5", 18.240, 45.200], ["M5", 18.240, 50.600], ["M5", 18.240, 56.000], ["M5", 18.240, 61.400], ["M5", 18.240, 66.800], ["M5", 18.240, 72.200], ["M5", 18.240, 77.600], ["M5", 18.240, 83.000],
+  ["M5", 18.240, 88.400], ["M5", 18.240, 93.800], ["M5", 18.240, 99.200], ["M5", 18.240, 104.600], ["M5", 18.240, 110.000], ["M5", 18.240, 115.400], ["M5", 18.240, 120.800], ["M5", 18.240, 126.200],
+  ["M5", 18.240, 131.600], ["M5", 18.240, 137.000], ["M5", 18.240, 142.400], ["M5", 18.240, 153.200], ["M5", 23.640, 2.000], ["M5", 23.640, 12.800], ["M5", 23.640, 23.600], ["M5", 23.640, 34.400],
+  ["M5", 23.640, 45.200], ["M5", 23.640, 56.000], ["M5", 23.640, 66.800], ["M5", 23.640, 77.600], ["M5", 23.640, 88.400], ["M5", 23.640, 99.200], ["M5", 23.640, 110.000], ["M5", 23.640, 120.800],
+  ["M5", 23.640, 131.600], ["M5", 23.640, 142.400], ["M5", 23.640, 153.200], ["M5", 29.040, 2.000], ["M5", 29.040, 12.800], ["M5", 29.040, 23.600], ["M5", 29.040, 34.400], ["M5", 29.040, 45.200],
+  ["M5", 29.040, 56.000], ["M5", 29.040, 66.800], ["M5", 29.040, 77.600], ["M5", 29.040, 88.400], ["M5", 29.040, 99.200], ["M5", 29.040, 110.000], ["M5", 29.040, 120.800], ["M5", 29.040, 131.600],
+  ["M5", 29.040, 142.400], ["M5", 29.040, 153.200], ["M5", 34.440, 2.000], ["M5", 34.440, 12.800], ["M5", 34.440, 23.600], ["M5", 34.440, 34.400], ["M5", 34.440, 45.200], ["M5", 34.440, 56.000],
+  ["M5", 34.440, 66.800], ["M5", 34.440, 77.600], ["M5", 34.440, 88.400], ["M5", 34.440, 99.200], ["M5", 34.440, 110.000], ["M5", 34.440, 120.800], ["M5", 34.440, 131.600], ["M5", 34.440, 142.400],
+  ["M5", 34.440, 153.200], ["M5", 39.840, 2.000], ["M5", 39.840, 12.800], ["M5", 39.840, 23.600], ["M5", 39.840, 34.400], ["M5", 39.840, 45.200], ["M5", 39.840, 56.000], ["M5", 39.840, 66.800],
+  ["M5", 39.840, 77.600], ["M5", 39.840, 88.400], ["M5", 39.840, 99.200], ["M5", 39.840, 110.000], ["M5", 39.840, 120.800], ["M5", 39.840, 131.600], ["M5", 39.840, 142.400], ["M5", 39.840, 153.200],
+  ["M5", 45.240, 2.000], ["M5", 45.240, 12.800], ["M5", 45.240, 23.600], ["M5", 45.240, 34.400], ["M5", 45.240, 45.200], ["M5", 45.240, 56.000], ["M5", 45.240, 66.800], ["M5", 45.240, 77.600],
+  ["M5", 45.240, 88.400], ["M5", 45.240, 99.200], ["M5", 45.240, 110.000], ["M5", 45.240, 120.800], ["M5", 45.240, 131.600], ["M5", 45.240, 142.400], ["M5", 45.240, 153.200], ["M5", 50.640, 2.000],
+  ["M5", 50.640, 12.800], ["M5", 50.640, 23.600], ["M5", 50.640, 34.400], ["M5", 50.640, 45.200], ["M5", 50.640, 56.000], ["M5", 50.640, 66.800], ["M5", 50.640, 77.600], ["M5", 50.640, 88.400],
+  ["M5", 50.640, 99.200], ["M5", 50.640, 110.000], ["M5", 50.640, 120.800], ["M5", 50.640, 131.600], ["M5", 50.640, 142.400], ["M5", 50.640, 153.200], ["M5", 56.040, 2.000], ["M5", 56.040, 12.800],
+  ["M5", 56.040, 23.600], ["M5", 56.040, 34.400], ["M5", 56.040, 45.200], ["M5", 56.040, 56.000], ["M5", 56.040, 66.800], ["M5", 56.040, 77.600], ["M5", 56.040, 88.400], ["M5", 56.040, 99.200],
+  ["M5", 56.040, 110.000], ["M5", 56.040, 120.800], ["M5", 56.040, 131.600], ["M5", 56.040, 142.400], ["M5", 56.040, 153.200]
 ]
+# End of the generated sources

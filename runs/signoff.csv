@@ -1,0 +1,18 @@
+name,figure,value
+pli_lane,bench_bist_cycles,3171
+pli_lane,bench_cycles,10812
+pli_lane,bench_rounds_per_kcycle,500
+pli_lane,bench_union_ids_per_kcycle,8000
+pli_lane,bench_union_random_ids_per_kcycle,1193
+pli_lane,cell_area_um2,3814.71
+pli_lane,core_area_um2,9150.5
+pli_lane,die_area_um2,9385
+pli_lane,excepted_endpoints,0
+pli_lane,exceptions,3
+pli_lane,hold_slack_ns,0.007296
+pli_lane,period_ns,0.8888
+pli_lane,power_mw,35.2865
+pli_lane,setup_slack_ns,0.044064
+pli_lane,synth_cells,22396
+pli_lane,timed_endpoints,38592
+pli_lane,wire_length_um,159584
