@@ -125,6 +125,31 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_corners $reports cts_built
 
+# Delay the ring clock to the core clock's insertion
+# In shift and capture both clocks come from the tester in phase, and the ring node's words reach
+# the clk registers of u_ring_regs. The ring node's own tree was about 240 ps shorter than the
+# core's at SS, and the hold buffers that made up for it broke the crossings' bound of one core
+# period in func by 18.6 ps. Buffers at the root of the ring tree take it to within one buffer
+# of the core's, at both corners alike.
+set ring_delay_buffer [flow_setting RING_DELAY_BUFFER BUFx4_ASAP7_75t_L]
+set ring_delay_tolerance [flow_setting RING_DELAY_TOLERANCE 15]
+set ring_stages 0
+set ring_gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ring_clk slow]}]
+while {$ring_gap > $ring_delay_tolerance && $ring_stages < 40} {
+  insert_buffer -buffer_cell $ring_delay_buffer -net [get_nets -of_objects [get_ports ring_clk]] \
+    -buffer_name ring_clk_delay -net_name ring_clk_delay
+  incr ring_stages
+  estimate_parasitics -placement
+  set ring_gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ring_clk slow]}]
+}
+read_constraints $sdc $mode
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "flow: ring clock delayed by $ring_stages buffers, [format %.1f [mean_clock_arrival ring_clk $corner]] ps\
+    against [format %.1f [mean_clock_arrival clk $corner]] ps for clk at $corner"
+}
+
 # Repair setup, then hold, with both corners loaded
 set hold_margin [flow_setting HOLD_MARGIN 5]
 repair_timing -setup -setup_margin $setup_margin
