@@ -313,8 +313,9 @@ proc buffer_scan_enable {port master_name fanout tile_size} {
       for {set group 0} {$group < $groups} {incr group} {
         set first [expr {$group * $total / $groups}]
         set last [expr {($group + 1) * $total / $groups - 1}]
+        # An instance and a net may not share a name in the netlist
         set name "scan_en_tree_${level}_$made"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $net
         [$buffer findITerm A] connect $root
