@@ -28,9 +28,11 @@ PYTHON ?= python3
 
 include tools/tools.mk
 -include tb/tb.mk
+include flow/pli_lane/route.mk
 include flow/rila_pli/rila_pli.mk
 include scripts/checks.mk
-include flow/pli_lane/route.mk
+include scripts/final_checks.mk
+include scripts/flat.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
         check-floorplan-lane check-floorplan-bad check-place-bad clean
@@ -73,8 +75,9 @@ $(LANE_VIEWS_DIR)/pli_lane.views.sdc: $(LANE_SDC)
 
 $(LANE_VIEWS_DIR)/pli_lane.lef: $(LANE_VIEWS_DIR)/pli_lane_slow.lib
 
-$(LANE_VIEWS_DIR)/pli_lane_%.lib: $(LANE_PLACED) $(LANE_VIEWS_DIR)/pli_lane.views.sdc $(LANE_FLOW) flow/pli_lane/views.tcl
-	$(call layout,flow/pli_lane/views.tcl,$(LANE_VIEWS_DIR)/views_$*.log,RESULTS=$(LANE_DIR) VIEW_CORNER=$* SDC_FILE=$(LANE_VIEWS_DIR)/pli_lane.views.sdc)
+# The views come from the routed lane, with its extracted wires and its clock tree.
+$(LANE_VIEWS_DIR)/pli_lane_%.lib: $(LANE_DIR)/pli_lane.routed.odb $(LANE_VIEWS_DIR)/pli_lane.views.sdc $(LANE_FLOW) flow/pli_lane/views.tcl
+	$(call layout,flow/pli_lane/views.tcl,$(LANE_VIEWS_DIR)/views_$*.log,RESULTS=$(LANE_DIR) VIEWS_DIR=$(LANE_VIEWS_DIR) VIEW_CORNER=$* SDC_FILE=$(LANE_VIEWS_DIR)/pli_lane.views.sdc)
 
 # Equivalence of the placed lane with its RTL
 eq-lane: $(LANE_PLACED)
@@ -120,7 +123,7 @@ clean:
 # Sign-off runs that need only the sources, and the early constraint checks
 SIGNOFF ?= signoff
 SIGNOFF_CI_DIR ?= build/signoff_ci
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-rtl-top signoff-rtl-lane early-lane early-top ci
 
@@ -149,6 +152,7 @@ ci:
 	  "check-floorplan-top-bad=$(MAKE) --no-print-directory check-floorplan-top-bad" \
 	  "eq-lane=$(MAKE) --no-print-directory eq-lane" \
 	  "views-lane=$(MAKE) --no-print-directory views-lane" \
+	  "check-memory-paths-routed=$(MAKE) --no-print-directory check-memory-paths LANE_PLACED_NETLIST=$(LANE_DIR)/pli_lane.routed.v LANE_PLACED_DEF=$(LANE_DIR)/pli_lane.routed.def" \
 	  "early-lane=$(MAKE) --no-print-directory early-lane" \
 	  "check-vt-lane=$(MAKE) --no-print-directory check-vt-lane" \
 	  "check-vt-top=$(MAKE) --no-print-directory check-vt-top" \
@@ -158,4 +162,43 @@ ci:
 	  "check-memory-paths=$(MAKE) --no-print-directory check-memory-paths" \
 	  "check-memory-paths-bad=$(MAKE) --no-print-directory check-memory-paths-bad" \
 	  "check-memory-paths-bad-bist=$(MAKE) --no-print-directory check-memory-paths-bad-bist" \
-	  "early-top=$(MAKE) --no-print-directory early-top"
+	  "early-top=$(MAKE) --no-print-directory early-top" \
+	  "four-state-rtl=$(MAKE) --no-print-directory four-state-rtl" \
+	  "four-state-bad=$(MAKE) --no-print-directory four-state-bad" \
+	  "check-ir-sum-bad=$(MAKE) --no-print-directory check-ir-sum-bad" \
+	  "flat-timing-bad=$(MAKE) --no-print-directory flat-timing-bad"
+
+# Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
+# A sign-off step passes only on SIGNOFF PASS. Every step runs, and the last line counts them.
+SIGNOFF_DIR ?= build/signoff
+LANE_FINAL_NETLIST := $(LANE_DIR)/pli_lane.routed.v
+LANE_FINAL_DEF := $(LANE_DIR)/pli_lane.routed.def
+TOP_FINAL_NETLIST := $(TOP_DIR)/rila_pli.final.v
+TOP_FINAL_DEF := $(TOP_DIR)/rila_pli.final.def
+FINAL_CHECK_VARIABLES := LANE_PLACED_NETLIST=$(LANE_FINAL_NETLIST) LANE_PLACED_DEF=$(LANE_FINAL_DEF) \
+  TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) TOP_PLACED_DEF=$(TOP_FINAL_DEF)
+signoff_step = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+  tail -n 30 $(SIGNOFF_DIR)/$(1).log; tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
+
+# The layout repeats exactly only at a fixed thread count, so the rebuild pins it.
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(SIGNOFF_DIR)
+	scripts/ci_steps.sh \
+	  "lane-layout=$(MAKE) --no-print-directory gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "top-layout=$(MAKE) --no-print-directory gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "lane-sources=$(PYTHON) scripts/lane_sources.py check --top-def $(TOP_FINAL_DEF) --lane-lef $(LANE_VIEWS_DIR)/pli_lane.lef --toml signoff/pli_lane.toml" \
+	  "signoff-lane=$(call signoff_step,pli_lane)" \
+	  "signoff-top=$(call signoff_step,rila_pli)" \
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_DIR)/rila_pli FLAT_LANE_OUT=$(SIGNOFF_DIR)/pli_lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "check-ir-sum=$(MAKE) --no-print-directory check-ir-sum" \
+	  "four-state=$(MAKE) --no-print-directory four-state FOUR_STATE_LANE_NETLIST=$(LANE_FINAL_NETLIST)" \
+	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
+	  "check-floorplan-top=$(MAKE) --no-print-directory check-floorplan-top $(FINAL_CHECK_VARIABLES)" \
+	  "check-memory-paths=$(MAKE) --no-print-directory check-memory-paths $(FINAL_CHECK_VARIABLES)" \
+	  "check-vt-lane=$(MAKE) --no-print-directory check-vt-lane $(FINAL_CHECK_VARIABLES)" \
+	  "check-vt-top=$(MAKE) --no-print-directory check-vt-top $(FINAL_CHECK_VARIABLES)" \
+	  "scan-shift-lane=$(MAKE) --no-print-directory scan-shift-lane $(FINAL_CHECK_VARIABLES)" \
+	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top $(FINAL_CHECK_VARIABLES)"
