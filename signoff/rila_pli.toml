@@ -2,8 +2,11 @@
 include = "signoff/rila_pli.limits.toml"
 design = "design.json"
 
+# Routed top after its timing ECO, its DEF written before extraction
 [files]
 synth = "build/rila_pli/rila_pli.synth.v"
+def = "build/rila_pli/rila_pli.final.def"
+gds = "build/rila_pli/rila_pli.gds"
 
 # Macros: the SRAMs with models of our own, and the hardened lane
 [[macro]]
@@ -17,6 +20,7 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "pli_lane"
 lef = "build/pli_lane/views/pli_lane.lef"
+gds = "build/pli_lane/pli_lane.gds"
 lib = { slow = "build/pli_lane/views/pli_lane_slow.lib", typical = "build/pli_lane/views/pli_lane_typical.lib", fast = "build/pli_lane/views/pli_lane_fast.lib" }
 
 # Modes, one constraint file read with the mode's name
@@ -36,12 +40,12 @@ sdc = ["constraints/rila_pli.sdc"]
 name = "capture"
 sdc = ["constraints/rila_pli.sdc"]
 
-# Scan pins are static in the functional modes; a short budget keeps the far lanes' scan wires timed
+# Scan pins are static in the functional modes, timed there with the whole period inside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0888]
-output_ns = [0.0, 0.0888]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -73,3 +77,86 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "a lockup latch on ring_clk holds the last ring flop's value across the shared shift edge into the first clk flop"
+
+# Reserved bits of the query command, which the host writes as 0 and the engine does not read
+[[allow]]
+what = "unread_input"
+names = [
+  "qcmd_data[3]", "qcmd_data[4]", "qcmd_data[5]", "qcmd_data[6]", "qcmd_data[7]", "qcmd_data[16]", "qcmd_data[17]", "qcmd_data[18]",
+  "qcmd_data[19]", "qcmd_data[20]", "qcmd_data[21]", "qcmd_data[22]", "qcmd_data[23]", "qcmd_data[24]", "qcmd_data[25]", "qcmd_data[26]",
+  "qcmd_data[27]", "qcmd_data[28]", "qcmd_data[29]", "qcmd_data[30]", "qcmd_data[31]", "qcmd_data[32]", "qcmd_data[33]", "qcmd_data[34]",
+  "qcmd_data[35]", "qcmd_data[36]", "qcmd_data[37]", "qcmd_data[38]", "qcmd_data[39]", "qcmd_data[40]", "qcmd_data[41]", "qcmd_data[42]",
+  "qcmd_data[43]", "qcmd_data[44]", "qcmd_data[45]", "qcmd_data[46]", "qcmd_data[47]", "qcmd_data[48]", "qcmd_data[49]", "qcmd_data[50]",
+  "qcmd_data[51]", "qcmd_data[52]", "qcmd_data[53]", "qcmd_data[54]", "qcmd_data[55]", "qcmd_data[56]", "qcmd_data[57]", "qcmd_data[58]",
+  "qcmd_data[59]", "qcmd_data[60]", "qcmd_data[61]", "qcmd_data[62]", "qcmd_data[63]",
+]
+reason = "qcmd_data bits 7:3 and 63:16 are reserved fields of the query command (Rila-PLI interface, section Query command), written 0 by the host and ignored"
+
+# Reserved bits of a block request, which the engine drives to 0
+[[allow]]
+what = "constant_output"
+names = [
+  "breq_data[6]", "breq_data[7]", "breq_data[40]", "breq_data[41]", "breq_data[42]", "breq_data[43]", "breq_data[44]", "breq_data[45]",
+  "breq_data[46]", "breq_data[47]",
+]
+reason = "breq_data bits 7:6 and 47:40 are reserved fields of a block request (Rila-PLI interface, section Block request) and are driven 0"
+
+# Clock-domain crossings between the core and the register ring
+# The handshake's request and acknowledge each cross through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_q", "u_ring_regs.ack_q"]
+reason = "request and acknowledge of the ring-to-core register handshake, each through a pli_sync"
+
+# The access's address, write bit and data are held while the request is up, and the read data
+# while the acknowledge is up, so each is taken under the synchronized other side.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.addr_q", "u_ring_node.write_q", "u_ring_node.wdata_q"]
+to = ["u_ring_regs.bist_start_q", "u_ring_regs.drops_clear_q", "u_ring_regs.rdata_q"]
+reason = "held under the request; u_ring_regs takes them only on an access that its synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.rdata_q"]
+to = ["u_ring_node.data_q"]
+reason = "held under the acknowledge; the ring node takes the read data only once its synchronized acknowledge has risen"
+
+# Resets in func and mbist
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["u_core_rst.meta_q", "u_core_rst.sync_q"]
+reason = "the core reset pin into its synchronizer, which asserts at once and releases after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["ring_rst_n"]
+to = ["u_ring_rst.meta_q", "u_ring_rst.sync_q"]
+reason = "the ring reset pin into its synchronizer, which asserts at once and releases after two ring_clk edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["u_core_rst.sync_q"]
+reason = "the synchronized core reset, which the ring node sees through a pli_sync of its own (core_in_reset)"
+
+# The assertion of either reset passes through its synchronizer's clear to every register of its
+# domain, which takes the synchronized reset as a synchronous clear. A register that samples the
+# edge of the assertion may settle either way and is cleared at the next edge, and each reset
+# lasts at least 24 core or 4 ring cycles (Rila-PLI interface, section Resets).
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous assertion through the synchronizers' clear into synchronous clears, held for the minimum reset length"
+
+# In test_mode each synchronizer passes its pin, and the tester holds both resets still while it
+# shifts and captures.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "ring_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes neither reset while it shifts or captures"
