@@ -194,6 +194,8 @@ signoff:
 	  "signoff-top=$(call signoff_step,rila_pli)" \
 	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_DIR)/rila_pli FLAT_LANE_OUT=$(SIGNOFF_DIR)/pli_lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "check-ir-sum=$(MAKE) --no-print-directory check-ir-sum" \
+	  "check-top-drop=$(MAKE) --no-print-directory check-top-drop" \
+	  "check-top-drop-bad=$(MAKE) --no-print-directory check-top-drop-bad" \
 	  "four-state=$(MAKE) --no-print-directory four-state FOUR_STATE_LANE_NETLIST=$(LANE_FINAL_NETLIST)" \
 	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
 	  "check-floorplan-top=$(MAKE) --no-print-directory check-floorplan-top $(FINAL_CHECK_VARIABLES)" \
