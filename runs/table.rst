@@ -243,6 +243,54 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 3,810
+   * - Lane, outline of the RTL freeze, 0.312 um straps
+     - Route and extraction
+     - +37.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,124
+   * - Lane sign-off pass, whole run
+     - Routed, GDS and sign-off
+     - +44.1
+     - 0
+     - +7.3
+     - n/a
+     - 0 judged
+     - 3,815
+   * - Top first route, M8 straps 1.6 um, 10.8 um apart
+     - Route and extraction
+     - -55.6
+     - -55.6
+     - +7.6
+     - 0
+     - 0
+     - 6,904
+   * - Top route, M8 straps 0.544 um, every strap landed
+     - Detailed route, stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 234
+     - not measured
+   * - Top route, landings thinned away from the macro columns
+     - Route and extraction
+     - +27.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,819
+   * - Top final, ring clock delayed, ECO
+     - ECO, GDS
+     - +28.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,914
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -265,3 +313,10 @@ The sign-off row is that of the record "Lane sign-off". Its slack is the
 sign-off run's own, over every mode and corner, its DRC counts only rules
 that stock blocks do not break, and its area is the placed cell area that
 sign-off reports (no fill, decap or taps).
+The lane and top rows from the RTL freeze on are those of the records "Lane
+supply straps and landings", "Top route" and "Lane sign-off pass". Their
+slack is the flow's own after extraction in func, setup at SS and hold at
+FF, and their area that of the flow's report: the lane's design area, and
+the top's cell area outside the eight lanes (the design area less eight
+lane outlines). The row "Lane sign-off pass" takes its figures from the
+sign-off run, as the first sign-off row does.
