@@ -87,9 +87,10 @@ port_budget $ring_outside [expr {$test ? 3000.0 : 2000.0}] \
 
 # Scan chains, west
 # The scan pins are static in func and mbist, where the tester does not drive them. They stay
-# timed there with nothing outside, so the whole period is left for the 590 um wire across the
-# strip to the far lanes, which took 600 ps with repeaters on the routed top.
-port_budget $outside [expr {$test ? 3000.0 : 0.0}] \
+# timed there with a tenth of the period outside, which leaves the rest for the 590 um wire
+# across the strip to the far lanes. A budget of 0 is refused, since a port must keep some time
+# outside.
+port_budget $outside [expr {$test ? 3000.0 : 88.8}] \
   [get_ports scan_in*] [get_ports scan_out*]
 
 # Asynchronous resets

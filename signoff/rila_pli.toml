@@ -40,12 +40,12 @@ sdc = ["constraints/rila_pli.sdc"]
 name = "capture"
 sdc = ["constraints/rila_pli.sdc"]
 
-# Scan pins are static in the functional modes, timed there with the whole period inside
+# Scan pins are static in the functional modes; a short budget keeps the far lanes' scan wires timed
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.0888]
+output_ns = [0.0, 0.0888]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
