@@ -74,6 +74,7 @@ $(LANE_VIEWS_DIR)/pli_lane.views.sdc: $(LANE_SDC)
 	grep -v '^ *set_driving_cell' $(LANE_SDC) >> $@
 
 $(LANE_VIEWS_DIR)/pli_lane.lef: $(LANE_VIEWS_DIR)/pli_lane_slow.lib
+	test -f $@
 
 # The views come from the routed lane, with its extracted wires and its clock tree.
 $(LANE_VIEWS_DIR)/pli_lane_%.lib: $(LANE_DIR)/pli_lane.routed.odb $(LANE_VIEWS_DIR)/pli_lane.views.sdc $(LANE_FLOW) flow/pli_lane/views.tcl

@@ -35,7 +35,10 @@ GDS_ALLOW_EMPTY ?= fake.*
 
 gds-lane: $(LANE_GDS)
 
+# The stage that writes the database writes this file too. The recipe makes make read its
+# date again, so that what depends on it is rebuilt in the same run.
 $(LANE_ROUTED_DEF): $(LANE_ROUTED)
+	test -f $@
 
 $(LANE_GDS): $(LANE_ROUTED_DEF) flow/gds.py
 	$(PYTHON) flow/gds.py --def $(LANE_ROUTED_DEF) --top pli_lane \

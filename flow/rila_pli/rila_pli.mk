@@ -74,6 +74,7 @@ $(TOP_DIR)/rila_pli.cts.odb: $(TOP_PLACED) $(TOP_SDC) $(LANE_VIEWS_DIR)/pli_lane
 route-top: $(TOP_DIR)/rila_pli.routed.odb
 
 $(TOP_DIR)/rila_pli.grouted.odb: $(TOP_DIR)/rila_pli.cts.odb
+	test -f $@
 
 $(TOP_DIR)/rila_pli.routed.odb: $(TOP_DIR)/rila_pli.grouted.odb $(TOP_SDC) $(LANE_VIEWS_DIR)/pli_lane_slow.lib \
     $(LANE_VIEWS_DIR)/pli_lane_fast.lib $(TOP_FLOW) flow/rila_pli/route.tcl
@@ -90,7 +91,10 @@ TOP_GDS := $(TOP_DIR)/rila_pli.gds
 
 gds-top: $(TOP_GDS)
 
+# The stage that writes the database writes this file too. The recipe makes make read its
+# date again, so that what depends on it is rebuilt in the same run.
 $(TOP_DIR)/rila_pli.final.def: $(TOP_DIR)/rila_pli.final.odb
+	test -f $@
 
 $(TOP_GDS): $(TOP_DIR)/rila_pli.final.def $(LANE_VIEWS_DIR)/pli_lane.lef $(LANE_GDS) flow/gds.py
 	$(PYTHON) flow/gds.py --def $(TOP_DIR)/rila_pli.final.def --top rila_pli \
