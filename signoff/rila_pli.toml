@@ -139,7 +139,6 @@ reason = "the ring reset pin into its synchronizer, which asserts at once and re
 
 [[crossing]]
 scheme = "reset"
-modes = ["func", "mbist"]
 from = ["u_core_rst.sync_q"]
 reason = "the synchronized core reset, which the ring node sees through a pli_sync of its own (core_in_reset)"
 
