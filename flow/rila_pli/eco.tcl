@@ -42,6 +42,36 @@ set eco_hold_margin [flow_setting ECO_HOLD_MARGIN 3]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Repair slew and capacitance on the nets that miss them
+# The mode pins are taken out of case analysis first, because the timer gives a constant net no
+# slew, and sign-off judges them: an inverter of the test_mode tree drove a 116 um net at 0.42 ns
+# against 0.32 ns after the route. repair_design on every net also buffers nets over the lanes
+# against crosstalk, which no limit asks for, so every other net is held.
+set mode_pins [get_ports {test_mode scan_en mbist_en}]
+unset_case_analysis $mode_pins
+set limit_nets {}
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $limits \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net ne ""} {
+      lappend limit_nets $net
+    }
+  }
+}
+puts "flow: eco [llength $limit_nets] nets over their slew or capacitance limit"
+if {[llength $limit_nets]} {
+  set_dont_touch [get_nets *]
+  unset_dont_touch $limit_nets
+  repair_design
+  unset_dont_touch [get_nets *]
+}
+read_constraints $sdc $mode
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$block_name.routed.spef
+}
+
 # Repair hold in the test modes
 # In shift and capture both clocks come from the tester in phase, and the ring node's words reach
 # the clk registers of u_ring_regs through a ring_clk tree some 140 ps shorter than the core's.
@@ -122,7 +152,13 @@ foreach corner {slow fast} {
 }
 report_stage $reports final
 report_corners $reports final
+unset_case_analysis $mode_pins
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.limits.rpt
+read_constraints $sdc $mode
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$block_name.final.spef
+}
 
 # Report hold in the test modes
 foreach test_mode {mbist shift capture} {
