@@ -17,13 +17,11 @@ reset_sweep and review) or ``make lanes6``, which builds the engine with
 six lanes. The first nine runs passed on the committed RTL in the simulator
 (``make sim``) and in the parity build that sign-off uses (``make
 parity``), and ``make lanes6`` passed in the simulator. All ten passed in
-the parity build of the top's sign-off run with mutants. The column "State"
-says which part of a row rests on a run that has not been made yet. Both
-levels are placed with their chains stitched, and the lane has a first
-clock tree and route that is not yet clean. The figures are kept in the run
-records under ``runs/``. The top has no clock tree or route, and no IR drop
-analysis or flat timing has been run, so every row that needs one stays
-open.
+the parity build of the top's sign-off run with mutants, and on both
+levels' netlists from random starts in the lane's whole sign-off run. The
+column "State" says which part of a row rests on a run that has not been
+made yet. Both levels are routed to GDS at the outline of the RTL freeze,
+and the figures are kept in the run records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +97,10 @@ open.
        registers) and ``head_answers`` in ``pli_cand_tree`` (every lane in
        the mask answers four cycles after the candidate). Top placement: no
        register on the lane wires.
-     - Passed. The placed top meets the loop's wires with +281.2 ps into
-       the tree and +295.7 ps out to the lanes (run record "Top
-       placement"). Not yet routed.
+     - Passed. The routed top meets every setup path in func at SS, the
+       loop's wires included, by +8.5 ps after its ECO (run record "Top
+       route"), and flat timing across both levels is in the run record
+       "Flat timing".
    * - 6
      - With ``rst_n`` held low, a ring read of BIST status waited for an
        acknowledge forever and stalled the frames of the engines behind it. A
@@ -145,15 +144,16 @@ open.
        61% of the planned 52 x 140 um. The strip also summed to 530 um, not
        516.
      - High
-     - The lane's outline is set from its synthesis, first at 54%
-       (55.35 x 152.82 um) and now 59.40 x 152.82 um. The spine is 40 um
-       wide, and the strip follows from the lane at about 591 x 157 um.
-     - Lane first synthesis: cell area. Lane floorplan check on the placed
-       lane: 55.8% (run record "Lane memory paths"). Top floorplan check:
-       strip 590.6 x 156.6 um, ratio 3.77 (run record "Top placement").
-     - Met at placement. After the lane's clock tree and hold repair its
-       cells fill 57.5% of the core (run record "Lane clock tree and
-       routing"), which no check reads yet.
+     - The lane's outline is set from its placed cells at 54% and from
+       the strip's ratio: 58.914 x 159.30 um at the RTL freeze. The spine
+       is 40 um wide, and the strip follows from the lane at 586.71 x
+       163.08 um.
+     - Lane floorplan check on the placed lane: 54.0%. Top floorplan check
+       on the final top: strip ratio 3.60, channels 8 um (``make signoff``
+       steps on the layouts of the run record "Lane sign-off pass").
+     - Met. With the clock tree and repair the lane's cells fill 56.0% of
+       the core, as sign-off counts it (run record "Lane sign-off
+       pass").
    * - 10
      - The top planned 5,600 flops in eight chains of 700, but keeping the
        ``ring_clk`` flops apart took a chain of about 100 and left 786 a
@@ -168,8 +168,11 @@ open.
        and 678 with the 70 ``ring_clk`` flops and one ``DLLx1`` lockup
        latch leading chain 0, all 72 chains shifting (run record "Top scan
        chains").
-     - Met at placement. The latch is timed with ideal clocks only, and
-       the top's clock tree is not built.
+     - Met. All 72 chains shift on the final netlists (``make
+       scan-shift-top``), and the latch is timed with the top's clock
+       trees in the shift mode of the top's sign-off run. The ring clock's
+       tree is delayed to the core's insertion for that (run record "Top
+       route").
    * - 11
      - With the top's M8 straps 40 um apart over a lane, the middle of a lane
        M5 strap that feeds a 4 mW macro sat 13.6 mV (1.9%) low. The lane's
@@ -178,11 +181,12 @@ open.
      - The top lands on the lane straps at a pitch of 20 um or less (about
        0.5% in the same case), and the lane's analysis is fed only at the
        landing points.
-     - IR drop in the sign-off runs of the lane and the top. Top floorplan
-       check: landings at most 10.8 um apart on the placed top (run record
-       "Top scan chains").
-     - Open. The pitch is met, but no IR drop analysis has been run at
-       either level.
+     - IR drop in the sign-off runs of the lane and the top, and ``make
+       check-ir-sum``. Top floorplan check: landings at most 10.8 um apart
+       on the final top.
+     - Met in the lane: 0.44% fed at the top's landings every 5.4 um over
+       the macro column (run record "Lane supply straps and landings").
+       The top's share and the sum are in the run record "Top sign-off".
    * - 12
      - A 24 x 140 um spine held about 4,600 flops and 4,400 other cells at 59%
        before the clock tree and repair, which add 8 to 24% on ASAP7, where
@@ -191,10 +195,9 @@ open.
      - The spine is 40 um wide, 43% full at 5,600 flops before the tree.
      - Top placement: use of the spine and the areas beside it, congestion
        at routing.
-     - Open. The placed top uses 59.3% of the spine's rows and 41% of the
-       channels beside it, and 5.4% of the die is over what detailed
-       routing can fill on the global route (run record "Top placement").
-       The top is not routed.
+     - Met. The top routes with no overflow and no router violation, once
+       the landings away from the lanes' macro columns are thinned to
+       every other M8 strap (run record "Top route").
    * - 13
      - A lane that had started a request for a slot sent it after the
        sequencer had released the slot, and the answer reached the next
@@ -278,10 +281,8 @@ open.
        Every bench run on the new fill path. Top placement: the beat
        register reaching the end lanes' fill inputs within 577.7 ps.
        ``make scan-shift-top``.
-     - Count, bench and chains met. The placed top meets every setup path,
-       these included, by +53.7 ps with ideal clocks, and reads
-       -35.5 ps on its global routes (run record "Top Vt recovery"). Not
-       yet routed.
+     - Met. The routed top meets every setup path, these included, by
+       +8.5 ps at SS after its ECO (run record "Top route").
    * - 20
      - A single result register in place of the result skid made
        ``res_ready`` reach back through the merge network's ready chain, and
@@ -292,8 +293,7 @@ open.
        its own registers, so its ``out_ready`` reaches no unit upstream.
      - Top synthesis after the flop cuts. Top placement and sign-off
        timing.
-     - Open. Synthesis with ideal clocks missed by 18.1 ps into the skid
-       and 29.8 ps inside the merge network. The placed top meets setup by
-       +53.7 ps with ideal clocks and reads -35.5 ps on its global
-       routes (run record "Top Vt recovery"). The top's clock tree, route
-       and sign-off timing have not been run.
+     - Met. Synthesis with ideal clocks missed by 18.1 ps into the skid
+       and 29.8 ps inside the merge network, and the routed top meets setup
+       by +8.5 ps at SS after its ECO (run record "Top route"). Sign-off's
+       own slack is in the run record "Top sign-off".

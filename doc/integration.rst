@@ -141,103 +141,92 @@ transfers while the logic behind it is in reset.
 Floorplan and supplies
 ----------------------
 
-The outline follows from the lane's. Eight lanes of 59.40 x 152.82 um with
-their channels, the spine and the margins give 590.6 x 156.6 um, and both
-levels are placed on that floorplan. The lane's floorplan is still being
-changed to put its macros' pins on M4 tracks, and the plan gives the
-figures. Pins are on the north, south and west edges. The engine routes signals on M1 to M7 and builds its supply
-grid on M8 and M9. Feed its supplies onto its M9 straps. The engine's static drop, 2% in all, counts
+The engine is a strip of 586.71 x 163.08 um (3.6:1) with eight lanes of
+58.914 x 159.30 um, and the plan gives the figures. Pins are on the north,
+south and west edges. The engine routes signals on M1 to M7 and builds its
+supply grid on M8 and M9. Feed its supplies onto its M9 straps, which are
+1.6 um wide and 10.8 um apart for each net. The engine's static drop counts
 from those straps, so the drop of your own grid adds to it.
+
+Inside the engine the M8 straps, 0.544 um wide, land on each lane's M5
+straps every 5.4 um over the lane's macro column and every 10.8 um
+elsewhere. The lane's own drop is measured with its supplies fed at those
+landings alone, and ``scripts/lane_sources.py check`` holds the lane's
+sign-off configuration to the top's layout.
 
 Views
 -----
 
 The Makefile builds the views from a clean checkout with the installed
-tools, and the page "Layout flow" names the lane's targets. Only the lane's
-views can be built today.
+tools (``make gds-lane views-lane gds-top``). The lane's views come from its
+routed and extracted database, with its clock tree, and each corner's
+Liberty is written in a session of its own from an SDC without the
+driving-cell lines.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-     - State
+     - Built by
    * - LEF
-     - Abstract of the engine: outline, pins, routing blockages
-     - The lane's LEF is built by ``make views-lane``. The engine's needs
-       routing.
+     - Abstract of the lane: outline, pins, routing blockages on M1 to M5
+     - ``make views-lane`` (``build/pli_lane/views/pli_lane.lef``). The
+       engine's own LEF is not written yet.
    * - Liberty
-     - One file for each corner (SS at 0.63 V and 100 C, FF, TT), each
-       written with that corner alone and without driving cells
-     - The lane's three corners are built by ``make views-lane``. The
-       engine's need routing and extraction.
+     - One file for each corner (SS at 0.63 V and 100 C, FF, TT), with the
+       lane's clock tree as the clock pin's tree path
+     - ``make views-lane`` for the lane. The engine's are not written yet.
    * - Netlist
      - Gate-level Verilog of ``rila_pli`` and of ``pli_lane``, which all
        lane instances share
-     - Placed netlists of both levels. The lane's routed netlist is from a
-       route that is not yet clean, and the top is not routed.
+     - ``build/rila_pli/rila_pli.final.v`` and
+       ``build/pli_lane/pli_lane.routed.v``
    * - SPEF
      - One for each corner for the top and for the lane. Read the lane's
-       for each instance by its path.
-     - The lane's, from its first route, which is not yet clean. None for
-       the top.
+       for each instance by its path, as ``make flat-timing`` does.
+     - The sign-off runs write them under ``build/signoff/NAME/parasitics``
    * - SDC
      - One for each mode: ``func``, ``mbist``, ``shift``, ``capture``
-     - One file for each level, read with the mode's name
+     - ``constraints/``, one file for each level, read with the mode's name
    * - GDS
      - The top merged with the lane layout and the standard cells. The kit
        has no layout for its SRAM macros, so their cells are empty and
        their LEF gives their shape.
-     - Not built, no routing yet
+     - ``make gds-top`` (``build/rila_pli/rila_pli.gds``)
 
 Status
 ------
 
-The design is not yet signed off. The RTL passes all ten bench runs in the
-parity build that sign-off uses, the first nine also in the simulator, and
-the six-lane build passes its run. Both levels are synthesized and placed
-with their scan chains stitched, and the lane has a first clock tree and
-route.
+The design is not yet signed off. The RTL is frozen, and both levels are
+routed to GDS at the outlines of the RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Figures
-   * - Lane synthesis with the wrappers kept whole (run record "Lane memory
-       paths")
-     - 22,399 cells, 4,639 flops. About 206,700 cells for the engine with
-       eight lanes (run record "Synthesis counts at full size").
-   * - Top synthesis after the flop cuts (``make synth-top``, lanes as
-       black boxes)
-     - 27,505 cells, 5,421 flops
-   * - Lane placement (run record "Lane memory paths")
-     - +34.6 ps setup with ideal clocks, 55.8% utilization, 13.0% SLVT.
-       Capture registers at most 7.43 um from the read pins.
-   * - Lane clock tree and route (run record "Lane clock tree and routing")
-     - Insertion delay 192 ps at SS and 118 ps at FF after the tree, 185 ps
-       and 114 ps routed. Routed and extracted, +20.8 ps setup at SS and
-       +6.6 ps hold at FF. 3 router violations left, so the route is not
-       yet clean.
-   * - Top placement (run records "Top scan chains" and "Top Vt recovery")
-     - +53.7 ps setup with ideal clocks, -35.5 ps on global routes, 24.2%
-       SLVT. Eight chains of 677 and 678 flops, and all 72 chains of the
-       engine shift in simulation.
-   * - Sign-off runs on the sources with mutants, and with coverage
-     - All ten bench runs pass. Mutants caught: 26 of 30 and 18 of 20 in
-       the lane, 27 of 30 and 16 of 20 at the top, both over their bars. Coverage at
-       the top is 99.3% of lines and 98.8% of branches (sign-off run
-       "bench,coverage", on the nine runs before mbist_bridge).
+   * - Lane sign-off, whole run (run record "Lane sign-off pass")
+     - SIGNOFF PASS, 27 checks. +44.1 ps setup at SS, +7.3 ps hold at FF,
+       35.3 mW, 0.44% static drop fed at the top's landings, no DRC or
+       router violation.
+   * - Top layout (run record "Top route")
+     - Routed with no violation, +8.5 ps setup at SS and +8.7 ps hold at
+       FF after the ECO, the ring clock's tree delayed to the core's.
+   * - Top sign-off, whole run (run record "Top sign-off")
+     - See the record and ``signoff/pending``.
+   * - Flat timing (run record "Flat timing")
+     - Every mode passes at SS and FF: +36.7 ps setup and +7.3 ps hold at
+       worst, the lanes' own paths included.
+   * - Own checks on the final layouts
+     - Floorplans, memory paths, Vt mix, all 72 chains and the four-state
+       reset check pass. The top's drop with the lanes' current along their
+       straps is 0.52%, 0.96% with the lane's (``make check-top-drop``).
 
 ``make ci`` runs the reference model, the sign-off checks on the sources
-of both levels with mutants, the lane through placement with its floorplan
-checks, equivalence and views, the own checks of the memory paths, the Vt
-mix and the lane's scan shift, and the early checks at both levels.
-
-The router leaves 3 violations at one pin of ``u_buf_lo`` in the lane,
-because the macros stand on rows and not on M4 tracks, and the lane's
-floorplan is being changed to cure it. The top's clock tree and route, the
-views of the engine, flat timing across both levels, IR drop analysis and
-a whole sign-off run of either level have not been made. The SRAM views
-have typical timing only, and every figure that rests on them is an
-estimate.
+of both levels with coverage and mutants, the lane through its route with
+its floorplan checks, equivalence and views, the own checks of the memory
+paths, the Vt mix, the lane's scan shift and the four-state reset check, the
+bad cases of the own checks, and the early checks at both levels. ``make
+signoff`` rebuilds and judges both levels. The SRAM views have typical
+timing only, and every figure that rests on them is an estimate.

@@ -20,6 +20,34 @@ kept in the run records under ``runs/``, and only those that set a rule
 or a size are repeated here. The SRAM views have typical timing only, so every figure that rests on them is
 an estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen. The last change to ``rtl/`` is "Assert the candidate
+loop's latency", and the first full pass through routing, GDS and both
+sign-off runs called for no other. A later RTL change needs a reason from a
+report, a review or a failing test, which its commit names. Coverage of
+lines and branches (at least 90%) runs in CI from the freeze on.
+
+The outlines at the freeze follow from 54% lane utilization and a strip of
+3.6:1 (see `Floorplan`_), and can join the limits.
+
+.. list-table:: Outlines at the RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um2)
+     - Core (um)
+   * - ``pli_lane``
+     - 58.914 x 159.300
+     - 9,385.0
+     - 57.834 x 158.220 (9,150.5 um2), 54.0% utilization when placed
+   * - ``rila_pli``
+     - 586.710 x 163.080, ratio 3.598
+     - 95,680.7
+     - 584.712 x 159.300
+
 Function
 --------
 
@@ -991,7 +1019,7 @@ layout flow sizes the strip from the lane's LEF. Widths are rounded to
 whole sites of 0.054 um and heights to rows of 0.27 um, and x is given to
 0.1 um.
 
-.. list-table:: Floorplan (x from the west edge, core from y = 1.9 to 154.7 um)
+.. list-table:: Floorplan (x from the west edge, core from y = 1.89 to 161.19 um)
    :header-rows: 1
 
    * - Region
@@ -999,83 +1027,72 @@ whole sites of 0.054 um and heights to rows of 0.27 um, and x is given to
      - x (um)
    * - West-end region
      - 5
-     - 0 to 5.0
+     - 0 to 5.04
    * - ``u_lane0`` to ``u_lane3``
-     - 59.40 each, 8 um channels between
-     - 5.0, 72.4, 139.8 and 207.2
+     - 58.914 each, 8 um channels between
+     - 5.04, 71.95, 138.86 and 205.78
    * - Gap, spine, gap
      - 10, 40 and 10
-     - 266.6 to 326.6 (spine 276.6 to 316.6)
+     - 264.69 to 324.68 (spine 274.69 to 314.69)
    * - ``u_lane4`` to ``u_lane7``, mirrored
-     - 59.40 each, 8 um channels between
-     - 326.6, 394.0, 461.4 and 528.8
+     - 58.914 each, 8 um channels between
+     - 324.73, 391.64, 458.55 and 525.46
    * - Room for pin alignment, margin
-     - 0.4 and 2
-     - 588.2 to 590.6
+     - 0.33 and 2
+     - 584.38 to 586.71
    * - Strip
-     - 590.6 x 156.6, ratio 3.77
+     - 586.71 x 163.08, ratio 3.60
      -
 
-The strip sums to 5 + 8 x 59.40 + 6 x 8 + 2 x 10 + 40 + 0.4 + 2 =
-590.6 um. The height is the lane's 152.82 um with a margin of 1.89 um
+The strip sums to 5 + 8 x 58.914 + 6 x 8 + 2 x 10 + 40 + 0.33 + 2 =
+586.71 um. The height is the lane's 159.30 um with a margin of 1.89 um
 (seven rows) north and south. The flow moves each lane east by up to one
-M5 track to put its pins on the tracks, and the 0.4 um at the east end is
-room for the eight moves. The channels, 8 um wide, stay within the 12 um
-limit. The ratio stays within the 3.4 to 3.8 that the top's floorplan check
-allows, with about 4.5 um of strip to spare, so each lane can widen by at
-most ten more sites. The centres of the end lanes lie about 262 um from the
-centre of the spine.
+M5 track to put its pins on the tracks, and the room at the east end is
+for the eight moves. The channels, 8 um wide, stay within the 12 um limit,
+and the ratio is 3.598. The centres of the end lanes lie about 260 um from
+the centre of the spine.
 
 The first plan gave the west-end region and the channels 10 um each. They
-are 5 and 8 um now, because the lane grew and the strip must stay within
-the ratio of 3.8. They hold only the ring node, the buffers of the test pins
-and repeaters.
+are 5 and 8 um, because the lane grew and the strip must stay near its
+ratio. They hold only the ring node, the buffers of the test pins and
+repeaters.
 
-The lane's core is 1,080 sites by 562 rows (58.32 x 151.74 um) inside a
-0.54 um margin, so the lane is 59.40 x 152.82 um. The run record "Lane
-first synthesis" set the first outline at 1,005 sites from 54% utilization
-(standard cells, their scan swap and the macros over the core). The same
-count on the lane synthesis after the throughput fix overfilled that core,
-and the core was widened:
+The lane's core is 1,071 sites by 586 rows (57.834 x 158.22 um) inside a
+0.54 um margin, so the lane is 58.914 x 159.30 um. The outline follows from
+54% utilization (standard cells and macros over the core) on the placed
+lane, and from the strip's ratio of 3.6. With the lane's cell and macro area
+A fixed, a lane of height h gives a strip of 8 A / (0.54 h) + 115.4 um by
+h + 3.78 um, where 115.4 um is the strip's length outside the lanes. The
+ratio is 3.6 at h = 159.2 um, which the 586 rows round to. The run record
+"Lane first synthesis" set the first outline at 1,005 sites from the
+first synthesis, and the core was widened to 1,080 sites by 562 rows after
+the throughput fix. That lane of 59.40 x 152.82 um stood at 55.8% and gave
+a strip of 3.77:1, so it was made taller and narrower at the RTL freeze.
 
-.. list-table:: Lane utilization at synthesis
+.. list-table:: Lane utilization at placement
    :header-rows: 1
 
    * - Item (um2)
-     - First synthesis, 1,005 sites
-     - After the throughput fix, 1,005 sites
-     - After the throughput fix, 1,080 sites
-   * - Standard cells of the netlist
-     - 2,862.3
-     - 3,144.5
-     - 3,144.5
-   * - Scan swap at 0.0729 um2 a flop
-     - 318.4
-     - 338.2
-     - 338.2
+     - 1,080 sites by 562 rows
+     - 1,071 sites by 586 rows
+   * - Standard cells, placed with scan flops and buffers
+     - 3,674 (from the share)
+     - 3,679
    * - Skip table and two buffer halves
-     - 1,264.0
-     - 1,264.0
-     - 1,264.0
-   * - Cells and macros
-     - 4,444.7
-     - 4,746.7
-     - 4,746.7
+     - 1,264
+     - 1,264
    * - Core
-     - 8,234.9
-     - 8,234.9
      - 8,849.5
+     - 9,150.5
    * - Share of the core
+     - 55.8%
      - 54.0%
-     - 57.6%
-     - 53.6%
 
-Placement adds port and repair buffers to these figures. The lane's
-floorplan check allows 54 +- 2.5%, and the placed lane with its kept
-wrappers and capture bands stands at 55.8% (run record "Lane memory
-paths"). The clock tree and hold repair take the lane's cells to 57.5% of
-the core after legalization (run record "Lane clock tree and routing"),
-which the floorplan check, run on the placed lane, does not see.
+The figures are those of ``make check-floorplan-lane`` on the placed lane,
+the first from the run record "Lane placement" and the second from the
+placement of the RTL freeze.
+The clock tree and hold repair add cells after placement, which the check,
+run on the placed lane, does not see.
 
 The spine holds the candidate tree, the merge network, the sequencer, the
 fill distributor, the request arbiter, the BIST controller and the port
@@ -1108,22 +1125,29 @@ command and BIST buses, and the scan chains. M6 has about 2,390 tracks over the
 Power grid and IR drop
 ----------------------
 
-The lanes build their grid up to straps on M5. The top builds its grid on M8
-and M9, and its M8 straps cross every lane at a pitch of 10.8 um, within
-the bound of 20 um, dropping through M7 and M6 onto each M5 strap they
-cross. The static drop
-limit of 2% is shared between the levels, because their drops add. A lane
-gets 0.5% and the top 1.5%, which is 3.5 mV and 10.5 mV of the 0.7 V TT
-supply. The lane's drop is analysed with its supplies fed only at the points
-where the top's straps land, not along the whole strap, so that the two
-shares add up to the flat drop. Each skip table is taken at 4 mW and each
-buffer half at 3 mW, 10 mW a lane.
+The lanes build their grid up to straps on M5, 0.312 um wide and 5.4 um
+apart for each net. The top builds its grid on M8 and M9. Its M8 straps,
+0.544 um wide and 5.4 um apart for each net, cross every lane and drop
+through M7 and M6 onto each M5 strap they cross. Over a lane's macro column
+every strap lands, and elsewhere every other one, so the landings are 5.4
+and 10.8 um apart, within the bound of 20 um. The M9 straps are 1.6 um wide
+and 10.8 um apart, and the engine is fed over them.
 
-The design review's hand estimate (:doc:`design_review`) shows why the
-pitch matters. With landings 40 um apart, the middle of a lane strap that
-feeds a 4 mW macro sat about 1.9% low, a drop that neither level's own
-analysis would see, and with 20 um about 0.5%. No IR drop analysis of
-either level has been run yet.
+The static drop limit of 2% is shared between the levels, because their
+drops add. A lane gets 0.5% and the top 1.5%, which is 3.5 mV and 10.5 mV
+of the 0.7 V TT supply. The lane's drop is analysed with its supplies fed
+only at the points where the top's straps land, not along the whole strap,
+so that the two shares add up to the flat drop, and ``make check-ir-sum``
+adds the two levels' figures for each rail. Each skip table is taken at
+4 mW and each buffer half at 3 mW, 10 mW a lane.
+
+The register files set the lane's straps. Each is 8.36 um wide, so two
+straps of each net feed its 3 mW, and with 0.12 um straps landed every
+10.8 um their pins dropped 1.14%. The trials of the record "Lane supply
+straps and landings" showed that neither wider straps nor denser landings
+alone reach 0.5%, and both together give 0.44% (record "Lane sign-off
+pass"). The top's denser landings cost M6 tracks over the lanes, which the
+record "Top route" weighs.
 
 Cells and threshold voltage
 ---------------------------
@@ -1164,10 +1188,20 @@ margin of 80 ps for the wires that routing adds.
      - +53.7 ps
      - -35.5 ps
      - "Top Vt recovery"
+   * - Lane, routed at the RTL freeze
+     - 4.8% (1,216 of 25,539)
+     - not measured
+     - +37.8 ps routed and extracted
+     - "Lane sign-off pass"
+   * - Top, final after the route and ECO
+     - 26.7% (12,892 of 48,373)
+     - +94.3 ps
+     - +8.5 ps routed and extracted
+     - "Top route"
 
-The top trades some 35 ps on the global-route estimate for a share within
-the limit. That estimate moved by tens of picoseconds between runs of
-nearly the same netlist, and the top's clock tree and route will decide it.
+The top trades some slack on the global-route estimate for a share within
+the limit, and its route and ECO keep it under 28%. The counts of the last
+two rows exclude taps, fill and decap cells.
 
 Checks outside sign-off
 -----------------------
@@ -1175,9 +1209,10 @@ Checks outside sign-off
 The sign-off command measures timing, the ports, power and IR drop at each
 level, and the bench figures ``union_ids_per_kcycle``,
 ``rounds_per_kcycle`` and ``bist_cycles`` against their goals. The project's
-own checks cover the rest. Each must report its figure and fail when its
-input or report is missing, and each has a bad input that it must reject
-(run record "Own checks on the placed lane and top").
+own checks cover the rest. Each reports its figure, fails when its input or
+report is missing, and has a bad input that it must reject. ``make
+signoff`` runs them on the final layouts, and the figures below are from
+those layouts (run records "Lane sign-off pass" and "Top route").
 
 .. list-table::
    :header-rows: 1
@@ -1187,48 +1222,43 @@ input or report is missing, and each has a bad input that it must reject
      - State
    * - Lane utilization 54%, macro column and orientation, keep-outs, pin
        sides, routing layers, eight chains of at most 700 flops
-     - The lane's floorplan check (``make check-floorplan-lane``)
-     - Passes at 55.8% on the placed lane (run record "Lane memory
-       paths"). It reads the placed lane only.
+     - ``make check-floorplan-lane``, bad case ``check-floorplan-bad``
+     - Passes at 54.0% on the placed lane, 8 chains of 579 and 580 flops
    * - Channels 12 um at most, strip ratio 3.6 +- 0.2, lane orientation,
        pin edges, landing pitch 20 um or less, supply layers
-     - The top's floorplan check (``make check-floorplan-top``)
-     - Passes on the placed top with 8 um channels, a ratio of 3.77 and
-       landings 10.8 um apart (run records "Top placement" and "Top scan
-       chains"). Fails on its bad case (``make check-floorplan-top-bad``).
+     - ``make check-floorplan-top``, bad case ``check-floorplan-top-bad``
+     - Passes on the final top: channels 8.0 um, ratio 3.60, landings at
+       most 10.8 um apart
    * - Eight chains of at most 700 flops at the top, lockup latch at the
-       clock change
-     - The top's stitch, which stops over the limit, and the scan shift
-       simulation
-     - Passes with chains of 677 and 678 flops and one latch (run record
-       "Top scan chains"). The latch is timed with ideal clocks only.
+       clock change, a shift through every chain
+     - The top's stitch, which stops over the limit, and ``make
+       scan-shift-lane`` and ``scan-shift-top``, bad cases
+       ``scan-shift-bad``
+     - All 72 chains of the final netlists shift with their traced lengths
+       and polarities (lanes 579 and 580, top 677 and 678). Shift only,
+       without timing, and capture is not simulated.
    * - SLVT at most 28% of cells, LVT otherwise
-     - ``make check-vt-lane`` and ``make check-vt-top``
-     - Passes at 13.0% in the lane (run record "Lane memory paths") and
-       24.2% at the top (run record "Top Vt recovery")
+     - ``make check-vt-lane`` and ``check-vt-top``, bad case
+       ``check-vt-bad``
+     - 4.8% in the routed lane, 26.7% in the final top alone, 9.0% flat
    * - One mux level on macro inputs, none on read data, capture register
        within 15 um of the read pins
-     - The memory path check (``make check-memory-paths``)
-     - Passes, worst 7.43 um, one level on every input, and no cell between
-       but the load enables (run record "Lane memory paths")
-   * - A shift through every chain
-     - The scan shift simulation (``make scan-shift-lane`` and ``make
-       scan-shift-top``)
-     - Passes on the eight lane chains and on all 72 chains of the top with
-       its lanes (run records "Lane memory paths" and "Top scan chains").
-       Shift only, without timing, and capture is not simulated.
-   * - Timing across both levels in every mode, lane budgets against the top
-     - A flat timing script
-     - Does not exist yet. It needs both levels routed and extracted.
+     - ``make check-memory-paths``, bad cases ``check-memory-paths-bad``
+       and ``check-memory-paths-bad-bist``
+     - Passes on the routed lane, worst 8.11 um, one level on every input.
+       It failed on the first routed lane of the freeze, where a repair had
+       rebuilt two address muxes, and passes since the repairs hold them.
+   * - Timing across both levels in every mode, the lanes' own paths
+       included
+     - ``make flat-timing``, bad case ``flat-timing-bad``
+     - See the run record "Flat timing"
    * - Static drop of the two levels together, the lane fed at the top's
        landings
-     - An IR drop analysis of each level
-     - Does not exist yet. No power or drop analysis has run at either
-       level.
-   * - No control output unknown after reset
-     - Every bench run and ``make lanes6`` check the control outputs for X
-       and Z after each reset
-     - Passed in the nine runs that preceded ``mbist_bridge`` and in ``make
-       lanes6`` in the simulator. All ten runs pass in the parity build of
-       the top's sign-off run with mutants, but that build is two-state,
-       so there the check cannot fail.
+     - ``make check-ir-sum``, bad case ``check-ir-sum-bad``, with
+       ``scripts/lane_sources.py check`` holding the lane's feeds to the
+       top's layout
+     - See the run record "Top sign-off"
+   * - No control output unknown after reset, in four states
+     - ``make four-state`` (RTL, and the top around eight routed lane
+       netlists), bad case ``four-state-bad``
+     - Passes: none unknown in 25,926 cycles of the resets run on either

@@ -33,8 +33,8 @@ signoff`` gives them::
        the read data
      - PASS
    * - ``check-vt-lane`` and ``check-vt-top``
-     - lane 4.76% (1,216 of 25,539), top alone 25.01% (12,339 of 49,333),
-       flat 8.70% (22,067 of 253,645)
+     - lane 4.76% (1,216 of 25,539), top alone 26.65% (12,892 of 48,373),
+       flat 8.95% (22,620 of 252,685)
      - PASS
    * - ``scan-shift-lane`` and ``scan-shift-top``
      - 8 lane chains and all 72 chains of the top with its lanes shift
@@ -46,11 +46,12 @@ signoff`` gives them::
        lanes
      - PASS
    * - ``check-top-drop``
-     - 0.639% (4.47 mV) on VDD and 0.396% on VSS at the top, 1.08% with
-       the lane's 0.44%
+     - 0.524% (3.67 mV) on VDD and 0.383% on VSS at the top, 0.964% with
+       the lane's 0.441%
      - PASS
    * - ``check-top-drop-bad`` (the lanes' pins whole)
-     - 2.315% on VDD and 2.689% on VSS, the same as sign-off's
+     - 2.315% on VDD and 2.689% on VSS, the same as sign-off's figures on
+       the previous layout
      - fails, as it must
    * - ``flat-timing``
      - record "Flat timing"
@@ -65,6 +66,7 @@ routed lane too.
 
 ``check-top-drop`` stands in for sign-off's drop at the top (record "Top
 sign-off"). It takes the top's own cells at an even activity of 0.2, which
-gave 23.5 mW, and each lane at its sign-off power of 35.3 mW. Its sheet
+gave 23.8 mW (sign-off's simulated workload gave the top's cells 12.5 mW),
+and each lane at its sign-off power of 35.3 mW. Its sheet
 resistances come from the platform's wire values at each layer's minimum
 width, with M7's for M8 and M9, and equal those that sign-off prints.

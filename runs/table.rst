@@ -283,7 +283,7 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - 0
      - 6,819
-   * - Top final, ring clock delayed, ECO
+   * - Top, ring clock delayed, ECO, scan pins with nothing outside
      - ECO, GDS
      - +28.3
      - 0
@@ -291,6 +291,14 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - 0
      - 6,914
+   * - Top final, scan pins with 88.8 ps outside
+     - ECO, GDS
+     - +8.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,950
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top

@@ -21,11 +21,13 @@ at SS on one path::
 
 The path runs from ``scan_in[67]`` on the west edge to lane 7 at the east
 end, 590 um of wire through 13 repeaters in 607 ps. The scan pins are
-static in the func and mbist modes, where they were timed with 88.8 ps
+static in the func and mbist modes, where they are timed with 88.8 ps
 outside, and a repair on the extracted wires found nothing to gain. The
-constraints now leave the whole period to those wires (``rila_pli.sdc``,
-section "Scan chains, west"), and ``signoff/rila_pli.toml`` states the
-same budget.
+constraints then left the whole period to those wires, but sign-off's
+``sdc`` check refuses a budget of 0 ("max above 0"), so the budget is back
+at a tenth of the period. On the final top below, whose repairs see the
+routed lane views and the delayed ring clock, the far lanes' scan inputs
+meet it by +137 ps at SS.
 
 Supply grid and routing
 -----------------------
@@ -85,7 +87,24 @@ to 145 um above its south edge), and the M6 and M7 patches that pdngen left
 with them. The lane's sources follow from the layout (213 landings for
 each net), and the lane's drop stays at 0.44%.
 
+Ring clock and test modes
+-------------------------
+
+The first whole sign-off run of the top (record "Top sign-off") then
+failed hold in shift and capture by up to 51 ps at 17 endpoints, on the
+ring node's words into ``u_ring_regs``. Both clocks come from the tester in
+phase there, and the ring node's tree was about 240 ps shorter than the
+core's. The flow had not seen it, because reading the scan modes' constraints
+after the func ones kept the func mode's crossing exceptions
+(``read_constraints`` now takes them out first). Hold buffers on those
+paths then broke their bound of one core period in func by 18.6 ps, so the
+clock stage instead delays the ring tree at its root by seven BUFx4, to
+349.4 ps against the core's 352.9 ps at SS.
+
 Result
 ------
 
-The final figures are in the record "Top sign-off" and the runs table.
+The final top, rebuilt with the scan budget of a tenth of the period, routes
+with no violation and no antenna, at +8.5 ps setup at SS and +8.7 ps hold at
+FF in func after the ECO, and with hold met in every test mode by the
+flow's own reading. Sign-off's figures are in the record "Top sign-off".
