@@ -214,10 +214,14 @@ routed to GDS at the outlines of the RTL freeze.
      - Routed with no violation, +8.5 ps setup at SS and +8.7 ps hold at
        FF after the ECO, the ring clock's tree delayed to the core's.
    * - Top sign-off, whole run (run record "Top sign-off")
-     - See the record and ``signoff/pending``.
+     - SIGNOFF OPEN, 28 checks pass. +15.1 ps setup at SS, +8.5 ps hold at
+       FF, 294.9 mW. Open on the static drop, where the command puts each
+       lane's current at the centre of its strap pins (2.69%), a row marked
+       ``tool:`` in ``signoff/pending``.
    * - Flat timing (run record "Flat timing")
-     - Every mode passes at SS and FF: +36.7 ps setup and +7.3 ps hold at
-       worst, the lanes' own paths included.
+     - Every register-to-register path passes in every mode at SS and FF,
+       +7.3 ps hold at worst. Two output ports read -19.8 ps at SS, because
+       their budgets then count from a lane register.
    * - Own checks on the final layouts
      - Floorplans, memory paths, Vt mix, all 72 chains and the four-state
        reset check pass. The top's drop with the lanes' current along their

@@ -1251,13 +1251,19 @@ those layouts (run records "Lane sign-off pass" and "Top route").
    * - Timing across both levels in every mode, the lanes' own paths
        included
      - ``make flat-timing``, bad case ``flat-timing-bad``
-     - See the run record "Flat timing"
+     - Every register-to-register path passes; two output ports miss by
+       19.8 ps at SS against a lane register as their budget reference
+       (run record "Flat timing")
    * - Static drop of the two levels together, the lane fed at the top's
        landings
-     - ``make check-ir-sum``, bad case ``check-ir-sum-bad``, with
-       ``scripts/lane_sources.py check`` holding the lane's feeds to the
-       top's layout
-     - See the run record "Top sign-off"
+     - ``make check-ir-sum`` (bad case ``check-ir-sum-bad``) on the two
+       sign-off reports, ``make check-top-drop`` (bad case
+       ``check-top-drop-bad``) on the top, and ``scripts/lane_sources.py
+       check`` holding the lane's feeds to the top's layout
+     - 0.44% in the lane and 0.52% at the top by the own check, 0.96% in
+       all. From the two sign-off reports the sum is 3.13%, because the
+       top's figure puts each lane's current at its strap centres (run
+       record "Top sign-off")
    * - No control output unknown after reset, in four states
      - ``make four-state`` (RTL, and the top around eight routed lane
        netlists), bad case ``four-state-bad``

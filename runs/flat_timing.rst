@@ -24,51 +24,61 @@ wrote:
      - Violating endpoints
    * - func
      - SS
-     - +36.7
+     - -19.8
      - +23.2
-     - 0
+     - 2
    * - func
      - FF
-     - +206.6
+     - +142.8
      - +7.3
      - 0
    * - mbist
      - SS
-     - +36.7
+     - -19.8
      - +23.2
-     - 0
+     - 2
    * - mbist
      - FF
-     - +206.6
+     - +142.8
      - +7.3
      - 0
    * - shift
      - SS
-     - +3,232.4
+     - +3,204.2
      - +23.2
      - 0
    * - shift
      - FF
-     - +3,548.1
+     - +3,550.2
      - +7.3
      - 0
    * - capture
      - SS
-     - +3,232.4
+     - +3,204.2
      - +23.2
      - 0
    * - capture
      - FF
-     - +3,548.1
+     - +3,550.2
      - +7.3
      - 0
 
-TNS is 0 in every session. The worst setup path at SS runs inside the
-top, from ``u_merge.u_root.g_input[0].u_bank.head_id[3][14]`` to
-``u_merge.u_output.beat_keys[173]``. The worst hold paths are inside the
-lanes, from ``u_fill.beat_data[601]`` to ``u_fill.beat_last[1]``: +23.2 ps
-at SS in lanes 1, 3 and 6, and +7.3 ps at FF in lane 5. The lane's own
-sign-off run gives the same +23.2 ps and +7.3 ps, so the lanes lose no
+The check fails on two output ports in func and mbist at SS: ``res_valid``
+at -19.8 ps, from ``u_core_rst.sync_q`` through the reset gate of the
+output, and ``res_id[10]`` at -8.8 ps (TNS -28.6 ps). Both are port paths.
+Their budgets count from the mean clock arrival, and with the lanes flat
+the helper that the constraints use takes every register of the engine,
+and chose a lane register as its reference (``g_lane[3]...
+u_fill.beat_data[376]``), some 18 ps earlier than the top's own registers.
+Sign-off's top run counts from a top register (``u_fill_dist.beat_data[45]``)
+and gives ``res_valid`` +55.2 ps. Every register-to-register path passes,
+and so does every other mode and corner. The miss stands in
+``signoff/pending``. An earlier run, on the layout whose scan pins had no
+time outside, gave +36.7 ps at SS.
+
+The worst hold paths are inside the lanes, from ``u_fill.beat_data[601]``
+to ``u_fill.beat_last[1]``: +23.2 ps at SS and +7.3 ps at FF. The lane's
+own sign-off run gives the same +23.2 ps and +7.3 ps, so the lanes lose no
 hold margin in the top.
 
 The sessions ran in the layout tool. Its helper for the mean clock arrival,

@@ -21,16 +21,16 @@ rila_pli,bench_cycles,10812
 rila_pli,bench_rounds_per_kcycle,500
 rila_pli,bench_union_ids_per_kcycle,8000
 rila_pli,bench_union_random_ids_per_kcycle,1193
-rila_pli,cell_area_um2,6621.43
+rila_pli,cell_area_um2,6657.72
 rila_pli,core_area_um2,83527.4
 rila_pli,die_area_um2,95680.7
 rila_pli,excepted_endpoints,6780
 rila_pli,exceptions,11
-rila_pli,hold_slack_ns,0.008205
+rila_pli,hold_slack_ns,0.008488
 rila_pli,max_delays_ns,11.8888
 rila_pli,period_ns,0.8888
-rila_pli,power_mw,294.783
-rila_pli,setup_slack_ns,0.037612
-rila_pli,synth_cells,27570
+rila_pli,power_mw,294.941
+rila_pli,setup_slack_ns,0.015129
+rila_pli,synth_cells,27497
 rila_pli,timed_endpoints,55644
-rila_pli,wire_length_um,830933
+rila_pli,wire_length_um,889240

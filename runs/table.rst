@@ -299,6 +299,14 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - 0
      - 6,950
+   * - Top sign-off, whole run
+     - Routed, GDS and sign-off
+     - +15.1
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,658
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -327,4 +335,5 @@ slack is the flow's own after extraction in func, setup at SS and hold at
 FF, and their area that of the flow's report: the lane's design area, and
 the top's cell area outside the eight lanes (the design area less eight
 lane outlines). The row "Lane sign-off pass" takes its figures from the
-sign-off run, as the first sign-off row does.
+sign-off run, as the first sign-off row does, and so does "Top sign-off,
+whole run" (record "Top sign-off"), whose area is the top's own cell area.

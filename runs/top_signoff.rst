@@ -41,10 +41,50 @@ Runs
      - stopped
      - crossings, one crossing in capture
      - The synchronized core reset's entry now covers every mode.
-   * - 5, whole
-     - see the report
-     - see the report
+   * - 5, whole, stopped after 10 minutes
+     - stopped
+     - electrical, slew at three pins of the test_mode tree (0.42 ns
+       against 0.32 ns)
+     - The timer gives a net under case analysis no slew, so the flow never
+       saw it. The ECO now repairs slew with the mode pins out of case
+       analysis (record "Top route").
+   * - 6, whole
+     - SIGNOFF OPEN, 28 passed
+     - ir, pending with its reason marked ``tool:``
      - see below
+
+The last run gave::
+
+    SIGNOFF OPEN rila_pli (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its report is in ``runs/top_signoff_report.txt``, and it wrote the top's
+figures into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func and mbist, SS / FF
+     - +15.1 / +184.4 ps
+   * - Setup slack, shift and capture, SS / FF
+     - +3,204.8 / +3,550.5 ps
+   * - Hold slack, every mode, SS / FF
+     - +25.6 / +8.5 ps
+   * - Clock latency and skew at the top's registers
+     - 353.4 ps and 32.6 ps
+   * - Power at TT, workload
+     - 294.9 mW, 282.3 mW of it in the eight lanes
+   * - DRC
+     - no violation in 201 of the die's 1,003 windows, 146,709 markers in
+       rules that stock blocks break too
+   * - Mutants
+     - 90.0% of all, 80.0% of control logic
+   * - Cells
+     - 27,477 at the top, 206,573 with the lanes
+
+The lanes are timed here by their Liberty views, so paths inside them are
+left out, and the record "Flat timing" times both levels together.
 
 Run 3 passed slack (84 items), DRC (0 violations in 201 of the die's
 1,003 windows), LVS, routing, parasitics, gatesim, bench, coverage,

@@ -14,9 +14,15 @@ node and the memory BIST.
 ![Routed top level: eight lanes around the central spine, signal layers M1 to M7](runs/rila_pli_routed.png)
 
 The RTL is frozen (see "RTL freeze" in `doc/plan.rst`). Both levels are
-routed to GDS, and the lane's whole sign-off run gives SIGNOFF PASS. The
-design is **not signed off**, because the top's whole run is not yet PASS;
-its open items are listed below and in `signoff/pending`.
+routed to GDS, the lane's whole sign-off run gives SIGNOFF PASS, and the
+top's gives SIGNOFF OPEN. The design is **not signed off**. The top is open
+on its static drop alone, where the sign-off command puts each lane's
+current at the centre of each of its strap pins (a pending row marked
+`tool:`); the project's own drop check, which spreads that current along
+the straps, stands in and passes (0.52% at the top, 0.96% with the lane).
+Flat timing misses by 19.8 ps on two output ports whose budget reference
+moves to a lane register when the lanes are flat. Every open item is listed
+below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -42,21 +48,21 @@ sign-off" the whole run on the routed top (records in `runs/`).
 | Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | lane sign-off, bench | met |
 | BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | lane sign-off, bench | met |
 | Bench, all ten runs, RTL and gate level from random starts | pass | pass | lane sign-off (bench, gatesim) | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic, at each level | lane 26 of 30 and 18 of 20 | lane sign-off | met in the lane |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic, at each level | lane 26 of 30 and 18 of 20, top 27 of 30 and 16 of 20 | lane and top sign-off | met |
 | Coverage | 90% of lines and branches | pass at both levels | lane and top sign-off | met |
 | Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,387 a lane, 27,497 top at synthesis | lane sign-off, synthesis counts | see note 1 |
-| Setup and hold, every mode, SS and FF, extracted | no violation | lane: +44.1 ps setup (SS), +7.3 ps hold (FF); top: see "Top sign-off" | lane sign-off, top sign-off | met in the lane |
+| Setup and hold, every mode, SS and FF, extracted | no violation | lane: +44.1 ps setup (SS), +7.3 ps hold (FF); top, lanes by their views: +15.1 ps setup (SS), +8.5 ps hold (FF) | lane and top sign-off | met |
 | Lane utilization | 54% | 54.0% placed (56.0% with the tree and repair, as sign-off counts it) | floorplan check, lane sign-off | met |
 | Channels between partitions | 12 um at most | 8 um | floorplan check | met |
 | Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | floorplan check | met |
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks, routing | met |
 | SLVT share | 28% of cells at most | 4.8% lane, 26.7% top alone, 9.0% flat | own checks on the final layouts | met |
 | Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top 8 of 677 to 678 with a lockup latch; all 72 shift in simulation | own checks on the final netlists | met |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.44% fed at the top's landings; top: see "Top sign-off" | lane sign-off, top sign-off | met in the lane |
+| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.44% fed at the top's landings; top 2.69% by sign-off with each lane's current at its strap centres, 0.52% by the own check with it along the straps; 0.96% in all | lane and top sign-off, `make check-top-drop` | open (tool) |
 | Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 8.1 um at most, one level, none | own checks on the routed lane | met |
 | No control output unknown after reset, four states | none | none in 25,926 cycles of the resets run, RTL and routed lanes | `make four-state` | met |
-| Flat timing across both levels, every mode | closes | see "Flat timing" | `make flat-timing` | see the record |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: see "Top sign-off" | lane sign-off, top sign-off | open at the top |
+| Flat timing across both levels, every mode | closes | every register-to-register path passes (+7.3 ps hold at FF); two output ports -19.8 ps at SS against a lane register as the budget reference | `make flat-timing` | open |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 28 checks pass, open on ir | lane and top sign-off | open at the top |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane has since grown
