@@ -52,7 +52,7 @@ through the lanes then counts from the lanes' registers. A path report
 showed the lane's clock-to-output arc at 444.9 ps and no second count of
 the insertion.
 
-``set_clock_latency`` on the lane pins was not used, because laypnr times
+``set_clock_latency`` on the lane pins was not used, because the layout tool times
 a pin with a latency of its own as ideal, also behind a tree, and the arcs
 would still count from the pin.
 
