@@ -613,27 +613,27 @@ The lane's tree is built of ``BUFx12f_ASAP7_75t_L`` alone, with its wires
 priced on M5 and a skew bound of 30 ps. Its mean insertion delay at the
 registers is the figure that the top's trunk balances to:
 
-.. list-table:: Lane insertion delay (run record "Lane clock tree and routing")
+.. list-table:: Lane insertion delay at the RTL freeze (run record "Lane sign-off pass")
    :header-rows: 1
 
    * - Stage
      - SS
      - FF
    * - After the clock tree
-     - 192 ps
-     - 118 ps
+     - 193.9 ps
+     - 118.7 ps
    * - Routed and extracted
-     - 185 ps
-     - 114 ps
+     - 184.7 ps
+     - 113.8 ps
 
-The routed figures are the ones to use, but they can still move, because
-the lane's route is not yet clean. Routed and extracted, the lane meets
-setup at SS by +20.8 ps and hold at FF by +6.6 ps, and the router leaves 3
-violations on M4 at one pin of ``u_buf_lo``. The macros stand on rows and
-not on M4 tracks, so their pins lie off the track grid, and the route stage
-only works around it with track patterns through the pins. The floorplan
-is being changed to put the macros' pins on M4 tracks. The top's own tree
-has not been built.
+The lane's views carry the routed tree as the clock pin's tree path, and
+the top's tree balances each lane pin against it. After the top's tree the
+lanes' registers arrive at 357.9 to 368.1 ps at SS against 362.3 to
+370.7 ps for the top's own, and at 230.2 to 242.5 ps at FF against 237.0
+to 257.1 ps. The ring clock's tree is then delayed at its root by BUFx4
+stages until it lies within one stage of the core's (five stages, 373.6 ps
+against 365.9 ps at SS), because in ``shift`` and ``capture`` its words
+into ``u_ring_regs`` are timed against ``clk`` (run record "Top route").
 
 Clock gates stand behind ``pli_clock_gate``, on the kit's ICG cell. The top
 gates the merge network's clock while no union runs, from a registered

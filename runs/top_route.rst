@@ -98,8 +98,10 @@ core's. The flow had not seen it, because reading the scan modes' constraints
 after the func ones kept the func mode's crossing exceptions
 (``read_constraints`` now takes them out first). Hold buffers on those
 paths then broke their bound of one core period in func by 18.6 ps, so the
-clock stage instead delays the ring tree at its root by seven BUFx4, to
-349.4 ps against the core's 352.9 ps at SS.
+clock stage instead delays the ring tree at its root by BUFx4 stages until
+it lies within one stage of the core's: seven stages in the first run
+(349.4 ps against 352.9 ps at SS), five in the final top (373.6 ps against
+365.9 ps).
 
 Result
 ------
