@@ -91,7 +91,10 @@ sign-off command whole on the lane and then on the top, and then the
 project's own checks on the final layouts: flat timing, the summed IR drop,
 the four-state reset check, the floorplan checks, the memory paths, the Vt
 mix and the scan shift through all 72 chains. A sign-off step counts only
-on SIGNOFF PASS. It runs outside CI, in about an hour.
+on SIGNOFF PASS. It runs outside CI. The figures here come from its steps
+run one by one on the same tree, and by their times the whole target takes
+about 80 minutes on 8 threads, most of it in the top's sign-off run; it has
+not yet been run end to end from a clean checkout.
 
 Other targets: `make gds-lane`, `make views-lane`, `make gds-top` (which
 runs `floorplan-top`, `place-top`, `clock-top`, `route-top` and `eco-top`),
