@@ -31,3 +31,8 @@ ir_drop_pct = 0.5
 # Macro power stated by the specification
 [power]
 macro_mw = { fakeram_256x64 = 4.0, fakeregfile_128x64 = 3.0 }
+
+# Outline at the RTL freeze: 58.914 x 159.300 um (9,385.0 um2), 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9386

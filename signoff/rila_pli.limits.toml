@@ -84,3 +84,8 @@ min = 500
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+# Strip at the RTL freeze: 586.710 x 163.080 um (95,680.7 um2), 3.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 95681
