@@ -45,8 +45,9 @@ $(FLAT_DIR)/%/figures.txt: scripts/flat_timing.tcl
 
 # Bad cases
 # The good case must pass first, so that each bad case fails for its own fault alone.
+# The cases have no sign-off run whose port budgets the session could compare.
 FLAT_CASE_VARS = FLAT_LANE_OUT=$(FLAT_CASE)/lane FLAT_TOP_OUT=$(FLAT_CASE)/top FLAT_SDC=$(FLAT_CASE)/case.sdc \
-  FLAT_MODE=func FLAT_CORNER=slow
+  FLAT_MODE=func FLAT_CORNER=slow FLAT_COMPARE_REFERENCE=0
 
 # A case that must fail with every reason on a FAIL line
 # $(call flat_fails,NAME,VARIABLES,REASONS)
@@ -72,6 +73,7 @@ flat-timing-bad:
 	  'loaded nets in g_lane\[3\]\.g_built\.u_lane lack' 'net driven by g_lane\[3\]\.g_built\.u_lane/u_reg/QN')
 	$(call flat_fails,seven_lanes,FLAT_TOP_OUT=$(FLAT_CASE)/top_seven,'holds 7 instances of pli_lane.*not 8')
 	$(call flat_fails,unextracted_lane,FLAT_LANE_OUT=$(FLAT_CASE)/lane_unextracted,'missing file .*lane_unextracted/parasitics/SS.spef')
+	$(call flat_fails,lane_reference,FLAT_REFERENCE_SCOPE=all,'port budgets of clk count from g_lane\[[0-7]\]\.g_built\.u_lane/.*a register of a lane')
 	$(call flat_fails,open_port,FLAT_LANE_OUT=$(FLAT_CASE)/lane_open_port,'port d_in of pli_lane has cells behind it and no net')
 
 .DEFAULT_GOAL := $(FLAT_SAVED_GOAL)

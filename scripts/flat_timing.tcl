@@ -248,7 +248,95 @@ if {[catch {
   # The SDC's port budgets count from the mean clock arrival once the tree is taken as built.
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) $mode
+
+  # Count the port budgets from the top's own registers
+  # In the top's sign-off run each lane is one macro, which the mean clock arrival leaves out. Linked
+  # flat, the lanes' registers outnumber the top's and would move the reference into a lane, so while
+  # the SDC is read the register query leaves the lanes' cells out.
+  set reference_scope [setting FLAT_REFERENCE_SCOPE top]
+  if {$reference_scope ni {top all}} { fail "FLAT_REFERENCE_SCOPE '$reference_scope' is neither top nor all" }
+  if {$reference_scope eq "top"} {
+    rename ::all_registers ::flat_all_registers
+    proc ::all_registers {args} {
+      set found {}
+      foreach object [::flat_all_registers {*}$args] {
+        set name [get_full_name $object]
+        set inside 0
+        foreach lane $::flat_lanes {
+          if {[string first $lane/ $name] == 0} { set inside 1; break }
+        }
+        if {!$inside} { lappend found $object }
+      }
+      return $found
+    }
+  }
+  set ::flat_lanes $lanes
   source $sdc
+  set references {}
+  set arrivals {}
+  set reference_tolerance [setting FLAT_REFERENCE_TOLERANCE_PS 2.0]
+  foreach clock {clk ring_clk} {
+    if {![llength [get_clocks -quiet $clock]]} continue
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} { fail "the port budgets of $clock have no reference pin" }
+    dict set references $clock [get_full_name [lindex $words $at+1]]
+
+    # Keep each register's clock arrival, to weigh a reference that differs from sign-off's
+    set latencies {}
+    dict for {scene pins} [::clock_arrival::sinks $clock] {
+      dict for {pin time} $pins { dict set latencies [get_full_name $pin] $time }
+    }
+    if {![dict size $latencies]} { fail "no register of $clock has a clock arrival" }
+    dict set arrivals $clock $latencies
+  }
+  if {$reference_scope eq "top"} {
+    rename ::all_registers {}
+    rename ::flat_all_registers ::all_registers
+  }
+
+  # Check the reference against the top's sign-off run
+  set signoff_sdc $top_out/timing/$mode/$code/effective.sdc
+  set signoff_references {}
+  set compare_reference [setting FLAT_COMPARE_REFERENCE 1]
+  if {$compare_reference} {
+    need_file $signoff_sdc
+    set channel [open $signoff_sdc]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {\-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        dict set signoff_references $clock $pin
+      }
+    }
+    close $channel
+  }
+  dict for {clock pin} $references {
+    foreach lane $lanes {
+      if {[string first $lane/ $pin] == 0} {
+        fail "the port budgets of $clock count from $pin, a register of a lane, not of the top"
+      }
+    }
+    if {!$compare_reference} {
+      puts "flat_timing: the port budgets of $clock count from $pin, not compared with a sign-off run (FLAT_COMPARE_REFERENCE=0)"
+    } elseif {![dict exists $signoff_references $clock]} {
+      fail "the port budgets of $clock count from $pin, and $signoff_sdc names no reference of $clock to compare"
+    } elseif {[dict get $signoff_references $clock] ne $pin} {
+      # The mean falls between registers, so a small change of the clock tree's load picks a neighbour
+      set latencies [dict get $arrivals $clock]
+      set theirs [dict get $signoff_references $clock]
+      if {![dict exists $latencies $theirs]} {
+        fail "the top's sign-off run counts $clock from $theirs, which is no register of $clock here"
+      }
+      set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+      set gap [expr {abs([dict get $latencies $pin] - [dict get $latencies $theirs])}]
+      set message "the port budgets of $clock count from $pin at [format %.1f [dict get $latencies $pin]] ps, the top's sign-off run's $theirs arrives at [format %.1f [dict get $latencies $theirs]] ps, the mean of [dict size $latencies] registers is [format %.1f $mean] ps"
+      if {$gap > $reference_tolerance} {
+        fail "$message, over $reference_tolerance ps apart"
+      }
+      puts "flat_timing: $message, within $reference_tolerance ps"
+    } else {
+      puts "flat_timing: the port budgets of $clock count from $pin, as in the top's sign-off run"
+    }
+  }
   foreach clock [all_clocks] {
     if {![$clock is_virtual] && ![$clock is_propagated]} {
       set_propagated_clock $clock
