@@ -33,6 +33,7 @@ include flow/rila_pli/rila_pli.mk
 include scripts/checks.mk
 include scripts/final_checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
         check-floorplan-lane check-floorplan-bad check-place-bad clean
