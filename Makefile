@@ -34,6 +34,7 @@ include scripts/checks.mk
 include scripts/final_checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include scripts/docs.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
         check-floorplan-lane check-floorplan-bad check-place-bad clean

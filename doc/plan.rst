@@ -732,11 +732,22 @@ register gives 65% of the period to the top side and 35% to the lane side.
      - 311.1 ps
    * - ``shift``, ``capture``
      - 10.0 ns
-     - 6.5 ns
-     - 3.5 ns
+     - 3.0 ns
+     - 7.0 ns
 
 The lane's own timing holds its side to 311.1 ps, and the flat timing script
-checks that the two sides together close across the boundary.
+checks that the two sides together close across the boundary. In the test
+modes the lane takes the same 3.0 ns outside as the engine's own ports. No
+path is near its limit at 10 ns, and flat timing checks both sides together.
+
+You can build another implementation of the lane to the table below. It
+gives every port group of the lane's constraints with its budget and its
+worst slack, and then the lane's clock insertion delay, supply drop and
+power. ``make budget-table`` generates it from the lane's sign-off run
+(record "Lane sign-off pass") and the flat timing sessions (record "Flat
+timing"). The flat slack of each port group is not yet measured.
+
+.. include:: budgets_table.rst
 
 Memory BIST
 -----------
@@ -1202,6 +1213,13 @@ margin of 80 ps for the wires that routing adds.
 The top trades some slack on the global-route estimate for a share within
 the limit, and its route and ECO keep it under 28%. The counts of the last
 two rows exclude taps, fill and decap cells.
+
+The top's final layout holds far more cells than its synthesized netlist,
+because the repairs add buffers. The table below sorts the cells of the
+final top of the record "Top route" by origin, and ``make cell-breakdown``
+generates it from that layout and the synthesized netlist.
+
+.. include:: cells_table.rst
 
 Checks outside sign-off
 -----------------------

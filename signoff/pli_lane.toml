@@ -43,7 +43,7 @@ output_ns = [0.0, 0.5777]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan modes: 6.5 ns of the tester's 10 ns outside the lane
+# Scan modes: 3.0 ns of the tester's 10 ns outside the lane, as at the engine's own ports
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
