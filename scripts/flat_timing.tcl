@@ -387,6 +387,33 @@ if {[catch {
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout input_pins nets} -digits 2 >> $paths_file
   puts "flat_timing: three worst paths of each group and side in $paths_file"
 
+  # Write the worst slack through each lane pin
+  # The pin's slack is the worst of every path through it, which the partition budgets table reads.
+  if {[llength $lanes]} {
+    set channel [open $results/lane_ports.tsv w]
+    set written 0
+    foreach lane $lanes {
+      foreach pin [get_pins -of_objects [dict get $lane_cells $lane]] {
+        set direction [get_property $pin direction]
+        if {$direction ni {input output}} continue
+        set slacks {}
+        foreach side {slack_max slack_min} {
+          set value [get_property $pin $side]
+          if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e20} {
+            lappend slacks none
+          } else {
+            lappend slacks [format %.4f [expr {$value * $to_ns}]]
+          }
+        }
+        puts $channel [join [list lane_port $lane [get_property $pin lib_pin_name] $direction {*}$slacks] \t]
+        incr written
+      }
+    }
+    puts $channel "lane_ports\t$written"
+    close $channel
+    puts "flat_timing: worst slack through $written lane pins in $results/lane_ports.tsv"
+  }
+
   # Write the figures
   # The file is renamed into place last, so it exists only after a whole session.
   set channel [open $results/figures.txt.partial w]
