@@ -12,4 +12,5 @@ with the plan if you work on it.
    interface
    plan
    integration
+   test
    design_review

@@ -1,236 +1,250 @@
 Rila-PLI integration notes
 ==========================
 
-Rila-PLI is one posting-list intersection engine, a hardened block of
-about 591 x 157 um with 24 SRAM macros inside. It takes query commands from
-the ranking cluster and returns results on its north edge, fetches lists
-from the memory-fetch fabric on its south edge, and joins the register ring
-and the test controller on its west edge. The east edge has no pins. The
-ports, formats and registers are specified in :doc:`interface`, and the
-implementation in :doc:`plan`. The outline may still grow (see
-`Floorplan and supplies`_), and the design is not yet signed off (see
-`Status`_).
+Rila-PLI is one posting-list intersection engine in ASAP7 at 1.125 GHz, a
+hardened block of 586.71 x 163.08 um that holds eight lanes and 24 SRAM
+macros. It takes query commands from the ranking cluster, fetches
+compressed posting lists from the memory-fetch fabric, and returns the
+intersected or unioned document IDs. Its ports, formats and registers are
+specified in :doc:`interface` and its implementation in :doc:`plan`. The
+design is not yet signed off (see `Status`_).
 
-Memory-fetch fabric
--------------------
+Outline and neighbours
+----------------------
 
-The engine relies on the fabric for the order of its answers, because a
-fill beat carries no query identity. The fabric must:
+The engine is a strip with its long edges north and south, and its core
+runs from y = 1.89 to 161.19 um. The ranking cluster sits to the north and
+sends query commands and takes results. The memory-fetch fabric sits to the
+south and answers block requests with fill beats. The register ring and the
+test controller sit to the west. The east edge has no pins. Route no
+signals across the engine, because its abstract obstructs M1 to M7 and its
+supply grid takes M8 and M9.
 
-* answer each request with the number of beats that the request asks for,
-  in the order of the words or entries, with ``fill_last`` on the last beat
-  and on no other,
-* answer the requests of one lane for one slot in the order in which they
-  were made (answers for different lanes or slots may interleave freely),
-* serve a request from the list that the host has placed for its lane and
-  slot, at the offset that the request gives,
-* answer a request that arrives for a few cycles after its query's
-  ``res_last`` like any other, from whatever lists the slot then holds,
-* at every reset of ``rst_n``, discard internally every request and answer
-  from before the reset, send none of them through the fill port, and
-  confirm this before ``rst_n`` is released.
+The fabric must answer each request with exactly the beats it asks for, in
+order, with ``fill_last`` on the last beat alone. It must answer the
+requests of one lane for one slot in the order they were made, while
+answers for different lanes or slots may interleave freely. A fill beat
+carries no query identity, so the engine relies on that order. A request
+that a lane sends for a few cycles after its query's ``res_last`` is
+answered like any other, and the lane drops the answer. Interleave
+answers for different lanes to keep the fill port at one beat a cycle,
+because a beat for a full lane holds up the beats behind it. The plan
+derives the fabric latency at which a union keeps its rate (section "Union
+merge network").
 
-The engine drops and counts a beat for which no request is outstanding, and
-it drops the answer to a late request of an ended query. It cannot tell an
-old answer from a new one once a new request for the same lane and slot is
-out, so the rule on resets is the fabric's alone.
+The ranking cluster lays out each list in the fabric as the interface page
+describes (section "Posting lists"). It replaces a slot's lists only after
+it has accepted that slot's ``res_last`` beat, and sends the slot's next
+command only after that. It must accept result beats of different slots in
+any interleaving. The interface page gives the outcome wherever two
+requests meet (section "Order where requests meet").
 
-A lane takes a block beat every two cycles and a skip beat every four. A
-beat for a full lane waits at the port with ``fill_ready`` low and holds up
-the beats behind it. Interleave answers for different lanes to keep the
-port at one beat a cycle. A union at block widths of 16 or less keeps its
-rate of eight IDs a cycle with a fabric latency of up to about 100
-cycles. ``breq_ready`` and ``fill_valid`` may
-stay low for any length of time.
+Pins by edge
+------------
 
-Ranking cluster
----------------
+The counts come from the final top's DEF, the layout of the record "Top
+route". The north and south pins are gathered over the spine, from x =
+265.8 to 323.6 um on the north edge and from 266.1 to 315.8 um on the south
+edge. On the west edge the ring pins lie between y = 9.1 and 21.0 um, and
+the scan pins between 2.0 and 161.0 um.
 
-The host must:
+===== ============== ============================================ ====== ====
+Edge  Interface      Ports                                        Layers Pins
+===== ============== ============================================ ====== ====
+North Query command  ``qcmd_*``                                   M5, M7 66
+North Results        ``res_*``                                    M5, M7 269
+South Clock, reset   ``clk``, ``rst_n``                           M7     2
+South Fill           ``fill_*``                                   M5, M7 265
+South Block request  ``breq_*``                                   M5, M7 50
+West  Register ring  ``ring_clk``, ``ring_rst_n``, ``ring_in``,   M4, M6 34
+                     ``ring_out``
+West  Test           ``test_mode``, ``scan_en``, ``mbist_en``,    M4, M6 147
+                     ``scan_in``, ``scan_out``
+===== ============== ============================================ ====== ====
 
-* lay out each list in the fabric as :doc:`interface` describes, and pad its
-  skip entries with end entries (``count`` = 0) to a multiple of 64, so that
-  an empty list is one window of end entries,
-* replace a slot's lists only after it has accepted that slot's ``res_last``
-  beat, and send the slot's next command only after that,
-* accept result beats of different slots in any interleaving.
+That makes 833 signal pins besides ``VDD`` and ``VSS``. Every port budget
+counts from the mean clock arrival at the engine's port registers (the
+interface page, section "Port budgets").
 
-The command port holds two commands. A command for a busy slot, or a union
-while another union's slot is busy, waits in the port and holds up the
-command behind it, and ``qcmd_ready`` falls once both places are taken. A
-slot is free again a few cycles after its ``res_last`` has been accepted,
-once every lane has finished with it, so a command sent right after
-``res_last`` may wait briefly. A union counts as running until its slot is
-free. Send a command for a slot only when you expect the slot to be free,
-so that the other slots are not held up. After a reset every slot is free,
-and queries that were running return no ``res_last``.
+Supplies
+--------
 
-A union runs at eight IDs a cycle only when it runs alone on lists of equal
-density that interleave evenly, with block widths of 16 or less. Other
-lists give a lower rate. Intersection matches and union beats share the
-result port, which may be held not ready at any time without loss.
+Feed ``VDD`` and ``VSS`` onto the engine's M9 straps. Each net has 54
+straps, 1.6 um wide and 10.8 um apart, that run the height of the core,
+with ``VSS`` centred from x = 2.7 to 575.1 um and ``VDD`` from 8.1 to
+580.5 um. The supply is 0.7 V at TT.
 
-.. list-table:: Rates from the workload run (``make parity-workload``, committed RTL)
-   :header-rows: 1
+The engine's static drop counts from those straps, so the drop of your own
+grid adds to it. Its limit of 2% is shared by two levels. The top's grid
+takes 1.5%. It carries the current from the M9 straps through M8
+straps, 0.544 um wide and 5.4 um apart for each net, and down via stacks to
+each lane's M5 straps. The stacks land every 5.4 um over a lane's macro
+column and every 10.8 um elsewhere, 213 landings for each net and lane
+(record "Top route"). The lanes take the other 0.5%, from those landings
+to their cells.
 
-   * - Figure
-     - Value
-   * - Union of eight even, interleaved lists (``union_ids_per_kcycle``)
-     - 8,000 IDs per 1,000 cycles
-   * - Union of eight random lists (``union_random_ids_per_kcycle``)
-     - 1,193 IDs per 1,000 cycles
-   * - Intersection rounds (``rounds_per_kcycle``)
-     - 500 per 1,000 cycles
+The lane's abstract gives its supply pins as pads at those landings alone
+and obstructs the rest of each M5 strap. The top's drop thus ends where the
+lane's begins, and the lane's drop is analysed with its supplies fed at
+the same points, so the two shares add up to the engine's drop.
+``scripts/lane_sources.py check`` holds the lane's feeds to the top's
+layout. The measured drops are under `Status`_.
+
+Clocks
+------
+
+============ ========================= ============================ ==============================
+Clock        Pin                       ``func``, ``mbist``          ``shift``, ``capture``
+============ ========================= ============================ ==============================
+``clk``      south edge, x = 294.03 um 888.8 ps                     10.0 ns
+``ring_clk`` west edge, y = 13.07 um   4.0 ns, asynchronous         10.0 ns, in phase with ``clk``
+============ ========================= ============================ ==============================
+
+The engine is timed with 27 ps of setup and 8 ps of hold uncertainty, which
+must cover the jitter and skew of the clocks that you supply. Its ``clk``
+tree reaches the top's registers at a mean of 365.9 ps at SS (record "Top
+route"), and sign-off reads 353.4 ps of latency with 32.6 ps of skew there
+on the routed top (record "Top sign-off"). Each lane's clock pin is
+balanced against the lane's insertion, 184.6 ps at its registers
+(record "Lane sign-off pass"), so that the lanes' registers are clocked
+with the top's. The ``ring_clk`` tree is delayed at its root by five
+buffers to 373.6 ps at SS, within one stage of the core's, because the two
+clocks are timed together in ``shift`` and ``capture`` (record "Top
+route").
+
+The engine's Liberty views carry its tree inside their arcs, so your timer
+needs no clock latency for the engine. The port budgets assume that
+your registers at each interface are clocked together with the engine's
+port registers, so your tree should reach each clock pin about one
+insertion delay ahead of them. In ``shift`` and ``capture`` deliver ``clk``
+and ``ring_clk`` in phase at the pins.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously, and may overlap in
+any way. The interface page gives the exact edges (section "Resets").
+
+1. Assert ``rst_n`` and ``ring_rst_n`` with the clocks running.
+2. Set the mode pins while ``rst_n`` is low.
+3. Hold ``rst_n`` low for at least 24 ``clk`` cycles and ``ring_rst_n``
+   for at least 4 ``ring_clk`` cycles.
+4. Have the fabric discard every request and answer from before the reset,
+   send none of them through the fill port, and confirm this.
+5. Release ``rst_n`` only after the fabric's confirmation. The first
+   command, fill or result can transfer in the fourth ``clk`` cycle after
+   it rises.
+
+The engine cannot tell an old answer from a new one once a new request for
+the same lane and slot is out, so the discard of step 4 is the fabric's
+alone. Queries in progress at a reset are lost and return no ``res_last``,
+and every slot is free afterwards. The ring node takes its first header at
+the third ``ring_clk`` edge after ``ring_rst_n`` rises. An access to a core
+register can still answer Error for up to eight ``ring_clk`` cycles after
+``rst_n`` rises.
 
 Register ring
 -------------
 
-The engine is one node of the 16-bit daisy-chained ring. Address it by its
-hop count, the number of engines that a frame passes before it. Each engine
-forwards a frame one ``ring_clk`` cycle later, so a frame returns to the
-host after two cycles for its words and one cycle for each engine.
+The engine is one node of the 16-bit daisy-chained ring on ``ring_clk``. A
+frame is a header and a data word, and the header's hop count addresses
+the engine by the number of engines that the frame passes before it. Each
+engine forwards a frame one ``ring_clk`` cycle later. ``ID`` answers at
+once. Any other register answers Retry to the first frame, which starts
+the access, and Done with the data to the same frame sent again. An Error
+answer means the core was in or near a reset and the frame had no effect.
+Send a frame again whenever it comes back with Retry or Error, or does not
+come back. The frame format and the register map are in the interface
+page, section "Register ring".
 
-Only ``ID`` answers at once. A read of any other register takes two frames.
-The first is answered Retry and starts the access, and the same frame sent
-again is answered Done with the data. Send a frame again whenever it comes
-back with Retry. A frame answered Error found the core in or near a reset
-and has had no effect, so send it again. Error can still come back for a
-few ``ring_clk`` cycles after ``rst_n`` rises. While ``ring_rst_n`` is low
-``ring_out`` is idle and frames are lost, and a header sent in the first
-two ``ring_clk`` edges after it rises is lost too. Send again any frame that
-does not come back. :doc:`interface` gives the exact edges of both
-windows.
+Test pins
+---------
 
-Modes and test pins
--------------------
-
-The modes and their pin settings are in :doc:`interface`. The mode pins are
-static, and you may change them only while ``rst_n`` is low.
-
-To run the memory BIST, hold ``rst_n`` low, set ``mbist_en``, release
-``rst_n``, write 1 to ``CONTROL`` bit 0, read ``BIST_FAIL1`` until bit 15 is
-set, and read ``BIST_FAIL0``. Send no queries in ``mbist``. With one engine
-on the ring the mbist run measures the sequence at 3,171 ``clk`` cycles. On
-a ring of sixteen engines it is estimated at about 3,500, against a limit of
-6,000.
-
-In ``shift`` and ``capture`` the tester must drive ``clk`` and ``ring_clk``
-at 10.0 ns and in phase, because one top chain passes from ``ring_clk``
-flops to ``clk`` flops. Every port then has 3.0 ns outside. Each of the 72
-chains holds at most 700 flops. With ``LANES`` below 8 the scan outputs of
-the absent lanes are 0 and their scan inputs are unused. In ``test_mode``
-every clock gate is open and both reset pins pass straight through their
-synchronizers. The top's chains hold 677 or 678 flops, and chain 0 passes
-from ``ring_clk`` to ``clk`` through a lockup latch.
-
-Clocks and resets
------------------
-
-``clk`` enters at the south edge beside the centre, and ``ring_clk`` at the
-west edge. The two are asynchronous in ``func`` and ``mbist``. The engine is
-timed with 27 ps of setup and 8 ps of hold uncertainty, which must cover the
-jitter and skew of the clocks that you supply. Port budgets count from the
-mean clock arrival at the engine's port registers, and the engine's Liberty
-view gives its clock insertion delay for your tree to balance.
-
-Both resets are asserted asynchronously and may overlap in any way. Hold
-each low for at least its minimum length in :doc:`interface`, which also
-gives the first cycle in which a port can transfer after a reset. No port
-transfers while the logic behind it is in reset.
-
-Floorplan and supplies
-----------------------
-
-The engine is a strip of 586.71 x 163.08 um (3.6:1) with eight lanes of
-58.914 x 159.30 um, and the plan gives the figures. Pins are on the north,
-south and west edges. The engine routes signals on M1 to M7 and builds its
-supply grid on M8 and M9. Feed its supplies onto its M9 straps, which are
-1.6 um wide and 10.8 um apart for each net. The engine's static drop counts
-from those straps, so the drop of your own grid adds to it.
-
-Inside the engine the M8 straps, 0.544 um wide, land on each lane's M5
-straps every 5.4 um over the lane's macro column and every 10.8 um
-elsewhere. The lane's own drop is measured with its supplies fed at those
-landings alone, and ``scripts/lane_sources.py check`` holds the lane's
-sign-off configuration to the top's layout.
+In the chip's functional mode hold ``test_mode``, ``scan_en`` and
+``mbist_en`` low and the scan inputs still. The modes, the 72 scan chains,
+the lockup latch and the memory BIST are described in :doc:`test`.
 
 Views
 -----
 
-The Makefile builds the views from a clean checkout with the installed
-tools (``make gds-lane views-lane gds-top``). The lane's views come from its
-routed and extracted database, with its clock tree, and each corner's
-Liberty is written in a session of its own from an SDC without the
-driving-cell lines.
+``make handoff`` builds the views into ``build/handoff/`` from the routed
+and extracted layouts. Every Liberty corner is written in a session of its
+own from an SDC without the driving-cell lines.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-     - Built by
-   * - LEF
-     - Abstract of the lane: outline, pins, routing blockages on M1 to M5
-     - ``make views-lane`` (``build/pli_lane/views/pli_lane.lef``). The
-       engine's own LEF is not written yet.
-   * - Liberty
-     - One file for each corner (SS at 0.63 V and 100 C, FF, TT), with the
-       lane's clock tree as the clock pin's tree path
-     - ``make views-lane`` for the lane. The engine's are not written yet.
-   * - Netlist
-     - Gate-level Verilog of ``rila_pli`` and of ``pli_lane``, which all
-       lane instances share
-     - ``build/rila_pli/rila_pli.final.v`` and
-       ``build/pli_lane/pli_lane.routed.v``
-   * - SPEF
-     - One for each corner for the top and for the lane. Read the lane's
-       for each instance by its path, as ``make flat-timing`` does.
-     - The sign-off runs write them under ``build/signoff/NAME/parasitics``
-   * - SDC
-     - One for each mode: ``func``, ``mbist``, ``shift``, ``capture``
-     - ``constraints/``, one file for each level, read with the mode's name
-   * - GDS
-     - The top merged with the lane layout and the standard cells. The kit
-       has no layout for its SRAM macros, so their cells are empty and
+   * - ``rila_pli.gds``
+     - The engine merged with the lanes' layout and the standard cells. The
+       kit has no layout for its SRAM macros, so their cells are empty and
        their LEF gives their shape.
-     - ``make gds-top`` (``build/rila_pli/rila_pli.gds``)
+   * - ``rila_pli.lef``
+     - Outline, signal pins on the north, south and west edges,
+       obstructions on M1 to M7, supply pins on the M9 straps
+   * - ``rila_pli_slow.lib``, ``rila_pli_typical.lib``,
+       ``rila_pli_fast.lib``
+     - Timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), with the clock's insertion in the arcs
+   * - ``rila_pli.v``, ``pli_lane.v``
+     - Gate-level netlists with the scan chains stitched. All eight lane
+       instances share ``pli_lane``.
+   * - ``rila_pli_CORNER.spef``, ``pli_lane_CORNER.spef``
+     - Parasitics for each corner. Read the lane's once for each instance by
+       its path (``g_lane[0].g_built.u_lane`` to ``g_lane[7].g_built.u_lane``),
+       as ``make flat-timing`` does.
+   * - ``rila_pli.MODE.sdc``
+     - Constraints for each mode: ``func``, ``mbist``, ``shift``,
+       ``capture``
+   * - ``pli_lane.lef``, ``pli_lane_CORNER.lib``
+     - The lane's abstract (58.914 x 159.30 um, signal pins on M5 on its
+       north and south edges, supply pins as pads at the landings) and
+       timing, with the lane's tree as the clock pin's tree path, for
+       reading the engine with its lanes as blocks
+
+The slow and fast parasitics come from the kit's one set of RC rules,
+which serves both corners (record "Top sign-off"). The SRAM views have typical timing only, and sign-off derates them by 10%.
 
 Status
 ------
 
-The design is not yet signed off. The RTL is frozen, and both levels are
-routed to GDS at the outlines of the RTL freeze.
+The design is not yet signed off. The sign-off verdicts of both levels are
+in the README, section "Targets and results". The figures below are those
+of the runs that give them now.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Figures
-   * - Lane sign-off, whole run (run record "Lane sign-off pass")
-     - SIGNOFF PASS, 27 checks. +44.1 ps setup at SS, +7.3 ps hold at FF,
-       35.3 mW, 0.44% static drop fed at the top's landings, no DRC or
-       router violation.
-   * - Top layout (run record "Top route")
-     - Routed with no violation, +8.5 ps setup at SS and +8.7 ps hold at
-       FF after the ECO, the ring clock's tree delayed to the core's.
-   * - Top sign-off, whole run (run record "Top sign-off")
-     - SIGNOFF OPEN, 28 checks pass. +15.1 ps setup at SS, +8.5 ps hold at
-       FF, 294.9 mW. Open on the static drop, where the command puts each
-       lane's current at the centre of its strap pins (2.69%), a row marked
-       ``tool:`` in ``signoff/pending``.
-   * - Flat timing (run record "Flat timing")
-     - Every register-to-register path passes in every mode at SS and FF,
-       +7.3 ps hold at worst. Two output ports read -19.8 ps at SS, because
-       their budgets then count from a lane register.
-   * - Own checks on the final layouts
-     - Floorplans, memory paths, Vt mix, all 72 chains and the four-state
-       reset check pass. The top's drop with the lanes' current along their
-       straps is 0.52%, 0.96% with the lane's (``make check-top-drop``).
+   * - Figure
+     - Now
+     - Run record
+   * - Setup slack, top with the lanes by their views
+     - +15.1 ps at SS
+     - "Top sign-off"
+   * - Hold slack, every mode
+     - +8.5 ps at FF
+     - "Top sign-off"
+   * - Setup and hold slack inside a lane
+     - +44.1 ps at SS, +7.3 ps at FF
+     - "Lane sign-off pass"
+   * - Flat timing across both levels
+     - every register-to-register path passes, two output ports at
+       -19.8 ps at SS against a lane register as their budget reference
+     - "Flat timing"
+   * - Power at TT, workload
+     - 294.9 mW, 282.3 mW of it in the lanes, about 421 mA at 0.7 V
+       (the power divided by the supply)
+     - "Top sign-off"
+   * - Static drop in a lane, fed at its landings
+     - 0.44%
+     - "Lane sign-off pass"
+   * - Static drop of the top, by sign-off
+     - 2.31% on ``VDD``, 2.69% on ``VSS``, open, because the command put
+       each lane's current at the centre of its whole strap pins
+     - "Top sign-off"
+   * - Static drop of the top, by ``make check-top-drop``
+     - 0.52% on ``VDD``, 0.38% on ``VSS``, 0.96% with the lane's
+     - "Own checks on the final layouts"
 
-``make ci`` runs the reference model, the sign-off checks on the sources
-of both levels with coverage and mutants, the lane through its route with
-its floorplan checks, equivalence and views, the own checks of the memory
-paths, the Vt mix, the lane's scan shift and the four-state reset check, the
-bad cases of the own checks, and the early checks at both levels. ``make
-signoff`` rebuilds and judges both levels. The SRAM views have typical
-timing only, and every figure that rests on them is an estimate.
+Every figure that rests on the SRAM views is an estimate.
