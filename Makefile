@@ -75,8 +75,15 @@ $(LANE_VIEWS_DIR)/pli_lane.views.sdc: $(LANE_SDC)
 	echo "# Generated from $(LANE_SDC) without its set_driving_cell lines" > $@
 	grep -v '^ *set_driving_cell' $(LANE_SDC) >> $@
 
-$(LANE_VIEWS_DIR)/pli_lane.lef: $(LANE_VIEWS_DIR)/pli_lane_slow.lib
+$(LANE_VIEWS_DIR)/pli_lane.abstract.lef: $(LANE_VIEWS_DIR)/pli_lane_slow.lib
 	test -f $@
+
+# The abstract's supply pins are the pads where the top's via stacks land, as tall as its M8
+# landing straps, so that the top's static drop ends where the lane's begins. The points are the
+# lane's sign-off sources, which lane_sources.py check holds to the top's layout.
+LANE_PAD_HEIGHT := 0.544
+$(LANE_VIEWS_DIR)/pli_lane.lef: $(LANE_VIEWS_DIR)/pli_lane.abstract.lef signoff/pli_lane.toml scripts/lane_sources.py
+	$(PYTHON) scripts/lane_sources.py lef --abstract $< --lane-lef $@ --toml signoff/pli_lane.toml --pad-height $(LANE_PAD_HEIGHT)
 
 # The views come from the routed lane, with its extracted wires and its clock tree.
 $(LANE_VIEWS_DIR)/pli_lane_%.lib: $(LANE_DIR)/pli_lane.routed.odb $(LANE_VIEWS_DIR)/pli_lane.views.sdc $(LANE_FLOW) flow/pli_lane/views.tcl
@@ -183,6 +190,14 @@ FINAL_CHECK_VARIABLES := LANE_PLACED_NETLIST=$(LANE_FINAL_NETLIST) LANE_PLACED_D
 signoff_step = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
   tail -n 30 $(SIGNOFF_DIR)/$(1).log; tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
+# The abstract with whole straps must fail the check of the lane's feeds
+.PHONY: lane-sources-bad
+lane-sources-bad:
+	if $(PYTHON) scripts/lane_sources.py check --top-def $(TOP_FINAL_DEF) --lane-lef $(LANE_VIEWS_DIR)/pli_lane.abstract.lef \
+	    --toml signoff/pli_lane.toml > $(LANE_VIEWS_DIR)/lane_sources_bad.log 2>&1; then \
+	  echo "lane-sources-bad: the whole straps passed"; exit 1; fi
+	grep 'FAIL pin VDD of .* has 11 shapes for 213 landings' $(LANE_VIEWS_DIR)/lane_sources_bad.log
+
 # The layout repeats exactly only at a fixed thread count, so the rebuild pins it.
 SIGNOFF_THREADS ?= 8
 
@@ -193,6 +208,7 @@ signoff:
 	  "lane-layout=$(MAKE) --no-print-directory gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "top-layout=$(MAKE) --no-print-directory gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "lane-sources=$(PYTHON) scripts/lane_sources.py check --top-def $(TOP_FINAL_DEF) --lane-lef $(LANE_VIEWS_DIR)/pli_lane.lef --toml signoff/pli_lane.toml" \
+	  "lane-sources-bad=$(MAKE) --no-print-directory lane-sources-bad" \
 	  "signoff-lane=$(call signoff_step,pli_lane)" \
 	  "signoff-top=$(call signoff_step,rila_pli)" \
 	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_DIR)/rila_pli FLAT_LANE_OUT=$(SIGNOFF_DIR)/pli_lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \

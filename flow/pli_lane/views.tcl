@@ -22,7 +22,8 @@ write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $v
 puts "views: wrote $views/${block_name}_$corner.lib"
 
 # Write the abstract once
+# Its supply pins are whole straps here; the Makefile cuts them to the top's landings.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$block_name.lef
-  puts "views: wrote $views/$block_name.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$block_name.abstract.lef
+  puts "views: wrote $views/$block_name.abstract.lef"
 }
