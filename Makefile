@@ -176,7 +176,9 @@ ci:
 	  "four-state-rtl=$(MAKE) --no-print-directory four-state-rtl" \
 	  "four-state-bad=$(MAKE) --no-print-directory four-state-bad" \
 	  "check-ir-sum-bad=$(MAKE) --no-print-directory check-ir-sum-bad" \
-	  "flat-timing-bad=$(MAKE) --no-print-directory flat-timing-bad"
+	  "flat-timing-bad=$(MAKE) --no-print-directory flat-timing-bad" \
+	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
+	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad"
 
 # Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
 # A sign-off step passes only on SIGNOFF PASS. Every step runs, and the last line counts them.
@@ -222,4 +224,11 @@ signoff:
 	  "check-vt-lane=$(MAKE) --no-print-directory check-vt-lane $(FINAL_CHECK_VARIABLES)" \
 	  "check-vt-top=$(MAKE) --no-print-directory check-vt-top $(FINAL_CHECK_VARIABLES)" \
 	  "scan-shift-lane=$(MAKE) --no-print-directory scan-shift-lane $(FINAL_CHECK_VARIABLES)" \
-	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top $(FINAL_CHECK_VARIABLES)"
+	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top $(FINAL_CHECK_VARIABLES)" \
+	  "budget-table=$(MAKE) --no-print-directory budget-table" \
+	  "budget-table-bad=$(MAKE) --no-print-directory budget-table-bad" \
+	  "cell-breakdown=$(MAKE) --no-print-directory cell-breakdown" \
+	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
+	  "handoff=$(MAKE) --no-print-directory handoff LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad" \
+	  "handoff-ports-bad=$(MAKE) --no-print-directory handoff-ports-bad"

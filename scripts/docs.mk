@@ -8,8 +8,8 @@ FLAT_DIR ?= build/flat
 BUDGET_LANE_DIR ?= build/signoff/pli_lane
 BUDGET_SDC ?= constraints/pli_lane.sdc
 BUDGET_LIMITS ?= signoff/pli_lane.limits.toml
-# Set to 1 once the flat sessions write lane_ports.tsv, which then becomes a required report
-BUDGET_FLAT_PORTS ?=
+# The flat sessions' lane_ports.tsv is a required report; set empty to leave the flat column out
+BUDGET_FLAT_PORTS ?= 1
 CELLS_DEF ?= build/rila_pli/rila_pli.final.def
 CELLS_SYNTH ?= build/rila_pli/rila_pli.synth.v
 DOCS_CASES := tests/cases
