@@ -76,25 +76,27 @@ check-ir-sum-bad:
 	$(call expect_failure,$@-rail,$(PYTHON) scripts/ir_sum.py --limit 2.0 \
 	  --level pli_lane=$(IR_SUM_CASES)/lane --level rila_pli=$(IR_SUM_CASES)/top_no_vss,'rila_pli: no drop/VSS item')
 
-# Top drop with the lanes' current along their straps
-# It stands in for the sign-off command's drop at the top, which puts each lane's current at the
-# centre of each of its strap pins. It runs in OpenROAD, whose database commands reshape the
-# lane's pins in memory. The bad case keeps the pins whole, as the command does, and must fail.
+# Top drop from the lanes' landings
+# The same solve as the sign-off command's at the top, from the same instance powers, with each
+# lane's power split evenly over its landing pads, so that the two figures can be held to each
+# other. It runs in OpenROAD, whose solver gives the command's figures node for node; the layout
+# tool's read 0.09 points higher (tools/README.rst).
 TOP_DROP_DIR ?= build/top_drop
 OPENROAD ?= openroad
-TOP_DROP_VARIABLES = TOP_DROP_DEF=$(TOP_DIR)/rila_pli.final.def TOP_DROP_LANE_LEF=$(LANE_DIR)/views/pli_lane.lef \
-  TOP_DROP_LANE_REPORT=build/signoff/pli_lane/report.json
+TOP_DROP_VARIABLES = TOP_DROP_DEF=$(TOP_DIR)/rila_pli.final.def TOP_DROP_LANE_REPORT=build/signoff/pli_lane/report.json \
+  TOP_DROP_POWER=build/signoff/rila_pli/power/instances.tsv
 
 .PHONY: check-top-drop check-top-drop-bad
 
 check-top-drop:
 	mkdir -p $(TOP_DROP_DIR)
-	$(TOP_DROP_VARIABLES) TOP_DROP_RESULTS=$(TOP_DROP_DIR) $(OPENROAD) -threads 4 -no_init -no_splash -exit \
+	$(TOP_DROP_VARIABLES) TOP_DROP_LANE_LEF=$(LANE_DIR)/views/pli_lane.lef TOP_DROP_RESULTS=$(TOP_DROP_DIR) $(OPENROAD) -threads 4 -no_init -no_splash -exit \
 	  scripts/top_drop.tcl > $(TOP_DROP_DIR)/top_drop.log 2>&1; status=$$?; \
 	  grep '^top_drop: ' $(TOP_DROP_DIR)/top_drop.log; exit $$status
 
+# The abstract with whole straps puts each lane's current at the middle of each strap.
 check-top-drop-bad:
-	$(call expect_failure,$@,$(TOP_DROP_VARIABLES) TOP_DROP_PIECE_UM=1000 TOP_DROP_RESULTS=$(TOP_DROP_DIR)/whole \
+	$(call expect_failure,$@,$(TOP_DROP_VARIABLES) TOP_DROP_LANE_LEF=$(LANE_DIR)/views/pli_lane.abstract.lef TOP_DROP_RESULTS=$(TOP_DROP_DIR)/whole \
 	  $(OPENROAD) -threads 4 -no_init -no_splash -exit scripts/top_drop.tcl,"over the top's 1.5%")
 
 .DEFAULT_GOAL := $(FINAL_SAVED_GOAL)
