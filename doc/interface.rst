@@ -355,8 +355,8 @@ were made. Answers to different lanes or slots may interleave in any order.
 
 A lane can still send a request for a query for a few cycles after that
 query's ``res_last``, until its stop arrives. The fabric answers it like any
-other, from whatever lists the slot then holds, and the lane drops the
-answer.
+other, from whatever lists the slot then holds, and the lane discards the
+answer without counting it in ``FILL_DROPS``.
 
 Fill beats
 ----------
@@ -533,6 +533,10 @@ before a reset of ``rst_n``, and confirm this before it releases ``rst_n``.
 Order where requests meet
 -------------------------
 
+Wherever two requests can meet on one resource, the outcome is fixed as
+below. Where the table says that an order is free, the host and the fabric
+must not depend on it.
+
 .. list-table::
    :header-rows: 1
 
@@ -547,9 +551,21 @@ Order where requests meet
      - A new query's lists against the running query in the same slot
      - The host may replace a slot's lists only after it has accepted that
        slot's ``res_last``, and sends the command after that
+   * - Block-request port
+     - Requests of several lanes waiting in one cycle
+     - Granted one at a time, in ascending lane order. The first is the
+       lowest waiting lane above the lane served last, and the order wraps
+       from lane 7 to lane 0. A lane has at most one request waiting.
    * - Fill port
      - A beat with no request outstanding for its lane and slot
-     - Dropped and counted, as above
+     - Dropped and counted in ``FILL_DROPS``, as above
+   * - Fill port
+     - A beat for a slot that has been stopped, while the lane still
+       counts requests of the slot as outstanding (the rest of an answer,
+       or the answer to a late request)
+     - Discarded without a count in ``FILL_DROPS``. The beat with
+       ``fill_last`` still ends its answer, and the slot is freed only
+       after the last such answer has arrived.
    * - Skip table (single port)
      - A fill write against a skip-search read in one cycle
      - The write goes first, and the read waits a cycle
@@ -558,15 +574,37 @@ Order where requests meet
      - Both happen. The decoder reads only words written in an earlier
        cycle, and a fill never writes a word that is still to be decoded
    * - Lanes to top
-     - Heads, stream IDs, requests and fill credits of eight lanes
-     - Each lane has its own wires; requests are granted round robin
+     - Heads, stream IDs and fill credits of eight lanes
+     - Each lane has its own wires, so nothing meets there
    * - Result port
-     - A union beat and intersection matches in one cycle
-     - Granted in turn, one beat a cycle; the other waits
+     - Union beats, intersection beats and the last beat of an empty-mask
+       query, waiting in one cycle
+     - Granted one beat at a time, to the three sources in turn. A source
+       that waits is served before any other source is served a second
+       time. The order of beats between slots is free.
    * - Slot release
      - A new command against the old query's last requests
      - A slot is freed only after every lane has been told to stop and
        reports no request outstanding
+   * - ``FILL_DROPS``
+     - A clear (``CONTROL`` bit 1) and a dropped beat in one cycle
+     - The clear wins, and the beat is not counted. The clear takes effect
+       in one cycle, a few cycles after the write has been answered Done.
+       A beat dropped in that cycle or earlier is cleared, and every later
+       one is counted.
+   * - Core registers
+     - A ring read and a change of the register that it reads
+     - The read returns the register as it stood in the cycle in which the
+       core took the access, which a frame answered Retry started. A change
+       after that cycle shows only at the next access, however long the
+       host waits before it repeats the frame.
+   * - ``CONTROL`` bit 0
+     - A BIST start while queries run
+     - In ``func`` the start is ignored. The queries go on, and ``STATUS``
+       shows no BIST. In ``mbist`` no query may run (see `Modes`_).
+   * - ``CONTROL`` bit 0
+     - A BIST start while the BIST runs
+     - Ignored, and the run goes on
    * - Register ring
      - A ring access during a core reset
      - Answered Error at once

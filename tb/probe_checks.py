@@ -37,6 +37,7 @@ ONLY_SLOT_REUSE = (
     "    review_block_edges();\n"
     "    review_long_list();\n"
     "    review_drops();\n"
+    "    review_register_meets();\n"
     "    review_slot_reuse();\n"
 )
 HELD_QUERIES = (
@@ -45,6 +46,12 @@ HELD_QUERIES = (
     "    wait_cycles(300);\n"
 )
 FOUR_INTERSECTIONS = "    progress(\"four intersections at once\");\n"
+
+LAST_SERVED = "      last = last_breq_lane < 0 ? MAX_LANES - 1 : last_breq_lane;\n"
+HOLD_WITH_EMPTY = "    u_host.ready_mode = 3;\n    send_query(3, 1'b0, 8'h00, lists, query);\n"
+CLEAR_IN_STREAM = "    write_sent = cycle;\n    write_register(REG_CONTROL, 16'h0002);\n"
+BIST_IN_FUNC = "    // start the BIST outside its mode while the queries run\n    write_register(REG_CONTROL, 16'h0001);\n"
+RELEASE_SLOT_TWO = "    u_fabric.hold_slots[2] = 1'b0;\n"
 
 # name, top, file, text, replacement, plusargs, text that the failing check prints
 PROBES = [
@@ -103,6 +110,27 @@ PROBES = [
     ("round_rate", MAIN_TOP, "tb/rila_pli_tb.sv",
      FOUR_INTERSECTIONS, FOUR_INTERSECTIONS + "    set_pacing(2, 6, 0, 100, 1, 30);\n",
      "+test=workload", "below one every two cycles"),
+    ("request_order", MAIN_TOP, "tb/rila_pli_tb.sv",
+     LAST_SERVED, "      last = 0;\n",
+     "+test=review +seed=5", "window requests of mask"),
+    ("result_source_turns", MAIN_TOP, "tb/rila_pli_tb.sv",
+     "      matching_lists(lists, 400);\n", "      matching_lists(lists, 3);\n",
+     "+test=review +seed=5", "are both union beats"),
+    ("result_empty_turn", MAIN_TOP, "tb/rila_pli_tb.sv",
+     HOLD_WITH_EMPTY, HOLD_WITH_EMPTY.replace("ready_mode = 3", "ready_mode = 0"),
+     "+test=review +seed=5", "the waiting empty-mask beat left as beat"),
+    ("bist_start_in_func", MAIN_TOP, "tb/rila_pli_tb.sv",
+     BIST_IN_FUNC, BIST_IN_FUNC.replace("    write_register", "    mbist_en = 1'b1;\n    write_register"),
+     "+test=review +seed=5", "BIST start in func while four queries run"),
+    ("drops_clear_missed", MAIN_TOP, "tb/rila_pli_tb.sv",
+     CLEAR_IN_STREAM, CLEAR_IN_STREAM.replace("16'h0002", "16'h0000"),
+     "+test=review +seed=5", "after the clear, more than the"),
+    ("read_at_done", MAIN_TOP, "tb/rila_pli_tb.sv",
+     "    at_access = value;\n", "    read_register(REG_FILL_DROPS, at_access);\n",
+     "+test=review +seed=5", "counts beats taken after its access started"),
+    ("stopped_slot_counted", MAIN_TOP, "tb/rila_pli_tb.sv",
+     RELEASE_SLOT_TWO, RELEASE_SLOT_TWO + "    u_fabric.inject_stray(5, 3, 1'b0, 1);\n",
+     "+test=review +seed=5", "after its stop were counted as drops"),
     ("lanes6_absent_lanes", LANES6_TOP, "tb/rila_pli_lanes6_tb.sv",
      "mask, lists, BUILT_LANES);", "mask, lists, MAX_LANES);",
      "", "slot 0, query 0 (slot 0, union"),

@@ -294,6 +294,29 @@ module rila_pli_tb;
       check_known(7, $isunknown(ring_out), $sformatf("%h", ring_out));
   end
 
+  // log port transfers for the checks of order
+  bit order_log = 1'b0;
+  int last_breq_lane = -1;
+  int breq_log[$];
+  bit [5:0] breq_kind_log[$];
+  int result_log[$];
+  longint fill_log[$];
+
+  always @(posedge clk)
+    if (rst_n === 1'b1) begin
+      if (breq_valid === 1'b1 && breq_ready === 1'b1) begin
+        last_breq_lane = int'(breq_data[2:0]);
+        if (order_log) begin
+          breq_log.push_back(int'(breq_data[2:0]));
+          breq_kind_log.push_back(breq_data[5:0]);
+        end
+      end
+      if (order_log && res_valid === 1'b1 && res_ready === 1'b1)
+        result_log.push_back(int'(res_slot));
+      if (order_log && fill_valid === 1'b1 && fill_ready === 1'b1)
+        fill_log.push_back(cycle);
+    end
+
   // stop a run that hangs
   initial begin
     while (cycle < watchdog_cycles)
@@ -1319,6 +1342,7 @@ module rila_pli_tb;
     wait_idle(20000, "slot reuse");
     progress($sformatf("second query's first beat %0d cycles after the answers were released, third command accepted after %0d",
                        second.first_at - released, fourth.accepted_at - released));
+    expect_register(REG_FILL_DROPS, 16'hFFFF, 16'h0, "answers that reached slot 2 after its stop were counted as drops");
   endtask
 
   task automatic review_busy_slot();
@@ -1463,6 +1487,189 @@ module rila_pli_tb;
     expect_register(REG_STATUS, 16'h01F7, 16'h0, "STATUS after the reset");
   endtask
 
+  // Start each query on idle lanes, so that every lane of its mask sends its window request in the same cycle.
+  // The arbiter must grant them in ascending lane order from the lane above the one that it served last.
+  task automatic review_request_order();
+    pli_list lists[MAX_LANES];
+    pli_query query;
+    bit [7:0] masks[4] = '{8'hFF, 8'b0101_1010, 8'b1000_0011, 8'b0011_1100};
+    int expected[$];
+    int last;
+
+    progress("window requests of several lanes in one cycle");
+    set_pacing(30, 40, 0, 100, 0, 100);
+    for (int i = 0; i < 4; i++) begin
+      wait_idle(20000, "queries ahead of the request order case");
+      wait_fabric_quiet();
+      wait_cycles(20);
+
+      // expect the mask's lanes from the one above the lane served last, wrapping at lane 7
+      last = last_breq_lane < 0 ? MAX_LANES - 1 : last_breq_lane;
+      expected.delete();
+      for (int step = 1; step <= MAX_LANES; step++)
+        if (masks[i][(last + step) % MAX_LANES])
+          expected.push_back((last + step) % MAX_LANES);
+
+      breq_log.delete();
+      breq_kind_log.delete();
+      order_log = 1'b1;
+      matching_lists(lists, 30);
+      send_query(i, 1'b0, masks[i], lists, query);
+      while (breq_log.size() < expected.size())
+        @(negedge clk);
+      order_log = 1'b0;
+      foreach (expected[j])
+        if (breq_kind_log[j] != {1'b1, 2'(i), 3'(expected[j])})
+          bench_fail($sformatf("window requests of mask %h in one cycle: request %0d is lane %0d, slot %0d, kind %0d, expected the window request of lane %0d after lane %0d was served last",
+                               masks[i], j, breq_kind_log[j][2:0], breq_kind_log[j][4:3], breq_kind_log[j][5],
+                               expected[j], last));
+      progress($sformatf("mask %h: window requests granted from lane %0d up, after lane %0d", masks[i], expected[0],
+                         last));
+    end
+    wait_idle(20000, "request order queries");
+  endtask
+
+  // Hold the result port while a union and two matching intersections run, so that union beats and matches wait
+  // together, and add the last beat of an empty-mask query. Expect the port to take the three sources in turn. A
+  // write of 1 to CONTROL bit 0 meanwhile must leave the queries alone, because the mode is func.
+  function automatic int beat_source(int slot);
+    return slot == 0 ? 0 : slot == 3 ? 2 : 1;
+  endfunction
+
+  task automatic review_result_order();
+    pli_list lists[MAX_LANES];
+    pli_query query;
+    id_t ids[$];
+    longint union_before;
+    longint matches_before;
+    string source_names[3] = '{"union", "intersection", "empty-mask"};
+    int empty_at;
+
+    progress("union beats, matches and an empty-mask beat waiting together at the result port");
+    set_pacing(0, 4, 0, 100, 0, 100);
+    for (int k = 0; k < MAX_LANES; k++) begin
+      make_stride(ids, 9 + k, 8, 2000);
+      lists[k] = list_of(ids);
+    end
+    send_query(0, 1'b1, 8'hFF, lists, query);
+    for (int s = 1; s < 3; s++) begin
+      matching_lists(lists, 400);
+      send_query(s, 1'b0, 8'hFF, lists, query);
+    end
+
+    // wait for both kinds of beat, then hold the port and queue the empty-mask query
+    union_before = u_host.union_ids;
+    matches_before = u_host.match_beats;
+    while (u_host.union_ids == union_before || u_host.match_beats == matches_before)
+      @(negedge clk);
+    u_host.ready_mode = 3;
+    send_query(3, 1'b0, 8'h00, lists, query);
+    wait_cycles(200);
+
+    // start the BIST outside its mode while the queries run
+    write_register(REG_CONTROL, 16'h0001);
+    expect_register(REG_STATUS, 16'h01F7, 16'h01F0, "BIST start in func while four queries run");
+
+    // Skip the two beats that the port buffer took while the port was held, which the arbiter may have
+    // granted before every source had a beat.
+    result_log.delete();
+    order_log = 1'b1;
+    u_host.ready_mode = 0;
+    while (result_log.size() < 12)
+      @(negedge clk);
+    order_log = 1'b0;
+    empty_at = -1;
+    for (int i = 2; i < 12; i++) begin
+      if (beat_source(result_log[i]) == 2)
+        empty_at = i;
+      if (beat_source(result_log[i]) == beat_source(result_log[i - 1]))
+        bench_fail($sformatf("result beats %0d and %0d after the port opened are both %s beats (slots %0d and %0d), while another source waited",
+                             i - 1, i, source_names[beat_source(result_log[i])], result_log[i - 1], result_log[i]));
+    end
+    if (empty_at < 2 || empty_at > 4)
+      bench_fail($sformatf("the waiting empty-mask beat left as beat %0d after the port opened, not among the first three granted",
+                           empty_at));
+    progress($sformatf("sources taken in turn once the port opened, the empty-mask beat as beat %0d", empty_at));
+    wait_idle(20000, "union beside matches at the result port");
+    wait_cycles(50);
+    expect_register(REG_STATUS, 16'h01F7, 16'h0, "no BIST after a start in func");
+  endtask
+
+  // Drop stray beats in one lane, one a cycle, and clear and read FILL_DROPS on the way. Beats taken well before
+  // the clear must be gone and later ones counted, and a read must return the count of the cycle in which its
+  // access started, not of its Done answer.
+  localparam int STRAY_STREAM = 400;
+  localparam int DROP_SLACK = 30;
+  localparam int READ_PAUSE = 80;
+
+  function automatic int beats_after(longint after);
+    int count = 0;
+    foreach (fill_log[i])
+      count += fill_log[i] > after;
+    return count;
+  endfunction
+
+  task automatic review_register_meets();
+    bit [15:0] value;
+    bit [15:0] at_access;
+    bit [15:0] final_count;
+    bit [1:0] status;
+    bit lost;
+    longint write_sent;
+    longint last_retry;
+
+    progress("FILL_DROPS cleared and read while beats are dropped");
+    set_pacing(0, 4, 0, 100, 0, 100);
+    wait_idle(20000, "queries ahead of the FILL_DROPS case");
+    wait_fabric_quiet();
+    write_register(REG_CONTROL, 16'h0002);
+    wait_cycles(40);
+    expect_register(REG_FILL_DROPS, 16'hFFFF, 16'h0, "FILL_DROPS cleared before the stray beats");
+
+    fill_log.delete();
+    order_log = 1'b1;
+    for (int i = 0; i < STRAY_STREAM; i++)
+      u_fabric.inject_stray(7, 3, 1'b0, 1);
+    while (fill_log.size() < 40)
+      @(negedge clk);
+
+    // clear, then read with a long pause after each Retry
+    write_sent = cycle;
+    write_register(REG_CONTROL, 16'h0002);
+    last_retry = cycle;
+    forever begin
+      core_access(1'b0, REG_FILL_DROPS, 16'h0, status, value, lost);
+      if (status != RETRY)
+        break;
+      last_retry = cycle;
+      wait_cycles(READ_PAUSE);
+    end
+    at_access = value;
+    if (lost || status != DONE)
+      bench_fail($sformatf("read of FILL_DROPS beside the stray beats ended with status %0d", status));
+    wait_fabric_quiet();
+    wait_cycles(DROP_SLACK);
+    order_log = 1'b0;
+    read_register(REG_FILL_DROPS, final_count);
+    progress($sformatf("%0d stray beats, clear sent after %0d: read %0d at its access, %0d at the end, %0d to %0d allowed",
+                       fill_log.size(), STRAY_STREAM - beats_after(write_sent), at_access, final_count,
+                       beats_after(last_retry), beats_after(write_sent - DROP_SLACK)));
+
+    // compare with the beats taken at the port
+    if (fill_log.size() != STRAY_STREAM)
+      bench_fail($sformatf("testbench: %0d of %0d stray beats taken", fill_log.size(), STRAY_STREAM));
+    if (int'(final_count) > beats_after(write_sent - DROP_SLACK))
+      bench_fail($sformatf("FILL_DROPS reads %0d after the clear, more than the %0d beats taken after it was sent",
+                           final_count, beats_after(write_sent - DROP_SLACK)));
+    if (int'(final_count) < beats_after(last_retry))
+      bench_fail($sformatf("FILL_DROPS reads %0d, fewer than the %0d beats taken after the read that followed the clear",
+                           final_count, beats_after(last_retry)));
+    if (int'(at_access) + beats_after(last_retry + DROP_SLACK) > int'(final_count))
+      bench_fail($sformatf("read of FILL_DROPS answered %0d, which counts beats taken after its access started (%0d at the end, %0d taken after the access)",
+                           at_access, final_count, beats_after(last_retry + DROP_SLACK)));
+    write_register(REG_CONTROL, 16'h0002);
+  endtask
+
   task automatic test_review();
     start_engine(1'b0);
     set_pacing(0, 8, 5, 90, 1, 85);
@@ -1473,11 +1680,14 @@ module rila_pli_tb;
     review_block_edges();
     review_long_list();
     review_drops();
+    review_register_meets();
     review_slot_reuse();
     review_busy_slot();
     review_mixed_backpressure();
     review_status();
     review_union_rates();
+    review_request_order();
+    review_result_order();
   endtask
 
   // select and run the test
