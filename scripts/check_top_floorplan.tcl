@@ -294,9 +294,12 @@ foreach index $order {
       continue
     }
     set points [expr {[dict exists $landings $net_name] ? [dict get $landings $net_name] : {}}]
+    # Gather the pin shapes by strap
+    # The abstract gives a lane's supply pins as pads at the landings, so the shapes of one strap
+    # share their x extent, and the strap's ends are taken at the lane's outline.
+    set columns {}
     foreach mpin [$mterm getMPins] {
       foreach strap [$mpin getGeometry] {
-        incr straps
         if {$mirrored} {
           set left [expr {[$box xMax] - [$strap xMax]}]
           set right [expr {[$box xMax] - [$strap xMin]}]
@@ -304,24 +307,27 @@ foreach index $order {
           set left [expr {[$box xMin] + [$strap xMin]}]
           set right [expr {[$box xMin] + [$strap xMax]}]
         }
-        set bottom [expr {[$box yMin] + [$strap yMin]}]
-        set top [expr {[$box yMin] + [$strap yMax]}]
-        set heights [list $bottom $top]
-        foreach point $points {
-          lassign $point x y
-          if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-            lappend heights $y
-          }
+        dict set columns [list $left $right] 1
+      }
+    }
+    foreach column [dict keys $columns] {
+      lassign $column left right
+      incr straps
+      set heights [list [$box yMin] [$box yMax]]
+      foreach point $points {
+        lassign $point x y
+        if {$x >= $left && $x <= $right && $y >= [$box yMin] && $y <= [$box yMax]} {
+          lappend heights $y
         }
-        set heights [lsort -integer $heights]
-        if {[llength $heights] < 4} {
-          fault "[$inst getName] $net_name strap at x [format %.3f [um $left]] has [expr {[llength $heights] - 2}] landings"
-          continue
-        }
-        for {set position 1} {$position < [llength $heights]} {incr position} {
-          set gap [um [expr {[lindex $heights $position] - [lindex $heights [expr {$position - 1}]]}]]
-          set worst [expr {max($worst, $gap)}]
-        }
+      }
+      set heights [lsort -integer $heights]
+      if {[llength $heights] < 4} {
+        fault "[$inst getName] $net_name strap at x [format %.3f [um $left]] has [expr {[llength $heights] - 2}] landings"
+        continue
+      }
+      for {set position 1} {$position < [llength $heights]} {incr position} {
+        set gap [um [expr {[lindex $heights $position] - [lindex $heights [expr {$position - 1}]]}]]
+        set worst [expr {max($worst, $gap)}]
       }
     }
   }

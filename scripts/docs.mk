@@ -38,6 +38,7 @@ budget-table:
 	$(PYTHON) scripts/budget_table.py $(BUDGET_ARGS) --out doc/budgets_table.rst
 
 # The good inputs must pass first, so that each bad case fails for its own fault alone.
+# The unparsed case's sessions hold figures only, so it leaves the lane pins out.
 budget-table-bad:
 	mkdir -p $(DOCS_CASE_DIR)
 	$(PYTHON) scripts/budget_table.py $(BUDGET_ARGS) --out $(DOCS_CASE_DIR)/budget_good.rst
@@ -48,7 +49,7 @@ budget-table-bad:
 	$(call docs_fails,budget_ghost_bad,$(PYTHON) scripts/budget_table.py $(BUDGET_ARGS) \
 	  --sdc $(DOCS_CASES)/budget_table/ghost_group.sdc --out $(DOCS_CASE_DIR)/budget_ghost_bad.rst,\
 	  "group 'Stop bus'.*pattern stop_\* matches no port")
-	$(call docs_fails,budget_unparsed_bad,$(PYTHON) scripts/budget_table.py $(BUDGET_ARGS) \
+	$(call docs_fails,budget_unparsed_bad,$(PYTHON) scripts/budget_table.py $(filter-out --flat-ports,$(BUDGET_ARGS)) \
 	  --flat $(DOCS_CASES)/budget_table/flat_unparsed --out $(DOCS_CASE_DIR)/budget_unparsed_bad.rst,\
 	  'unparsed line at .*flat_unparsed/shift_fast/figures.txt:8')
 
