@@ -2,8 +2,9 @@ Flat timing
 ===========
 
 ``make flat-timing`` timed the final top with its eight lanes flat, in
-every mode at the slow (SS) and fast (FF) corners, one session each, on 4
-threads (24 s for the eight sessions). Each session read both levels'
+every mode at the slow (SS) and fast (FF) corners, one session each, as
+the step ``flat-timing`` of the clean-checkout ``make signoff`` run at
+commit 74422aa (record "Clean-checkout sign-off", 63 s at 8 threads). Each session read both levels'
 sign-off netlists (``layout/final.v``) and extracted parasitics
 (``parasitics/SS.spef`` and ``FF.spef``) from ``build/signoff/rila_pli``
 and ``build/signoff/pli_lane``, the lane's once for each of the eight
@@ -12,7 +13,8 @@ clocks propagated. Every loaded net was annotated, and all 477 connected
 lane ports had their nets in the lane's parasitics.
 
 The table is ``runs/flat_timing.csv``, which ``scripts/flat_summary.py``
-wrote:
+wrote. Every mode and corner passes, setup and hold, with no violating
+endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -21,70 +23,65 @@ wrote:
      - Corner
      - Setup WNS (ps)
      - Hold WNS (ps)
-     - Violating endpoints
-   * - func
+     - Before the fix, setup (ps)
+   * - func, mbist
      - SS
-     - -19.8
+     - +12.5
      - +23.2
-     - 2
-   * - func
+     - -19.8 (2 endpoints)
+   * - func, mbist
      - FF
-     - +142.8
+     - +165.5
      - +7.3
-     - 0
-   * - mbist
-     - SS
-     - -19.8
-     - +23.2
-     - 2
-   * - mbist
-     - FF
      - +142.8
-     - +7.3
-     - 0
-   * - shift
+   * - shift, capture
      - SS
      - +3,204.2
      - +23.2
-     - 0
-   * - shift
-     - FF
-     - +3,550.2
-     - +7.3
-     - 0
-   * - capture
-     - SS
      - +3,204.2
-     - +23.2
-     - 0
-   * - capture
+   * - shift, capture
      - FF
      - +3,550.2
      - +7.3
-     - 0
+     - +3,550.2
 
-The check fails on two output ports in func and mbist at SS: ``res_valid``
-at -19.8 ps, from ``u_core_rst.sync_q`` through the reset gate of the
-output, and ``res_id[10]`` at -8.8 ps (TNS -28.6 ps). Both are port paths.
-Their budgets count from the mean clock arrival, and with the lanes flat
-the helper that the constraints use takes every register of the engine,
-and chose a lane register as its reference (``g_lane[3]...
-u_fill.beat_data[376]``), some 18 ps earlier than the top's own registers.
-Sign-off's top run counts from a top register (``u_fill_dist.beat_data[45]``)
-and gives ``res_valid`` +55.2 ps. Every register-to-register path passes,
-and so does every other mode and corner. The miss stands in
-``signoff/pending``. An earlier run, on the layout whose scan pins had no
-time outside, gave +36.7 ps at SS.
+Cause and fix
+-------------
 
-The worst hold paths are inside the lanes, from ``u_fill.beat_data[601]``
-to ``u_fill.beat_last[1]``: +23.2 ps at SS and +7.3 ps at FF. The lane's
-own sign-off run gives the same +23.2 ps and +7.3 ps, so the lanes lose no
-hold margin in the top.
+The earlier run missed on two output ports in func and mbist at SS,
+``res_valid`` at -19.8 ps and ``res_id[10]`` at -8.8 ps, while the top's
+sign-off run passed them. Side by side, the two reports of the
+``res_valid`` path from ``u_core_rst.sync_q`` agree on the launch (clock at
+the register 382.3 ps, data at the port 754.9 ps in flat timing) and
+differ in the reference of the output budget. Sign-off counts the budget
+from a top register, ``u_fill_dist.beat_data[45]``, whose clock arrives at
+379.3 ps at SS. With the lanes flat, the helper that the constraints
+source for the mean clock arrival averaged every register of the engine,
+36,000 of them in the lanes, and chose ``g_lane[3]...u_fill.beat_data[376]``,
+whose clock arrives at 313.5 ps, so the required time of every output
+moved 65.8 ps earlier. That accounts for the whole difference: the sign-off
+run's own output check of the path gives +45.3 ps, and -19.8 + 65.8 =
++46.0 ps. The +55.2 ps quoted before was the path from the ``rst_n`` port,
+which is timed by ``set_max_delay`` and has no reference.
 
-The sessions ran in the layout tool. Its helper for the mean clock arrival,
-which the constraints use for the port budgets, took a reference register
-19 ps earlier in clock latency than sign-off's on the lane alone, so port
-paths can differ from sign-off's by about 20 ps (``tools/README.rst``).
-Register-to-register paths agreed with the lane's sign-off run. The
-parasitics are those of the top's sign-off run in ``build/signoff/rila_pli``,
-on the same layout as the record "Top sign-off".
+``scripts/flat_timing.tcl`` now reads the constraints while the register
+query leaves out every cell of a lane, as the top's sign-off run does, where
+each lane is one macro. It then checks the reference of each clock against
+the one that the top's sign-off run wrote into its
+``timing/MODE/CORNER/effective.sdc``: a different register must arrive
+within 2 ps of it. In this run the mean over the top's 5,349 registers of
+``clk`` fell between two registers of equal arrival (353.5 ps, midway
+between early and late), and for ``ring_clk`` the two references arrive
+0.5 ps apart. A reference inside a lane fails the session; the bad case
+``lane_reference`` of ``make flat-timing-bad`` shows it.
+
+The worst setup path at SS is now the ``fill_valid`` input, +12.5 ps, against
+the top sign-off run's +15.1 ps. The worst hold paths are inside the lanes,
+from ``u_fill.beat_data[601]`` to ``u_fill.beat_last[1]``: +23.2 ps at SS and
++7.3 ps at FF, the same as the lane's own sign-off run, so the lanes lose
+no hold margin in the top.
+
+Each session also writes ``lane_ports.tsv``, the worst setup and hold slack
+through each of the 3,824 lane pins, which ``make budget-table`` reads for
+the plan's table of partition budgets. The parasitics are those of the
+top's sign-off run in ``build/signoff/rila_pli`` of the same clone.

@@ -4,40 +4,33 @@ Engine hand-off views
 ``make handoff`` wrote the engine's views into one folder from the final top
 after its ECO (``rila_pli.final.odb``, ``.final.spef``, ``.final.v`` and
 ``rila_pli.gds``) and from the routed lane (``pli_lane.routed.*``,
-``pli_lane.gds`` and its views). The inputs were copies of
-``build/rila_pli`` (files of 06:52) and ``build/pli_lane`` (routed database
-of 05:36) taken at commit ``d5ccb36``. The databases carry no commit of
-their own. The top's final files were written a minute before the ECO
-script's commit ``c76a184``, and no file under ``flow/``, ``rtl/``,
-``constraints/`` or ``tools/`` changed from there to ``cee2a8d``, the head
-when the views were written. The run was
-
-    make handoff TOP_DIR=build/h_handoff/top LANE_DIR=build/h_handoff/lane \
-      HANDOFF_DIR=build/h_handoff/out LAYOUT_THREADS=4 -o FILE ...
-
-with ``-o`` for every upstream product, so that no layout was rebuilt. It
-took 23 s: four layout sessions of 3 to 5 s each (one for each corner's
-Liberty, one for the abstract and the four modes' constraints), the
-abstract's trim and check, and the copies. From a clean checkout only
-``make -n handoff`` was run, and it lists both levels' synthesis, layout,
-views and GDS ahead of the hand-off sessions.
+``pli_lane.gds`` and its views). The views of the release are those of the
+step ``handoff`` of the clean-checkout ``make signoff`` run at commit
+74422aa (record "Clean-checkout sign-off"), which built both levels from
+the sources first. It took 21 s: four layout sessions (one for each
+corner's Liberty, one for the abstract and the four modes' constraints),
+the abstract's trim and check, the comparison of the port arcs, and the
+copies. The views were first written on copies of the layouts of commit
+d5ccb36 (``make handoff`` with ``-o`` for every upstream product), and the
+comparison below is from that run; the clean run's comparison passed in the
+same way (40 of 40 arcs within 3 ps at each corner).
 
 Files
 -----
 
-The folder holds 645 MB (sizes in bytes):
+The folder of the clean run holds about 650 MB (sizes in bytes):
 
 ::
 
-     144532342  rila_pli.gds          43394652  pli_lane.gds
-        132600  rila_pli.lef             74017  pli_lane.lef
-       2064992  rila_pli_slow.lib      1272047  pli_lane_slow.lib
-       2110724  rila_pli_typical.lib   1285381  pli_lane_typical.lib
-       2071488  rila_pli_fast.lib      1282009  pli_lane_fast.lib
-      18063827  rila_pli.v             8546961  pli_lane.v
-     114989668  rila_pli_CORNER.spef  33863562  pli_lane_CORNER.spef
-        429520  rila_pli.func.sdc       429521  rila_pli.mbist.sdc
-        430041  rila_pli.shift.sdc      430043  rila_pli.capture.sdc
+     144532338  rila_pli.gds          43394652  pli_lane.gds
+        132646  rila_pli.lef             91858  pli_lane.lef
+       2064846  rila_pli_slow.lib      1272047  pli_lane_slow.lib
+       2110808  rila_pli_typical.lib   1285381  pli_lane_typical.lib
+       2071767  rila_pli_fast.lib      1282009  pli_lane_fast.lib
+      18063870  rila_pli.v             8546961  pli_lane.v
+     115316175  rila_pli_CORNER.spef  33863562  pli_lane_CORNER.spef
+        429840  rila_pli.func.sdc       429841  rila_pli.mbist.sdc
+        430361  rila_pli.shift.sdc      430363  rila_pli.capture.sdc
 
 The three SPEF files of each level are the same file. ASAP7's extraction
 rules hold one density model, so an extraction at SS, TT or FF gives the
@@ -55,13 +48,12 @@ layer in use and gives the supplies on M1, M2, M8 and M9:
 
 ::
 
-    handoff_lef: removed 1 obstructions on M8
     handoff_lef: removed 1 obstructions on M9
     handoff_lef: removed 59 supply shapes on M8
     handoff_lef: supply pin VDD: 54 straps on M9
     handoff_lef: 202 pin shapes on the north edge on M5
     handoff_lef: 107 pin shapes on the west edge on M4
-    handoff_lef: PASS pins on north, south, west only, supplies on M9 only, obstructions on M1-M7 only
+    handoff_lef: PASS pins on north, south, west only, supplies on M9 only, obstructions on M1-M8 only
 
 The implant layers' obstructions (LVTN, LVTP, SLVTN, SLVTP) are removed as
 well. Every one of the 833 port bits of the netlist has one pin.
@@ -195,10 +187,10 @@ tree path of 295.9 ps (min) to 340.0 ps (max) and ``ring_clk`` 331.7 to
 Open items
 ----------
 
-- The abstract has neither obstructions nor pins on M8, where the engine's
-  landing straps lie. A top that routes on M8 over the engine can short to
-  them. The rules of the hand-off name M1 to M7 for obstructions, so M8 was
-  left open, and you must keep your M8 wires off the engine.
+- The first abstract had no obstruction on M8, where the engine's landing
+  straps lie, so a top routing on M8 over the engine could have shorted to
+  them. The abstract's rules now obstruct M1 to M8, and the bad case plants
+  an obstruction on M9 instead.
 - The Liberty views are of ``func``. ``test_mode``, ``scan_en`` and
   ``mbist_en`` have no arcs (case analysis), nor do the 53 unused bits of
   ``qcmd_data`` and the 10 constant bits of ``breq_data``.

@@ -307,6 +307,30 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,658
+   * - Top on the lane's landing pads, route and ECO
+     - Routed and GDS
+     - +8.5
+     - 0
+     - +8.7
+     - n/a
+     - n/a
+     - 6,658
+   * - Clean-checkout lane sign-off, whole run
+     - Routed, GDS and sign-off
+     - +44.1
+     - 0
+     - +7.3
+     - n/a
+     - 0 judged
+     - 3,815
+   * - Clean-checkout top sign-off, whole run
+     - Routed, GDS and sign-off
+     - +15.1
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,658
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -337,3 +361,8 @@ the top's cell area outside the eight lanes (the design area less eight
 lane outlines). The row "Lane sign-off pass" takes its figures from the
 sign-off run, as the first sign-off row does, and so does "Top sign-off,
 whole run" (record "Top sign-off"), whose area is the top's own cell area.
+The row "Top on the lane's landing pads" is the top rebuilt after the lane's
+abstract took its supply pins as pads (record "Top static drop at the
+landings"), with the flow's own slack. The two clean-checkout rows are the
+sign-off steps of one ``make signoff`` run on a fresh clone of commit
+74422aa (record "Clean-checkout sign-off"), both SIGNOFF PASS.
