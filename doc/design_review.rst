@@ -18,10 +18,12 @@ six lanes. The first nine runs passed on the committed RTL in the simulator
 (``make sim``) and in the parity build that sign-off uses (``make
 parity``), and ``make lanes6`` passed in the simulator. All ten passed in
 the parity build of the top's sign-off run with mutants, and on both
-levels' netlists from random starts in the lane's whole sign-off run. The
-column "State" says which part of a row rests on a run that has not been
-made yet. Both levels are routed to GDS at the outline of the RTL freeze,
-and the figures are kept in the run records under ``runs/``.
+levels' netlists from random starts in both whole sign-off runs of the
+clean-checkout ``make signoff`` at commit 74422aa (run record
+"Clean-checkout sign-off"), which is the run that covers every row below
+unless the row names another. The column "State" says which part of a row
+rests on a run that has not been made. The figures are kept in the run
+records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -97,10 +99,10 @@ and the figures are kept in the run records under ``runs/``.
        registers) and ``head_answers`` in ``pli_cand_tree`` (every lane in
        the mask answers four cycles after the candidate). Top placement: no
        register on the lane wires.
-     - Passed. The routed top meets every setup path in func at SS, the
-       loop's wires included, by +8.5 ps after its ECO (run record "Top
-       route"), and flat timing across both levels is in the run record
-       "Flat timing".
+     - Passed. The top meets every setup path in func at SS, the loop's
+       wires included, by +15.1 ps in its sign-off run, and flat timing
+       across both levels passes every mode by +12.5 ps at SS (run records
+       "Clean-checkout sign-off" and "Flat timing").
    * - 6
      - With ``rst_n`` held low, a ring read of BIST status waited for an
        acknowledge forever and stalled the frames of the engines behind it. A
@@ -184,9 +186,10 @@ and the figures are kept in the run records under ``runs/``.
      - IR drop in the sign-off runs of the lane and the top, and ``make
        check-ir-sum``. Top floorplan check: landings at most 10.8 um apart
        on the final top.
-     - Met in the lane: 0.44% fed at the top's landings every 5.4 um over
-       the macro column (run record "Lane supply straps and landings").
-       The top's share and the sum are in the run record "Top sign-off".
+     - Met: 0.44% in the lane fed at the top's landings every 5.4 um over
+       the macro column, 0.727% at the top with the lane's supply pins as
+       pads at the same landings, 1.16% together (run records "Top static
+       drop at the landings" and "Clean-checkout sign-off").
    * - 12
      - A 24 x 140 um spine held about 4,600 flops and 4,400 other cells at 59%
        before the clock tree and repair, which add 8 to 24% on ASAP7, where

@@ -7,7 +7,7 @@ macros. It takes query commands from the ranking cluster, fetches
 compressed posting lists from the memory-fetch fabric, and returns the
 intersected or unioned document IDs. Its ports, formats and registers are
 specified in :doc:`interface` and its implementation in :doc:`plan`. The
-design is not yet signed off (see `Status`_).
+design's sign-off state is under `Status`_.
 
 Outline and neighbours
 ----------------------
@@ -17,8 +17,9 @@ runs from y = 1.89 to 161.19 um. The ranking cluster sits to the north and
 sends query commands and takes results. The memory-fetch fabric sits to the
 south and answers block requests with fill beats. The register ring and the
 test controller sit to the west. The east edge has no pins. Route no
-signals across the engine, because its abstract obstructs M1 to M7 and its
-supply grid takes M8 and M9.
+signals across the engine, because its abstract obstructs M1 to M8, where
+its signals and its landing straps run, and its M9 straps are its supply
+pins.
 
 The fabric must answer each request with exactly the beats it asks for, in
 order, with ``fill_last`` on the last beat alone. It must answer the
@@ -182,11 +183,14 @@ own from an SDC without the driving-cell lines.
        their LEF gives their shape.
    * - ``rila_pli.lef``
      - Outline, signal pins on the north, south and west edges,
-       obstructions on M1 to M7, supply pins on the M9 straps
+       obstructions on M1 to M8, supply pins on the M9 straps
    * - ``rila_pli_slow.lib``, ``rila_pli_typical.lib``,
        ``rila_pli_fast.lib``
      - Timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-       0 C), with the clock's insertion in the arcs
+       0 C), with the clock's insertion in the arcs. The delay arcs carry
+       no derate, so apply the engine's 5% early and late cell derates to
+       its instance in your timer, or its clock-to-output reads about 35 ps
+       early at SS (record "Engine hand-off views")
    * - ``rila_pli.v``, ``pli_lane.v``
      - Gate-level netlists with the scan chains stitched. All eight lane
        instances share ``pli_lane``.
@@ -204,47 +208,44 @@ own from an SDC without the driving-cell lines.
        reading the engine with its lanes as blocks
 
 The slow and fast parasitics come from the kit's one set of RC rules,
-which serves both corners (record "Top sign-off"). The SRAM views have typical timing only, and sign-off derates them by 10%.
+which serves both corners (record "Top sign-off"). The SRAM views have
+typical timing only, and sign-off derates them by 10%.
 
 Status
 ------
 
-The design is not yet signed off. The sign-off verdicts of both levels are
-in the README, section "Targets and results". The figures below are those
-of the runs that give them now.
+Both levels give SIGNOFF PASS in one ``make signoff`` run from a clean
+checkout, and the README gives the release verdicts. The figures below
+are from that run (record "Clean-checkout sign-off").
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Now
+     - Value
      - Run record
    * - Setup slack, top with the lanes by their views
      - +15.1 ps at SS
-     - "Top sign-off"
+     - "Clean-checkout sign-off"
    * - Hold slack, every mode
      - +8.5 ps at FF
-     - "Top sign-off"
+     - "Clean-checkout sign-off"
    * - Setup and hold slack inside a lane
      - +44.1 ps at SS, +7.3 ps at FF
-     - "Lane sign-off pass"
-   * - Flat timing across both levels
-     - every register-to-register path passes, two output ports at
-       -19.8 ps at SS against a lane register as their budget reference
+     - "Clean-checkout sign-off"
+   * - Flat timing across both levels, every mode
+     - +12.5 ps setup at SS, +7.3 ps hold at FF
      - "Flat timing"
    * - Power at TT, workload
      - 294.9 mW, 282.3 mW of it in the lanes, about 421 mA at 0.7 V
        (the power divided by the supply)
-     - "Top sign-off"
+     - "Clean-checkout sign-off"
    * - Static drop in a lane, fed at its landings
      - 0.44%
-     - "Lane sign-off pass"
-   * - Static drop of the top, by sign-off
-     - 2.31% on ``VDD``, 2.69% on ``VSS``, open, because the command put
-       each lane's current at the centre of its whole strap pins
-     - "Top sign-off"
-   * - Static drop of the top, by ``make check-top-drop``
-     - 0.52% on ``VDD``, 0.38% on ``VSS``, 0.96% with the lane's
-     - "Own checks on the final layouts"
+     - "Clean-checkout sign-off"
+   * - Static drop of the top, from the M9 straps to the lanes' pads
+     - 0.727% on ``VDD``, 0.506% on ``VSS``, 1.16% and 0.95% with the
+       lane's
+     - "Top static drop at the landings"
 
 Every figure that rests on the SRAM views is an estimate.

@@ -1149,7 +1149,11 @@ drops add. A lane gets 0.5% and the top 1.5%, which is 3.5 mV and 10.5 mV
 of the 0.7 V TT supply. The lane's drop is analysed with its supplies fed
 only at the points where the top's straps land, not along the whole strap,
 so that the two shares add up to the flat drop, and ``make check-ir-sum``
-adds the two levels' figures for each rail. Each skip table is taken at
+adds the two levels' figures for each rail. For the same reason the lane's
+abstract gives its supply pins as pads at those points, 0.312 x 0.544 um on
+M5, and obstructs the rest of each strap, so that the top's analysis puts
+the lane's current where it lands and its drop ends where the lane's
+begins. Each skip table is taken at
 4 mW and each buffer half at 3 mW, 10 mW a lane.
 
 The register files set the lane's straps. Each is 8.36 um wide, so two
@@ -1269,19 +1273,20 @@ those layouts (run records "Lane sign-off pass" and "Top route").
    * - Timing across both levels in every mode, the lanes' own paths
        included
      - ``make flat-timing``, bad case ``flat-timing-bad``
-     - Every register-to-register path passes; two output ports miss by
-       19.8 ps at SS against a lane register as their budget reference
-       (run record "Flat timing")
+     - Passes in all four modes at SS and FF: +12.5 ps setup at SS,
+       +7.3 ps hold at FF, with the port budgets counted from the top's
+       own registers as in the top's sign-off run (run record "Flat
+       timing")
    * - Static drop of the two levels together, the lane fed at the top's
        landings
      - ``make check-ir-sum`` (bad case ``check-ir-sum-bad``) on the two
        sign-off reports, ``make check-top-drop`` (bad case
        ``check-top-drop-bad``) on the top, and ``scripts/lane_sources.py
-       check`` holding the lane's feeds to the top's layout
-     - 0.44% in the lane and 0.52% at the top by the own check, 0.96% in
-       all. From the two sign-off reports the sum is 3.13%, because the
-       top's figure puts each lane's current at its strap centres (run
-       record "Top sign-off")
+       check`` (bad case ``lane-sources-bad``) holding the lane's feeds
+       and its abstract's supply pads to the top's layout
+     - 0.44% in the lane and 0.73% at the top by sign-off, 1.16% on VDD
+       and 0.95% on VSS together. The own check gives the top's 0.727% and
+       0.506% too (run record "Top static drop at the landings")
    * - No control output unknown after reset, in four states
      - ``make four-state`` (RTL, and the top around eight routed lane
        netlists), bad case ``four-state-bad``
