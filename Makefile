@@ -35,6 +35,7 @@ include scripts/final_checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/docs.mk
+include eco/queries_done/eco.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
         check-floorplan-lane check-floorplan-bad check-place-bad clean

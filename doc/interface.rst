@@ -477,6 +477,11 @@ write answered Retry or Error has no effect.
      - ``LANES``
      - read
      - number of lanes built
+   * - 0x07
+     - ``QUERIES_DONE``
+     - read
+     - ``res_last`` beats accepted by the host since ``rst_n`` was last
+       released, from 0, wrapping from 0xFFFF to 0 (added in release 1.1)
 
 Fail bit ``3k+m`` belongs to lane k, macro m: 0 the skip table, 1 the low
 half of the block buffer, 2 its high half. Reads of other addresses return
@@ -598,6 +603,11 @@ must not depend on it.
        core took the access, which a frame answered Retry started. A change
        after that cycle shows only at the next access, however long the
        host waits before it repeats the frame.
+   * - ``QUERIES_DONE``
+     - A ring read and a ``res_last`` beat accepted in the cycle in which
+       the core takes the read
+     - The read returns the count without that beat, which shows only at
+       the next read (added in release 1.1)
    * - ``CONTROL`` bit 0
      - A BIST start while queries run
      - In ``func`` the start is ignored. The queries go on, and ``STATUS``
