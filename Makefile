@@ -136,13 +136,17 @@ SIGNOFF ?= signoff
 SIGNOFF_CI_DIR ?= build/signoff_ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: signoff-rtl-top signoff-rtl-lane early-lane early-top ci
+.PHONY: signoff-rtl-top signoff-rtl-lane signoff-rtl-eco1 early-lane early-top ci
 
 signoff-rtl-top:
 	$(SIGNOFF) run signoff/rila_pli.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_DIR)/rila_pli
 
 signoff-rtl-lane:
 	$(SIGNOFF) run signoff/pli_lane.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_DIR)/pli_lane
+
+# The changed engine of release 1.1 reads its RTL and bench from the patched copies
+signoff-rtl-eco1: eco-sources
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_DIR)/$(ECO_NAME)
 
 early-lane: $(LANE_PLACED)
 	$(SIGNOFF) run signoff/pli_lane.toml --early $(LANE_PLACED_DEF) --out $(SIGNOFF_CI_DIR)/pli_lane_early
@@ -179,7 +183,10 @@ ci:
 	  "check-ir-sum-bad=$(MAKE) --no-print-directory check-ir-sum-bad" \
 	  "flat-timing-bad=$(MAKE) --no-print-directory flat-timing-bad" \
 	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
-	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad"
+	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad" \
+	  "signoff-rtl-eco1=$(MAKE) --no-print-directory signoff-rtl-eco1" \
+	  "eco-frozen-list-bad=$(MAKE) --no-print-directory eco-frozen-list-bad" \
+	  $(ECO_CI_STEPS)
 
 # Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
 # A sign-off step passes only on SIGNOFF PASS. Every step runs, and the last line counts them.
@@ -232,4 +239,9 @@ signoff:
 	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
 	  "handoff=$(MAKE) --no-print-directory handoff LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad" \
-	  "handoff-ports-bad=$(MAKE) --no-print-directory handoff-ports-bad"
+	  "handoff-ports-bad=$(MAKE) --no-print-directory handoff-ports-bad" \
+	  "eco-layout=$(MAKE) --no-print-directory eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "eco-frozen-list=$(MAKE) --no-print-directory eco-frozen-list" \
+	  "eco-frozen-list-bad=$(MAKE) --no-print-directory eco-frozen-list-bad" \
+	  "signoff-eco1=$(call signoff_step,$(ECO_NAME))" \
+	  $(ECO_SIGNOFF_STEPS)
