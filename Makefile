@@ -158,8 +158,7 @@ early-top: $(TOP_SYNTH) $(LANE_VIEWS)
 ci:
 	scripts/ci_steps.sh \
 	  "model=$(MAKE) --no-print-directory model" \
-	  "signoff-rtl-top=$(MAKE) --no-print-directory signoff-rtl-top" \
-	  "signoff-rtl-lane=$(MAKE) --no-print-directory signoff-rtl-lane" \
+	  "signoff-rtl=$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-rtl-top signoff-rtl-lane signoff-rtl-eco1" \
 	  "place-lane=$(MAKE) --no-print-directory place-lane" \
 	  "check-place-bad=$(MAKE) --no-print-directory check-place-bad" \
 	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
@@ -184,7 +183,6 @@ ci:
 	  "flat-timing-bad=$(MAKE) --no-print-directory flat-timing-bad" \
 	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
 	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad" \
-	  "signoff-rtl-eco1=$(MAKE) --no-print-directory signoff-rtl-eco1" \
 	  "eco-frozen-list-bad=$(MAKE) --no-print-directory eco-frozen-list-bad" \
 	  $(ECO_CI_STEPS)
 
