@@ -34,3 +34,22 @@ rila_pli,setup_slack_ns,0.015129
 rila_pli,synth_cells,27497
 rila_pli,timed_endpoints,55644
 rila_pli,wire_length_um,889240
+rila_pli_eco1,bench_bist_cycles,3171
+rila_pli_eco1,bench_cycles,10884
+rila_pli_eco1,bench_queries_done_total,65537
+rila_pli_eco1,bench_rounds_per_kcycle,500
+rila_pli_eco1,bench_union_ids_per_kcycle,8000
+rila_pli_eco1,bench_union_random_ids_per_kcycle,1193
+rila_pli_eco1,cell_area_um2,6668.31
+rila_pli_eco1,core_area_um2,83527.4
+rila_pli_eco1,die_area_um2,95680.7
+rila_pli_eco1,excepted_endpoints,6916
+rila_pli_eco1,exceptions,11
+rila_pli_eco1,hold_slack_ns,0.008487
+rila_pli_eco1,max_delays_ns,11.8888
+rila_pli_eco1,period_ns,0.8888
+rila_pli_eco1,power_mw,12.6492
+rila_pli_eco1,setup_slack_ns,0.012863
+rila_pli_eco1,synth_cells,27803
+rila_pli_eco1,timed_endpoints,55776
+rila_pli_eco1,wire_length_um,901212
