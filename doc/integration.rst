@@ -158,6 +158,13 @@ Send a frame again whenever it comes back with Retry or Error, or does not
 come back. The frame format and the register map are in the interface
 page, section "Register ring".
 
+Release 1.1 adds ``QUERIES_DONE`` at 0x07, a read-only count of the
+``res_last`` beats that the host has accepted since ``rst_n`` was last
+released, wrapping from 0xFFFF to 0. ``ring_rst_n`` alone does not clear
+it. A driver that balances queries over engines can read it like any other
+core register, and a beat accepted in the cycle in which the core takes the
+read shows only at the next read. Addresses 0x08 and above still read 0.
+
 Test pins
 ---------
 
@@ -168,8 +175,11 @@ the lockup latch and the memory BIST are described in :doc:`test`.
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff/`` from the routed
-and extracted layouts. Every Liberty corner is written in a session of its
+``make handoff`` builds the views of release 1.0 into ``build/handoff/``
+from the routed and extracted layouts, and ``make eco-handoff`` builds
+those of release 1.1 from the changed top into
+``build/rila_pli_eco1/handoff/``. The two sets have the same files, pins,
+outline and lane views; the lane files of 1.1 are 1.0's. Every Liberty corner is written in a session of its
 own from an SDC without the driving-cell lines.
 
 .. list-table::
@@ -210,6 +220,20 @@ own from an SDC without the driving-cell lines.
 The slow and fast parasitics come from the kit's one set of RC rules,
 which serves both corners (record "Top sign-off"). The SRAM views have
 typical timing only, and sign-off derates them by 10%.
+
+What changed in release 1.1
+---------------------------
+
+The ports, pins, pin order, outline, supplies and lanes are those of 1.0,
+and sign-off's ``frozen`` check holds the changed top to them. Take the
+1.1 views in place of 1.0's: the top's netlist, GDS, Liberty, SPEF and
+SDC change, since 589 cells (the change, its split and repair buffers) were
+added and 463 cells of 1.0 removed (record "QUERIES_DONE ECO"). The port timing of the 1.1 Liberty
+matches the changed top's own timing within 3 ps at every corner (record
+"Own checks of the changed top"). Flat timing across both levels is
++5.0 ps setup at SS and +7.3 ps hold at FF, against +12.5 and +7.3 ps for
+1.0, and the worst setup path is now the core reset's path to
+``res_valid``.
 
 Status
 ------

@@ -161,6 +161,23 @@ Run              Fault in the model                           Bit  ``BIST_FAIL1`
 The bridge keeps a 1 in bit 37 only where bit 36 is also 1, so solid data
 never shows it and only a checkerboard of the right phase does.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the 16 flops of ``QUERIES_DONE`` to the top, under the
+result pins. They are scan flops of ``clk`` and sit in top chain 7, ahead
+of ``u_cand_tree.shadow_mask[2][2]``, so chain 7 holds 694 flops and keeps
+its polarity (true). The top then holds 5,433 scan flops and the engine
+42,545. Chains 0 to 6 and every lane chain are unchanged. All 72 chains
+shift in the simulator on the changed netlists (record "Own checks of the
+changed top").
+
+The longest chain is now chain 7 with 694 flops, so loading one pattern
+takes 694 cycles of 10.0 ns, 6.94 us, and a pattern with its capture cycle
+6.95 us. The BIST, its registers and its cycle count (3,171) are those of
+1.0. ``QUERIES_DONE`` (0x07) is cleared by ``rst_n``, so it reads 0 after
+the reset that ends a BIST run.
+
 What the tests cover
 --------------------
 

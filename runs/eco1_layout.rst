@@ -165,13 +165,13 @@ Sign-off
 --------
 
 ``signoff run signoff/rila_pli_eco1.toml --record`` on this layout
-(SIGNOFF_RESULT). The ``frozen`` check compared the changed top with
+(development tree at commit c08eb3a) passed every check but ``levels``, which found no passing run of the lane on the lane GDS of that build folder; the clean-checkout run (record "Clean-checkout sign-off of release 1.1") runs the lane first. Setup slack +12.9 ps at SS and hold +8.5 ps at FF, with the lanes by their views; static drop 0.727%; power 12.6 mW for the top alone at TT. The ``frozen`` check compared the changed top with
 1.0's final DEF::
 
     PASS  frozen       7 of 7 items passed
             note: placement: frozen.except allows 463 changes
             note: clock_tree: frozen.except allows 16 changes
-    figures: FROZEN_FIGURES
+    figures: cells_added=589 cells_removed=463 cells_resized=0 cells_moved=0 nets_rerouted=1905
 
 The goals bound these figures from the synthesized change. The cones of
 the 61 changed registers grew 2.67 times from synthesis to 1.0's final
