@@ -48,7 +48,7 @@ rila_pli_eco1,exceptions,11
 rila_pli_eco1,hold_slack_ns,0.008487
 rila_pli_eco1,max_delays_ns,11.8888
 rila_pli_eco1,period_ns,0.8888
-rila_pli_eco1,power_mw,12.6492
+rila_pli_eco1,power_mw,294.941
 rila_pli_eco1,setup_slack_ns,0.012863
 rila_pli_eco1,synth_cells,27803
 rila_pli_eco1,timed_endpoints,55776

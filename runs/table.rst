@@ -331,6 +331,22 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,658
+   * - QUERIES_DONE ECO on the final top
+     - ECO routed, timing ECO, GDS
+     - +8.8
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - n/a
+   * - Changed top sign-off, whole run
+     - Routed, GDS and sign-off
+     - +12.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,668
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -366,3 +382,7 @@ abstract took its supply pins as pads (record "Top static drop at the
 landings"), with the flow's own slack. The two clean-checkout rows are the
 sign-off steps of one ``make signoff`` run on a fresh clone of commit
 74422aa (record "Clean-checkout sign-off"), both SIGNOFF PASS.
+The ECO row is the flow's own final report of the change of release 1.1,
+and the row after it the changed top's sign-off run in the development
+tree at commit c08eb3a, whose only failed check was ``levels`` (record
+"QUERIES_DONE ECO"), with the top's own cell area.
