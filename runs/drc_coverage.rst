@@ -116,3 +116,55 @@ in 15 stock rules: the lane's ten, and LIG.SDT.S.8, M5.S.5, V1.S.4,
 V5.M6.AUX.2 and V7.M8.AUX.2, the last two on the top's supply stacks. No
 seed found a violation. The lane's windows inside the top are the lane's
 own layout, which the lane's seeds cover.
+
+Changed top of release 1.1
+--------------------------
+
+The changed top (record "QUERIES_DONE ECO") was drawn in three seeds:
+seed 0 in its whole sign-off run, and seeds 1 and 2 as runs of their own
+(``signoff run signoff/rila_pli_eco1.toml --only drc --seed N -j 2 --out
+build/drc_eco1_sN``). Each seed peaked at 2.9 GB of resident memory, so
+several can run beside a whole sign-off run, and took 70 and 75 minutes
+at two cores on a shared machine.
+
+``scripts/drc_windows.py --marks`` takes boxes of what the ECO changed
+(``eco/queries_done/marks.tcl``): every cell that 1.0's final DEF lacks,
+fill aside (in 73 windows), and the pin span of each of the 808 nets that
+the ECO stage rerouted (in 350 windows). A net's span is larger than its
+wires, so the count of windows with rerouted nets is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows drawn
+     - New windows
+     - Windows with a new cell or rerouted net
+     - Markers (all in stock rules)
+     - Violations
+   * - 0 (whole run)
+     - 201
+     - 192
+     - 105
+     - 146,803 in 15 rules
+     - 0
+   * - 1
+     - 201
+     - 83
+     - 114
+     - 148,551 in 15 rules
+     - 0
+   * - 2
+     - 201
+     - 56
+     - 105
+     - 151,641 in 15 rules
+     - 0
+
+The three draws reached 331 of the 1,003 windows (33%): 60 of the 73
+windows that hold a new cell, and 180 of the 350 that a rerouted net spans.
+A seed draws the same windows on either layout. Seeds 0 to 2 on the
+changed top and seeds 0 to 3 on 1.0 placed one window apart (seed 1) and
+otherwise the same windows, so seed 3 would add nothing new on the changed
+top, and only seeds from 4 on add coverage at either level. No seed found a
+violation.
