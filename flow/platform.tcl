@@ -1,8 +1,17 @@
 # ASAP7 kit files
 
-set platform_dir /opt/orfs/flow/platforms/asap7
+# Find the kit in the flow scripts, or in a copy named by PLATFORM_DIR
 if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
   set platform_dir $::env(PLATFORM_DIR)
+  set platform_origin PLATFORM_DIR
+} elseif {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+  set platform_origin FLOW_HOME
+} else {
+  error "flow: FLOW_HOME is not set, so the ASAP7 kit in FLOW_HOME/platforms/asap7 cannot be found"
+}
+if {![file isdirectory $platform_dir]} {
+  error "flow: the ASAP7 kit folder $platform_dir (from $platform_origin) does not exist"
 }
 set lib_dir $platform_dir/lib/NLDM
 
