@@ -2,6 +2,7 @@
 # Top cell breakdown by origin
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -43,6 +44,27 @@ CLASSES = [
      r".+", r"DECAP.*"),
 ]
 PHYSICAL = {"endcap", "tap", "fill", "decap"}
+
+# Spare classes, by the leaf name pattern of --spares and the masters of the islands
+# They come ahead of every other class, so the split ties' pattern cannot take a spare tie.
+SPARE_MASTERS = r"(INVx1|INVx4|BUFx2|BUFx4|NAND2x1|NOR2x1|AND2x2|OR2x2|AOI21x1|OAI21x1|AO22x1|XOR2x2|SDFHx1)_ASAP7_75t_L"
+SPARE_CLASSES = [
+    ("spare", "Spare cells", "the spare islands (``{pattern}``)", SPARE_MASTERS),
+    ("spare_tie", "Spare tie cells", "the ties of the spare islands (``{pattern}``)", r"TIELOx1_ASAP7_75t_L"),
+]
+
+# Classes of the later releases' changes, shown only where they hold cells
+# They come ahead of the flow's classes, so that a tie or buffer of a change counts once.
+CHANGE_CLASSES = [
+    ("eco1_change", "QUERIES_DONE change", "release 1.1's functional ECO: its cones, split buffers and repair (``eco1_*``)",
+     r"eco1_.+", r".*"),
+    ("eco1_register", "QUERIES_DONE count registers", "release 1.1's new registers (``u_ring_regs.queries_done_q*``)",
+     r"u_ring_regs\.queries_done_q.*", r"SDFH.*"),
+    ("scan_en_port", "Scan enable port buffer", "release 1.2's buffer at the ``scan_en`` port",
+     r"scan_en_port_buffer", r"BUF.*"),
+    ("scan_en_repair", "Scan enable repair buffers", "release 1.2's repair of the ``scan_en`` tree (``scan_en_repair_*``)",
+     r"scan_en_repair_\d+", r"BUF.*"),
+]
 
 
 class Fault(Exception):
@@ -114,14 +136,29 @@ def read_def(path):
     return components
 
 
-def classify(components, synth, lane_master):
+def leaf(name):
+    return name.rsplit("/", 1)[-1]
+
+
+def classify(components, synth, lane_master, spares):
     patterns = [(key, re.compile(name + r"\Z"), re.compile(master + r"\Z")) for key, _, _, name, master in CLASSES]
-    counts = {key: 0 for key, *_ in CLASSES}
+    change_patterns = [(key, re.compile(name + r"\Z"), re.compile(master + r"\Z")) for key, _, _, name, master in CHANGE_CLASSES]
+    spare_patterns = [(key, re.compile(master + r"\Z")) for key, _, _, master in SPARE_CLASSES]
+    counts = {key: 0 for key, *_ in CLASSES + CHANGE_CLASSES + (SPARE_CLASSES if spares else [])}
     counts.update({"synth": 0, "lane": 0})
     swapped = 0
     unknown = []
+    spare_kinds = {"flops": 0, "ties": 0, "logic": 0}
     for name, master in components:
-        hits = [key for key, name_rule, master_rule in patterns if name_rule.match(name) and master_rule.match(master)]
+        named_spare = spares and fnmatch.fnmatchcase(leaf(name), spares)
+        if named_spare:
+            hits = [key for key, master_rule in spare_patterns if master_rule.match(master)]
+            if hits:
+                spare_kinds["ties" if master.startswith("TIE") else "flops" if master.startswith("SDF") else "logic"] += 1
+        else:
+            hits = [key for key, name_rule, master_rule in change_patterns if name_rule.match(plain(name)) and master_rule.match(master)]
+            if not hits:
+                hits = [key for key, name_rule, master_rule in patterns if name_rule.match(name) and master_rule.match(master)]
         if master == lane_master:
             hits.append("lane")
         elif name in synth:
@@ -134,6 +171,11 @@ def classify(components, synth, lane_master):
             unknown.append((name, master))
         else:
             raise Fault(f"cell {name} ({master}) falls into {len(hits)} classes: {', '.join(hits)}")
+    if spares:
+        say(f"spares: {sum(spare_kinds.values()):,} cells match {spares} and are classed as spares: "
+            f"{spare_kinds['flops']:,} flops, {spare_kinds['ties']:,} ties, {spare_kinds['logic']:,} logic")
+    else:
+        say("spares: 0 cells classed as spares, as no spare pattern is given")
     if unknown:
         for name, master in unknown[:20]:
             print(f"cell_breakdown: FAIL unclassified cell {name} ({master})", flush=True)
@@ -145,6 +187,9 @@ def write(args, counts, swapped, synth, components):
     removed = sum(1 for name in synth if synth[name] != args.lane_master) - counts["synth"]
     logic = [("synth", "Synthesized logic", "synthesized cells still present by name, resized and scan-swapped ones included")]
     logic += [(key, label, origin) for key, label, origin, *_ in CLASSES if key not in PHYSICAL]
+    logic += [(key, label, origin) for key, label, origin, *_ in CHANGE_CLASSES if counts[key]]
+    if args.spares:
+        logic += [(key, label, origin.format(pattern=args.spares)) for key, label, origin, _ in SPARE_CLASSES]
     physical = [(key, label, origin) for key, label, origin, *_ in CLASSES if key in PHYSICAL]
     standard = sum(counts[key] for key, *_ in logic)
     every = standard + sum(counts[key] for key, *_ in physical) + counts["lane"]
@@ -189,11 +234,12 @@ def main():
     parser.add_argument("--synth", default="build/rila_pli/rila_pli.synth.v")
     parser.add_argument("--lane-master", default="pli_lane")
     parser.add_argument("--out", default="doc/cells_table.rst")
+    parser.add_argument("--spares", metavar="GLOB", help="leaf instance names of spare cells, which get classes of their own")
     args = parser.parse_args()
     try:
         synth = read_synth(args.synth)
         components = read_def(args.def_file)
-        counts, swapped = classify(components, synth, args.lane_master)
+        counts, swapped = classify(components, synth, args.lane_master, args.spares)
         for key, count in counts.items():
             say(f"class {key}: {count:,} cells")
         write(args, counts, swapped, synth, components)

@@ -49,16 +49,24 @@ def kit_lefs(root):
 
 
 def read_lefs(paths):
-    """Size and class of every cell."""
+    """Size, class and signal inputs of every cell."""
     cells = {}
     for path in paths:
         name = None
+        pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
-                cells[name] = {"class": "", "width": 0.0, "height": 0.0}
-            elif name and words[:1] == ["CLASS"]:
+                cells[name] = {"class": "", "width": 0.0, "height": 0.0, "inputs": []}
+                pin = None
+            elif name and words[:1] == ["PIN"] and len(words) >= 2:
+                pin = words[1]
+            elif name and pin and words[:2] == ["END", pin]:
+                pin = None
+            elif name and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                cells[name]["inputs"].append(pin)
+            elif name and not pin and words[:1] == ["CLASS"]:
                 cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[:1] == ["SIZE"] and len(words) >= 4:
                 cells[name]["width"] = float(words[1])
@@ -122,7 +130,9 @@ def read_def(path):
         match = re.match(r"- (\S+)(.*)", entry, re.S)
         if not match:
             fail_to_run(f"unparsed net: {entry[:80]}")
-        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        # read the connections alone, ahead of any routing points
+        connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
     design["nets"] = nets
 
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+) ", "\n".join(sections(text, "SPECIALNETS"))))
@@ -261,10 +271,72 @@ def check_layers(report, design, settings):
                 f"allowed M1 to M{TOP_METAL}")
 
 
-def check_chains(report, design, settings):
+def leaf(name):
+    return name.replace("\\", "").rsplit("/", 1)[-1]
+
+
+def sort_spares(design, cells, pattern):
+    """Components named as spares, split into those wired as spares (exempt, by kind) and those that are not.
+
+    A component is exempt only when its name matches, every signal input is connected, and each of
+    its nets joins spares alone with a spare tie cell among them. A pattern that also matches a
+    working flop therefore cannot hide it.
+    """
+    if not pattern:
+        return {}, []
     components = design["components"]
-    flops = {name for name, (master, *_rest) in components.items() if master.startswith("SDFH")}
-    plain = [name for name, (master, *_rest) in components.items() if re.match(r"DFF[HL]Q", master)]
+    named = {name for name in components if fnmatch.fnmatchcase(leaf(name), pattern)}
+    nets_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in named:
+                nets_of.setdefault(inst, []).append((pin, net))
+    exempt = {}
+    wired = []
+    for name in sorted(named):
+        master = components[name][0]
+        if master not in cells:
+            fail_to_run(f"no LEF for {master}")
+        reason = None
+        pins = {pin for pin, _ in nets_of.get(name, [])}
+        open_inputs = [pin for pin in cells[master]["inputs"] if pin not in pins]
+        if open_inputs:
+            reason = f"input {open_inputs[0]} is open"
+        for pin, net in nets_of.get(name, []):
+            if reason:
+                break
+            others = [(inst, other) for inst, other in design["nets"][net] if inst != "*"]
+            strangers = [f"{inst} {other}" for inst, other in others if inst not in named]
+            if strangers:
+                reason = f"pin {pin} is on net {net} with {', '.join(strangers[:3])}"
+            elif len(others) > 1 and not any(components[inst][0].startswith("TIE") for inst, _ in others):
+                reason = f"pin {pin} is on net {net}, which no spare tie cell drives"
+        if reason:
+            wired.append((name, reason))
+        elif master.startswith("TIE"):
+            exempt[name] = "ties"
+        elif master.startswith(("SDF", "DFF")):
+            exempt[name] = "flops"
+        else:
+            exempt[name] = "logic"
+    return exempt, wired
+
+
+def check_chains(report, design, settings, cells, pattern):
+    components = design["components"]
+
+    # Set the spares apart
+    exempt, wired = sort_spares(design, cells, pattern)
+    kinds = {kind: sum(1 for found in exempt.values() if found == kind) for kind in ("flops", "ties", "logic")}
+    if pattern:
+        print(f"check_floorplan: spares: {len(exempt)} cells match {pattern} and are exempt: "
+              f"{kinds['flops']} flops, {kinds['ties']} ties, {kinds['logic']} logic"
+              f"{f'; {len(wired)} more match but are not wired as spares' if wired else ''}")
+    else:
+        print("check_floorplan: spares: 0 cells exempt, as no spare pattern is given")
+
+    flops = {name for name, (master, *_rest) in components.items() if master.startswith("SDFH") and name not in exempt}
+    plain = [name for name, (master, *_rest) in components.items() if re.match(r"DFF[HL]Q", master) and name not in exempt]
     loads = {}
     driver_net = {}
     for net, connections in design["nets"].items():
@@ -313,14 +385,18 @@ def check_chains(report, design, settings):
         lengths.append(length)
         if not ended:
             problems.append(f"chain {chain} does not reach scan_out[{chain}] after {length} flops")
+    problems += [f"{leaf(name)} matches {pattern} but is not a spare: {reason}" for name, reason in wired]
     if not chained:
-        report.item("scan chains", False, f"not stitched: {len(flops)} scan flops, {len(plain)} plain flops, no chain")
+        report.item("scan chains", False, f"not stitched: {len(flops)} scan flops, {len(plain)} plain flops, no chain"
+                    f"{'; ' + '; '.join(problems[:4]) if problems else ''}")
         return
+    left_out = sorted(leaf(name) for name in flops - chained) + sorted(leaf(name) for name in plain)
+    listed = f" ({', '.join(left_out[:5])}{', ...' if len(left_out) > 5 else ''})" if left_out else ""
     outside = len(flops) - len(chained)
     longest_found = max(lengths)
     report.item("scan chains", not problems and not outside and not plain and longest_found <= longest,
                 f"{count} chains of {min(lengths)} to {longest_found} flops (at most {longest}), "
-                f"{outside} scan flops and {len(plain)} plain flops outside them"
+                f"{outside} scan flops and {len(plain)} plain flops outside them{listed}"
                 f"{'; ' + '; '.join(problems[:4]) if problems else ''}")
 
 
@@ -328,6 +404,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the lane")
     parser.add_argument("--setup", required=True, help="the block's setup.tcl")
+    parser.add_argument("--spares", metavar="GLOB", help="leaf instance names of spare cells, which need no chain")
     arguments = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     for path in (arguments.def_file, arguments.setup):
@@ -343,7 +420,7 @@ def main():
     check_macros(report, design, cells, settings, core)
     check_pins(report, design, settings)
     check_layers(report, design, settings)
-    check_chains(report, design, settings)
+    check_chains(report, design, settings, cells, arguments.spares)
     if report.failed:
         print(f"check_floorplan: FAIL ({', '.join(report.failed)})")
         sys.exit(1)

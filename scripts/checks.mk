@@ -30,7 +30,7 @@ expect_failure = mkdir -p $(CHECKS_DIR); $(2) > $(CHECKS_DIR)/$(1).log 2>&1; sta
 
 # $(call scan_shift,NAME,NETLIST,OPTIONS,BLOCK NETLISTS)
 define scan_shift
-	$(PYTHON) scripts/scan_shift.py prepare --netlist $(2) --models $(CHECKS_DIR)/kit_models --out $(CHECKS_DIR)/$(1) $(3)
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(2) --models $(CHECKS_DIR)/kit_models --out $(CHECKS_DIR)/$(1) --spares '$(SPARE_CELLS)' $(3)
 	rm -f $(CHECKS_DIR)/$(1)/sim.log
 	$(call sim_run,scan_shift_tb,$(CHECKS_DIR)/$(1)/scan_shift_tb.sv $(2) $(4) $(MACRO_MODELS),$(KIT_CELL_MODELS),,$(CHECKS_DIR)/$(1)/sim.log) || true
 	$(PYTHON) scripts/scan_shift.py verdict --out $(CHECKS_DIR)/$(1) --log $(CHECKS_DIR)/$(1)/sim.log
@@ -81,7 +81,7 @@ scan-shift-bad-held: REASONS = 'scan_out\[1\] repeats no scan input'
 
 $(addprefix scan-shift-bad-,$(SCAN_CASES)): scan-shift-bad-%:
 	$(PYTHON) scripts/scan_shift.py prepare --netlist $(CHECK_CASES)/scan_shift/$*.v \
-	  --models $(CHECKS_DIR)/kit_models --out $(CHECKS_DIR)/scan_bad_$*
+	  --models $(CHECKS_DIR)/kit_models --out $(CHECKS_DIR)/scan_bad_$* --spares '$(SPARE_CELLS)'
 	rm -f $(CHECKS_DIR)/scan_bad_$*/sim.log
 	$(call sim_run,scan_shift_tb,$(CHECKS_DIR)/scan_bad_$*/scan_shift_tb.sv $(CHECK_CASES)/scan_shift/$*.v,$(KIT_CELL_MODELS),,$(CHECKS_DIR)/scan_bad_$*/sim.log) || true
 	$(call expect_failure,$@,$(PYTHON) scripts/scan_shift.py verdict --out $(CHECKS_DIR)/scan_bad_$* \

@@ -2,6 +2,7 @@
 """Scan shift simulation through every chain of a netlist."""
 
 import argparse
+import fnmatch
 import json
 import os
 import random
@@ -41,6 +42,75 @@ def is_scan_flop(master):
 
 def is_lockup_latch(master):
     return master.startswith(("DLL", "DHL"))
+
+
+def is_tie(master):
+    return master.startswith("TIE")
+
+
+def leaf(name):
+    return name.rsplit("/", 1)[-1]
+
+
+def describe(ends):
+    names = [f"port {pin}" if cell is None else f"{cell.name} {pin}" for cell, pin in ends[:3]]
+    return ", ".join(names) + (f" and {len(ends) - 3} more" if len(ends) > 3 else "")
+
+
+def sort_spares(design, masters, drivers, loads, pattern):
+    """Cells named as spares, split into those wired as spares (exempt, by kind) and those that are not.
+
+    A cell is exempt only when its name matches and it stands apart from the design: every input
+    comes from a tie cell that is itself named as a spare, or from a constant, and its outputs drive
+    nothing but spare inputs. A pattern that also matches a working flop therefore cannot hide it.
+    """
+    if not pattern:
+        return {}, []
+    named = {cell.name: cell for cell in design.cells.values() if fnmatch.fnmatchcase(leaf(cell.name), pattern)}
+    exempt = {}
+    wired = []
+    for name in sorted(named):
+        cell = named[name]
+        connected = dict(gates.pin_bits(cell))
+        reason = None
+        for pin, view in masters[cell.master]["pins"].items():
+            if view["use"] in ("POWER", "GROUND") or reason:
+                continue
+            net = connected.get(pin)
+            if view["direction"] == "INPUT":
+                if not net:
+                    reason = f"input {pin} is open"
+                elif not net.startswith("1'b"):
+                    sources = drivers.get(net, [])
+                    if not sources or any(source is None or source.name not in named or not is_tie(source.master)
+                                          for source, _ in sources):
+                        reason = f"input {pin} is on net {net}, driven by {describe(sources) or 'nothing'}"
+            elif view["direction"] == "OUTPUT" and net:
+                sinks = loads.get(net, [])
+                outside = [(sink, sink_pin) for sink, sink_pin in sinks
+                           if sink is None or sink.name not in named or not is_tie(cell.master)]
+                if outside:
+                    reason = f"output {pin} drives {describe(outside)}"
+        if reason:
+            wired.append((name, reason))
+        elif is_tie(cell.master):
+            exempt[name] = "ties"
+        elif is_scan_flop(cell.master) or cell.master.startswith("DFF"):
+            exempt[name] = "flops"
+        else:
+            exempt[name] = "logic"
+    return exempt, wired
+
+
+def spare_summary(exempt, wired, pattern):
+    if not pattern:
+        return "spares: 0 cells exempt, as no spare pattern is given"
+    kinds = {kind: sum(1 for found in exempt.values() if found == kind) for kind in ("flops", "ties", "logic")}
+    summary = (f"spares: {len(exempt)} cells match {pattern} and are exempt: "
+               f"{kinds['flops']} flops, {kinds['ties']} ties, {kinds['logic']} logic")
+    if wired:
+        summary += f"; {len(wired)} more match but are not wired as spares"
+    return summary
 
 
 def source_of(net, drivers):
@@ -254,11 +324,17 @@ def prepare(options):
     for start, chain in sorted(chains.items(), key=lambda item: int(re.search(r"\d+", item[0]).group())):
         say(f"{start} to {chain['output']}: {chain['length']} flops, {chain['inversions']} inversions")
 
-    # Every scan flop of this level must sit on a chain
+    # Set the spares apart
+    exempt, wired = sort_spares(design, masters, drivers, loads, options.spares)
+    spares = spare_summary(exempt, wired, options.spares)
+    say(spares)
+
+    # Every scan flop of this level but the spares must sit on a chain
     on_chains = {flop for chain in chains.values() for flop in chain["flops"]}
-    scan_flops = [cell.name for cell in design.cells.values() if is_scan_flop(cell.master)]
+    working = [cell for cell in design.cells.values() if cell.name not in exempt]
+    scan_flops = [cell.name for cell in working if is_scan_flop(cell.master)]
     outside = [name for name in scan_flops if name not in on_chains]
-    plain = [cell.name for cell in design.cells.values() if cell.master.startswith("DFF")]
+    plain = [cell.name for cell in working if cell.master.startswith("DFF")]
     say(f"{len(scan_flops) - len(outside)} of {len(scan_flops)} scan flops of {design.module} lie on traced chains, "
         f"beside {len(plain)} flops without scan")
 
@@ -267,8 +343,10 @@ def prepare(options):
     if record.exists():
         record.unlink()
     misses = [f"chain not stitched or broken: {reason}" for reason in broken]
+    misses += [f"{name} matches {options.spares} but is not a spare: {reason}" for name, reason in wired]
     if outside:
-        misses.append(f"{len(outside)} scan flops lie on no chain, for example {outside[0]}")
+        listed = ", ".join(sorted(outside)[:5]) + (", ..." if len(outside) > 5 else "")
+        misses.append(f"{len(outside)} scan flops lie on no chain: {listed}")
     misses += [f"{chain['output']} is fed from {start}: the chains are crossed"
                for start, chain in chains.items() if start.replace("in", "out") != chain["output"]]
     for miss in misses:
@@ -285,7 +363,7 @@ def prepare(options):
     write_testbench(design, cycles, options.out / "scan_shift_tb.sv")
     summary = {start: {key: chain[key] for key in ("output", "length", "inversions")} for start, chain in chains.items()}
     record.write_text(json.dumps({"module": design.module, "cycles": cycles, "width": len(design.bits("scan_in")),
-                                  "chains": summary, "netlist_misses": misses}, indent=1))
+                                  "chains": summary, "spares": spares, "netlist_misses": misses}, indent=1))
     say(f"wrote {options.out / 'scan_shift_tb.sv'} for {cycles} cycles and {len(models)} model files")
     return 0
 
@@ -348,6 +426,9 @@ def verdict(options):
     if cycles != expected["cycles"]:
         raise gates.CannotRun(f"{options.log} holds {cycles} cycles, {expected['cycles']} expected")
     say(f"{expected['module']}: {cycles} shift cycles read from {options.log}")
+    if "spares" not in expected:
+        raise gates.CannotRun(f"{record} holds no count of spares: run the preparation again")
+    say(expected["spares"])
 
     misses = list(expected["netlist_misses"])
     for start, chain in sorted(expected["chains"].items(), key=lambda item: int(re.search(r"\d+", item[0]).group())):
@@ -393,6 +474,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST")
     parser.add_argument("--log", type=Path)
+    parser.add_argument("--spares", metavar="GLOB", help="leaf instance names of spare cells, which need no chain")
     options = parser.parse_args()
     try:
         if options.step == "prepare":
