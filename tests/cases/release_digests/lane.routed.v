@@ -1,0 +1,3 @@
+module release_case (input a, output y);
+  assign y = a;
+endmodule
