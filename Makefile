@@ -36,6 +36,8 @@ include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/docs.mk
 include eco/queries_done/eco.mk
+include eco/spares/spares.mk
+include scripts/release.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
         check-floorplan-lane check-floorplan-bad check-place-bad clean
@@ -154,6 +156,16 @@ early-lane: $(LANE_PLACED)
 early-top: $(TOP_SYNTH) $(LANE_VIEWS)
 	$(SIGNOFF) run signoff/rila_pli.toml --early $(TOP_SYNTH) --out $(SIGNOFF_CI_DIR)/rila_pli_early
 
+# Release 1.2's constraints, early: the lane on the placed lane, the top on 1.1's synthesis with
+# the lane views that the test command builds, since 1.2's own need the whole layout
+.PHONY: early-lane-r12 early-top-r12
+
+early-lane-r12: $(LANE_PLACED)
+	$(SIGNOFF) run signoff/pli_lane_r12.toml --early $(LANE_PLACED_DEF) --out $(SIGNOFF_CI_DIR)/pli_lane_r12_early
+
+early-top-r12: $(ECO_SYNTH) $(LANE_VIEWS)
+	$(SIGNOFF) run signoff/rila_pli_r12.toml --early $(ECO_SYNTH) -D lane=$(LANE_DIR) --out $(SIGNOFF_CI_DIR)/rila_pli_r12_early
+
 # The test command: every step runs, and the last line counts them
 ci:
 	scripts/ci_steps.sh \
@@ -184,7 +196,11 @@ ci:
 	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
 	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad" \
 	  "eco-frozen-list-bad=$(MAKE) --no-print-directory eco-frozen-list-bad" \
-	  $(ECO_CI_STEPS)
+	  $(ECO_CI_STEPS) \
+	  "early-lane-r12=$(MAKE) --no-print-directory early-lane-r12" \
+	  "early-top-r12=$(MAKE) --no-print-directory early-top-r12" \
+	  "spares-checks-bad=$(MAKE) --no-print-directory spares-checks-bad" \
+	  "release-digests-bad=$(MAKE) --no-print-directory release-digests-bad"
 
 # Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
 # A sign-off step passes only on SIGNOFF PASS. Every step runs, and the last line counts them.
@@ -195,7 +211,8 @@ TOP_FINAL_NETLIST := $(TOP_DIR)/rila_pli.final.v
 TOP_FINAL_DEF := $(TOP_DIR)/rila_pli.final.def
 FINAL_CHECK_VARIABLES := LANE_PLACED_NETLIST=$(LANE_FINAL_NETLIST) LANE_PLACED_DEF=$(LANE_FINAL_DEF) \
   TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) TOP_PLACED_DEF=$(TOP_FINAL_DEF)
-signoff_step = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+SIGNOFF_JOBS ?= 8
+signoff_step = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
   tail -n 30 $(SIGNOFF_DIR)/$(1).log; tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
 # The abstract with whole straps must fail the check of the lane's feeds
@@ -209,37 +226,20 @@ lane-sources-bad:
 # The layout repeats exactly only at a fixed thread count, so the rebuild pins it.
 SIGNOFF_THREADS ?= 8
 
+# Release 1.2 from a clean checkout: 1.0 and 1.1 rebuilt and held to their releases' digests, then
+# 1.2's layouts, both sign-off runs and every own check of 1.2. Each step runs, and the last line
+# counts them. signoff-1.0 and signoff-1.1 sign off the earlier releases again.
 .PHONY: signoff
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	scripts/ci_steps.sh \
-	  "lane-layout=$(MAKE) --no-print-directory gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "top-layout=$(MAKE) --no-print-directory gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "lane-sources=$(PYTHON) scripts/lane_sources.py check --top-def $(TOP_FINAL_DEF) --lane-lef $(LANE_VIEWS_DIR)/pli_lane.lef --toml signoff/pli_lane.toml" \
-	  "lane-sources-bad=$(MAKE) --no-print-directory lane-sources-bad" \
-	  "signoff-lane=$(call signoff_step,pli_lane)" \
-	  "signoff-top=$(call signoff_step,rila_pli)" \
-	  "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_DIR)/rila_pli FLAT_LANE_OUT=$(SIGNOFF_DIR)/pli_lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "check-ir-sum=$(MAKE) --no-print-directory check-ir-sum" \
-	  "check-top-drop=$(MAKE) --no-print-directory check-top-drop" \
-	  "check-top-drop-bad=$(MAKE) --no-print-directory check-top-drop-bad" \
-	  "four-state=$(MAKE) --no-print-directory four-state FOUR_STATE_LANE_NETLIST=$(LANE_FINAL_NETLIST)" \
-	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
-	  "check-floorplan-top=$(MAKE) --no-print-directory check-floorplan-top $(FINAL_CHECK_VARIABLES)" \
-	  "check-memory-paths=$(MAKE) --no-print-directory check-memory-paths $(FINAL_CHECK_VARIABLES)" \
-	  "check-vt-lane=$(MAKE) --no-print-directory check-vt-lane $(FINAL_CHECK_VARIABLES)" \
-	  "check-vt-top=$(MAKE) --no-print-directory check-vt-top $(FINAL_CHECK_VARIABLES)" \
-	  "scan-shift-lane=$(MAKE) --no-print-directory scan-shift-lane $(FINAL_CHECK_VARIABLES)" \
-	  "scan-shift-top=$(MAKE) --no-print-directory scan-shift-top $(FINAL_CHECK_VARIABLES)" \
-	  "budget-table=$(MAKE) --no-print-directory budget-table" \
-	  "budget-table-bad=$(MAKE) --no-print-directory budget-table-bad" \
-	  "cell-breakdown=$(MAKE) --no-print-directory cell-breakdown" \
-	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
-	  "handoff=$(MAKE) --no-print-directory handoff LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad" \
-	  "handoff-ports-bad=$(MAKE) --no-print-directory handoff-ports-bad" \
-	  "eco-layout=$(MAKE) --no-print-directory eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "eco-frozen-list=$(MAKE) --no-print-directory eco-frozen-list" \
-	  "eco-frozen-list-bad=$(MAKE) --no-print-directory eco-frozen-list-bad" \
-	  "signoff-eco1=$(call signoff_step,$(ECO_NAME))" \
-	  $(ECO_SIGNOFF_STEPS)
+	  "lane-layout=$(R12_SUBMAKE) gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "top-layout=$(R12_SUBMAKE) gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "eco-layout=$(R12_SUBMAKE) eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "release-digests=$(R12_SUBMAKE) release-digests" \
+	  "release-digests-bad=$(R12_SUBMAKE) release-digests-bad" \
+	  "r12-lane-layout=$(R12_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "r12-top-layout=$(R12_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "signoff-lane-r12=$(call signoff_step,pli_lane_r12)" \
+	  "signoff-top-r12=$(call signoff_step,rila_pli_r12)" \
+	  $(R12_SIGNOFF_STEPS)
