@@ -178,6 +178,46 @@ takes 694 cycles of 10.0 ns, 6.94 us, and a pattern with its capture cycle
 1.0. ``QUERIES_DONE`` (0x07) is cleared by ``rst_n``, so it reads 0 after
 the reset that ends a BIST run.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the top and the lanes and a port buffer
+(``scan_en_port_buffer``) on ``scan_en`` at each level. Spare flops stand
+on no chain and no clock net, so the chains and the BIST are those of 1.1.
+
+In 1.0 and 1.1 the timing holds ``scan_en`` at 0 in ``capture``. In 1.2
+``scan_en`` is an input under the scan modes' port budget there, and its
+path from the pin to every SE pin of the top and the lanes is timed at SS
+and FF in the 10.0 ns test cycle. Each change of ``scan_en``, from shift to
+capture and back, must fall within this window:
+
+=============== ===========================================
+Limit           Time after the rising edge of ``clk``
+=============== ===========================================
+Earliest change 0 ns
+Latest change   3.0 ns
+=============== ===========================================
+
+As with every port budget, the times count from the edge as it reaches the
+engine's registers, the mean clock arrival (the interface page, section
+"Port budgets"), and not from the edge at the pin. At the pin you add the
+engine's clock insertion, 365.9 ps at SS (the integration page, section
+"Clocks") and less at FF. A change from 1.0 to 3.0 ns after the rising edge
+at the pin therefore falls within the window at every corner. For 1.2 this
+window replaces the rule of section "Test pins and modes" that
+``scan_en`` settles for one period.
+
+The engine needs the rest of the cycle, 7.0 ns less 27 ps of setup
+uncertainty, to carry ``scan_en`` through the port buffers and the tree to
+every SE pin before the next edge. A change before the window can reach the
+nearest SE pins before their flops have taken the edge that the change
+follows, so that the last shift or the capture takes the wrong input.
+``make r12-flat-timing`` times both levels flat from their sign-off runs and
+writes the margins to ``build/r12_checks/flat/scan_en.txt``: the worst
+setup slack at SS and hold slack at FF, for the top's and the lanes' SE pins
+apart. The hand-off Liberty views of 1.2, the engine's and the lane's, carry
+setup and hold arcs on ``scan_en``, so your own timer can check the window.
+
 What the tests cover
 --------------------
 

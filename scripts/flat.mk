@@ -20,7 +20,13 @@ FLAT_CASE_DIR := $(FLAT_DIR)/cases
 
 # Development switches of the script, such as FLAT_TOP=pli_lane FLAT_LANES=0 for the lane alone
 FLAT_SESSION_VARS ?=
-unexport FLAT_TOP FLAT_SDC FLAT_LANES FLAT_SKIP_SPEF
+unexport FLAT_TOP FLAT_SDC FLAT_LANES FLAT_SKIP_SPEF FLAT_REPORT_SCRIPT
+
+# Constraints of the sessions, and a script that each session sources for reports of its own
+# Left empty, the session reads constraints/rila_pli.sdc and writes its usual reports alone.
+FLAT_TOP_SDC ?=
+FLAT_REPORT ?=
+FLAT_SETTINGS = $(if $(FLAT_TOP_SDC),FLAT_SDC=$(FLAT_TOP_SDC)) $(if $(FLAT_REPORT),FLAT_REPORT_SCRIPT=$(FLAT_REPORT))
 
 .PHONY: flat-timing flat-timing-bad
 
@@ -31,14 +37,15 @@ flat-timing:
 	rm -f $(FLAT_SESSIONS:%=$(FLAT_DIR)/%/figures.txt)
 	-$(MAKE) --no-print-directory -k -f scripts/flat.mk $(FLAT_SESSIONS:%=$(FLAT_DIR)/%/figures.txt) \
 	  FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_LANE_OUT=$(FLAT_LANE_OUT) FLAT_DIR=$(FLAT_DIR) \
-	  LAYOUT_THREADS=$(LAYOUT_THREADS) FLAT_SESSION_VARS="$(FLAT_SESSION_VARS)"
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) FLAT_SESSION_VARS="$(FLAT_SESSION_VARS)" \
+	  FLAT_TOP_SDC=$(FLAT_TOP_SDC) FLAT_REPORT=$(FLAT_REPORT)
 	$(PYTHON) scripts/flat_summary.py --dir $(FLAT_DIR) --sessions "$(FLAT_SESSIONS)"
 
 # One mode at one corner
-$(FLAT_DIR)/%/figures.txt: scripts/flat_timing.tcl
+$(FLAT_DIR)/%/figures.txt: scripts/flat_timing.tcl $(FLAT_TOP_SDC) $(FLAT_REPORT)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call layout,scripts/flat_timing.tcl,$(@D)/flat_timing.log,$(FLAT_SESSION_VARS) FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_LANE_OUT=$(FLAT_LANE_OUT) \
+	$(call layout,scripts/flat_timing.tcl,$(@D)/flat_timing.log,$(FLAT_SETTINGS) $(FLAT_SESSION_VARS) FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_LANE_OUT=$(FLAT_LANE_OUT) \
 	  FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_RESULTS=$(@D))
 	grep '^flat_timing: ' $(@D)/flat_timing.log
 	test -s $@

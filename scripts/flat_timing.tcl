@@ -414,6 +414,13 @@ if {[catch {
     puts "flat_timing: worst slack through $written lane pins in $results/lane_ports.tsv"
   }
 
+  # Run the caller's own reports
+  set report_script [setting FLAT_REPORT_SCRIPT none]
+  if {$report_script ne "none"} {
+    source [need_file $report_script]
+    puts "flat_timing: ran $report_script"
+  }
+
   # Write the figures
   # The file is renamed into place last, so it exists only after a whole session.
   set channel [open $results/figures.txt.partial w]

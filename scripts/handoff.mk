@@ -11,7 +11,18 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func mbist shift capture
 HANDOFF_TOP := $(TOP_DIR)/rila_pli.final
 HANDOFF_LANE := $(LANE_DIR)/pli_lane.routed
-HANDOFF_VARIABLES := RESULTS=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_LOGS)
+HANDOFF_TOP_GDS ?= $(TOP_GDS)
+HANDOFF_LANE_GDS ?= $(LANE_GDS)
+HANDOFF_LANE_VIEWS ?= $(LANE_VIEWS_DIR)
+HANDOFF_VARIABLES := RESULTS=$(TOP_DIR) LANE_VIEWS=$(HANDOFF_LANE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_LOGS)
+
+# Constraints of the mode files and of the timing models
+HANDOFF_SDC ?= $(TOP_SDC)
+HANDOFF_MODEL_SDC ?= $(HANDOFF_LOGS)/rila_pli.views.sdc
+
+# Inputs whose setup and hold arcs the comparison must find, and the arcs that the bad case compares
+HANDOFF_REQUIRED ?=
+HANDOFF_PORT_ARCS ?= 40
 
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rila_pli.$(mode).sdc)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rila_pli.gds rila_pli.lef rila_pli.v pli_lane.v pli_lane.lef pli_lane.gds) \
@@ -30,10 +41,10 @@ HANDOFF_PORT_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\].*/\
 HANDOFF_DERATES := $(foreach side,early late,\
   --$(side)-derate '$(shell sed -n 's/^set_timing_derate -$(side) \([0-9.]*\) -cell_delay$$/\1/p' $(TOP_SDC))')
 
-.PHONY: handoff handoff-lef-bad handoff-ports-bad
+.PHONY: handoff-1.0 handoff-lef-bad handoff-ports-bad
 
 # Every view, then the files and whether the corners' parasitics differ
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS)
+handoff-1.0: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS)
 	for file in $(HANDOFF_VIEWS); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
 	for level in rila_pli pli_lane; do \
@@ -50,7 +61,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS)
 $(HANDOFF_TOP).spef $(HANDOFF_TOP).v: $(HANDOFF_TOP).odb
 	test -s $@
 
-$(HANDOFF_LANE).spef $(HANDOFF_LANE).v: $(LANE_ROUTED)
+$(HANDOFF_LANE).spef $(HANDOFF_LANE).v: $(HANDOFF_LANE).odb
 	test -s $@
 
 # Constraints of the timing models, without the driving cells
@@ -61,11 +72,11 @@ $(HANDOFF_LOGS)/rila_pli.views.sdc: $(TOP_SDC)
 	test -s $@
 
 # Timing model of the top at one corner, and its own timing of a few ports
-$(HANDOFF_DIR)/rila_pli_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOFF_LOGS)/rila_pli.views.sdc \
-    $(LANE_VIEWS_DIR)/pli_lane_%.lib $(TOP_FLOW) flow/rila_pli/handoff.tcl
+$(HANDOFF_DIR)/rila_pli_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOFF_MODEL_SDC) \
+    $(HANDOFF_LANE_VIEWS)/pli_lane_%.lib $(TOP_FLOW) flow/rila_pli/handoff.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(call layout,flow/rila_pli/handoff.tcl,$(HANDOFF_LOGS)/handoff_$*.log,$(HANDOFF_VARIABLES) \
-	  SDC_FILE=$(HANDOFF_LOGS)/rila_pli.views.sdc HANDOFF_VIEW=$*)
+	  SDC_FILE=$(HANDOFF_MODEL_SDC) HANDOFF_VIEW=$*)
 	test -s $@
 
 $(HANDOFF_LOGS)/ports_%.rpt: $(HANDOFF_DIR)/rila_pli_%.lib
@@ -74,18 +85,19 @@ $(HANDOFF_LOGS)/ports_%.rpt: $(HANDOFF_DIR)/rila_pli_%.lib
 # Model arcs against the top's own paths
 $(HANDOFF_LOGS)/ports_%.txt: $(HANDOFF_LOGS)/ports_%.rpt $(HANDOFF_DIR)/rila_pli_%.lib scripts/handoff_ports.py
 	$(PYTHON) scripts/handoff_ports.py --lib $(HANDOFF_DIR)/rila_pli_$*.lib --report $< \
-	  --load '$(HANDOFF_PORT_LOAD)' $(HANDOFF_DERATES) --out $@.partial > $(HANDOFF_LOGS)/ports_$*.log 2>&1 \
+	  --load '$(HANDOFF_PORT_LOAD)' $(HANDOFF_DERATES) $(HANDOFF_REQUIRED:%=--require %) --out $@.partial \
+	  > $(HANDOFF_LOGS)/ports_$*.log 2>&1 \
 	  || { cat $(HANDOFF_LOGS)/ports_$*.log; exit 1; }
 	grep '^handoff_ports: ' $(HANDOFF_LOGS)/ports_$*.log
 	mv $@.partial $@
 	test -s $@
 
 # Raw abstract and every mode's constraints, from one session
-$(HANDOFF_LOGS)/rila_pli.abstract.lef $(HANDOFF_SDCS) &: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(TOP_SDC) \
-    $(LANE_VIEWS_DIR)/pli_lane_slow.lib $(TOP_FLOW) flow/rila_pli/handoff.tcl
+$(HANDOFF_LOGS)/rila_pli.abstract.lef $(HANDOFF_SDCS) &: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOFF_SDC) \
+    $(HANDOFF_LANE_VIEWS)/pli_lane_slow.lib $(TOP_FLOW) flow/rila_pli/handoff.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(call layout,flow/rila_pli/handoff.tcl,$(HANDOFF_LOGS)/handoff_abstract.log,$(HANDOFF_VARIABLES) \
-	  SDC_FILE=$(TOP_SDC) HANDOFF_VIEW=abstract)
+	  SDC_FILE=$(HANDOFF_SDC) HANDOFF_VIEW=abstract)
 	for file in $(HANDOFF_LOGS)/rila_pli.abstract.lef $(HANDOFF_SDCS); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 
@@ -120,22 +132,22 @@ $(HANDOFF_DIR)/pli_lane_%.spef: $(HANDOFF_LANE).spef
 	test -s $@
 
 # Layouts, and the lane's own views
-$(HANDOFF_DIR)/rila_pli.gds: $(TOP_GDS)
+$(HANDOFF_DIR)/rila_pli.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp -f $< $@
 	test -s $@
 
-$(HANDOFF_DIR)/pli_lane.gds: $(LANE_GDS)
+$(HANDOFF_DIR)/pli_lane.gds: $(HANDOFF_LANE_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp -f $< $@
 	test -s $@
 
-$(HANDOFF_DIR)/pli_lane.lef: $(LANE_VIEWS_DIR)/pli_lane.lef
+$(HANDOFF_DIR)/pli_lane.lef: $(HANDOFF_LANE_VIEWS)/pli_lane.lef
 	mkdir -p $(HANDOFF_DIR)
 	cp -f $< $@
 	test -s $@
 
-$(HANDOFF_DIR)/pli_lane_%.lib: $(LANE_VIEWS_DIR)/pli_lane_%.lib
+$(HANDOFF_DIR)/pli_lane_%.lib: $(HANDOFF_LANE_VIEWS)/pli_lane_%.lib
 	mkdir -p $(HANDOFF_DIR)
 	cp -f $< $@
 	test -s $@
@@ -177,10 +189,10 @@ handoff-lef-bad:
 handoff-ports-bad: $(HANDOFF_DIR)/rila_pli_fast.lib $(HANDOFF_LOGS)/ports_slow.rpt
 	mkdir -p $(HANDOFF_LOGS)/bad
 	$(PYTHON) scripts/handoff_ports.py --lib $(HANDOFF_DIR)/rila_pli_fast.lib --report $(HANDOFF_LOGS)/ports_slow.rpt \
-	  --load '$(HANDOFF_PORT_LOAD)' $(HANDOFF_DERATES) > $(HANDOFF_LOGS)/bad/ports.log 2>&1; status=$$?; \
-	  tail -n 1 $(HANDOFF_LOGS)/bad/ports.log; \
+	  --load '$(HANDOFF_PORT_LOAD)' $(HANDOFF_DERATES) $(HANDOFF_REQUIRED:%=--require %) > $(HANDOFF_LOGS)/bad/ports.log 2>&1; \
+	  status=$$?; tail -n 1 $(HANDOFF_LOGS)/bad/ports.log; \
 	  test $$status -eq 1 || { echo "handoff-ports-bad: wanted a FAIL (exit 1), got exit $$status"; exit 1; }
-	grep -q '^handoff_ports: FAIL 0 of 40 compared' $(HANDOFF_LOGS)/bad/ports.log \
+	grep -q '^handoff_ports: FAIL 0 of $(HANDOFF_PORT_ARCS) compared' $(HANDOFF_LOGS)/bad/ports.log \
 	  || { echo "handoff-ports-bad: some arcs of the wrong corner passed"; exit 1; }
 	echo "handoff-ports-bad: the fast model failed against the slow paths"
 

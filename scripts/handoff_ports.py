@@ -176,13 +176,13 @@ def read_paths(path):
         raise CannotRun(f"{path}: text before the first query")
     paths = []
     for query, block in zip(sections[1::2], sections[2::2]):
-        asked = re.fullmatch(r"from (\S+) (max|min)|to (\S+) from (\S+) (max|min)", query.strip())
+        asked = re.fullmatch(r"from (\S+)(?: to (\S+))? (max|min)|to (\S+) from (\S+) (max|min)", query.strip())
         if not asked:
             raise CannotRun(f"{path}: unparsed query '{query}'")
         if asked.group(1):
-            entry = {"direction": "input", "port": asked.group(1), "side": asked.group(2), "clock": None}
+            entry = {"direction": "input", "port": asked.group(1), "side": asked.group(3), "clock": asked.group(2)}
         else:
-            entry = {"direction": "output", "port": asked.group(3), "side": asked.group(5), "clock": asked.group(4)}
+            entry = {"direction": "output", "port": asked.group(4), "side": asked.group(6), "clock": asked.group(5)}
         paths.append(entry)
         if block.strip() == "No paths found.":
             entry["found"] = False
@@ -245,6 +245,8 @@ def compare(model, paths, load, clock_slew, input_slew, derates):
             clock = path["clock"]
         elif path.get("capture"):
             clock = path["capture"][0]
+        elif path["clock"]:
+            clock = path["clock"]
         else:
             related = sorted({timing.attributes.get("related_pin") for timing in model.arcs(port, None, kinds, early)})
             clock = related[0] if len(related) == 1 else None
@@ -297,6 +299,8 @@ def main():
     parser.add_argument("--early-derate", type=float, required=True, help="the constraints' early cell derate")
     parser.add_argument("--late-derate", type=float, required=True, help="the constraints' late cell derate")
     parser.add_argument("--out", type=Path, help="table of the comparison")
+    parser.add_argument("--require", action="append", default=[], metavar="PORT",
+                        help="an input whose setup and hold arcs must both be compared; repeat for more")
     args = parser.parse_args()
 
     try:
@@ -327,7 +331,24 @@ def main():
     if args.out:
         args.out.write_text("\n".join(lines) + "\n")
         say(f"wrote {args.out}")
-    verdict = "FAIL" if apart or not compared else "PASS"
+
+    # Check the required inputs
+    # A port whose path the block does not time, or whose arc the model lacks, is left out of the
+    # comparison above without failing it, so a required one must show a compared row of each check.
+    missing = 0
+    for port in args.require:
+        for check in ("setup", "hold"):
+            found = [row for row in rows if row[0] == port and row[1] == check]
+            if not found:
+                say(f"FAIL required port {port} has no {check} query in {args.report}")
+                missing += 1
+            elif not any(own is not None and timed is not None for _, _, _, _, own, _, timed, _ in found):
+                notes = "; ".join(row[7] for row in found if row[7]) or "not compared"
+                say(f"FAIL required port {port} has no compared {check} arc: {notes}")
+                missing += 1
+            else:
+                say(f"required port {port}: {check} arc compared")
+    verdict = "FAIL" if apart or missing or not compared else "PASS"
     say(f"{verdict} {compared - apart} of {compared} compared arcs within {CLOSE_PS:g} ps of the block's own paths, "
         f"{apart} apart, {len(rows) - compared} not compared")
     return 1 if verdict == "FAIL" else 0

@@ -168,7 +168,7 @@ ECO_HANDOFF_MAKE = $(ECO_SUBMAKE) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_TOP=$(E
 eco-handoff:
 	$(call eco_need,$(ECO_HANDOFF_INPUTS))
 	rm -rf $(ECO_HANDOFF_DIR)
-	$(ECO_HANDOFF_MAKE) handoff
+	$(ECO_HANDOFF_MAKE) handoff-1.0
 
 eco-handoff-lef-bad:
 	$(ECO_HANDOFF_MAKE) handoff-lef-bad

@@ -99,6 +99,13 @@ r12-leakage:
 	  || { tail -5 $(R12_TOP_DIR)/leakage.log; exit 1; }
 	grep -h '^leakage: ' $(R12_LANE_DIR)/leakage.log $(R12_TOP_DIR)/leakage.log
 
+# Hand-off views of the current release, 1.2, with the spare maps of both levels
+# handoff-1.0 builds 1.0's views, and eco-handoff 1.1's.
+.PHONY: handoff
+
+handoff: r12-handoff
+	$(R12_SUBMAKE) spares-map SPARES_MAP_OUT=$(R12_TOP_DIR)/handoff
+
 -include $(SPARES_HOME)/timing.mk
 -include $(SPARES_HOME)/checks_spares.mk
 include $(SPARES_HOME)/checks.mk

@@ -71,7 +71,19 @@ if {$view ne "abstract"} {
         -digits 2 >> $port_report
     }
   }
-  puts "views: wrote $port_report, [llength $inputs] inputs and [expr {[llength $outputs] / 2}] outputs"
+
+  # Report the inputs that a release adds, each to one clock that captures it
+  set clocked_inputs [flow_setting HANDOFF_EXTRA_INPUTS ""]
+  foreach {port clock} $clocked_inputs {
+    foreach side {max min} {
+      set channel [open $port_report a]
+      puts $channel "Query: from $port to $clock $side"
+      close $channel
+      report_checks -from [get_ports $port] -to [get_clocks $clock] -path_delay $side -format full_clock_expanded \
+        -digits 2 >> $port_report
+    }
+  }
+  puts "views: wrote $port_report, [expr {[llength $inputs] + [llength $clocked_inputs] / 2}] inputs and [expr {[llength $outputs] / 2}] outputs"
 }
 
 if {$view eq "abstract"} {
