@@ -16,6 +16,23 @@ pli_lane,setup_slack_ns,0.044064
 pli_lane,synth_cells,22396
 pli_lane,timed_endpoints,38592
 pli_lane,wire_length_um,159584
+pli_lane_r12,bench_bist_cycles,3171
+pli_lane_r12,bench_cycles,10812
+pli_lane_r12,bench_rounds_per_kcycle,500
+pli_lane_r12,bench_union_ids_per_kcycle,8000
+pli_lane_r12,bench_union_random_ids_per_kcycle,1193
+pli_lane_r12,cell_area_um2,3871.38
+pli_lane_r12,core_area_um2,9150.5
+pli_lane_r12,die_area_um2,9385
+pli_lane_r12,excepted_endpoints,0
+pli_lane_r12,exceptions,3
+pli_lane_r12,hold_slack_ns,0.007301
+pli_lane_r12,period_ns,0.8888
+pli_lane_r12,power_mw,35.2878
+pli_lane_r12,setup_slack_ns,0.044061
+pli_lane_r12,synth_cells,22396
+pli_lane_r12,timed_endpoints,43231
+pli_lane_r12,wire_length_um,159941
 rila_pli,bench_bist_cycles,3171
 rila_pli,bench_cycles,10812
 rila_pli,bench_rounds_per_kcycle,500
@@ -53,3 +70,22 @@ rila_pli_eco1,setup_slack_ns,0.012863
 rila_pli_eco1,synth_cells,27803
 rila_pli_eco1,timed_endpoints,55776
 rila_pli_eco1,wire_length_um,901212
+rila_pli_r12,bench_bist_cycles,3171
+rila_pli_r12,bench_cycles,10884
+rila_pli_r12,bench_queries_done_total,65537
+rila_pli_r12,bench_rounds_per_kcycle,500
+rila_pli_r12,bench_union_ids_per_kcycle,8000
+rila_pli_r12,bench_union_random_ids_per_kcycle,1193
+rila_pli_r12,cell_area_um2,6777.62
+rila_pli_r12,core_area_um2,83527.4
+rila_pli_r12,die_area_um2,95680.7
+rila_pli_r12,excepted_endpoints,6916
+rila_pli_r12,exceptions,11
+rila_pli_r12,hold_slack_ns,0.008487
+rila_pli_r12,max_delays_ns,11.8888
+rila_pli_r12,period_ns,0.8888
+rila_pli_r12,power_mw,294.953
+rila_pli_r12,setup_slack_ns,0.012886
+rila_pli_r12,synth_cells,27803
+rila_pli_r12,timed_endpoints,61217
+rila_pli_r12,wire_length_um,901815
