@@ -213,10 +213,19 @@ every SE pin before the next edge. A change before the window can reach the
 nearest SE pins before their flops have taken the edge that the change
 follows, so that the last shift or the capture takes the wrong input.
 ``make r12-flat-timing`` times both levels flat from their sign-off runs and
-writes the margins to ``build/r12_checks/flat/scan_en.txt``: the worst
-setup slack at SS and hold slack at FF, for the top's and the lanes' SE pins
-apart. The hand-off Liberty views of 1.2, the engine's and the lane's, carry
-setup and hold arcs on ``scan_en``, so your own timer can check the window.
+writes the margins to ``build/r12_checks/flat/scan_en.txt``:
+
+============ ============ =============== ===============
+Check        Corner       Top SE pins     Lane SE pins
+============ ============ =============== ===============
+Setup        SS           6.08 ns         5.36 ns
+Hold         FF           109.2 ps        89.8 ps
+============ ============ =============== ===============
+
+These are the figures of that target on the passing sign-off runs of both
+levels of 1.2. The hand-off Liberty views of 1.2, the engine's and the
+lane's, carry setup and hold arcs on ``scan_en``, so your own timer can
+check the window.
 
 What the tests cover
 --------------------

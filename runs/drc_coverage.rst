@@ -168,3 +168,41 @@ changed top and seeds 0 to 3 on 1.0 placed one window apart (seed 1) and
 otherwise the same windows, so seed 3 would add nothing new on the changed
 top, and only seeds from 4 on add coverage at either level. No seed found a
 violation.
+
+Release 1.2
+-----------
+
+The spare islands put new cells in 41 of the lane's 96 windows and 74 of
+the top's 1,003, so both 1.2 layouts were drawn afresh: seed 0 in each
+level's whole sign-off run in the development tree, and seeds 1 to 6 (lane)
+and 1 to 8 (top) as runs of their own (``signoff run
+signoff/pli_lane_r12.toml --only drc --seed N -j 2 --out
+build/drc_lane_r12_sN``, and the same for ``rila_pli_r12``), several side
+by side. A lane seed took 12 to 15 minutes at two cores, a top seed 65 to
+71 minutes. The seeds ran on the layouts of commit 99735c8, whose DEF
+digests (lane ``13b6e05b``, top ``8df88598``) the clean-checkout run of
+1.2 is compared with. ``scripts/drc_windows.py --marks`` takes each
+island's box from the spare map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, seed
+     - New windows
+     - Windows with spares drawn
+     - Violations
+   * - Lane, 0 to 6
+     - 36, 15, 6, 6, 2, 3, 1
+     - 38 of 41
+     - 0
+   * - Top, 0 to 8
+     - 194, 81, 57, 51, 45, 25, 31, 22, 23
+     - 65 of 74
+     - 0
+
+The lane's seven draws reached 69 of its 96 windows (72%) and the top's
+nine reached 529 of 1,003 (53%), so most windows of each 1.2 layout have
+been drawn, and no draw found a violation. Every marker lay in the stock
+rules that sign-off does not judge (about 37,000 a lane draw and 150,000 a
+top draw, in 9 to 15 rules). The windows with spares that no seed drew are
+3 in the lane and 9 at the top.
