@@ -26,14 +26,14 @@ r12-check-ir-sum:
 	$(call r12_need,$(R12_TOP_RUN)/report.json $(R12_LANE_RUN)/report.json)
 	$(R12_SUBMAKE) check-ir-sum IR_SUM_TOP=$(R12_TOP_RUN) IR_SUM_LANE=$(R12_LANE_RUN)
 
+# The lane's abstract of 1.2 is 1.0's byte for byte (r12-lef-same), so the check reads 1.0's.
 r12-check-top-drop:
-	$(call r12_need,$(R12_FINAL).def $(R12_TOP_RUN)/power/instances.tsv $(R12_LANE_VIEWS_DIR)/pli_lane.lef)
-	$(R12_SUBMAKE) check-top-drop TOP_DROP_DIR=$(R12_TOP_DROP_DIR) LANE_DIR=$(R12_LANE_DIR) \
-	  "TOP_DROP_VARIABLES=$(R12_TOP_DROP_VARIABLES)"
+	$(call r12_need,$(R12_FINAL).def $(R12_TOP_RUN)/power/instances.tsv $(LANE_VIEWS_DIR)/pli_lane.lef)
+	$(R12_SUBMAKE) check-top-drop TOP_DROP_DIR=$(R12_TOP_DROP_DIR) "TOP_DROP_VARIABLES=$(R12_TOP_DROP_VARIABLES)"
 
 r12-check-top-drop-bad:
-	$(call r12_need,$(R12_FINAL).def $(R12_TOP_RUN)/power/instances.tsv $(R12_LANE_VIEWS_DIR)/pli_lane.abstract.lef)
-	$(R12_SUBMAKE) check-top-drop-bad TOP_DROP_DIR=$(R12_TOP_DROP_DIR) CHECKS_DIR=$(R12_CHECKS_DIR)/checks LANE_DIR=$(R12_LANE_DIR) \
+	$(call r12_need,$(R12_FINAL).def $(R12_TOP_RUN)/power/instances.tsv $(LANE_VIEWS_DIR)/pli_lane.abstract.lef)
+	$(R12_SUBMAKE) check-top-drop-bad TOP_DROP_DIR=$(R12_TOP_DROP_DIR) CHECKS_DIR=$(R12_CHECKS_DIR)/checks \
 	  "TOP_DROP_VARIABLES=$(R12_TOP_DROP_VARIABLES)"
 
 # Four-state reset check on 1.1's sources, with lane 1.2's netlist at gate level
@@ -95,10 +95,14 @@ r12-scan-shift-top:
 r12-scan-shift-plain-bad:
 	$(R12_SUBMAKE) eco-scan-shift-plain-bad ECO_CHECKS_DIR=$(R12_CHECKS_DIR) ECO_SCAN_LOG=$(R12_SCAN_LOG)
 
-# Budget table from the flat sessions of r12-flat-timing
+# Budget table from lane 1.2's sign-off run and the flat sessions of r12-flat-timing
+# The budgets are read from the released lane constraints, which 1.2's source unchanged, and
+# scan_en's from 1.2's.
 r12-budget-table:
-	$(call r12_need,$(R12_CHECKS_DIR)/flat/flat_timing.csv)
-	$(PYTHON) scripts/budget_table.py $(BUDGET_ARGS) --flat $(R12_CHECKS_DIR)/flat --out $(R12_CHECKS_DIR)/budgets_table.rst
+	$(call r12_need,$(R12_CHECKS_DIR)/flat/flat_timing.csv $(R12_LANE_RUN)/report.json)
+	$(PYTHON) scripts/budget_table.py --lane $(R12_LANE_RUN) --lane-def $(R12_LANE_DEF) --flat $(R12_CHECKS_DIR)/flat --sdc $(LANE_SDC) \
+	  --extra-sdc $(R12_LANE_SDC) \
+	  --limits $(BUDGET_LIMITS) --flat-ports --out $(R12_CHECKS_DIR)/budgets_table.rst
 
 # Cell breakdown of the top, spares and 1.1's change by their prefixes
 r12-cell-breakdown:
