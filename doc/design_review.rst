@@ -7,7 +7,8 @@ recomputing its budgets. Only faults that could be shown with a failing case
 were kept. Rows 1 to 12 are the findings on the first plan. Rows 13 to 17
 come from a second reading of the revised plan, and row 18 from counting the
 top's flops for the flop budget. Rows 19 and 20 record what synthesis of
-the RTL changed. The fix of each row is in the plan, and no requirement was
+the RTL changed, and rows 21 to 25 come from the review of the plan of
+release 1.2. The fix of each row is in the plan, and no requirement was
 eased.
 
 The column "Covered by" names the test or run that shows the fix. A bench
@@ -300,3 +301,67 @@ records under ``runs/``.
        and 29.8 ps inside the merge network, and the routed top meets setup
        by +8.5 ps at SS after its ECO (run record "Top route"). Sign-off's
        own slack is in the run record "Top sign-off".
+   * - 21
+     - Release 1.2's plan adds spare flops outside every chain and cells of
+       no known origin, which the scan shift, the floorplan's scan-chain
+       item and the cell breakdown reject. An exemption by name alone could
+       also hide a working flop left off the chains.
+     - Medium
+     - The three checks take ``--spares 'spare_*'``. A matching cell is
+       exempt only where every input comes from a spare tie and no output
+       reaches a working cell, and the exempt cells are counted and
+       printed. The breakdown gains spare and spare-tie classes.
+     - ``make spares-checks-bad`` (a non-spare flop off the chains, a
+       spare-named flop on the clock, a cell of no class). The 1.2 scan
+       shift and floorplan checks in ``make signoff``.
+     - Met in the development tree (record "Spare cells"). The
+       clean-checkout run is in the README.
+   * - 22
+     - ``scan_en`` switches between shift and capture, but 1.0 and 1.1 hold
+       it by case analysis in both, so its port has no buffer (sign-off's
+       ``electrical`` wants one at a port that switches) and the lane views
+       have no ``scan_en`` arc, so the top's capture timing stops at the
+       lane pins. Timed, 1.0's lane misses hold at its SE pins by 14.2 ps.
+     - High
+     - A port buffer at both levels, constraints of 1.2 that time
+       ``scan_en`` in capture, a repair of the ``scan_en`` tree alone, and
+       views and a hand-off written with ``scan_en`` timed. The port
+       comparison requires its arcs.
+     - Sign-off ``electrical`` and ``slack`` of ``pli_lane_r12`` and
+       ``rila_pli_r12``. ``make r12-handoff`` (42 of 42 arcs within 3 ps)
+       and ``make r12-handoff-ports-bad`` (views with ``scan_en`` held
+       fail). ``make r12-flat-timing``.
+     - Met in the development tree: SE pins +5.36 ns setup at SS and
+       +89.8 ps hold at FF, flat (:doc:`test`, section "Release 1.2").
+   * - 23
+     - A repair of the whole design after the spares, such as the top's
+       timing ECO stage, can change cells outside the change.
+     - Medium
+     - The stage holds every start cell and every net but the ``scan_en``
+       tree, and the top's timing ECO stage is not run on 1.2. Each
+       configuration's ``[frozen]`` table keeps placement, logic and the
+       clock tree with only ``spare_*`` excepted, and goals bound the
+       cells added, removed, moved and resized and the nets rerouted.
+     - Sign-off ``frozen`` and ``goals`` of ``pli_lane_r12`` and
+       ``rila_pli_r12``.
+     - Met: lane 502 added, 0 removed, moved or resized, 124 rerouted; top
+       971, 0, 0, 0 and 229 (record "Spare cells").
+   * - 24
+     - A new configuration has no rows in ``runs/signoff.csv``, and
+       sign-off's ``record`` check fails for a name without rows, so a
+       clean clone would fail it.
+     - Medium
+     - Both 1.2 configurations ran with ``--record`` in the development
+       tree at the layouts that the clean run rebuilds, and the rows are
+       committed, the top's power with the lanes counted (294.95 mW).
+     - Sign-off ``record`` in the clean-checkout ``make signoff``.
+     - See the README's release section for the clean run.
+   * - 25
+     - The test command read only the earlier releases' constraints, so a
+       fault in 1.2's would show first in a whole sign-off run.
+     - Medium
+     - ``make ci`` runs ``--early`` on ``pli_lane_r12`` (the placed lane)
+       and on ``rila_pli_r12`` (1.1's synthesis with the lane views that
+       the test command builds).
+     - ``make ci`` (steps ``early-lane-r12`` and ``early-top-r12``).
+     - Met: both early runs passed in the development tree.

@@ -175,11 +175,13 @@ the lockup latch and the memory BIST are described in :doc:`test`.
 Views
 -----
 
-``make handoff`` builds the views of release 1.0 into ``build/handoff/``
-from the routed and extracted layouts, and ``make eco-handoff`` builds
-those of release 1.1 from the changed top into
-``build/rila_pli_eco1/handoff/``. The two sets have the same files, pins,
-outline and lane views; the lane files of 1.1 are 1.0's. Every Liberty corner is written in a session of its
+``make handoff`` builds the views of release 1.2 into
+``build/rila_pli_r12/handoff/`` from the routed and extracted layouts, with
+the spare maps of both levels. ``make handoff-1.0`` builds those of release
+1.0 into ``build/handoff/``, and ``make eco-handoff`` those of release 1.1
+into ``build/rila_pli_eco1/handoff/``. The sets have the same files, pins and
+outline; the lane files of 1.1 are 1.0's, and 1.2's have the spares and the
+``scan_en`` arcs. Every Liberty corner is written in a session of its
 own from an SDC without the driving-cell lines.
 
 .. list-table::
@@ -211,6 +213,9 @@ own from an SDC without the driving-cell lines.
    * - ``rila_pli.MODE.sdc``
      - Constraints for each mode: ``func``, ``mbist``, ``shift``,
        ``capture``
+   * - ``rila_pli_spares.csv``, ``pli_lane_spares.csv`` (1.2)
+     - The spare map of each level, one row an island: box, centre,
+       contents and tie cells, with an RST table of the same content
    * - ``pli_lane.lef``, ``pli_lane_CORNER.lib``
      - The lane's abstract (58.914 x 159.30 um, signal pins on M5 on its
        north and south edges, supply pins as pads at the landings) and
@@ -234,6 +239,57 @@ matches the changed top's own timing within 3 ps at every corner (record
 +5.0 ps setup at SS and +7.3 ps hold at FF, against +12.5 and +7.3 ps for
 1.0, and the worst setup path is now the core reset's path to
 ``res_valid``.
+
+What changed in release 1.2
+---------------------------
+
+Release 1.2 adds islands of spare cells to the lane and to the top, and a
+port buffer on ``scan_en`` at both levels, as a placement ECO on 1.0's
+lane and 1.1's top (record "Spare cells"). The ports, pins, pin order,
+outlines, supplies, placement and clock trees are those of 1.1, and
+sign-off's ``frozen`` check holds each level to its start. The lane's LEF
+abstract is 1.0's byte for byte, so the engine's eight lane placements and
+their landings are unchanged. Take every 1.2 view in place of 1.1's: the
+netlists, GDS and parasitics of both levels change, and the Liberty views
+gain setup and hold arcs on ``scan_en``, which 1.2 times in ``capture``
+(:doc:`test`, section "Release 1.2").
+
+Spare cells
+-----------
+
+Each island holds two ``INVx1`` and one ``INVx4``, one ``BUFx2`` and one
+``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AND2x2``,
+``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` with a third ``INVx1`` (the
+kit has no 2:1 mux), ``XOR2x2``, and two ``SDFHx1`` scan flops, all in the
+``_L`` threshold. Two ``TIELOx1`` cells tie every input, the flops' clock,
+scan input and scan enable included, and the outputs are open. The lane
+holds 25 islands, so 200 in the eight lanes, and the top 48 in its spine,
+channels and west-end region. Every logic cell lies within 40 um of a
+whole island (23 um in the lane and 32 um at the top at worst).
+
+The spare map lists every island with its box, centre and contents:
+``make handoff`` writes it as ``pli_lane_spares.csv`` and
+``rila_pli_spares.csv`` (with RST tables of the same content) beside the
+other views. The lane's map is in the lane's own coordinates, and each of
+the eight lanes holds the same islands under its instance path
+(``g_lane[N].g_built.u_lane/spare_iNN_...``), mirrored with the east lanes.
+
+To make a fix in metal alone:
+
+1. Find the spare of the function that you need nearest to the logic that
+   you change, in the map of that level. A change inside a lane is the
+   same in all eight lanes, because they share one layout.
+2. Disconnect the spare's inputs from its tie net and connect them, and
+   its output, to the design's nets. A flop's ``CLK`` goes to the nearest
+   leaf of its clock tree and its ``SE`` and ``SI`` stay tied, unless the
+   change also stitches it into a chain, which changes the test patterns.
+3. Route the changed nets alone on the final database, leave every cell in
+   place, and run the sign-off configuration of that release with a
+   ``[frozen]`` table that holds the base layers (``base_layers``), so
+   that only the metal and via masks change.
+
+A tie cell that loses all its loads stays in place and drives nothing. The
+spare islands leak 5.70 uW at TT in all (record "Spare cells").
 
 Status
 ------

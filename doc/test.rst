@@ -184,6 +184,12 @@ Release 1.2
 Release 1.2 adds spare cells to the top and the lanes and a port buffer
 (``scan_en_port_buffer``) on ``scan_en`` at each level. Spare flops stand
 on no chain and no clock net, so the chains and the BIST are those of 1.1.
+This keeps the chain lengths and the patterns of 1.1, and a later change in
+metal that takes a spare flop into the logic breaks no chain. A spare flop on
+a chain would also need a clock, and would toggle with every shift. The
+project's scan and floorplan checks exempt the spares by name
+(``spare_*``), and only where every input comes from a spare tie cell, and
+count them.
 
 In 1.0 and 1.1 the timing holds ``scan_en`` at 0 in ``capture``. In 1.2
 ``scan_en`` is an input under the scan modes' port budget there, and its
