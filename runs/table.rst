@@ -347,6 +347,38 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,668
+   * - Spare stage on the routed lane
+     - ECO placed and routed, GDS
+     - +37.8
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - n/a
+   * - Spare stage on the final top
+     - ECO placed and routed, GDS
+     - +8.5
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - n/a
+   * - Lane 1.2 sign-off, whole run
+     - Routed, GDS and sign-off
+     - +44.1
+     - 0
+     - +7.3
+     - n/a
+     - 0 judged
+     - 3,871
+   * - Top 1.2 sign-off, whole run
+     - Routed, GDS and sign-off
+     - +12.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,778
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -386,3 +418,8 @@ The ECO row is the flow's own final report of the change of release 1.1,
 and the row after it the changed top's sign-off run in the development
 tree at commit c08eb3a, whose only failed check was ``levels`` (record
 "QUERIES_DONE ECO"), with the top's own cell area.
+The four rows of release 1.2 are those of the record "Spare cells": the
+spare stage's own extraction in func (setup at SS, hold at FF) at each
+level, and the sign-off runs of ``pli_lane_r12`` and ``rila_pli_r12`` in the
+development tree at commit 99735c8's layouts, both SIGNOFF PASS, with the
+area that sign-off reports (the top's own cells).

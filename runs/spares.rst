@@ -1,0 +1,323 @@
+Spare cells
+===========
+
+Release 1.2 adds islands of spare cells to the lane and to the top, so
+that a later fix can be made by a change of the metal layers alone, and
+gives ``scan_en`` a port buffer at both levels. It is a placement ECO on
+the final databases: 1.0's routed lane (``build/pli_lane/pli_lane.routed.odb``,
+the lane has no timing ECO stage) and 1.1's final top
+(``build/rila_pli_eco1/rila_pli.final.odb``). ``make r12-layout`` runs the
+stage, ``eco/spares/spares.tcl``, on a copy of each start in
+``build/pli_lane_r12/`` and ``build/rila_pli_r12/``, so that ``make`` still
+rebuilds 1.0 and 1.1 exactly. There is no RTL change. Each level's stage
+takes under two minutes at 8 layout threads and gives the same DEF at 4
+and 8 threads.
+
+The mix
+-------
+
+Every island holds the same 18 spare cells and 2 tie cells, all of masters
+that the design already uses, none of them SLVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - In an island
+   * - Inverter, two drives
+     - ``INVx1``, ``INVx4``
+     - 2 and 1
+   * - Buffer, two drives
+     - ``BUFx2``, ``BUFx4``
+     - 1 and 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 and 2
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1 and 1
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 and 1
+   * - 2:1 mux
+     - ``AO22x1`` with one more ``INVx1`` for the select
+     - 1 and 1
+   * - XOR2
+     - ``XOR2x2``
+     - 1
+   * - Scan flop
+     - ``SDFHx1`` (the design's scan flop)
+     - 2
+   * - Tie cells
+     - ``TIELOx1``
+     - 2
+
+The kit has no 2:1 mux, so an AO22 and an inverter make one. The mix gives
+a later fix an inverter or buffer to retime or split a net, the basic gates
+for a small change of a decode, a mux for a select, an XOR for a compare,
+and two flops for a new state bit or a retimed path. Every cell is
+``<level's LEF name>_ASAP7_75t_L``. An island's cells are named
+``spare_iNN_<function>_<k>`` and its ties ``spare_iNN_tie_<k>``, so
+``spare_*`` finds every spare and tie, and ``make spares-map`` lists them.
+
+Tie-off
+-------
+
+One tie drives every input of the island's gates, the other every input of
+its two flops: ``D``, ``SI``, ``SE`` and ``CLK``. The outputs are left
+open. A spare flop therefore sits in no scan chain and on no clock net, so
+the chains, the clock tree and the BIST are those of 1.1. A flop on a tied
+clock holds an unknown value, which drives nothing. Every spare and tie is
+``dont_touch`` in the stage, so that the repair below cannot use them.
+
+Placement
+---------
+
+``eco/spares/islands.py`` picks the island sites from the start's DEF. A
+site is a point on the 1 um grid with at least three islands' area of fill
+within 3 um, so that the island can be placed compactly in free sites. The
+first sites are chosen greedily until every logic cell lies within 30 um
+of one (the 10 um left of the 40 um goal is for the island's own spread),
+and the rest where they shorten the cells' mean distance most, up to the
+count that gives 1.75% of the level's logic cells. The stage then takes the
+fill out, seeds each island's cells at its site with every start cell
+locked, legalizes them into free sites, and lays the fill again after
+routing. The islands sit in rows only: the lane's rows stop at the macro
+halos and the top's rows lie only in the west-end region, the channels and
+the spine, so the halos, straps and channels keep their rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spares and ties
+     - Share of logic cells (with ties)
+     - Farthest from a seed
+     - Worst distance to a whole island
+   * - Lane
+     - 25
+     - 450 and 50
+     - 1.76% (1.96%) of 25,541
+     - 6.5 um
+     - 22.9 um
+   * - Top
+     - 48
+     - 864 and 96
+     - 1.78% (1.98%) of 48,510
+     - 7.0 um
+     - 31.8 um
+
+The share and the distance come from ``eco/spares/spread.py``
+(``make spares-spread-lane spares-spread-top``), which measures from each
+logic cell's centre to the farthest member of the nearest island that holds
+the whole mix. At the top the spine, the channels that hold rows and the
+west-end region all hold islands (i00 to i02 stand in the west-end region),
+and the cells by the north and south pins are within 32 um of one. Its bad
+cases are a layout with one island removed (160 cells beyond 40 um) and one
+with an island short of one NAND2 (``make spares-spread-bad``).
+
+The lane's LEF abstract of 1.2 equals 1.0's byte for byte (``make
+r12-lef-same``), since the spares fill free sites and change no pin,
+obstruction or supply pad. The top's eight lane placements, its routing and
+the lanes' landings are therefore unchanged.
+
+Lane utilization, as the floorplan check counts it (cells and macros over
+the core) and as sign-off measures the cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cell area (sign-off)
+     - Utilization
+   * - 1.0 placed
+     - 
+     - 54.0%
+   * - 1.0 routed
+     - 3,814.7 um2
+     - 55.5%
+   * - 1.2 routed, without the spares
+     - 3,814.9 um2
+     - 55.5%
+   * - 1.2 routed, with the spares
+     - 3,871.4 um2
+     - 56.1%
+
+The floorplan check's band (54 +- 2.5%) is that of the placed lane, which
+1.2 leaves as it is. The outline does not change.
+
+The scan_en port buffer and the repair
+---------------------------------------
+
+``scan_en`` switches between shift and capture, so sign-off's
+``electrical`` check wants a buffer at its port. 1.0 and 1.1 held it by
+case analysis in every mode and gave it none. The stage puts
+``scan_en_port_buffer`` (``BUFx4``) by the pin at each level and moves the
+flow's tree onto its output. One repair then runs in ``capture`` with 1.2's
+constraints, where ``scan_en`` is an input under the scan modes' 3.0 ns
+budget: every start cell and every net but the ``scan_en`` tree's is held
+``dont_touch``, so only the tree can gain buffers.
+
+- Lane: 104 tree nets and 102 buffers reach 4,639 SE pins. Before the
+  repair, capture missed hold by 18.6 ps at SS from ``scan_en`` to the SE
+  pins. The port buffer and one hold buffer (``scan_en_repair_0``) left
+  the SE pins at +37.6 ps of hold.
+- Top: 311 tree nets and 309 buffers reach 5,433 SE pins and the eight
+  lane pins. On placement estimates, the 16 ``QUERIES_DONE`` count
+  registers' SE pins had 416 ps of slew against the 320 ps limit, on the
+  171 um branch of ``scan_en_tree_1_17`` that 1.1's ECO gave them. Repair
+  put six buffers on that branch and four on the long branch of
+  ``scan_en_tree_2_0`` (``scan_en_repair_0`` to ``_9``). 1.1 passed
+  sign-off with this branch because a constant net has no slew in the
+  timer.
+
+Timing on the stage's own extraction, before and after (flow figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup at SS before, after (ps)
+     - Hold at FF before, after (ps)
+   * - Lane, func
+     - +37.8, +37.8
+     - +8.1, +8.1
+   * - Lane, capture
+     - +6,234.8, +6,238.0
+     - -15.1, +8.1
+   * - Top, func
+     - +10.9, +8.5
+     - +8.7, +8.7
+   * - Top, capture
+     - +3,225.4, +3,225.3
+     - +8.7, +8.7
+
+The before figures read 1.1's parasitics and the after figures the
+stage's own extraction. The top's worst func setup path after the stage is
+``fill_valid`` to ``u_fill_dist.beat_data[243]`` at +8.5 ps, against
++8.8 ps for the same path in 1.1's own final report, so the stage costs it
+0.3 ps. The figures of sign-off follow.
+
+The change against the start
+----------------------------
+
+Sign-off's ``frozen`` check keeps ports, pins, pin order, outline,
+placement, clock tree and logic, with ``spare_*`` excepted (the spare
+flops' tied clock pins count as new clock sinks). The buffers of the port
+and the repair are buffers, which ``logic`` allows. The bounds are derived
+in the configurations: islands times 20 cells, one port buffer, and at
+most one repair buffer for each tree net; two nets for the port buffer and
+each repair buffer, one for each tie, and one ripped-up neighbour for
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Added
+     - Removed
+     - Moved
+     - Resized
+     - Rerouted
+   * - Lane
+     - 502 of at most 605
+     - 0 of 0
+     - 0 of 0
+     - 0 of 0
+     - 124 of at most 520
+   * - Top
+     - 971 of at most 1,272
+     - 0 of 0
+     - 0 of 0
+     - 0 of 0
+     - 229 of at most 1,440
+
+Leakage
+-------
+
+``make r12-leakage`` sums the spares' leakage at TT from the kit's
+Liberty. Each lane's 500 spare cells leak 0.574 uW (0.14% of the lane's
+425.2 uW with its SRAMs), and the top's 960 leak 1.103 uW. The engine's
+spares add 5.70 uW in all, eight lanes included. SS leaks about seven
+times as much.
+
+Sign-off
+--------
+
+Both configurations include the locked limits and read 1.1's RTL and
+bench, since 1.2 changes no RTL. In the development tree, each ran whole
+with ``--record`` on the layouts that a clean checkout rebuilds (DEF
+digests ``13b6e05b`` and ``8df88598``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+   * - ``pli_lane_r12``
+     - SIGNOFF PASS, 29 checks
+     - +44.1 ps (1.0: +44.1)
+     - +7.3 ps (1.0: +7.3)
+     - 35.29 mW (1.0: 35.29)
+   * - ``rila_pli_r12``
+     - SIGNOFF PASS, 30 checks
+     - +12.9 ps (1.1: +12.9)
+     - +8.5 ps (1.1: +8.5)
+     - 294.95 mW with the lanes (1.1: 294.94)
+
+Sign-off's equivalence check passed at both levels, so the spares change
+no function. Its ``electrical`` check passed with the new port buffers. The
+top's ``levels`` check read the lane run through ``report`` in its
+``[[macro]]``. The top timed 61,217 endpoints against 1.1's 55,776, the SE
+pins of capture among them.
+
+The own checks of 1.2 passed in the development tree: flat timing
++10.5 ps setup at SS and +7.3 ps hold at FF in every mode, the summed drop
+1.165% (VDD) and the top's 0.731%, four states, both floorplans, the memory
+paths (8.1 um at most), the Vt mix (lane 4.67%, top 26.17% SLVT), the scan
+shift through all 72 chains with 960 spares exempt at the top and 500 in a
+lane, and the hand-off with 42 of 42 port arcs within 3 ps. At the SE pins
+in capture, flat: +5.36 ns setup at SS and +89.8 ps hold at FF, both in the
+lanes (+6.08 ns and +109.2 ps at the top's own). Timed with 1.2's
+constraints, 1.0's lane misses hold at its SE pins by 14.2 ps; the port
+buffer and the repair of the stage mend it.
+
+The flat setup margin is +10.5 ps on the same path as 1.1's +5.0 ps, the
+core reset synchronizer to ``res_valid``. No cell of the path changed, as
+``frozen`` shows, and whether its wires moved was not looked at. The
+5.5 ps between the two figures was not traced: 1.1's flat run could not be
+repeated here, because it needs 1.1's whole sign-off run, which
+``make signoff-1.1`` gives.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of commit 6986ed7 (``build/`` an empty
+link) ran 34 steps in 106 minutes and passed 33. It rebuilt 1.0 and 1.1
+with all 9 release digests equal, built 1.2 to the same DEF digests as the
+development tree (so the DRC draws of the record "DRC coverage by seed"
+are of these layouts), and gave SIGNOFF PASS for ``pli_lane_r12`` (29
+checks) and ``rila_pli_r12`` (30 checks) with the figures above. The own
+checks gave the same figures as in the development tree. The step that
+failed, ``r12-budget-table``, read 1.0's lane sign-off run, which a clean
+clone does not have; commit 4c88139 reads lane 1.2's run and the
+``scan_en`` group from 1.2's constraints, and the target then passed in
+the development tree. The ``lock`` check is N/A in a clone that has no
+locked copy beside it. The release bars (``--release``) were not run.
+
+Not checked
+-----------
+
+- The spares are not exercised: no test drives a spare input or reads a
+  spare output, and the stage's repair cannot use them. Their cells are
+  checked by DRC, LVS and the equivalence check (which sees them as
+  logic without an observed output).
+- The spread check reads no nets, so it does not see whether the ties are
+  wired. The floorplan and scan checks' exemption does read the wiring.
+- A metal-only change on these spares has not been tried. The integration
+  notes, section "Spare cells", say how one is made.
