@@ -10,61 +10,65 @@ is hardened once and placed eight times under the top `rila_pli`, which
 holds the candidate tree, the union merge network, the sequencer of four
 query slots, the fill and request paths, the register-ring node and the
 memory BIST. The engine is a strip of 586.71 x 163.08 um. Release 1.1
-adds the core register `QUERIES_DONE` (0x07, the count of completed
-queries) as a functional ECO on the routed top of release 1.0, with the
-lanes unchanged (`eco/queries_done/`, record "QUERIES_DONE ECO").
+added the core register `QUERIES_DONE` (0x07, the count of completed
+queries) as a functional ECO on the routed top of release 1.0
+(`eco/queries_done/`, record "QUERIES_DONE ECO"). Release 1.2 adds islands
+of spare cells to the lane and to the top for later fixes in metal alone,
+gives `scan_en` a port buffer at both levels and times it in capture, as a
+placement ECO on 1.0's lane and 1.1's top (`eco/spares/`, record "Spare
+cells"). It changes no RTL.
 
-<img src="runs/rila_pli_eco1_routed.png" alt="Routed changed top level of release 1.1: eight lanes around the central spine, signal layers M1 to M7" width="600">
+<img src="runs/rila_pli_r12_routed.png" alt="Routed top level of release 1.2: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
-Release 1.1: `pli_lane`, `rila_pli` (1.0, still buildable) and the changed
-engine `rila_pli_eco1` each give **SIGNOFF PASS** in one `make signoff` run
-from a clean clone (44 of 44 steps, 141 minutes on a shared machine), and
-every own check of the changed engine passes, flat timing in every mode
-included. The clone was made at 9559e71 and fast-forwarded to 7d1021e
-before the changed engine's sign-off step, because 7d1021e corrects the
-recorded power of `rila_pli_eco1` in `runs/signoff.csv` (it had been
-recorded without the lanes); the two commits differ in that file and the
-runs table only. One item stays open in `signoff/pending`: sampled DRC
-coverage of the top (331 of 1,003 windows of the changed top in three
-seeds, all clean).
+Release 1.2: `pli_lane_r12` and `rila_pli_r12` each give **SIGNOFF PASS**
+in one `make signoff` run from a clean clone of commit 6986ed7, which also
+rebuilt releases 1.0 and 1.1 and found their final layouts equal to their
+digests. Of the run's 34 steps 33 passed in 106 minutes: `r12-budget-table`
+failed, because at 6986ed7 the target read 1.0's lane sign-off run, which
+the run does not make. Commit 4c88139 points it at lane 1.2's run and it
+passed in the development tree on the same layouts; the next clean run
+includes it. The release bars (`signoff run --release`) have not
+been run on 1.2 yet, so 1.2 is signed off but not released; release 1.1
+(commit 7d1021e) stays the current release. `signoff/pending` is empty:
+the DRC window coverage that 1.1 left open is now met at both levels.
 
 ## Targets and results
 
-Every figure below is that of the changed engine of release 1.1, from one
-`make signoff` run on a clean clone of commit 9559e71 (fast-forwarded to 7d1021e, see above) (`build/` an empty
-link), at 8 layout threads, unless the row names another run. The run
-record "Clean-checkout sign-off of release 1.1" gives its steps and times,
-and `runs/table.rst` lists every run. The same run also rebuilt release
-1.0 and signed it off again; 1.0's figures are in the record
-"Clean-checkout sign-off".
+Every figure below is that of release 1.2, from the sign-off runs and own
+checks of the clean-checkout `make signoff` at commit 6986ed7 (`build/` an
+empty link, 8 layout threads), unless the row names another run; its
+layouts are byte-identical to those of the development tree's runs. The
+record "Spare cells" gives the change and its figures, and
+`runs/table.rst` lists every run.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_eco1` | met |
-| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_eco1` | met |
-| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_eco1` | met |
+| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_r12` | met |
+| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_r12` | met |
+| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_r12` | met |
 | `QUERIES_DONE` against the host's own count | after traffic, mid-traffic, across either reset alone, at the cycle of an accepted `res_last`, across the wrap | every check passes; 65,537 queries in the wrap run; 11 of 11 planted faults caught | bench (twelve runs), `make eco-probes`, record "Release 1.1 bench" | met |
-| Bench, all twelve runs, RTL and gate level from random starts | pass | pass | sign-off of `rila_pli_eco1` (bench, gatesim) | met |
+| Bench, all twelve runs, RTL and gate level from random starts | pass | pass | sign-off of `rila_pli_r12` (bench, gatesim) | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20; lane 26 of 30 and 18 of 20; each survivor has a written reason | sign-off runs, records "Bench, mutants and coverage" and "Release 1.1 bench" | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | sign-off of `rila_pli_eco1` | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | sign-off of `rila_pli_r12` | met |
 | Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,396 a lane, 27,803 top at synthesis | sign-off runs | see note 1 |
-| The change against 1.0's final top | ports, pins, pin order, outline, placement and clock tree kept but for the change | 589 cells added, 463 swept, 0 moved, 1,905 nets rerouted, within their bounds | sign-off of `rila_pli_eco1` (frozen, goals), record "QUERIES_DONE ECO" | met |
+| Spare cells | 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island | lane 25 islands, 1.76% (450 of 25,541), 22.9 um at worst; top 48 islands, 1.78% (864 of 48,510), 31.8 um at worst | `make spares-spread-lane spares-spread-top`, record "Spare cells" | met |
+| The change against its start | ports, pins, pin order, outline, placement, clock tree and logic kept but for the spares | lane 502 cells added, 0 removed, moved or resized, 124 nets rerouted; top 971, 0, 0, 0 and 229; within their bounds | sign-off of `pli_lane_r12` and `rila_pli_r12` (frozen, goals) | met |
 | Setup and hold, every mode, SS and FF, extracted | no violation | lane +44.1 ps setup (SS), +7.3 ps hold (FF); top, lanes by their views, +12.9 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
-| Flat timing across both levels, every mode | closes | +5.0 ps setup at SS, +7.3 ps hold at FF, in func, mbist, shift and capture | `make eco-flat-timing`, record "Own checks of the changed top" | met |
-| Lane utilization | 54% | 54.0% placed (56.0% with the tree and repair, as sign-off counts it) | `make check-floorplan-lane`, lane sign-off | met |
+| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +10.5 ps setup at SS, +7.3 ps hold at FF, in func, mbist, shift and capture; SE pins in capture +5.36 ns setup at SS, +89.8 ps hold at FF | `make r12-flat-timing`, record "Spare cells" | met |
+| Lane utilization | 54% | 54.0% placed; 56.1% routed with the spares and 55.5% without, as the floorplan check counts cells and macros over the core | `make check-floorplan-lane r12-check-floorplan-lane` | met |
 | Outlines at the RTL freeze | lane 9,386 um2, top 95,681 um2 at most | 9,385.0 and 95,680.7 um2 | sign-off runs (goals) | met |
-| Channels between partitions | 12 um at most | 8 um | `make eco-check-floorplan-top` | met |
-| Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make eco-check-floorplan-top` | met |
+| Channels between partitions | 12 um at most | 8 um | `make r12-check-floorplan-top` | met |
+| Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make r12-check-floorplan-top` | met |
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks, routing | met |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.44%, top 0.731% VDD and 0.506% VSS from the M9 straps to the lanes' landing pads; 1.161% and 0.942% together | sign-off runs, `make eco-check-ir-sum eco-check-top-drop` | met |
-| Power at TT, workload | reported | 12.6 mW in the top's own cells, and 8 x 35.3 mW in the lanes | sign-off runs | reported |
-| SLVT share | 28% of cells at most | 4.8% lane, 26.69% top alone, 8.97% flat | `make check-vt-lane eco-check-vt-top` | met |
-| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation | `make scan-shift-lane eco-scan-shift-top` | met |
-| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 8.1 um at most, one level, none | `make eco-check-memory-paths` | met |
-| No control output unknown after reset, four states | none | none in 25,924 cycles of the resets run, RTL and routed lanes | `make eco-four-state` | met |
-| DRC | no violation | 0 at both levels; sampled windows drawn on the changed top: 331 of 1,003 in three seeds, 60 of the 73 windows with a new cell | sign-off runs, record "DRC coverage by seed" | open (coverage) |
-| Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode; 40 of 40 port arcs within 3 ps of the changed top's own timing at each corner | `make eco-handoff`, record "Own checks of the changed top" | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane` (29 checks), `rila_pli` (30) and `rila_pli_eco1` (31) | `make signoff` on a clean clone of 9559e71 (fast-forwarded to 7d1021e, see above) | met |
+| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.441%, top 0.731% VDD and 0.506% VSS; 1.165% and 0.947% together | sign-off runs, `make r12-check-ir-sum r12-check-top-drop` | met |
+| Power at TT, workload | reported | 294.95 mW with the lanes; the spares leak 5.70 uW in all | sign-off of `rila_pli_r12`, `make r12-leakage` | reported |
+| SLVT share | 28% of cells at most | 4.67% lane, 26.17% top alone | `make r12-check-vt-lane r12-check-vt-top` | met |
+| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation; spare flops on no chain | `make r12-scan-shift-lane r12-scan-shift-top` | met |
+| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 8.1 um at most, one level, none | `make r12-check-memory-paths` | met |
+| No control output unknown after reset, four states | none | none in 25,924 cycles of the resets run, RTL and routed lanes | `make r12-four-state` | met |
+| DRC | no violation | 0 at both levels; sampled windows drawn: lane 69 of 96, top 529 of 1,003, with 38 of 41 and 65 of 74 windows with spares | sign-off runs, record "DRC coverage by seed" | met |
+| Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps; 42 of 42 port arcs, `scan_en` included, within 3 ps of the top's own timing at each corner; lane abstract equal to 1.0's | `make handoff r12-lef-same` | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r12` (29 checks) and `rila_pli_r12` (30); the release bars not yet run | `make signoff` on a clean clone of 6986ed7 | met; release open |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane has since grown
@@ -72,6 +76,45 @@ by its throughput fix and its kept wrappers, and the top is twice its
 planned size because of the union merge network. It stays under its
 ceiling of 28,000 cells at synthesis. The plan's section on cells breaks
 the placed top down by origin.
+
+## Release 1.2
+
+Release 1.2 adds spare islands to the lane and the top and a `scan_en`
+port buffer at both levels, as a placement ECO on 1.0's routed lane and
+1.1's final top, carried in `eco/spares/`: the island sites
+(`islands.py`), the stage (`spares.tcl`, on a copy of each start in
+`build/pli_lane_r12/` and `build/rila_pli_r12/`), the spread check and
+spare map, the targets that time `scan_en` in capture and write the views,
+and 1.2's own checks. 1.0's and 1.1's sources, scripts and databases are
+unchanged, and `make signoff` checks that they rebuild to their releases'
+digests. Its configurations, `signoff/pli_lane_r12.toml` and
+`signoff/rila_pli_r12.toml`, include the locked limits, read 1.1's RTL and
+bench (1.2 changes no RTL) and hold each level to its start by their
+`[frozen]` tables and goals.
+
+| Step or level | Result of the clean-checkout run at 6986ed7 |
+| --- | --- |
+| 1.0 and 1.1 rebuilt | 9 of 9 final DEF, netlist and GDS digests equal (`release-digests`), the bad case failed as it must |
+| `pli_lane_r12` | SIGNOFF PASS, 29 checks (19 minutes at `-j 8`) |
+| `rila_pli_r12` | SIGNOFF PASS, 30 checks (about 68 minutes at `-j 8`) |
+| Lane abstract | equal to 1.0's byte for byte (`r12-lef-same`), the bad case failed |
+| Spares | 25 and 48 whole islands, 1.76% and 1.78%, every logic cell within 40 um; bad cases failed |
+| Flat timing | +10.5 ps setup at SS, +7.3 ps hold at FF in every mode; SE pins +5.36 ns and +89.8 ps |
+| Drop, four states, floorplans, memory paths, Vt mix, scan shift, cell breakdown | pass, with their bad cases |
+| Hand-off (`make handoff`) | every view and both spare maps; 42 of 42 port arcs within 3 ps at each corner; bad cases failed |
+| Budget table | failed at 6986ed7 (see above) |
+
+The `lock` check is N/A in a clone that has no locked copy beside it, and
+passed in the development tree's runs of both configurations. Excerpts:
+`runs/pli_lane_r12_clean_report.txt`, `runs/rila_pli_r12_clean_report.txt`.
+
+Not yet done: the release bars on the clean clone (`signoff run
+--release` on `pli_lane_r12` and `rila_pli_r12`, each with its own
+`--out`), after which the release commit is named here. Weaknesses: the
+flat setup margin is +10.5 ps, against +5.0 ps recorded for 1.1 on the same
+path, and the difference was not traced; the hand-off model's `scan_en`
+arcs to `ring_clk` are not compared; no test drives a spare, and a change
+in metal on the spares has not been tried.
 
 ## Release 1.1
 
@@ -151,32 +194,44 @@ abstract checks, and the sign-off command's early constraint checks at both
 levels. For release 1.1 it also runs the sign-off command on the changed
 engine's sources (lock, design, bench, coverage, mutants; the three
 function runs go side by side), the four-state reset check on the patched
-RTL with its bad cases, and the bad case of the frozen-list check. The last
-line counts the steps that passed and failed. On a clean clone of commit
-4e39bec it took 19 minutes and ended "29 passed, 0 failed".
+RTL with its bad cases, and the bad case of the frozen-list check. For
+release 1.2 it runs the sign-off command's early checks on both 1.2
+configurations (the lane on the placed lane, the top on 1.1's synthesis
+with the lane views that it builds), the bad cases of the spares'
+exemption and spread checks, and that of the release digests. The last
+line counts the steps that passed and failed. On a clean clone of commit c0ceef1, with an empty environment but for the
+tool paths, it took 17 minutes and ended "33 passed, 0 failed".
 
-`make signoff` rebuilds both levels from a clean checkout to GDS at a fixed
-thread count (`SIGNOFF_THREADS`, 8), checks the lane's supply feeds against
-the top's layout, runs the sign-off command whole on the lane and then on
-the top, and then the project's own checks on the final layouts: flat
-timing in every mode at SS and FF, the summed and the top's static drop,
-the four-state reset check, the floorplan checks, the memory paths, the Vt
-mix, the scan shift through all 72 chains, the budgets table and the cell
-breakdown of the plan, and the hand-off views, each with its bad case.
-It then builds release 1.1 (the patched sources, their synthesis, the ECO
-stage on 1.0's final top, 1.0's timing ECO stage again, the GDS, picture
-and placement report), checks the frozen table's list of swept cells,
-runs the sign-off command on `rila_pli_eco1`, and runs the own checks and
-the hand-off views on the changed top. A sign-off step counts only on
-SIGNOFF PASS. It runs outside CI and takes about 140 minutes on a machine
-shared with other runs.
+`make signoff` builds every release from a clean checkout at a fixed
+thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, and 1.1's
+changed top. It checks that their final DEF, netlist and GDS content equal
+the digests of those releases (`signoff/release_digests.txt`, written by
+`make release-digests-write`), so that their earlier SIGNOFF PASS stands,
+with the bad case of that check. It then builds 1.2 (the spare stage on
+each level, the lane's views with `scan_en` timed, the top's GDS and
+picture), runs the sign-off command whole on `pli_lane_r12` and then on
+`rila_pli_r12`, and runs the project's own checks on 1.2: the lane
+abstract against 1.0's, the lane's supply feeds against the top's layout,
+the spares' spread and the exemption's bad cases, their leakage, flat
+timing in every mode at SS and FF with the `scan_en` report, the summed
+and the top's static drop, the four-state reset check, the floorplan checks
+of both levels, the memory paths, the Vt mix, the scan shift through all 72
+chains, the budgets table, the cell breakdown and the hand-off views, each
+with its bad case. A sign-off step counts only on SIGNOFF PASS.
+`make signoff-1.0` and `make signoff-1.1` rebuild and sign off the earlier
+releases again with their own checks; they last ran in the clean-checkout
+run of release 1.1 (commit 9559e71, fast-forwarded to 7d1021e).
 
-`make handoff` builds the views of release 1.0 for chip integration into
-`build/handoff/`, and `make eco-handoff` those of release 1.1 into
-`build/rila_pli_eco1/handoff/` (see the integration notes, section
-"Views"). Release 1.1's own targets are `make eco-sources`, `eco-synth`,
-`eco-route`, `eco-final`, `eco-gds`, `eco-report`, `eco-sim`, `eco-wrap`,
-`eco-probes` and `eco-checks` (every own check of the changed top). Other
+`make handoff` builds the views of release 1.2 for chip integration into
+`build/rila_pli_r12/handoff/`, the spare maps among them; `make
+handoff-1.0` builds those of 1.0 into `build/handoff/` and `make
+eco-handoff` those of 1.1 into `build/rila_pli_eco1/handoff/` (see the
+integration notes, section "Views"). Release 1.2's own targets are `make
+r12-lane`, `r12-top`, `r12-layout`, `r12-views-lane`, `r12-leakage`,
+`r12-flat-timing`, `spares-spread-lane`, `spares-spread-top`,
+`spares-map` and `r12-checks` (every own check of 1.2). Release 1.1's are
+`make eco-sources`, `eco-synth`, `eco-route`, `eco-final`, `eco-gds`,
+`eco-report`, `eco-sim`, `eco-wrap`, `eco-probes` and `eco-checks`. Other
 targets: `make gds-lane`, `make views-lane`, `make gds-top` (which runs
 `floorplan-top`, `place-top`, `clock-top`, `route-top` and `eco-top`),
 `make picture-final`, `make flat-timing`, `make check-ir-sum`, `make
@@ -211,4 +266,5 @@ simulator and in the two-state build that sign-off uses), `make lanes6`
 | `runs/` | run records, the runs table, the sign-off record and layout pictures |
 | `tests/cases/` | bad inputs that the project's checks must reject |
 | `eco/queries_done/` | release 1.1: the patches, the cones script, the ECO stage, and its make includes |
+| `eco/spares/` | release 1.2: the island sites, the spare stage, the spread check and spare map, the `scan_en` timing targets, and its make includes |
 | `designs/` | the lane's design description and that of the changed engine |
