@@ -249,29 +249,75 @@ if {[catch {
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) $mode
 
+  # Read the references of the top's sign-off run
+  # Its constraints name, for each clock, the register whose clock arrival the port budgets count
+  # from.
+  set signoff_sdc [setting FLAT_SIGNOFF_SDC $top_out/timing/$mode/$code/effective.sdc]
+  set signoff_references {}
+  set compare_reference [setting FLAT_COMPARE_REFERENCE 1]
+  if {$compare_reference} {
+    need_file $signoff_sdc
+    set channel [open $signoff_sdc]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {\-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        dict set signoff_references $clock $pin
+      }
+    }
+    close $channel
+  }
+
   # Count the port budgets from the top's own registers
   # In the top's sign-off run each lane is one macro, which the mean clock arrival leaves out. Linked
   # flat, the lanes' registers outnumber the top's and would move the reference into a lane, so while
   # the SDC is read the register query leaves the lanes' cells out.
   set reference_scope [setting FLAT_REFERENCE_SCOPE top]
   if {$reference_scope ni {top all}} { fail "FLAT_REFERENCE_SCOPE '$reference_scope' is neither top nor all" }
-  if {$reference_scope eq "top"} {
-    rename ::all_registers ::flat_all_registers
-    proc ::all_registers {args} {
-      set found {}
-      foreach object [::flat_all_registers {*}$args] {
+
+  # Count them from the sign-off run's own reference register
+  # Registers whose clocks arrive within a fraction of a picosecond of the mean share different
+  # lengths of the clock tree with a launching register, so the pick moves the clock reconvergence
+  # credit of every port path. In release 1.2 the session's own pick gave the res_valid output
+  # 5.3 ps more setup slack than the sign-off run's register. While the SDC is read, the query for
+  # the clock pins of a clock's registers, which the mean clock arrival makes, answers with the
+  # sign-off run's register alone, so that the port budgets count from it. The session's own pick
+  # is found after, with the query whole, and checked against it below.
+  set ::flat_reference_scope $reference_scope
+  set ::flat_forced $signoff_references
+  set ::flat_forced_used {}
+  rename ::all_registers ::flat_all_registers
+  proc ::all_registers {args} {
+    set found {}
+    foreach object [::flat_all_registers {*}$args] {
+      set inside 0
+      if {$::flat_reference_scope eq "top"} {
         set name [get_full_name $object]
-        set inside 0
         foreach lane $::flat_lanes {
           if {[string first $lane/ $name] == 0} { set inside 1; break }
         }
-        if {!$inside} { lappend found $object }
       }
-      return $found
+      if {!$inside} { lappend found $object }
     }
+    set at [lsearch -exact $args -rise_clock]
+    if {$at >= 0 && "-clock_pins" in $args} {
+      set clock [lindex $args $at+1]
+      if {![catch {get_name $clock} name]} { set clock $name }
+      if {[dict exists $::flat_forced $clock]} {
+        set wanted [dict get $::flat_forced $clock]
+        set index [lsearch -exact [lmap object $found {get_full_name $object}] $wanted]
+        if {$index < 0} {
+          fail "the top's sign-off run counts the port budgets of $clock from $wanted, which is no clock pin of a top register of $clock here"
+        }
+        dict set ::flat_forced_used $clock $wanted
+        return [list [lindex $found $index]]
+      }
+    }
+    return $found
   }
   set ::flat_lanes $lanes
   source $sdc
+
+  # Find the session's own pick, with the register query whole
+  set ::flat_forced {}
   set references {}
   set arrivals {}
   set reference_tolerance [setting FLAT_REFERENCE_TOLERANCE_PS 2.0]
@@ -290,25 +336,10 @@ if {[catch {
     if {![dict size $latencies]} { fail "no register of $clock has a clock arrival" }
     dict set arrivals $clock $latencies
   }
-  if {$reference_scope eq "top"} {
-    rename ::all_registers {}
-    rename ::flat_all_registers ::all_registers
-  }
+  rename ::all_registers {}
+  rename ::flat_all_registers ::all_registers
 
-  # Check the reference against the top's sign-off run
-  set signoff_sdc $top_out/timing/$mode/$code/effective.sdc
-  set signoff_references {}
-  set compare_reference [setting FLAT_COMPARE_REFERENCE 1]
-  if {$compare_reference} {
-    need_file $signoff_sdc
-    set channel [open $signoff_sdc]
-    while {[gets $channel line] >= 0} {
-      if {[regexp {\-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-        dict set signoff_references $clock $pin
-      }
-    }
-    close $channel
-  }
+  # Check the session's own pick against the top's sign-off run
   dict for {clock pin} $references {
     foreach lane $lanes {
       if {[string first $lane/ $pin] == 0} {
@@ -317,18 +348,24 @@ if {[catch {
     }
     if {!$compare_reference} {
       puts "flat_timing: the port budgets of $clock count from $pin, not compared with a sign-off run (FLAT_COMPARE_REFERENCE=0)"
-    } elseif {![dict exists $signoff_references $clock]} {
+      continue
+    }
+    if {![dict exists $signoff_references $clock]} {
       fail "the port budgets of $clock count from $pin, and $signoff_sdc names no reference of $clock to compare"
-    } elseif {[dict get $signoff_references $clock] ne $pin} {
+    }
+    set theirs [dict get $signoff_references $clock]
+    if {![dict exists $::flat_forced_used $clock]} {
+      fail "the constraints never asked for the clock pins of the registers of $clock, so the port budgets do not count from the sign-off run's $theirs"
+    }
+    if {$theirs ne $pin} {
       # The mean falls between registers, so a small change of the clock tree's load picks a neighbour
       set latencies [dict get $arrivals $clock]
-      set theirs [dict get $signoff_references $clock]
       if {![dict exists $latencies $theirs]} {
         fail "the top's sign-off run counts $clock from $theirs, which is no register of $clock here"
       }
       set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
       set gap [expr {abs([dict get $latencies $pin] - [dict get $latencies $theirs])}]
-      set message "the port budgets of $clock count from $pin at [format %.1f [dict get $latencies $pin]] ps, the top's sign-off run's $theirs arrives at [format %.1f [dict get $latencies $theirs]] ps, the mean of [dict size $latencies] registers is [format %.1f $mean] ps"
+      set message "the port budgets of $clock count from the top's sign-off run's $theirs at [format %.1f [dict get $latencies $theirs]] ps; the session's own mean of [dict size $latencies] registers, [format %.1f $mean] ps, picks $pin at [format %.1f [dict get $latencies $pin]] ps"
       if {$gap > $reference_tolerance} {
         fail "$message, over $reference_tolerance ps apart"
       }
