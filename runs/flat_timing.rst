@@ -75,6 +75,14 @@ between early and late), and for ``ring_clk`` the two references arrive
 0.5 ps apart. A reference inside a lane fails the session; the bad case
 ``lane_reference`` of ``make flat-timing-bad`` shows it.
 
+Since release 1.2 the session counts the port budgets from the sign-off
+run's own register, not from its own pick, and holds its own pick within
+2 ps of it as before. Registers that arrive at the same time share
+different lengths of the clock tree with a launching register, so the pick
+moved the clock reconvergence credit by up to 5.3 ps (record "Spare cells",
+section "Flat setup and the port budgets' reference"). The figures above
+were made before that change.
+
 The worst setup path at SS is now the ``fill_valid`` input, +12.5 ps, against
 the top sign-off run's +15.1 ps. The worst hold paths are inside the lanes,
 from ``u_fill.beat_data[601]`` to ``u_fill.beat_last[1]``: +23.2 ps at SS and

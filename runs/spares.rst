@@ -277,7 +277,8 @@ top's ``levels`` check read the lane run through ``report`` in its
 pins of capture among them.
 
 The own checks of 1.2 passed in the development tree: flat timing
-+10.5 ps setup at SS and +7.3 ps hold at FF in every mode, the summed drop
++5.2 ps setup at SS (func and mbist) and +7.3 ps hold at FF in every mode,
+the summed drop
 1.165% (VDD) and the top's 0.731%, four states, both floorplans, the memory
 paths (8.1 um at most), the Vt mix (lane 4.67%, top 26.17% SLVT), the scan
 shift through all 72 chains with 960 spares exempt at the top and 500 in a
@@ -287,12 +288,53 @@ lanes (+6.08 ns and +109.2 ps at the top's own). Timed with 1.2's
 constraints, 1.0's lane misses hold at its SE pins by 14.2 ps; the port
 buffer and the repair of the stage mend it.
 
-The flat setup margin is +10.5 ps on the same path as 1.1's +5.0 ps, the
-core reset synchronizer to ``res_valid``. No cell of the path changed, as
-``frozen`` shows, and whether its wires moved was not looked at. The
-5.5 ps between the two figures was not traced: 1.1's flat run could not be
-repeated here, because it needs 1.1's whole sign-off run, which
-``make signoff-1.1`` gives.
+Flat setup and the port budgets' reference
+------------------------------------------
+
+Flat timing first gave +10.5 ps of setup at SS, on the path of 1.1's
++5.0 ps: ``u_core_rst.sync_q`` to the ``res_valid`` output. The 5.5 ps were
+traced in the development tree, with ``scripts/flat_timing.tcl`` and a
+report script of a few lines (``report_checks`` from the register's clock
+pin to the port, then ``set_output_delay`` of the same 445 ps counted from
+another register, and the report again):
+
+- With the router's own parasitics (``rila_pli.final.spef`` of each top,
+  ``pli_lane.routed.spef`` of each lane, fill and tap cells taken out of
+  the netlists), the path has 12.0 ps of slack on 1.1's layout and 11.9 ps
+  on 1.2's. The spares' wires did not move it.
+- The output budget counts from the register whose clock arrives nearest
+  the mean clock arrival. On 1.2's sign-off parasitics, several top
+  registers arrive at the mean, 354.6 ps, to a tenth of a picosecond. The
+  top's sign-off run chose
+  ``u_merge.u_root.g_input[1].u_bank.head_id[1][22]``, and the flat
+  session chose ``u_result_arb.queue_id[2][23]``. The flat check admitted
+  the difference, since the two arrive within its 2 ps tolerance.
+- The two share different lengths of the clock tree with the launching
+  register, so the clock reconvergence credit of the path differs: 32.44 ps
+  from the flat session's pick, 28.90 ps from sign-off's. With the early
+  arrival 0.9 ps earlier too, counting from sign-off's register gives
+  +5.21 ps in place of +10.52 ps.
+
+The arrival tolerance does not bound the reconvergence credit, so the flat
+figure depended on a tie between registers. ``scripts/flat_timing.tcl``
+now counts the port budgets from the sign-off run's own register: while
+the constraints are read, the query for a clock's register clock pins
+answers with that register alone. The session's own pick is still found,
+held within 2 ps of sign-off's, and printed. A sign-off reference that is
+no register of the top stops the session; ``r12-flat-timing-bad`` shows
+it. The eight sessions then gave +5.2 ps setup at SS in func and mbist,
+with everything else as before. The remaining 0.2 ps against 1.1's
++5.0 ps were not traced: 1.1's flat run needs 1.1's whole sign-off run
+(``make signoff-1.1``), which was not run here. The figures of 1.0's and
+1.1's records were made before this change.
+
+What would recover the margin: the path runs from the reset synchronizer's
+output through an OA222, six buffers and a NOR2 to ``res_valid`` (766.6 ps
+at the port against 771.8 ps required). Its largest single delay is the
+wire from ``rebuffer16066`` to ``rebuffer16146``, 26.6 ps with a slew of
+90 ps at its end. A repeater on that wire, or a copy of the synchronizer's
+register placed near the result port, are the fixes to try first; neither
+was tried, since 1.2's repair is held to the spares and ``scan_en``.
 
 Clean checkout
 --------------
