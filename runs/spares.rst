@@ -336,21 +336,39 @@ wire from ``rebuffer16066`` to ``rebuffer16146``, 26.6 ps with a slew of
 register placed near the result port, are the fixes to try first; neither
 was tried, since 1.2's repair is held to the spares and ``scan_en``.
 
-Clean checkout
---------------
+Clean checkout and release
+--------------------------
 
 ``make signoff`` on a clean clone of commit 6986ed7 (``build/`` an empty
-link) ran 34 steps in 106 minutes and passed 33. It rebuilt 1.0 and 1.1
-with all 9 release digests equal, built 1.2 to the same DEF digests as the
-development tree (so the DRC draws of the record "DRC coverage by seed"
-are of these layouts), and gave SIGNOFF PASS for ``pli_lane_r12`` (29
-checks) and ``rila_pli_r12`` (30 checks) with the figures above. The own
-checks gave the same figures as in the development tree. The step that
-failed, ``r12-budget-table``, read 1.0's lane sign-off run, which a clean
-clone does not have; commit 4c88139 reads lane 1.2's run and the
-``scan_en`` group from 1.2's constraints, and the target then passed in
-the development tree. The ``lock`` check is N/A in a clone that has no
-locked copy beside it. The release bars (``--release``) were not run.
+link) ran 34 steps in 106 minutes and passed 33; the step that failed,
+``r12-budget-table``, read 1.0's lane sign-off run, which a clean clone
+does not have, and commit 4c88139 points it at lane 1.2's run.
+
+The release was then made from one clean clone of commit 84cc369, in a
+folder of its own beside the locked limits, with ``build/`` an empty link:
+
+- ``make signoff`` passed all 34 steps in 105 minutes (09:08 to 10:53 on
+  2026-12-24). It rebuilt 1.0 and 1.1 with all 9 release digests equal,
+  built 1.2 to the same DEF bytes as the development tree and to the same
+  GDS layout content (the GDS writer stamps the time into each structure
+  header), so the DRC draws of the record "DRC coverage by seed" are of
+  these layouts.
+- ``pli_lane_r12`` gave SIGNOFF PASS with 30 checks in 13 minutes and
+  ``rila_pli_r12`` with 31 in 71 minutes, at ``-j 8``; ``lock`` passed in
+  both. Their figures are those above.
+- The own checks gave the figures above, flat timing with the reference
+  of the top's sign-off run (+5.2 ps setup at SS, +7.3 ps hold at FF), and
+  every bad case failed as it must.
+- On the same clone, ``signoff run --release`` with its own ``--out``:
+  ``pli_lane_r12`` SIGNOFF PASS, 30 checks, 19 minutes at ``-j 6``;
+  ``rila_pli_r12`` SIGNOFF PASS, 31 checks, 75 minutes at ``-j 8``; the
+  two ran at once. Their DRC drew 36 of the lane's 96 windows and 201 of
+  the top's 1,003, with no violation.
+
+Excerpts: ``runs/pli_lane_r12_clean_report.txt`` and
+``runs/rila_pli_r12_clean_report.txt`` (verdict lines), and
+``runs/pli_lane_r12_release_report.txt`` and
+``runs/rila_pli_r12_release_report.txt`` (with each check's notes).
 
 Not checked
 -----------

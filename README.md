@@ -20,24 +20,22 @@ cells"). It changes no RTL.
 
 <img src="runs/rila_pli_r12_routed.png" alt="Routed top level of release 1.2: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
-Release 1.2: `pli_lane_r12` and `rila_pli_r12` each give **SIGNOFF PASS**
-in one `make signoff` run from a clean clone of commit 6986ed7, which also
-rebuilt releases 1.0 and 1.1 and found their final layouts equal to their
-digests. Of the run's 34 steps 33 passed in 106 minutes: `r12-budget-table`
-failed, because at 6986ed7 the target read 1.0's lane sign-off run, which
-the run does not make. Commit 4c88139 points it at lane 1.2's run and it
-passed in the development tree on the same layouts; the next clean run
-includes it. The release bars (`signoff run --release`) have not
-been run on 1.2 yet, so 1.2 is signed off but not released; release 1.1
-(commit 7d1021e) stays the current release. `signoff/pending` is empty:
-the DRC window coverage that 1.1 left open is now met at both levels.
+Release 1.2 is commit 84cc369. On one clean clone of that commit,
+`make signoff` passed all 34 of its steps in 105 minutes: it rebuilt
+releases 1.0 and 1.1 and found their final layouts equal to their digests,
+built 1.2, gave **SIGNOFF PASS** for `pli_lane_r12` and `rila_pli_r12`,
+and ran every own check of 1.2. On the same clone, each level then gave
+**SIGNOFF PASS** with the release bars (`signoff run --release`).
+`signoff/pending` is empty: the DRC window coverage that 1.1 left open is
+met at both levels.
 
 ## Targets and results
 
 Every figure below is that of release 1.2, from the sign-off runs and own
-checks of the clean-checkout `make signoff` at commit 6986ed7 (`build/` an
-empty link, 8 layout threads), unless the row names another run; its
-layouts are byte-identical to those of the development tree's runs. The
+checks of the clean-checkout `make signoff` at commit 84cc369 (`build/` an
+empty link, 8 layout threads), unless the row names another run; its DEFs
+are byte-identical to those of the development tree's runs, and its GDS
+files equal theirs in layout content. The
 record "Spare cells" gives the change and its figures, and
 `runs/table.rst` lists every run.
 
@@ -54,7 +52,7 @@ record "Spare cells" gives the change and its figures, and
 | Spare cells | 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island | lane 25 islands, 1.76% (450 of 25,541), 22.9 um at worst; top 48 islands, 1.78% (864 of 48,510), 31.8 um at worst | `make spares-spread-lane spares-spread-top`, record "Spare cells" | met |
 | The change against its start | ports, pins, pin order, outline, placement, clock tree and logic kept but for the spares | lane 502 cells added, 0 removed, moved or resized, 124 nets rerouted; top 971, 0, 0, 0 and 229; within their bounds | sign-off of `pli_lane_r12` and `rila_pli_r12` (frozen, goals) | met |
 | Setup and hold, every mode, SS and FF, extracted | no violation | lane +44.1 ps setup (SS), +7.3 ps hold (FF); top, lanes by their views, +12.9 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
-| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +10.5 ps setup at SS, +7.3 ps hold at FF, in func, mbist, shift and capture; SE pins in capture +5.36 ns setup at SS, +89.8 ps hold at FF | `make r12-flat-timing`, record "Spare cells" | met |
+| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +5.2 ps setup at SS, +7.3 ps hold at FF, in func, mbist, shift and capture, port budgets counted from the top sign-off run's reference register; SE pins in capture +5.36 ns setup at SS, +89.8 ps hold at FF | `make r12-flat-timing`, record "Spare cells" | met |
 | Lane utilization | 54% | 54.0% placed; 56.1% routed with the spares and 55.5% without, as the floorplan check counts cells and macros over the core | `make check-floorplan-lane r12-check-floorplan-lane` | met |
 | Outlines at the RTL freeze | lane 9,386 um2, top 95,681 um2 at most | 9,385.0 and 95,680.7 um2 | sign-off runs (goals) | met |
 | Channels between partitions | 12 um at most | 8 um | `make r12-check-floorplan-top` | met |
@@ -68,7 +66,7 @@ record "Spare cells" gives the change and its figures, and
 | No control output unknown after reset, four states | none | none in 25,924 cycles of the resets run, RTL and routed lanes | `make r12-four-state` | met |
 | DRC | no violation | 0 at both levels; sampled windows drawn: lane 69 of 96, top 529 of 1,003, with 38 of 41 and 65 of 74 windows with spares | sign-off runs, record "DRC coverage by seed" | met |
 | Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps; 42 of 42 port arcs, `scan_en` included, within 3 ps of the top's own timing at each corner; lane abstract equal to 1.0's | `make handoff r12-lef-same` | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r12` (29 checks) and `rila_pli_r12` (30); the release bars not yet run | `make signoff` on a clean clone of 6986ed7 | met; release open |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r12` (30 checks) and `rila_pli_r12` (31), then both again with the release bars | `make signoff` and `signoff run --release` on a clean clone of 84cc369 | met |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane has since grown
@@ -92,29 +90,50 @@ digests. Its configurations, `signoff/pli_lane_r12.toml` and
 bench (1.2 changes no RTL) and hold each level to its start by their
 `[frozen]` tables and goals.
 
-| Step or level | Result of the clean-checkout run at 6986ed7 |
+The clean clone was made of commit 84cc369 in a folder of its own, with
+`build/` an empty link, and `make signoff` ran there (34 of 34 steps passed, 105
+minutes):
+
+| Step or level | Result of the clean-checkout run at 84cc369 |
 | --- | --- |
 | 1.0 and 1.1 rebuilt | 9 of 9 final DEF, netlist and GDS digests equal (`release-digests`), the bad case failed as it must |
-| `pli_lane_r12` | SIGNOFF PASS, 29 checks (19 minutes at `-j 8`) |
-| `rila_pli_r12` | SIGNOFF PASS, 30 checks (about 68 minutes at `-j 8`) |
+| `pli_lane_r12` | SIGNOFF PASS, 30 checks (13 minutes at `-j 8`) |
+| `rila_pli_r12` | SIGNOFF PASS, 31 checks (71 minutes at `-j 8`) |
 | Lane abstract | equal to 1.0's byte for byte (`r12-lef-same`), the bad case failed |
 | Spares | 25 and 48 whole islands, 1.76% and 1.78%, every logic cell within 40 um; bad cases failed |
-| Flat timing | +10.5 ps setup at SS, +7.3 ps hold at FF in every mode; SE pins +5.36 ns and +89.8 ps |
+| Flat timing | +5.2 ps setup at SS, +7.3 ps hold at FF in every mode; SE pins +5.36 ns and +89.8 ps; the three bad cases failed |
 | Drop, four states, floorplans, memory paths, Vt mix, scan shift, cell breakdown | pass, with their bad cases |
 | Hand-off (`make handoff`) | every view and both spare maps; 42 of 42 port arcs within 3 ps at each corner; bad cases failed |
-| Budget table | failed at 6986ed7 (see above) |
+| Budget table | written from lane 1.2's run and the flat sessions |
 
-The `lock` check is N/A in a clone that has no locked copy beside it, and
-passed in the development tree's runs of both configurations. Excerpts:
-`runs/pli_lane_r12_clean_report.txt`, `runs/rila_pli_r12_clean_report.txt`.
+Then, on the same clone, each level with the release bars, each with its
+own `--out`, both at once:
 
-Not yet done: the release bars on the clean clone (`signoff run
---release` on `pli_lane_r12` and `rila_pli_r12`, each with its own
-`--out`), after which the release commit is named here. Weaknesses: the
-flat setup margin is +10.5 ps, against +5.0 ps recorded for 1.1 on the same
-path, and the difference was not traced; the hand-off model's `scan_en`
-arcs to `ring_clk` are not compared; no test drives a spare, and a change
-in metal on the spares has not been tried.
+| Level | Command | Verdict |
+| --- | --- | --- |
+| `pli_lane_r12` | `signoff run signoff/pli_lane_r12.toml --release -j 6 --out build/release/pli_lane_r12` | SIGNOFF PASS, 30 checks (19 min) |
+| `rila_pli_r12` | `signoff run signoff/rila_pli_r12.toml --release -j 8 --out build/release/rila_pli_r12` | SIGNOFF PASS, 31 checks (75 min) |
+
+The clone's folder had the locked limits beside it, so `lock` passed in
+all four runs. Excerpts: `runs/pli_lane_r12_clean_report.txt`,
+`runs/rila_pli_r12_clean_report.txt` (verdict lines) and
+`runs/pli_lane_r12_release_report.txt`,
+`runs/rila_pli_r12_release_report.txt` (with each check's notes). The
+commits after 84cc369 change records and this README only.
+
+The flat figure changed before this run: flat timing now counts the port
+budgets from the top sign-off run's own reference register, since two
+registers at the same mean clock arrival gave the `res_valid` path 5.3 ps
+apart in clock reconvergence credit (record "Spare cells", section "Flat
+setup and the port budgets' reference"). Counted so, 1.2's flat setup
+margin is +5.2 ps on the path of 1.1's +5.0 ps.
+
+Weaknesses: the flat setup margin of +5.2 ps sits on the core reset's path
+to `res_valid`, which 1.2's held repair does not touch; the hand-off
+model's `scan_en` arcs to `ring_clk` are not compared (func bounds those
+paths by `set_max_delay`, so the block has no clocked path to compare); no
+test drives a spare, and a change in metal on the spares has not been
+tried; the spread check does not read the ties' wiring.
 
 ## Release 1.1
 
