@@ -58,7 +58,7 @@ def read_lefs(paths):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
-                cells[name] = {"class": "", "width": 0.0, "height": 0.0, "inputs": []}
+                cells[name] = {"class": "", "width": 0.0, "height": 0.0, "inputs": [], "outputs": []}
                 pin = None
             elif name and words[:1] == ["PIN"] and len(words) >= 2:
                 pin = words[1]
@@ -66,6 +66,8 @@ def read_lefs(paths):
                 pin = None
             elif name and pin and words[:2] == ["DIRECTION", "INPUT"]:
                 cells[name]["inputs"].append(pin)
+            elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                cells[name]["outputs"].append(pin)
             elif name and not pin and words[:1] == ["CLASS"]:
                 cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[:1] == ["SIZE"] and len(words) >= 4:
@@ -322,16 +324,119 @@ def sort_spares(design, cells, pattern):
     return exempt, wired
 
 
-def check_chains(report, design, settings, cells, pattern):
+def read_listed(path):
+    """Cell names of a list of spares in use, one a line with the name first."""
+    if not Path(path).is_file():
+        fail_to_run(f"no list of spares in use {path}")
+    names = [line.split()[0] for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if len(set(names)) != len(names):
+        fail_to_run(f"{path} lists a cell twice")
+    return set(names)
+
+
+def sort_listed_spares(design, cells, pattern, listed, path):
+    """Components named as spares against a list of those in use: exempt spares, unlisted wired ones,
+    working ones and the list's faults.
+
+    A gate or flop is wired as a spare while every input is on a net that a tie of its own island
+    drives and no output net joins anything else. A tie is wired as a spare while its net joins only
+    such cells of its island.
+    """
+    components = design["components"]
+    named = {name for name in components if fnmatch.fnmatchcase(leaf(name), pattern)}
+    island = {}
+    for name in named:
+        match = re.fullmatch(r"spare_(i\d+)_.+_\d+", leaf(name))
+        if match:
+            island[name] = match.group(1)
+        if components[name][0] not in cells:
+            fail_to_run(f"no LEF for {components[name][0]}")
+    nets_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in named:
+                nets_of.setdefault(inst, {})[pin] = net
+
+    def is_tie(name):
+        return components[name][0].startswith("TIE")
+
+    # Find the nets of each island's ties
+    tie_nets = {}
+    for name in named:
+        if is_tie(name) and name in island:
+            for pin in cells[components[name][0]]["outputs"]:
+                if pin in nets_of.get(name, {}):
+                    tie_nets[nets_of[name][pin]] = island[name]
+
+    # Judge gates and flops, then ties
+    reasons = {}
+    for name in sorted(named, key=is_tie):
+        master = components[name][0]
+        pins = nets_of.get(name, {})
+        reason = None if name in island else "its name gives no island"
+        for pin in cells[master]["inputs"]:
+            if reason or is_tie(name):
+                break
+            if pin not in pins:
+                reason = f"input {pin} is open"
+            elif tie_nets.get(pins[pin]) != island[name]:
+                others = [f"{inst} {other}" for inst, other in design["nets"][pins[pin]] if (inst, other) != (name, pin)]
+                reason = f"input {pin} is on net {pins[pin]} with {', '.join(others[:3]) or 'nothing'}"
+        for pin in cells[master]["outputs"]:
+            if reason or pin not in pins:
+                continue
+            others = [(inst, other) for inst, other in design["nets"][pins[pin]] if (inst, other) != (name, pin)]
+            if is_tie(name):
+                others = [(inst, other) for inst, other in others if inst not in named or is_tie(inst)
+                          or island.get(inst) != island[name] or reasons.get(inst)]
+            if others:
+                reason = f"output {pin} is on net {pins[pin]} with {', '.join(f'{inst} {other}' for inst, other in others[:3])}"
+        reasons[name] = reason
+
+    exempt = {}
+    wired = []
+    working = []
+    faults = []
+    for name in sorted(named):
+        master = components[name][0]
+        if name.replace("\\", "") in listed:
+            if reasons[name]:
+                working.append(name)
+            else:
+                faults.append(f"{leaf(name)} is listed in {path} as in use, but it is wired as a spare")
+        elif reasons[name]:
+            wired.append((name, reasons[name]))
+        elif master.startswith("TIE"):
+            exempt[name] = "ties"
+        elif master.startswith(("SDF", "DFF")):
+            exempt[name] = "flops"
+        else:
+            exempt[name] = "logic"
+    plain = {name.replace("\\", ""): name for name in components}
+    for name in sorted(listed - {name.replace("\\", "") for name in named}):
+        where = f"does not match {pattern}" if name in plain else "is not in the DEF"
+        faults.append(f"{name} is listed in {path} as in use, but it {where}")
+    return exempt, wired, working, faults
+
+
+def check_chains(report, design, settings, cells, pattern, working_list=None):
     components = design["components"]
 
-    # Set the spares apart
-    exempt, wired = sort_spares(design, cells, pattern)
+    # Set the spares apart, and those in use among them
+    faults = []
+    if working_list:
+        if not pattern:
+            fail_to_run("--working needs --spares")
+        exempt, wired, working, faults = sort_listed_spares(design, cells, pattern, read_listed(working_list),
+                                                            working_list)
+    else:
+        exempt, wired = sort_spares(design, cells, pattern)
     kinds = {kind: sum(1 for found in exempt.values() if found == kind) for kind in ("flops", "ties", "logic")}
     if pattern:
         print(f"check_floorplan: spares: {len(exempt)} cells match {pattern} and are exempt: "
               f"{kinds['flops']} flops, {kinds['ties']} ties, {kinds['logic']} logic"
-              f"{f'; {len(wired)} more match but are not wired as spares' if wired else ''}")
+              f"{f'; {len(wired)} more match but are not wired as spares' if wired else ''}"
+              f"{f'; {len(working)} are in use as listed in {working_list}, and are checked as logic' if working_list else ''}")
     else:
         print("check_floorplan: spares: 0 cells exempt, as no spare pattern is given")
 
@@ -386,6 +491,7 @@ def check_chains(report, design, settings, cells, pattern):
         if not ended:
             problems.append(f"chain {chain} does not reach scan_out[{chain}] after {length} flops")
     problems += [f"{leaf(name)} matches {pattern} but is not a spare: {reason}" for name, reason in wired]
+    problems += faults
     if not chained:
         report.item("scan chains", False, f"not stitched: {len(flops)} scan flops, {len(plain)} plain flops, no chain"
                     f"{'; ' + '; '.join(problems[:4]) if problems else ''}")
@@ -405,6 +511,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the lane")
     parser.add_argument("--setup", required=True, help="the block's setup.tcl")
     parser.add_argument("--spares", metavar="GLOB", help="leaf instance names of spare cells, which need no chain")
+    parser.add_argument("--working", metavar="FILE", help="list of spares in use, which are checked as logic")
     arguments = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     for path in (arguments.def_file, arguments.setup):
@@ -420,7 +527,7 @@ def main():
     check_macros(report, design, cells, settings, core)
     check_pins(report, design, settings)
     check_layers(report, design, settings)
-    check_chains(report, design, settings, cells, arguments.spares)
+    check_chains(report, design, settings, cells, arguments.spares, arguments.working)
     if report.failed:
         print(f"check_floorplan: FAIL ({', '.join(report.failed)})")
         sys.exit(1)

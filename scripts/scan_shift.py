@@ -102,6 +102,102 @@ def sort_spares(design, masters, drivers, loads, pattern):
     return exempt, wired
 
 
+def read_listed(path):
+    """Cell names of a list of spares in use, one a line with the name first."""
+    if not Path(path).is_file():
+        raise gates.CannotRun(f"no list of spares in use {path}")
+    names = []
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            names.append(line.split()[0])
+    if len(set(names)) != len(names):
+        raise gates.CannotRun(f"{path} lists a cell twice")
+    return set(names)
+
+
+def sort_listed_spares(design, masters, drivers, loads, pattern, listed, path):
+    """Cells named as spares against a list of those in use: exempt spares, unlisted wired ones, working ones
+    and the list's faults.
+
+    A gate or flop is wired as a spare while every input is on a net that a tie of its own island drives
+    and no output drives anything. A tie is wired as a spare while it drives only such cells of its island.
+    """
+    named = {cell.name: cell for cell in design.cells.values() if fnmatch.fnmatchcase(leaf(cell.name), pattern)}
+    island = {}
+    for name in named:
+        match = re.fullmatch(r"spare_(i\d+)_.+_\d+", leaf(name))
+        if match:
+            island[name] = match.group(1)
+
+    def pins_of(cell):
+        connected = dict(gates.pin_bits(cell))
+        return [(pin, view["direction"], connected.get(pin)) for pin, view in sorted(masters[cell.master]["pins"].items())
+                if view["use"] not in ("POWER", "GROUND")]
+
+    # Find the nets of each island's ties
+    tie_nets = {}
+    for name, cell in named.items():
+        if is_tie(cell.master) and name in island:
+            for pin, direction, net in pins_of(cell):
+                if direction == "OUTPUT" and net:
+                    tie_nets[net] = island[name]
+
+    # Judge gates and flops, then ties
+    reasons = {}
+    for name, cell in named.items():
+        if is_tie(cell.master):
+            continue
+        reason = None if name in island else "its name gives no island"
+        for pin, direction, net in pins_of(cell):
+            if reason:
+                break
+            if direction == "INPUT":
+                if not net:
+                    reason = f"input {pin} is open"
+                elif tie_nets.get(net) != island[name]:
+                    reason = f"input {pin} is on net {net}, driven by {describe(drivers.get(net, [])) or 'nothing'}"
+            elif net and loads.get(net):
+                reason = f"output {pin} drives {describe(loads[net])}"
+        reasons[name] = reason
+    for name, cell in named.items():
+        if not is_tie(cell.master):
+            continue
+        reason = None if name in island else "its name gives no island"
+        for pin, direction, net in pins_of(cell):
+            if reason or direction != "OUTPUT" or not net:
+                continue
+            outside = [(sink, sink_pin) for sink, sink_pin in loads.get(net, [])
+                       if sink is None or sink.name not in named or is_tie(sink.master)
+                       or island.get(sink.name) != island[name] or reasons.get(sink.name)]
+            if outside:
+                reason = f"output {pin} drives {describe(outside)}"
+        reasons[name] = reason
+
+    exempt = {}
+    wired = []
+    working = []
+    faults = []
+    for name in sorted(named):
+        cell = named[name]
+        if name in listed:
+            if reasons[name]:
+                working.append(name)
+            else:
+                faults.append(f"{name} is listed in {path} as in use, but it is wired as a spare")
+        elif reasons[name]:
+            wired.append((name, reasons[name]))
+        elif is_tie(cell.master):
+            exempt[name] = "ties"
+        elif is_scan_flop(cell.master) or cell.master.startswith("DFF"):
+            exempt[name] = "flops"
+        else:
+            exempt[name] = "logic"
+    for name in sorted(listed - set(named)):
+        where = f"does not match {pattern}" if name in design.cells else "is not in the netlist"
+        faults.append(f"{name} is listed in {path} as in use, but it {where}")
+    return exempt, wired, working, faults
+
+
 def spare_summary(exempt, wired, pattern):
     if not pattern:
         return "spares: 0 cells exempt, as no spare pattern is given"
@@ -324,9 +420,19 @@ def prepare(options):
     for start, chain in sorted(chains.items(), key=lambda item: int(re.search(r"\d+", item[0]).group())):
         say(f"{start} to {chain['output']}: {chain['length']} flops, {chain['inversions']} inversions")
 
-    # Set the spares apart
-    exempt, wired = sort_spares(design, masters, drivers, loads, options.spares)
+    # Set the spares apart, and those in use among them
+    in_use = []
+    faults = []
+    if options.working:
+        if not options.spares:
+            raise gates.CannotRun("--working needs --spares")
+        exempt, wired, in_use, faults = sort_listed_spares(design, masters, drivers, loads, options.spares,
+                                                           read_listed(options.working), options.working)
+    else:
+        exempt, wired = sort_spares(design, masters, drivers, loads, options.spares)
     spares = spare_summary(exempt, wired, options.spares)
+    if options.working:
+        spares += f"; {len(in_use)} are in use as listed in {options.working}, and are checked as logic"
     say(spares)
 
     # Every scan flop of this level but the spares must sit on a chain
@@ -344,6 +450,7 @@ def prepare(options):
         record.unlink()
     misses = [f"chain not stitched or broken: {reason}" for reason in broken]
     misses += [f"{name} matches {options.spares} but is not a spare: {reason}" for name, reason in wired]
+    misses += faults
     if outside:
         listed = ", ".join(sorted(outside)[:5]) + (", ..." if len(outside) > 5 else "")
         misses.append(f"{len(outside)} scan flops lie on no chain: {listed}")
@@ -475,6 +582,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST")
     parser.add_argument("--log", type=Path)
     parser.add_argument("--spares", metavar="GLOB", help="leaf instance names of spare cells, which need no chain")
+    parser.add_argument("--working", metavar="FILE", help="list of spares in use, which are checked as logic")
     options = parser.parse_args()
     try:
         if options.step == "prepare":

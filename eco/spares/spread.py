@@ -71,13 +71,38 @@ def physical_kind(cell):
     return None
 
 
-def sort_cells(cells, pattern):
-    """Spares, logic cells and the counts of the rest."""
+def read_listed(path):
+    """Spares in use from a list of one a line, by name, each with the rest of its line."""
+    if not Path(path).is_file():
+        raise gates.CannotRun(f"no list of spares in use {path}")
+    listed = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, _, rest = line.strip().partition(" ")
+        if name in listed:
+            raise gates.CannotRun(f"{path} lists {name} twice")
+        listed[name] = rest.strip()
+    return listed
+
+
+def sort_cells(cells, pattern, in_use=frozenset()):
+    """Spares, logic cells and the counts of the rest.
+
+    Spares in use count as logic cells, and they are also returned on their own.
+    """
     spares = []
     logic = []
+    used = []
     counts = {"fill": 0, "decap": 0, "tap": 0, "end cap": 0, "macro": 0, "unplaced": 0}
     for cell in cells:
-        if fnmatch.fnmatchcase(leaf(cell["name"]), pattern):
+        if cell["name"] in in_use and fnmatch.fnmatchcase(leaf(cell["name"]), pattern):
+            used.append(cell)
+            if cell["box"] is None:
+                counts["unplaced"] += 1
+            else:
+                logic.append(cell)
+        elif fnmatch.fnmatchcase(leaf(cell["name"]), pattern):
             spares.append(cell)
         elif not cell["class"].startswith("CORE") and not cell["class"].startswith("ENDCAP"):
             counts["macro"] += 1
@@ -87,40 +112,51 @@ def sort_cells(cells, pattern):
             counts["unplaced"] += 1
         else:
             logic.append(cell)
-    return spares, logic, counts
+    return spares, logic, counts, used
 
 
-def build_islands(spares):
-    """Islands by their iNN field, each held to the mix, and the faults of single spares."""
+def build_islands(spares, used=()):
+    """Islands by their iNN field, each held to the mix, and the faults of single spares.
+
+    A spare in use stays a member of its island and fills its place in the mix, but the island is
+    not whole.
+    """
     islands = {}
     faults = []
-    for cell in spares:
+    in_use = {cell["name"] for cell in used}
+    for cell in list(spares) + list(used):
         match = SPARE_NAME.fullmatch(leaf(cell["name"]))
         if not match or match.group(2) not in MIX:
             faults.append(f"{cell['name']} ({cell['master']}): its name is not spare_iNN_<function>_<k> of a known function")
             continue
         island, function, _ = match.groups()
-        entry = islands.setdefault(island, {"name": island, "members": [], "functions": {}, "faults": []})
+        entry = islands.setdefault(island, {"name": island, "members": [], "functions": {}, "faults": [], "used": []})
         entry["members"].append(cell)
         wanted = MIX[function][0]
         if cell["master"] != wanted:
             entry["faults"].append(f"{leaf(cell['name'])} is {cell['master']}, but {function} is {wanted}")
         elif cell["box"] is None:
             entry["faults"].append(f"{leaf(cell['name'])} is not placed")
+        elif cell["name"] in in_use:
+            entry["used"].append(cell)
         else:
             entry["functions"][function] = entry["functions"].get(function, 0) + 1
 
-    # Hold each island to the mix
+    # Hold each island to the mix, the spares in use counted in it
     for entry in islands.values():
-        lacks = [f"{master} x{count - entry['functions'].get(function, 0)}"
-                 for function, (master, count) in MIX.items() if entry["functions"].get(function, 0) < count]
-        extras = [f"{master} x{entry['functions'][function] - count}"
-                  for function, (master, count) in MIX.items() if entry["functions"].get(function, 0) > count]
+        held = dict(entry["functions"])
+        for cell in entry["used"]:
+            function = SPARE_NAME.fullmatch(leaf(cell["name"])).group(2)
+            held[function] = held.get(function, 0) + 1
+        lacks = [f"{master} x{count - held.get(function, 0)}"
+                 for function, (master, count) in MIX.items() if held.get(function, 0) < count]
+        extras = [f"{master} x{held[function] - count}"
+                  for function, (master, count) in MIX.items() if held.get(function, 0) > count]
         if lacks:
             entry["faults"].append(f"lacks {', '.join(lacks)}")
         if extras:
             entry["faults"].append(f"holds more than the mix: {', '.join(extras)}")
-        entry["whole"] = not entry["faults"]
+        entry["whole"] = not entry["faults"] and not entry["used"]
         placed = [cell for cell in entry["members"] if cell["box"]]
         if placed:
             entry["box"] = (min(cell["box"][0] for cell in placed), min(cell["box"][1] for cell in placed),
@@ -133,6 +169,20 @@ def build_islands(spares):
         else:
             entry["box"] = entry["centre"] = entry["extremes"] = None
     return dict(sorted(islands.items(), key=lambda item: int(item[0][1:]))), faults
+
+
+def in_use_note(entry):
+    names = sorted(leaf(cell["name"]) for cell in entry["used"])
+    return [f"{len(names)} in use ({', '.join(names)})"] if names else []
+
+
+def stale_names(cells, listed, used, options):
+    """Listed cells that are no spares of this DEF."""
+    found = {cell["name"] for cell in used}
+    present = {cell["name"] for cell in cells}
+    return [f"{name} is listed in {options.working} as in use, but it "
+            f"{'does not match ' + options.spares if name in present else 'is not in the DEF'}"
+            for name in sorted(set(listed) - found)]
 
 
 def reach(point, extremes):
@@ -150,24 +200,32 @@ def main():
     parser.add_argument("--radius", type=float, default=40.0, help="um from every logic cell to a whole island")
     parser.add_argument("--share", type=float, nargs=2, default=(1.5, 2.0), metavar=("LOW", "HIGH"),
                         help="percent of spare logic cells over logic cells")
+    parser.add_argument("--working", metavar="FILE", help="list of spares in use, which count as logic cells")
+    parser.add_argument("--figures", action="store_true",
+                        help="give the share and the distances as figures against the bounds, and fail only where "
+                             "they cannot be measured")
     options = parser.parse_args()
     try:
         say(f"reading {options.def_file}")
         cells = read_level(options.def_file, options.lef)
+        listed = read_listed(options.working) if options.working else set()
     except (gates.CannotRun, OSError) as error:
         say(f"cannot run: {error}")
         return 2
 
     fails = []
-    spares, logic, counts = sort_cells(cells, options.spares)
+    spares, logic, counts, used = sort_cells(cells, options.spares, listed)
     say(f"{len(cells):,} components: {len(logic):,} logic cells, {len(spares):,} spares ({options.spares}), "
         f"{counts['fill']:,} fill, {counts['decap']:,} decap, {counts['tap']:,} taps, {counts['end cap']:,} end caps, "
         f"{counts['macro']:,} blocks and macros")
+    if options.working:
+        say(f"{len(used)} spares are in use as listed in {options.working}, and count as logic cells")
+        fails += stale_names(cells, listed, used, options)
     if counts["unplaced"]:
         fails.append(f"{counts['unplaced']:,} standard cells are not placed, so their distance is unknown")
 
     # Islands against the mix
-    islands, faults = build_islands(spares)
+    islands, faults = build_islands(spares, used)
     fails += faults
     for entry in islands.values():
         if entry["box"]:
@@ -175,12 +233,14 @@ def main():
             place = f"box ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) um"
         else:
             place = "not placed"
-        state = "whole" if entry["whole"] else "not whole: " + "; ".join(entry["faults"])
+        state = "whole" if entry["whole"] else "not whole: " + "; ".join(entry["faults"] + in_use_note(entry))
         say(f"island {entry['name']}: {len(entry['members'])} cells, {place}, {state}")
-        if not entry["whole"]:
+        if entry["faults"]:
             fails.append(f"island {entry['name']} is not whole: {'; '.join(entry['faults'])}")
     whole = [entry for entry in islands.values() if entry["whole"]]
-    say(f"{len(whole)} of {len(islands)} islands are whole")
+    touched = [entry for entry in islands.values() if entry["used"]]
+    say(f"{len(whole)} of {len(islands)} islands are whole"
+        + (f", and {len(touched)} hold{'s' if len(touched) == 1 else ''} spares in use" if options.working else ""))
     if not islands:
         fails.append(f"no islands: no cell matches {options.spares}")
 
@@ -193,8 +253,9 @@ def main():
     say(f"share: {spare_logic:,} spare logic cells over {len(logic):,} logic cells is {share:.2f}% "
         f"({len(spares):,} with the {spare_ties:,} spare ties, {share_ties:.2f}%); logic cells are the placed "
         f"standard cells that are not spares, fill, taps, end caps or decap")
+    misses = []
     if not low <= share <= high:
-        fails.append(f"share {share:.2f}% of spare logic cells is outside {low:g} to {high:g}%")
+        misses.append(f"share {share:.2f}% of spare logic cells is outside {low:g} to {high:g}%")
 
     # Distance of every logic cell to its nearest whole island
     if whole and logic:
@@ -219,8 +280,8 @@ def main():
             say(f"  {start:5.0f} to {start + HISTOGRAM_STEP:5.0f} um: {count:7,} logic cells{mark}")
         beyond = sum(1 for value in distances if value > options.radius)
         if beyond:
-            fails.append(f"{beyond:,} logic cells lie beyond {options.radius:g} um of every whole island; "
-                         f"worst {cell['name']} at {distance:.2f} um from {island}")
+            misses.append(f"{beyond:,} logic cells lie beyond {options.radius:g} um of every whole island; "
+                          f"worst {cell['name']} at {distance:.2f} um from {island}")
         else:
             say(f"every logic cell lies within {options.radius:g} um of a whole island")
     elif logic:
@@ -228,12 +289,22 @@ def main():
     else:
         fails.append("the level has no logic cells")
 
+    if options.figures:
+        for miss in misses:
+            say(f"figure: {miss}, which misses the bound")
+    else:
+        fails += misses
     for fail in fails:
         say(f"FAIL {fail}")
     if fails:
         say(f"FAIL: {len(fails)} finding{'s' if len(fails) != 1 else ''}")
         return 1
-    say(f"PASS: {len(whole)} whole islands, share {share:.2f}%, every logic cell within {options.radius:g} um")
+    if options.figures:
+        say(f"FIGURES: {len(whole)} whole islands{f' of {len(islands)}' if options.working else ''}, share {share:.2f}%, "
+            f"worst distance to a whole island {distance:.2f} um, {len(misses)} bound{'s' if len(misses) != 1 else ''} missed")
+        return 0
+    say(f"PASS: {len(whole)} whole islands{f' of {len(islands)}' if options.working else ''}, share {share:.2f}%, "
+        f"every logic cell within {options.radius:g} um")
     return 0
 
 
