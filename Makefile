@@ -37,6 +37,7 @@ include scripts/handoff.mk
 include scripts/docs.mk
 include eco/queries_done/eco.mk
 include eco/spares/spares.mk
+include eco/unmapped_error/unmapped.mk
 include scripts/release.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
@@ -170,7 +171,7 @@ early-top-r12: $(ECO_SYNTH) $(LANE_VIEWS)
 ci:
 	scripts/ci_steps.sh \
 	  "model=$(MAKE) --no-print-directory model" \
-	  "signoff-rtl=$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-rtl-top signoff-rtl-lane signoff-rtl-eco1" \
+	  "signoff-rtl=$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-rtl-top signoff-rtl-lane signoff-rtl-eco1 signoff-rtl-r13" \
 	  "place-lane=$(MAKE) --no-print-directory place-lane" \
 	  "check-place-bad=$(MAKE) --no-print-directory check-place-bad" \
 	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
@@ -200,7 +201,11 @@ ci:
 	  "early-lane-r12=$(MAKE) --no-print-directory early-lane-r12" \
 	  "early-top-r12=$(MAKE) --no-print-directory early-top-r12" \
 	  "spares-checks-bad=$(MAKE) --no-print-directory spares-checks-bad" \
-	  "release-digests-bad=$(MAKE) --no-print-directory release-digests-bad"
+	  "release-digests-bad=$(MAKE) --no-print-directory release-digests-bad" \
+	  "early-top-r13=$(MAKE) --no-print-directory early-top-r13" \
+	  "r13-spares-checks-bad=$(MAKE) --no-print-directory r13-spares-checks-bad" \
+	  "r13-four-state-rtl=$(MAKE) --no-print-directory r13-four-state-rtl" \
+	  "r13-four-state-bad=$(MAKE) --no-print-directory r13-four-state-bad"
 
 # Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
 # A sign-off step passes only on SIGNOFF PASS. Every step runs, and the last line counts them.
@@ -226,20 +231,23 @@ lane-sources-bad:
 # The layout repeats exactly only at a fixed thread count, so the rebuild pins it.
 SIGNOFF_THREADS ?= 8
 
-# Release 1.2 from a clean checkout: 1.0 and 1.1 rebuilt and held to their releases' digests, then
-# 1.2's layouts, both sign-off runs and every own check of 1.2. Each step runs, and the last line
-# counts them. signoff-1.0 and signoff-1.1 sign off the earlier releases again.
+# Release 1.3 from a clean checkout: 1.0, 1.1 and 1.2 rebuilt and held to their releases' digests,
+# then 1.3's layout, the sign-off runs of lane 1.2 and of the 1.3 top, and every own check of 1.3.
+# 1.2's top is not signed off again, since its digests hold it to its release. Each step runs, and
+# the last line counts them. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases
+# again.
 .PHONY: signoff
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	scripts/ci_steps.sh \
-	  "lane-layout=$(R12_SUBMAKE) gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "top-layout=$(R12_SUBMAKE) gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "eco-layout=$(R12_SUBMAKE) eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "release-digests=$(R12_SUBMAKE) release-digests" \
-	  "release-digests-bad=$(R12_SUBMAKE) release-digests-bad" \
-	  "r12-lane-layout=$(R12_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "r12-top-layout=$(R12_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "lane-layout=$(R13_SUBMAKE) gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "top-layout=$(R13_SUBMAKE) gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "eco-layout=$(R13_SUBMAKE) eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "r12-lane-layout=$(R13_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "r12-top-layout=$(R13_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "release-digests=$(R13_SUBMAKE) release-digests" \
+	  "release-digests-bad=$(R13_SUBMAKE) release-digests-bad" \
+	  "r13-layout=$(R13_SUBMAKE) r13-synth r13-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "signoff-lane-r12=$(call signoff_step,pli_lane_r12)" \
-	  "signoff-top-r12=$(call signoff_step,rila_pli_r12)" \
-	  $(R12_SIGNOFF_STEPS)
+	  "signoff-top-r13=$(call signoff_step,$(R13_NAME))" \
+	  $(R13_SIGNOFF_STEPS)

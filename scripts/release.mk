@@ -4,17 +4,22 @@ RELEASE_CHECKS_DIR ?= build/release_checks
 RELEASE_DIGESTS ?= signoff/release_digests.txt
 RELEASE_SUBMAKE = $(MAKE) --no-print-directory
 
-# Final layouts and netlists of 1.0 and 1.1
+# Final layouts and netlists of 1.0, 1.1 and 1.2
 # Recursive, so that the order of the includes does not matter
 RELEASE_1_0_FILES = $(LANE_DIR)/pli_lane.routed.def $(LANE_DIR)/pli_lane.routed.v $(LANE_GDS) \
   $(TOP_DIR)/rila_pli.final.def $(TOP_DIR)/rila_pli.final.v $(TOP_GDS)
 RELEASE_1_1_FILES = $(ECO_DIR)/rila_pli.final.def $(ECO_DIR)/rila_pli.final.v $(ECO_GDS)
-RELEASE_DIGEST_ENTRIES = $(addprefix 1.0=,$(RELEASE_1_0_FILES)) $(addprefix 1.1=,$(RELEASE_1_1_FILES))
+RELEASE_1_2_FILES = $(R12_LANE_DIR)/pli_lane.routed.def $(R12_LANE_DIR)/pli_lane.routed.v $(R12_LANE_GDS) \
+  $(R12_TOP_DIR)/rila_pli.final.def $(R12_TOP_DIR)/rila_pli.final.v $(R12_TOP_GDS)
+RELEASE_DIGEST_ENTRIES = $(addprefix 1.0=,$(RELEASE_1_0_FILES)) $(addprefix 1.1=,$(RELEASE_1_1_FILES)) \
+  $(addprefix 1.2=,$(RELEASE_1_2_FILES))
 
 RELEASE_DIGESTS_NOTE := The 1.0 and 1.1 files built on earlier machines were not kept. These digests come from a rebuild \
   of the unchanged release sources (those of 7d1021e) at 8 layout threads on this machine.
+RELEASE_DIGESTS_NOTE_1_2 := The 1.2 files are those of the development tree's runs. Their DEFs equal byte for byte \
+  those that the clean checkout of commit 84cc369 built, and their GDS files equal its GDS files in layout content.
 
-.PHONY: release-digests release-digests-write release-digests-bad signoff-1.0 signoff-1.1
+.PHONY: release-digests release-digests-write release-digests-bad signoff-1.0 signoff-1.1 signoff-1.2
 
 # Compare the built files with the committed digests
 # No prerequisites, so that the check never rebuilds what it is meant to compare
@@ -23,7 +28,7 @@ release-digests:
 
 release-digests-write:
 	$(PYTHON) scripts/release_digests.py write --out $(RELEASE_DIGESTS) --command "make release-digests-write" \
-	  --note "$(RELEASE_DIGESTS_NOTE)" $(RELEASE_DIGEST_ENTRIES)
+	  --note "$(RELEASE_DIGESTS_NOTE)" --note "$(RELEASE_DIGESTS_NOTE_1_2)" $(RELEASE_DIGEST_ENTRIES)
 
 # A changed digest and a missing entry must both fail, and nothing else
 # The case is made afresh from small files, so that it needs no build and follows the script.
@@ -88,3 +93,13 @@ signoff-1.1:
 	  "eco-frozen-list-bad=$(RELEASE_SUBMAKE) eco-frozen-list-bad" \
 	  "signoff-eco1=$(call signoff_step,$(ECO_NAME))" \
 	  $(ECO_SIGNOFF_STEPS)
+
+# Re-sign-off of 1.2 and its own checks
+signoff-1.2:
+	mkdir -p $(SIGNOFF_DIR)
+	scripts/ci_steps.sh \
+	  "r12-lane-layout=$(RELEASE_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "r12-top-layout=$(RELEASE_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "signoff-lane-r12=$(call signoff_step,pli_lane_r12)" \
+	  "signoff-top-r12=$(call signoff_step,rila_pli_r12)" \
+	  $(R12_SIGNOFF_STEPS)

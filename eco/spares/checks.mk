@@ -141,7 +141,7 @@ R12_SIGNOFF_STEPS = \
   "r12-scan-shift-plain-bad=$(R12_SUBMAKE) r12-scan-shift-plain-bad" \
   "r12-budget-table=$(R12_SUBMAKE) r12-budget-table" \
   "r12-cell-breakdown=$(R12_SUBMAKE) r12-cell-breakdown" \
-  "handoff=$(R12_SUBMAKE) handoff" \
+  "handoff-1.2=$(R12_SUBMAKE) handoff-1.2" \
   "r12-handoff-ports-bad=$(R12_SUBMAKE) r12-handoff-ports-bad"
 
 r12-checks:

@@ -99,12 +99,16 @@ r12-leakage:
 	  || { tail -5 $(R12_TOP_DIR)/leakage.log; exit 1; }
 	grep -h '^leakage: ' $(R12_LANE_DIR)/leakage.log $(R12_TOP_DIR)/leakage.log
 
-# Hand-off views of the current release, 1.2, with the spare maps of both levels
-# handoff-1.0 builds 1.0's views, and eco-handoff 1.1's.
-.PHONY: handoff
+# Hand-off views of the current release, 1.3, with the spare maps of both levels
+# handoff-1.0 builds 1.0's views, eco-handoff 1.1's and handoff-1.2 1.2's.
+.PHONY: handoff handoff-1.2
 
-handoff: r12-handoff
-	$(R12_SUBMAKE) spares-map SPARES_MAP_OUT=$(R12_TOP_DIR)/handoff
+handoff: r13-handoff
+	$(R12_SUBMAKE) r13-used-spares
+	$(R12_SUBMAKE) r13-spare-map SPARES_MAP_OUT=$(R13_HANDOFF_DIR)
+
+handoff-1.2: r12-handoff
+	$(R12_SUBMAKE) spares-map SPARES_MAP_OUT=$(R12_HANDOFF_DIR)
 
 -include $(SPARES_HOME)/timing.mk
 -include $(SPARES_HOME)/checks_spares.mk

@@ -43,9 +43,6 @@ $(R13_FINAL).odb: $(R13_FINAL).def $(R13_HOME)/final.tcl $(R12_TOP_SDC) $(TOP_SD
     $(R12_LANE_VIEWS_DIR)/pli_lane_slow.lib $(R12_LANE_VIEWS_DIR)/pli_lane_fast.lib
 	$(call layout,$(R13_HOME)/final.tcl,$(R13_DIR)/final.log,$(R13_METAL_VARIABLES))
 
-$(R13_FINAL).v: $(R13_FINAL).odb
-	test -f $@
-
 # GDS with lane 1.2's stream
 r13-gds: $(R13_GDS)
 
@@ -71,7 +68,7 @@ r13-layout: r13-final r13-gds r13-picture
 # Layers whose shapes differ between 1.2's and 1.3's top GDS, the masks that the change costs
 r13-masks: $(R13_GDS) $(R12_TOP_GDS) $(R13_HOME)/masks.py
 	$(PYTHON) $(R13_HOME)/masks.py --before $(R12_TOP_GDS) --after $(R13_GDS) --top rila_pli \
-	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(R13_DIR)/reports/masks.txt
+	  --out $(R13_DIR)/reports/masks.txt
 
 # Loads of the changed nets and of the reset tree below the repaired wire, before and after
 # Flat sessions in func at SS and FF on 1.2's and 1.3's top sign-off runs, with lane 1.2's. The
@@ -124,3 +121,22 @@ r13-difference: $(R13_SYNTH) $(R13_START)
 	  test "$${line##*synthesised netlist: }" = "$(R13_CHANGED_REGISTERS)" \
 	    || { echo "$@: FAIL the differing registers are not $(R13_CHANGED_REGISTERS)"; exit 1; }
 	echo "$@: the logic differs in $(R13_CHANGED_REGISTERS) alone"
+
+# The list of differing registers must fail when it is not the change's
+.PHONY: r13-difference-bad r13-masks-bad
+
+r13-difference-bad:
+	if $(MAKE) --no-print-directory r13-difference R13_CHANGED_REGISTERS=u_ring_node.reply_q \
+	    R13_DIFFERENCE_DIR=$(R13_DIR)/difference_bad > $(R13_DIR)/difference_bad.log 2>&1; then \
+	  echo "$@: a list without u_ring_node.out_q[9] passed"; exit 1; fi
+	grep -F 'FAIL the differing registers are not u_ring_node.reply_q' $(R13_DIR)/difference_bad.log
+	echo "$@: failed as it must"
+
+# Two releases whose placed cells differ must fail the mask count: 1.1's top against 1.2's,
+# which added the spare islands
+r13-masks-bad: $(ECO_GDS) $(R12_TOP_GDS) $(R13_HOME)/masks.py
+	if $(PYTHON) $(R13_HOME)/masks.py --before $(ECO_GDS) --after $(R12_TOP_GDS) --top rila_pli \
+	    --out $(R13_DIR)/reports/masks_bad.txt > $(R13_DIR)/masks_bad.log 2>&1; then \
+	  echo "$@: 1.1's and 1.2's tops passed as the same cells"; exit 1; fi
+	grep -E '^masks: placed cells differ' $(R13_DIR)/masks_bad.log
+	echo "$@: failed as it must"
