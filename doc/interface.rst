@@ -412,9 +412,10 @@ header and then a data word.
      - Register address
 
 An engine whose header arrives with ``status`` = 0 and ``hop`` = 0 owns the
-frame. It answers by setting ``status`` and, for a read, replacing the data
-word. It passes a frame with ``status`` = 0 and another hop count on with
-``hop`` one lower, and any answered frame unchanged.
+frame. It answers by setting ``status`` and, for a read answered Done,
+replacing the data word. An Error passes the data word unchanged. It passes
+a frame with ``status`` = 0 and another hop count on with ``hop`` one
+lower, and any answered frame unchanged.
 
 .. list-table:: Status
    :header-rows: 1
@@ -429,7 +430,7 @@ word. It passes a frame with ``status`` = 0 and another hop count on with
      - Retry. The access has been started, or another one is still in
        progress. Send the same frame again.
    * - 3
-     - Error. The core is in reset, so no core register can answer.
+     - Error. The core is in reset, or the address names no register.
 
 ``ID`` lives on ``ring_clk`` and is answered at once. Every other register
 lives on ``clk`` and is reached through a request and acknowledge
@@ -484,8 +485,14 @@ write answered Retry or Error has no effect.
        released, from 0, wrapping from 0xFFFF to 0 (added in release 1.1)
 
 Fail bit ``3k+m`` belongs to lane k, macro m: 0 the skip table, 1 the low
-half of the block buffer, 2 its high half. Reads of other addresses return
-0 with Done, and writes to them are taken and ignored.
+half of the block buffer, 2 its high half.
+
+An address of 0x08 to 0xFF names no register. A read or write of such an
+address answers Error at once, whether the core is in reset or not. It
+starts no access and leaves one in progress alone, a read's data word
+passes unchanged, and a write has no effect. Such an Error is final, and
+the host must not repeat the frame (changed in release 1.3, before which
+such a read returned 0 with Done and a write was taken and ignored).
 
 Memory BIST
 -----------
@@ -529,8 +536,9 @@ Both resets may overlap in any way.
 The ring node sees the core's reset through a synchronizer. A core-register
 access whose header arrives from the fourth ``ring_clk`` edge after ``rst_n``
 falls until ``rst_n`` rises answers Error. Up to eight ``ring_clk`` cycles
-after ``rst_n`` rises, an access may still answer Error, and the host then
-repeats it.
+after ``rst_n`` rises, a core-register access may still answer Error, and
+the host then repeats it. An Error for an address of 0x08 to 0xFF is final,
+and the host must not repeat it (added in release 1.3).
 
 The fabric must drop, without the fill port, every request and answer from
 before a reset of ``rst_n``, and confirm this before it releases ``rst_n``.
