@@ -7,8 +7,9 @@ recomputing its budgets. Only faults that could be shown with a failing case
 were kept. Rows 1 to 12 are the findings on the first plan. Rows 13 to 17
 come from a second reading of the revised plan, and row 18 from counting the
 top's flops for the flop budget. Rows 19 and 20 record what synthesis of
-the RTL changed, and rows 21 to 25 come from the review of the plan of
-release 1.2. The fix of each row is in the plan, and no requirement was
+the RTL changed, rows 21 to 25 come from the review of the plan of
+release 1.2, and rows 26 to 29 from that of release 1.3. The fix of each
+row is in the plan or in the record of its release, and no requirement was
 eased.
 
 The column "Covered by" names the test or run that shows the fix. A bench
@@ -365,3 +366,57 @@ records under ``runs/``.
        the test command builds).
      - ``make ci`` (steps ``early-lane-r12`` and ``early-top-r12``).
      - Met: both early runs passed in the development tree.
+   * - 26
+     - A spare that 1.3 wires into the logic is no longer a spare, but the
+       scan-shift and floorplan checks exempt a ``spare_*`` cell only while
+       it is tied and drives nothing, so they fail it, and the spread check
+       and spare map read no nets and would still count its island whole.
+     - Medium
+     - ``make r13-used-spares`` lists the spares in use from the final
+       netlist and DEF. The checks take the list and check its cells as
+       logic, and the spread figure counts whole islands alone.
+     - ``make r13-spares-checks-bad``: a wired spare that is not on the
+       list fails, as do a listed spare still tied and a flop on another
+       island's tie. ``make r13-scan-shift-top r13-spread-top
+       r13-spare-map`` on 1.3's top.
+     - Met: 4 spares in use in i06 and i09, 72 chains shift, 46 of 48
+       islands whole (record "Metal-only ECO of release 1.3").
+   * - 27
+     - A host that repeats every Error, as the interface told it to, loops
+       for ever on an address that names no register once 1.3 answers it
+       with Error, and 1.1's bench expects Done with 0 from unused
+       addresses and resends every Error while ``rst_n`` is high.
+     - High
+     - The interface says that an Error for 0x08 to 0xFF is final and must
+       not be repeated. 1.3's bench patch rewrites 1.1's checks and ring
+       helpers to that rule, in the six-lane bench too, rather than adding
+       beside them.
+     - 1.3's bench, every run, and its planted faults (``make
+       r13-probes``, record "Release 1.3 bench").
+     - Met in the development tree.
+   * - 28
+     - A re-tapped node of the reset tree is rerouted whole by the usual
+       ECO route, and a shallow node runs across much of the top, so a
+       repair of the flat reset path can move wires and loads far from it.
+     - Medium
+     - The repair lays one two-pin wire anew, ``net16066``, with every
+       other net held as special wiring, and taps no node of the tree. The
+       record gives the setup, hold, slew and capacitance of every load of
+       the changed nets and of the tree below the wire, before and after.
+     - ``make r13-loads`` (``runs/r13_loads_table.rst``), ``make
+       r13-flat-timing``, sign-off ``frozen`` and ``goals`` of
+       ``rila_pli_r13``.
+     - Met: the ``res_valid`` path from +5.2 to +17.6 ps at SS, hold on the
+       tree at least 154 ps at FF, 13 nets laid anew.
+   * - 29
+     - The test command ran 1.1's patched RTL through the bench, coverage
+       and mutants, but not 1.3's, so a fault of 1.3's bench or RTL would
+       show first in a whole sign-off run.
+     - Medium
+     - ``make ci`` runs ``signoff-rtl-r13`` (lock, design, bench, coverage
+       and mutants on 1.3's RTL) beside 1.1's, the early run of
+       ``rila_pli_r13``, and the bad cases of 1.3's checks that need no
+       layout.
+     - ``make ci`` (steps ``signoff-rtl``, ``early-top-r13``,
+       ``r13-spares-checks-bad``, ``r13-four-state-bad``).
+     - See the README for the CI run.

@@ -153,17 +153,21 @@ the engine by the number of engines that the frame passes before it. Each
 engine forwards a frame one ``ring_clk`` cycle later. ``ID`` answers at
 once. Any other register answers Retry to the first frame, which starts
 the access, and Done with the data to the same frame sent again. An Error
-answer means the core was in or near a reset and the frame had no effect.
-Send a frame again whenever it comes back with Retry or Error, or does not
-come back. The frame format and the register map are in the interface
-page, section "Register ring".
+answer to an address of 0x01 to 0x07 means the core was in or near a reset
+and the frame had no effect. Send a frame again whenever it comes back with
+Retry, or with Error for such an address, or does not come back. From
+release 1.3 an address of 0x08 to 0xFF names no register and answers Error
+at once, read or write, with the core in reset or not. That Error is final:
+do not send the frame again. The frame format and the register map are in
+the interface page, section "Register ring".
 
 Release 1.1 adds ``QUERIES_DONE`` at 0x07, a read-only count of the
 ``res_last`` beats that the host has accepted since ``rst_n`` was last
 released, wrapping from 0xFFFF to 0. ``ring_rst_n`` alone does not clear
 it. A driver that balances queries over engines can read it like any other
 core register, and a beat accepted in the cycle in which the core takes the
-read shows only at the next read. Addresses 0x08 and above still read 0.
+read shows only at the next read. In 1.1 and 1.2, addresses 0x08 and
+above read 0 with Done. 1.3 answers them with Error.
 
 Test pins
 ---------
@@ -267,6 +271,11 @@ holds 25 islands, so 200 in the eight lanes, and the top 48 in its spine,
 channels and west-end region. Every logic cell lies within 40 um of a
 whole island (23 um in the lane and 32 um at the top at worst).
 
+Release 1.3 wires four spares of the top's islands i06 and i09 into the
+ring node, so those two islands are no longer whole, and 180 of the top's
+logic cells then lie beyond 40 um of a whole island, 56.5 um at worst
+(``make r13-spread-top``). Every lane island is whole.
+
 The spare map lists every island with its box, centre and contents:
 ``make handoff`` writes it as ``pli_lane_spares.csv`` and
 ``rila_pli_spares.csv`` (with RST tables of the same content) beside the
@@ -274,19 +283,42 @@ other views. The lane's map is in the lane's own coordinates, and each of
 the eight lanes holds the same islands under its instance path
 (``g_lane[N].g_built.u_lane/spare_iNN_...``), mirrored with the east lanes.
 
-To make a fix in metal alone:
+Release 1.3 is the first fix in metal alone. It was made on 1.2's final top
+as follows, and ``make r13-layout`` repeats it (record "Metal-only ECO of
+release 1.3"):
 
-1. Find the spare of the function that you need nearest to the logic that
-   you change, in the map of that level. A change inside a lane is the
-   same in all eight lanes, because they share one layout.
-2. Disconnect the spare's inputs from its tie net and connect them, and
-   its output, to the design's nets. A flop's ``CLK`` goes to the nearest
+1. Find the registers whose logic changes. Sign-off's ``equiv`` check of
+   the released layout against a synthesis of the new RTL names them
+   (``make r13-difference``: ``u_ring_node.out_q[9]`` and ``reply_q``).
+2. Write the patch as gates of the spare mix, in the islands nearest to
+   those registers and to the nets that feed them, in the map of that
+   level. A change inside a lane is the same in all eight lanes, because
+   they share one layout. 1.3 took an AND2 of i09, and an AND2, an AOI21
+   and an INVx1 of i06.
+3. Disconnect the spare's inputs from its tie net and connect them, and
+   its output, to the design's nets, and move each sink to its new driver
+   (``eco/unmapped_error/patch.tcl``). A flop's ``CLK`` goes to the nearest
    leaf of its clock tree and its ``SE`` and ``SI`` stay tied, unless the
    change also stitches it into a chain, which changes the test patterns.
-3. Route the changed nets alone on the final database, leave every cell in
-   place, and run the sign-off configuration of that release with a
-   ``[frozen]`` table that holds the base layers (``base_layers``), so
-   that only the metal and via masks change.
+4. Hold every net whose pins do not change. The router moves neighbours
+   and clock trunks even when told not to, so a session from the DEF turns
+   each such net into a special net with its own shapes, routes the
+   changed nets alone, and its wiring of those nets is spliced into the
+   patched DEF (``eco/unmapped_error/metal.tcl`` and ``splice.py``).
+5. Route first on every signal layer as a trial, then fix the layers and
+   hold the rest in the final route and in the ``[frozen]`` table, with
+   ``base_layers`` kept, so that only metal and via masks change.
+6. Run the release's sign-off configuration, with the spares in use listed
+   for the own checks (``make r13-used-spares``).
+
+At the top, the 13 changed nets of 1.3 routed in 7 s at 8 threads, and the
+whole stage with its database, GDS and picture took 45 s. It changed 13 of
+the 18 metal and via masks, M1 to M7 and V1 to V6, and held V7, M8, V8, M9
+and V9. M1 and V1 change with any new connection to a cell pin, because the
+VIA12 that lands on the pin has an M1 enclosure a little larger than the
+pin. Nets that cross a lane need M6 and M7, because the lane's view blocks
+M1 to M5, and a net whose pins change is laid anew whole, so keep new
+connections to nets that stay in one channel where you can.
 
 A tie cell that loses all its loads stays in place and drives nothing. The
 spare islands leak 5.70 uW at TT in all (record "Spare cells").

@@ -233,6 +233,18 @@ levels of 1.2. The hand-off Liberty views of 1.2, the engine's and the
 lane's, carry setup and hold arcs on ``scan_en``, so your own timer can
 check the window.
 
+Release 1.3
+-----------
+
+Release 1.3 wires four spare gates of the top into the ring node, in metal
+alone, and uses no spare flop, so the chains, their lengths, the patterns
+and the BIST are those of 1.2. A spare that the change wires in is a
+working cell: ``make r13-used-spares`` lists the spares in use from the
+final netlist and DEF, and the scan shift and floorplan checks take that
+list and check its cells as logic. A wired spare that is not on the list,
+or a listed spare that is still tied, fails them (``make
+r13-spares-checks-bad``). The window for ``scan_en`` is 1.2's.
+
 What the tests cover
 --------------------
 
