@@ -179,13 +179,14 @@ the lockup latch and the memory BIST are described in :doc:`test`.
 Views
 -----
 
-``make handoff`` builds the views of release 1.2 into
-``build/rila_pli_r12/handoff/`` from the routed and extracted layouts, with
-the spare maps of both levels. ``make handoff-1.0`` builds those of release
-1.0 into ``build/handoff/``, and ``make eco-handoff`` those of release 1.1
-into ``build/rila_pli_eco1/handoff/``. The sets have the same files, pins and
-outline; the lane files of 1.1 are 1.0's, and 1.2's have the spares and the
-``scan_en`` arcs. Every Liberty corner is written in a session of its
+``make handoff`` builds the views of release 1.3 into
+``build/rila_pli_r13/handoff/`` from the routed and extracted layouts, with
+the spare maps of both levels and the spares in use. ``make handoff-1.2``
+builds those of release 1.2, ``make handoff-1.0`` those of release 1.0 into
+``build/handoff/``, and ``make eco-handoff`` those of release 1.1 into
+``build/rila_pli_eco1/handoff/``. The sets have the same files, pins and
+outline; the lane files of 1.1 are 1.0's, 1.2's have the spares and the
+``scan_en`` arcs, and 1.3's lane files are 1.2's. Every Liberty corner is written in a session of its
 own from an SDC without the driving-cell lines.
 
 .. list-table::
@@ -257,6 +258,21 @@ their landings are unchanged. Take every 1.2 view in place of 1.1's: the
 netlists, GDS and parasitics of both levels change, and the Liberty views
 gain setup and hold arcs on ``scan_en``, which 1.2 times in ``capture``
 (:doc:`test`, section "Release 1.2").
+
+What changed in release 1.3
+---------------------------
+
+Release 1.3 answers an access to an address of 0x08 to 0xFF with Error, at
+once and finally (section "Register ring"). A driver that resent every
+Error must now resend it only for the core registers 0x01 to 0x07, or it
+loops on a mistyped address. The change and a repair of the flat reset path
+to ``res_valid`` were made in metal alone on 1.2's top, with four spares of
+the top (record "Metal-only ECO of release 1.3"). Ports, pins, pin order,
+outline, supplies, placement, base layers, clock tree and the masks above
+M7 are 1.2's, and sign-off's ``frozen`` check holds the top to them. Take
+the top's 1.3 netlist, GDS, parasitics and Liberty in place of 1.2's; the
+lane's views are 1.2's. Flat timing across both levels is +12.7 ps setup at
+SS and +7.3 ps hold at FF.
 
 Spare cells
 -----------

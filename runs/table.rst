@@ -379,6 +379,22 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,778
+   * - Metal-only change of 1.3 on the final top
+     - Metal ECO routed, GDS
+     - +12.3
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - n/a
+   * - Top 1.3 sign-off, whole run
+     - Routed, GDS and sign-off
+     - +12.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,778
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -423,3 +439,8 @@ spare stage's own extraction in func (setup at SS, hold at FF) at each
 level, and the sign-off runs of ``pli_lane_r12`` and ``rila_pli_r12`` in the
 development tree at commit 99735c8's layouts, both SIGNOFF PASS, with the
 area that sign-off reports (the top's own cells).
+The two rows of release 1.3 are those of the record "Metal-only ECO of
+release 1.3": the final stage's own extraction in func (setup at SS, hold at
+FF, router violations of the 13 changed nets), and the sign-off run of
+``rila_pli_r13`` in the development tree at commit 15d7333's content,
+SIGNOFF PASS, with the top's own cell area.
