@@ -16,57 +16,61 @@ queries) as a functional ECO on the routed top of release 1.0
 of spare cells to the lane and to the top for later fixes in metal alone,
 gives `scan_en` a port buffer at both levels and times it in capture, as a
 placement ECO on 1.0's lane and 1.1's top (`eco/spares/`, record "Spare
-cells"). It changes no RTL.
+cells"). It changes no RTL. Release 1.3 makes a register access to an
+address that names no register answer Error, and repairs the flat design's
+thinnest setup path, both as one change of the metal layers alone on 1.2's
+top: four spares wired in, 13 nets laid anew, no cell added, removed, moved
+or resized (`eco/unmapped_error/`, record "Metal-only ECO of release 1.3").
 
-<img src="runs/rila_pli_r12_routed.png" alt="Routed top level of release 1.2: eight lanes around the central spine, signal layers M1 to M7" width="600">
+<img src="runs/rila_pli_r13_routed.png" alt="Routed top level of release 1.3: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
-Release 1.2 is commit 84cc369. On one clean clone of that commit,
-`make signoff` passed all 34 of its steps in 105 minutes: it rebuilt
-releases 1.0 and 1.1 and found their final layouts equal to their digests,
-built 1.2, gave **SIGNOFF PASS** for `pli_lane_r12` and `rila_pli_r12`,
-and ran every own check of 1.2. On the same clone, each level then gave
-**SIGNOFF PASS** with the release bars (`signoff run --release`).
-`signoff/pending` is empty: the DRC window coverage that 1.1 left open is
-met at both levels.
+Release 1.3 is commit 15d7333. On one clean clone of that commit,
+`make signoff` passed all 40 of its steps in 125 minutes: it
+rebuilt releases 1.0, 1.1 and 1.2 and found their final layouts equal to
+their digests, built 1.3, gave **SIGNOFF PASS** for `pli_lane_r12` and
+`rila_pli_r13`, and ran every own check of 1.3. On the same clone
+`rila_pli_r13` gave **SIGNOFF PASS** with the release bars (`signoff
+run --release`), in a run that went beside the clean run's top sign-off
+rather than after it. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below is that of release 1.2, from the sign-off runs and own
-checks of the clean-checkout `make signoff` at commit 84cc369 (`build/` an
-empty link, 8 layout threads), unless the row names another run; its DEFs
-are byte-identical to those of the development tree's runs, and its GDS
-files equal theirs in layout content. The
-record "Spare cells" gives the change and its figures, and
-`runs/table.rst` lists every run.
+Every figure below is that of release 1.3, from the sign-off runs and own
+checks of the clean-checkout `make signoff` at commit 15d7333 (`build/` an
+empty link, 8 layout threads), unless the row names another run. The lane
+is 1.2's. The records "Metal-only ECO of release 1.3" and "Release 1.3
+bench" give the change and its figures, and `runs/table.rst` lists every
+run.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_r12` | met |
-| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_r12` | met |
-| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_r12` | met |
-| `QUERIES_DONE` against the host's own count | after traffic, mid-traffic, across either reset alone, at the cycle of an accepted `res_last`, across the wrap | every check passes; 65,537 queries in the wrap run; 11 of 11 planted faults caught | bench (twelve runs), `make eco-probes`, record "Release 1.1 bench" | met |
-| Bench, all twelve runs, RTL and gate level from random starts | pass | pass | sign-off of `rila_pli_r12` (bench, gatesim) | met |
+| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_r13` | met |
+| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_r13` | met |
+| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_r13` | met |
+| `QUERIES_DONE` against the host's own count | after traffic, mid-traffic, across either reset alone, at the cycle of an accepted `res_last`, across the wrap | every check passes; 65,537 queries in the wrap run | bench (twelve runs), record "Release 1.1 bench" | met |
+| Unmapped register addresses (1.3) | 0x08 to 0xFF answer Error at once, read or write, in reset or not, data word unchanged, no handshake, no register changed | every check passes, in `review`, in the six-lane bench and on every owned frame of every run; 28 of 28 planted faults caught | bench, `make r13-probes`, record "Release 1.3 bench" | met |
+| Bench, all twelve runs, RTL and gate level from random starts | pass | pass, with the used spares in the final netlist | sign-off of `rila_pli_r13` (bench, gatesim) | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20; lane 26 of 30 and 18 of 20; each survivor has a written reason | sign-off runs, records "Bench, mutants and coverage" and "Release 1.1 bench" | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | sign-off of `rila_pli_r12` | met |
-| Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,396 a lane, 27,803 top at synthesis | sign-off runs | see note 1 |
-| Spare cells | 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island | lane 25 islands, 1.76% (450 of 25,541), 22.9 um at worst; top 48 islands, 1.78% (864 of 48,510), 31.8 um at worst | `make spares-spread-lane spares-spread-top`, record "Spare cells" | met |
-| The change against its start | ports, pins, pin order, outline, placement, clock tree and logic kept but for the spares | lane 502 cells added, 0 removed, moved or resized, 124 nets rerouted; top 971, 0, 0, 0 and 229; within their bounds | sign-off of `pli_lane_r12` and `rila_pli_r12` (frozen, goals) | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | sign-off of `rila_pli_r13` | met |
+| Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,396 a lane, 27,655 top at synthesis | sign-off runs | see note 1 |
+| The change against 1.2 (1.3) | metal alone: no cell added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree and the masks above M7 kept | 0, 0, 0, 0 cells; 13 nets laid anew; 13 of 18 metal and via masks changed (M1 to M7, V1 to V6), V7 to V9, M8 and M9 held | sign-off of `rila_pli_r13` (frozen, goals), `make r13-masks` | met |
+| Spare cells | 1.2: 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island; 1.3: the spread from whole islands only | lane 25 whole islands, 1.76%, 22.9 um at worst; top 1.77%, 46 of 48 islands whole after 1.3 took four spares, so 180 logic cells lie beyond 40 um of a whole island, 56.5 um at worst | `make spares-spread-lane r13-spread-top` | reported; 1.2's 40 um no longer holds by i06 and i09 |
 | Setup and hold, every mode, SS and FF, extracted | no violation | lane +44.1 ps setup (SS), +7.3 ps hold (FF); top, lanes by their views, +12.9 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
-| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +5.2 ps setup at SS, +7.3 ps hold at FF, in func, mbist, shift and capture, port budgets counted from the top sign-off run's reference register; SE pins in capture +5.36 ns setup at SS, +89.8 ps hold at FF | `make r12-flat-timing`, record "Spare cells" | met |
-| Lane utilization | 54% | 54.0% placed; 56.1% routed with the spares and 55.5% without, as the floorplan check counts cells and macros over the core | `make check-floorplan-lane r12-check-floorplan-lane` | met |
+| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +12.7 ps setup at SS (1.2: +5.2 ps), +7.3 ps hold at FF, in func, mbist, shift and capture; the `res_valid` path +17.6 ps; SE pins in capture +5.36 ns setup at SS, +89.8 ps hold at FF | `make r13-flat-timing`, record "Metal-only ECO of release 1.3" | met |
+| Lane utilization | 54% | 54.0% placed; 56.1% routed with the spares | `make check-floorplan-lane r12-check-floorplan-lane` | met |
 | Outlines at the RTL freeze | lane 9,386 um2, top 95,681 um2 at most | 9,385.0 and 95,680.7 um2 | sign-off runs (goals) | met |
-| Channels between partitions | 12 um at most | 8 um | `make r12-check-floorplan-top` | met |
-| Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make r12-check-floorplan-top` | met |
+| Channels between partitions | 12 um at most | 8 um | `make r13-check-floorplan-top` | met |
+| Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make r13-check-floorplan-top` | met |
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks, routing | met |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.441%, top 0.731% VDD and 0.506% VSS; 1.165% and 0.947% together | sign-off runs, `make r12-check-ir-sum r12-check-top-drop` | met |
-| Power at TT, workload | reported | 294.95 mW with the lanes; the spares leak 5.70 uW in all | sign-off of `rila_pli_r12`, `make r12-leakage` | reported |
-| SLVT share | 28% of cells at most | 4.67% lane, 26.17% top alone | `make r12-check-vt-lane r12-check-vt-top` | met |
-| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation; spare flops on no chain | `make r12-scan-shift-lane r12-scan-shift-top` | met |
-| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 8.1 um at most, one level, none | `make r12-check-memory-paths` | met |
-| No control output unknown after reset, four states | none | none in 25,924 cycles of the resets run, RTL and routed lanes | `make r12-four-state` | met |
-| DRC | no violation | 0 at both levels; sampled windows drawn: lane 69 of 96, top 529 of 1,003, with 38 of 41 and 65 of 74 windows with spares | sign-off runs, record "DRC coverage by seed" | met |
-| Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps; 42 of 42 port arcs, `scan_en` included, within 3 ps of the top's own timing at each corner; lane abstract equal to 1.0's | `make handoff r12-lef-same` | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r12` (30 checks) and `rila_pli_r12` (31), then both again with the release bars | `make signoff` and `signoff run --release` on a clean clone of 84cc369 | met |
+| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.441%, top 0.731% VDD and 0.506% VSS; 1.165% and 0.947% together | sign-off runs, `make r13-check-ir-sum r13-check-top-drop` | met |
+| Power at TT, workload | reported | 294.95 mW with the lanes | sign-off of `rila_pli_r13` | reported |
+| SLVT share | 28% of cells at most | 4.67% lane, 26.17% top alone | `make r13-check-vt-lane r13-check-vt-top` | met |
+| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation; the four spares in use checked as logic | `make r13-scan-shift-lane r13-scan-shift-top` | met |
+| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 8.1 um at most, one level, none | `make r13-check-memory-paths` | met |
+| No control output unknown after reset, four states | none | none in the resets run, 1.3's RTL and routed lanes | `make r13-four-state` | met |
+| DRC | no violation | 0 at both levels; top of 1.3 drawn in 7 seeds, 475 of 1,003 windows, 27 of the 32 that the changed wires cross | sign-off runs, record "Metal-only ECO of release 1.3" | met |
+| Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps with the spares in use; 42 of 42 port arcs within 3 ps of the top's own timing at each corner | `make handoff` | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r12` (30 checks) and `rila_pli_r13` (30), then `rila_pli_r13` with the release bars | `make signoff` and `signoff run --release` on a clean clone of 15d7333 | met |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane has since grown
@@ -75,9 +79,86 @@ planned size because of the union merge network. It stays under its
 ceiling of 28,000 cells at synthesis. The plan's section on cells breaks
 the placed top down by origin.
 
+## Release 1.3
+
+Release 1.3 makes an access to a register address that names no register
+(0x08 to 0xFF) answer Error at once, read or write, with the core in reset
+or not, and that Error is final (the interface, section "Register ring").
+It also repairs the flat design's thinnest setup path, the core reset's
+path to `res_valid`. Both are one change of the metal layers alone on 1.2's
+final top, carried in `eco/unmapped_error/`: the RTL, model and bench
+patches on copies of 1.1's patched sources (`make r13-sources`), the patch
+in gates (`patch.tcl`), the stage that wires the spares and routes the
+changed nets with every other net held (`metal.tcl`, `splice.py`,
+`final.tcl`, on a copy in `build/rila_pli_r13/`), the list of spares in
+use, and 1.3's own checks. 1.0's, 1.1's and 1.2's sources, scripts and
+databases are unchanged, and `make signoff` holds their rebuilt final
+layouts to their digests. The lane is 1.2's.
+
+The change wires four spares of the top's islands i06 and i09 (an AND2 in
+each, an AOI21 and an inverter) into the ring node, which changes the next
+state of `u_ring_node.reply_q` and `out_q[9]` alone (`make r13-difference`),
+and lays anew the reset wire that climbed 148 um over lane 4 for a span of
+63 um (83 um now). No cell is added, removed, moved or resized; 13 nets are
+laid anew, and 13 of the 18 metal and via masks change (M1 to M7 and V1 to
+V6, since each new VIA12 on a cell pin changes M1), while V7, M8, V8, M9 and
+V9 and every base layer are held. Flat setup at SS rose from +5.2 to
++12.7 ps. The configuration `signoff/rila_pli_r13.toml` includes the locked
+top limits, reads 1.3's RTL and its synthesis, lane 1.2's views and run,
+and 1.2's constraints, and holds the top to 1.2's by its `[frozen]` table
+and goals.
+
+In the development tree at the release commit's content,
+`signoff run signoff/rila_pli_r13.toml --record -j 8` gave SIGNOFF PASS
+(30 checks, 93 minutes on a loaded machine) and wrote its rows to
+`runs/signoff.csv`, and `make r13-checks` passed 30 of 30 steps. The clean
+clone was made of commit 15d7333 in a folder of its own, with `build/` an
+empty link, and `make signoff` ran there (40 of 40 steps passed, 125 minutes):
+
+| Step or level | Result of the clean-checkout run at 15d7333 |
+| --- | --- |
+| 1.0, 1.1 and 1.2 rebuilt | 15 of 15 final DEF, netlist and GDS digests equal (`release-digests`), the bad case failed as it must |
+| 1.3 built | synthesis of 1.3's RTL, the metal stage, GDS and picture in 59 s |
+| `pli_lane_r12` | SIGNOFF PASS, 30 checks (14 minutes at `-j 8`) |
+| `rila_pli_r13` | SIGNOFF PASS, 31 checks (84 minutes at `-j 8`), `record` among them against the rows of the development run |
+| Logic difference and masks | 2 registers differ from 1.2's top, 13 masks changed and the placed cells the same; both bad cases failed |
+| Spares | 4 in use in i06 and i09, checked as logic by the scan and floorplan checks; 46 of 48 top islands whole; bad cases failed |
+| Flat timing | +12.7 ps setup at SS, +7.3 ps hold at FF in every mode; SE pins +5.36 ns and +89.8 ps; the bad cases failed |
+| Drop, four states, floorplan, memory paths, Vt mix, scan shift, cell breakdown | pass, with their bad cases |
+| Bench probes | 28 of 28 planted faults caught (`r13-probes`) |
+| Hand-off (`make handoff`) | every view and both spare maps; 42 of 42 port arcs within 3 ps at each corner; bad case failed |
+
+Then on the same clone, with its own `--out`:
+
+| Level | Command | Verdict |
+| --- | --- | --- |
+| `rila_pli_r13` | `signoff run signoff/rila_pli_r13.toml --release -j 7 --out build/release/rila_pli_r13` | SIGNOFF PASS, 31 checks (85 min) |
+
+The release run started when the clean run's lane sign-off had passed and
+ran beside its top sign-off and own checks, to fit the session, so it came
+before `make signoff` had ended. The clone's folder had the locked limits
+beside it, so `lock` ran in every run. Excerpts:
+`runs/rila_pli_r13_clean_report.txt` (the clean run's steps and verdicts)
+and `runs/rila_pli_r13_release_report.txt`. DRC over the change: seven
+draws of 1.3's top (seed 0 and six runs of their own) found no violation
+and drew 27 of the 32 windows that the changed wires cross; the other five
+were never drawn by 33 seeds (`runs/r13_drc_windows.txt`). The commits after
+15d7333 change records and this README only.
+
+Weaknesses: five windows that the changed wires cross are not drawn by any
+seed; islands i06 and i09 are no longer whole, so 1.2's bound of 40 um to a
+whole island no longer holds near them; the gate-level runs report no
+toggles of the spares, so that they reach them rests on answers that only
+the spares give; the four-state check simulates 1.3's RTL, not the changed
+top netlist; the before and after table of the changed nets' loads needs
+1.2's top sign-off run, which the clean run does not repeat; sign-off's
+bench allows twelve runs, so 1.3's new cases run inside `review`.
+
 ## Release 1.2
 
-Release 1.2 adds spare islands to the lane and the top and a `scan_en`
+Release 1.2 is commit 84cc369. On one clean clone of it, `make signoff`
+passed 34 of 34 steps in 105 minutes, and both levels then gave SIGNOFF
+PASS with the release bars. It adds spare islands to the lane and the top and a `scan_en`
 port buffer at both levels, as a placement ECO on 1.0's routed lane and
 1.1's final top, carried in `eco/spares/`: the island sites
 (`islands.py`), the stage (`spares.tcl`, on a copy of each start in
@@ -217,35 +298,50 @@ RTL with its bad cases, and the bad case of the frozen-list check. For
 release 1.2 it runs the sign-off command's early checks on both 1.2
 configurations (the lane on the placed lane, the top on 1.1's synthesis
 with the lane views that it builds), the bad cases of the spares'
-exemption and spread checks, and that of the release digests. The last
-line counts the steps that passed and failed. On a clean clone of commit c0ceef1, with an empty environment but for the
-tool paths, it took 17 minutes and ended "33 passed, 0 failed".
+exemption and spread checks, and that of the release digests. For release
+1.3 it runs the sign-off command on 1.3's patched sources (lock, design,
+bench, coverage, mutants), beside the other three, its early checks on
+`rila_pli_r13` (1.3's synthesis with the lane views that it builds), the
+four-state reset check on 1.3's RTL with its bad case, and the bad cases of
+the spares-in-use checks. The last line counts the steps that passed and
+failed. On a clean clone of commit fb0cc53, whose build inputs are those of
+15d7333, with an empty environment but for the tool paths, it took 21
+minutes on a machine that was running a sign-off run beside it, and ended
+"37 passed, 0 failed".
 
 `make signoff` builds every release from a clean checkout at a fixed
-thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, and 1.1's
-changed top. It checks that their final DEF, netlist and GDS content equal
-the digests of those releases (`signoff/release_digests.txt`, written by
-`make release-digests-write`), so that their earlier SIGNOFF PASS stands,
-with the bad case of that check. It then builds 1.2 (the spare stage on
-each level, the lane's views with `scan_en` timed, the top's GDS and
-picture), runs the sign-off command whole on `pli_lane_r12` and then on
-`rila_pli_r12`, and runs the project's own checks on 1.2: the lane
-abstract against 1.0's, the lane's supply feeds against the top's layout,
-the spares' spread and the exemption's bad cases, their leakage, flat
-timing in every mode at SS and FF with the `scan_en` report, the summed
-and the top's static drop, the four-state reset check, the floorplan checks
-of both levels, the memory paths, the Vt mix, the scan shift through all 72
-chains, the budgets table, the cell breakdown and the hand-off views, each
-with its bad case. A sign-off step counts only on SIGNOFF PASS.
-`make signoff-1.0` and `make signoff-1.1` rebuild and sign off the earlier
-releases again with their own checks; they last ran in the clean-checkout
-run of release 1.1 (commit 9559e71, fast-forwarded to 7d1021e).
+thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, 1.1's
+changed top and 1.2's lane and top. It checks that their final DEF, netlist
+and GDS content equal the digests of those releases
+(`signoff/release_digests.txt`, written by `make release-digests-write`),
+so that their earlier SIGNOFF PASS stands, with the bad case of that check.
+It then builds 1.3 (the synthesis of 1.3's RTL, the metal stage on 1.2's
+top, GDS and picture), runs the sign-off command whole on `pli_lane_r12`
+and then on `rila_pli_r13`, and runs the project's own checks on 1.3: the
+register difference against 1.2 and the masks changed, the spares in use
+and the spread, scan shift and map that read them, flat timing in every
+mode at SS and FF with the `scan_en` report, the summed and the top's
+static drop, the four-state reset check, the floorplan, memory paths, Vt
+mix, budgets table, cell breakdown, the bench's planted faults and the
+hand-off views, each with its bad case. A sign-off step counts only on
+SIGNOFF PASS. `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2`
+rebuild and sign off the earlier releases again with their own checks.
+`signoff-1.0` and `signoff-1.1` last ran in the clean-checkout run of
+release 1.1 (commit 9559e71, fast-forwarded to 7d1021e); `signoff-1.2` was
+added with 1.3 and has not run, while its steps ran as 1.2's `make
+signoff` at 84cc369.
 
-`make handoff` builds the views of release 1.2 for chip integration into
-`build/rila_pli_r12/handoff/`, the spare maps among them; `make
-handoff-1.0` builds those of 1.0 into `build/handoff/` and `make
-eco-handoff` those of 1.1 into `build/rila_pli_eco1/handoff/` (see the
-integration notes, section "Views"). Release 1.2's own targets are `make
+`make handoff` builds the views of release 1.3 for chip integration into
+`build/rila_pli_r13/handoff/`, the spare maps with the spares in use among
+them; `make handoff-1.2` builds those of 1.2, `make handoff-1.0` those of
+1.0 into `build/handoff/` and `make eco-handoff` those of 1.1 into
+`build/rila_pli_eco1/handoff/` (see the integration notes, section
+"Views"). Release 1.3's own targets are `make r13-sources`, `r13-synth`,
+`r13-difference`, `r13-metal-trial`, `r13-route`, `r13-final`, `r13-gds`,
+`r13-layout`, `r13-masks`, `r13-used-spares`, `r13-spare-map`,
+`r13-spread-top`, `r13-flat-timing`, `r13-loads` (which needs 1.2's top
+sign-off run), `r13-sim`, `r13-probes` and `r13-checks` (every own check of
+1.3). Release 1.2's own targets are `make
 r12-lane`, `r12-top`, `r12-layout`, `r12-views-lane`, `r12-leakage`,
 `r12-flat-timing`, `spares-spread-lane`, `spares-spread-top`,
 `spares-map` and `r12-checks` (every own check of 1.2). Release 1.1's are
@@ -286,4 +382,5 @@ simulator and in the two-state build that sign-off uses), `make lanes6`
 | `tests/cases/` | bad inputs that the project's checks must reject |
 | `eco/queries_done/` | release 1.1: the patches, the cones script, the ECO stage, and its make includes |
 | `eco/spares/` | release 1.2: the island sites, the spare stage, the spread check and spare map, the `scan_en` timing targets, and its make includes |
-| `designs/` | the lane's design description and that of the changed engine |
+| `eco/unmapped_error/` | release 1.3: the patches, the patch in gates, the metal-only stage and splice, the mask count, the spares-in-use list, the bench probes, and its make includes |
+| `designs/` | the lane's design description and those of the changed engines of 1.1 and 1.3 |
