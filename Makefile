@@ -38,6 +38,7 @@ include scripts/docs.mk
 include eco/queries_done/eco.mk
 include eco/spares/spares.mk
 include eco/unmapped_error/unmapped.mk
+include eco/lane_power/lane_power.mk
 include scripts/release.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
