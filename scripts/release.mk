@@ -4,22 +4,25 @@ RELEASE_CHECKS_DIR ?= build/release_checks
 RELEASE_DIGESTS ?= signoff/release_digests.txt
 RELEASE_SUBMAKE = $(MAKE) --no-print-directory
 
-# Final layouts and netlists of 1.0, 1.1 and 1.2
+# Final layouts and netlists of 1.0 to 1.3
 # Recursive, so that the order of the includes does not matter
 RELEASE_1_0_FILES = $(LANE_DIR)/pli_lane.routed.def $(LANE_DIR)/pli_lane.routed.v $(LANE_GDS) \
   $(TOP_DIR)/rila_pli.final.def $(TOP_DIR)/rila_pli.final.v $(TOP_GDS)
 RELEASE_1_1_FILES = $(ECO_DIR)/rila_pli.final.def $(ECO_DIR)/rila_pli.final.v $(ECO_GDS)
 RELEASE_1_2_FILES = $(R12_LANE_DIR)/pli_lane.routed.def $(R12_LANE_DIR)/pli_lane.routed.v $(R12_LANE_GDS) \
   $(R12_TOP_DIR)/rila_pli.final.def $(R12_TOP_DIR)/rila_pli.final.v $(R12_TOP_GDS)
+RELEASE_1_3_FILES = $(R13_FINAL).def $(R13_FINAL).v $(R13_GDS)
 RELEASE_DIGEST_ENTRIES = $(addprefix 1.0=,$(RELEASE_1_0_FILES)) $(addprefix 1.1=,$(RELEASE_1_1_FILES)) \
-  $(addprefix 1.2=,$(RELEASE_1_2_FILES))
+  $(addprefix 1.2=,$(RELEASE_1_2_FILES)) $(addprefix 1.3=,$(RELEASE_1_3_FILES))
 
 RELEASE_DIGESTS_NOTE := The 1.0 and 1.1 files built on earlier machines were not kept. These digests come from a rebuild \
   of the unchanged release sources (those of 7d1021e) at 8 layout threads on this machine.
+RELEASE_DIGESTS_NOTE_1_3 := The 1.3 files are those of the development tree. Their DEF and netlist equal byte for byte, and their GDS \
+  in layout content, those that the clean checkout of commit 15d7333 built for release 1.3.
 RELEASE_DIGESTS_NOTE_1_2 := The 1.2 files are those of the development tree's runs. Their DEFs equal byte for byte \
   those that the clean checkout of commit 84cc369 built, and their GDS files equal its GDS files in layout content.
 
-.PHONY: release-digests release-digests-write release-digests-bad signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: release-digests release-digests-write release-digests-bad signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 # Compare the built files with the committed digests
 # No prerequisites, so that the check never rebuilds what it is meant to compare
@@ -28,7 +31,8 @@ release-digests:
 
 release-digests-write:
 	$(PYTHON) scripts/release_digests.py write --out $(RELEASE_DIGESTS) --command "make release-digests-write" \
-	  --note "$(RELEASE_DIGESTS_NOTE)" --note "$(RELEASE_DIGESTS_NOTE_1_2)" $(RELEASE_DIGEST_ENTRIES)
+	  --note "$(RELEASE_DIGESTS_NOTE)" --note "$(RELEASE_DIGESTS_NOTE_1_2)" \
+	  --note "$(RELEASE_DIGESTS_NOTE_1_3)" $(RELEASE_DIGEST_ENTRIES)
 
 # A changed digest and a missing entry must both fail, and nothing else
 # The case is made afresh from small files, so that it needs no build and follows the script.
@@ -103,3 +107,15 @@ signoff-1.2:
 	  "signoff-lane-r12=$(call signoff_step,pli_lane_r12)" \
 	  "signoff-top-r12=$(call signoff_step,rila_pli_r12)" \
 	  $(R12_SIGNOFF_STEPS)
+
+# Re-sign-off of 1.3 and its own checks
+# The 1.3 top reads lane 1.2's sign-off run, so the lane is signed off again first.
+signoff-1.3:
+	mkdir -p $(SIGNOFF_DIR)
+	scripts/ci_steps.sh \
+	  "r12-lane-layout=$(RELEASE_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "r12-top-layout=$(RELEASE_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "r13-layout=$(RELEASE_SUBMAKE) r13-synth r13-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "signoff-lane-r12=$(call signoff_step,pli_lane_r12)" \
+	  "signoff-top-r13=$(call signoff_step,$(R13_NAME))" \
+	  $(R13_SIGNOFF_STEPS)
