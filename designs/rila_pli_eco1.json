@@ -85,7 +85,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/pli_model_pkg.sv",
+  "model": "build/rila_pli_eco1/src/tb/pli_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64",
