@@ -12,3 +12,4 @@ R14_UNGATED_DIR ?= build/pli_lane_r14u
 -include $(R14_HOME)/bench.mk
 -include $(R14_HOME)/layout.mk
 -include $(R14_HOME)/checks.mk
+-include $(R14_HOME)/final.mk

@@ -3,14 +3,15 @@
 
 LANE_CTS := $(LANE_DIR)/pli_lane.cts.odb
 LANE_ROUTED := $(LANE_DIR)/pli_lane.routed.odb
+LANE_CLOCK_SCRIPT ?= flow/pli_lane/clock.tcl
 
 .PHONY: cts-lane route-lane
 
 # Clock tree and repair at both corners
 cts-lane: $(LANE_CTS)
 
-$(LANE_CTS): $(LANE_PLACED) $(LANE_SDC) $(LANE_FLOW) flow/pli_lane/clock.tcl
-	$(call layout,flow/pli_lane/clock.tcl,$(LANE_DIR)/clock.log,RESULTS=$(LANE_DIR))
+$(LANE_CTS): $(LANE_PLACED) $(LANE_SDC) $(LANE_FLOW) $(LANE_CLOCK_SCRIPT)
+	$(call layout,$(LANE_CLOCK_SCRIPT),$(LANE_DIR)/clock.log,RESULTS=$(LANE_DIR))
 
 # Global and detailed route, fill and extraction
 route-lane: $(LANE_ROUTED)
