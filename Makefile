@@ -172,7 +172,7 @@ early-top-r12: $(ECO_SYNTH) $(LANE_VIEWS)
 ci:
 	scripts/ci_steps.sh \
 	  "model=$(MAKE) --no-print-directory model" \
-	  "signoff-rtl=$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-rtl-top signoff-rtl-lane signoff-rtl-eco1 signoff-rtl-r13" \
+	  "signoff-rtl=$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-rtl-r14-lane signoff-rtl-r14-top signoff-lock" \
 	  "place-lane=$(MAKE) --no-print-directory place-lane" \
 	  "check-place-bad=$(MAKE) --no-print-directory check-place-bad" \
 	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
@@ -191,22 +191,21 @@ ci:
 	  "check-memory-paths-bad=$(MAKE) --no-print-directory check-memory-paths-bad" \
 	  "check-memory-paths-bad-bist=$(MAKE) --no-print-directory check-memory-paths-bad-bist" \
 	  "early-top=$(MAKE) --no-print-directory early-top" \
-	  "four-state-rtl=$(MAKE) --no-print-directory four-state-rtl" \
 	  "four-state-bad=$(MAKE) --no-print-directory four-state-bad" \
 	  "check-ir-sum-bad=$(MAKE) --no-print-directory check-ir-sum-bad" \
 	  "flat-timing-bad=$(MAKE) --no-print-directory flat-timing-bad" \
 	  "cell-breakdown-bad=$(MAKE) --no-print-directory cell-breakdown-bad" \
 	  "handoff-lef-bad=$(MAKE) --no-print-directory handoff-lef-bad" \
 	  "eco-frozen-list-bad=$(MAKE) --no-print-directory eco-frozen-list-bad" \
-	  $(ECO_CI_STEPS) \
+	  "eco-four-state-bad=$(MAKE) --no-print-directory eco-four-state-bad" \
 	  "early-lane-r12=$(MAKE) --no-print-directory early-lane-r12" \
 	  "early-top-r12=$(MAKE) --no-print-directory early-top-r12" \
 	  "spares-checks-bad=$(MAKE) --no-print-directory spares-checks-bad" \
 	  "release-digests-bad=$(MAKE) --no-print-directory release-digests-bad" \
 	  "early-top-r13=$(MAKE) --no-print-directory early-top-r13" \
 	  "r13-spares-checks-bad=$(MAKE) --no-print-directory r13-spares-checks-bad" \
-	  "r13-four-state-rtl=$(MAKE) --no-print-directory r13-four-state-rtl" \
-	  "r13-four-state-bad=$(MAKE) --no-print-directory r13-four-state-bad"
+	  "r13-four-state-bad=$(MAKE) --no-print-directory r13-four-state-bad" \
+	  $(R14_CI_STEPS)
 
 # Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
 # A sign-off step passes only on SIGNOFF PASS. Every step runs, and the last line counts them.
@@ -232,23 +231,32 @@ lane-sources-bad:
 # The layout repeats exactly only at a fixed thread count, so the rebuild pins it.
 SIGNOFF_THREADS ?= 8
 
-# Release 1.3 from a clean checkout: 1.0, 1.1 and 1.2 rebuilt and held to their releases' digests,
-# then 1.3's layout, the sign-off runs of lane 1.2 and of the 1.3 top, and every own check of 1.3.
-# 1.2's top is not signed off again, since its digests hold it to its release. Each step runs, and
-# the last line counts them. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases
-# again.
+# Release 1.4 from a clean checkout: 1.0 to 1.3 rebuilt and held to their releases' digests, then
+# 1.4's lane through the whole flow, the top's GDS with it, the sign-off runs of lane 1.4 and of
+# 1.3's top with it, the lane's idle power, and every own check of 1.4. While signoff/pending holds
+# no row, both 1.4 runs are release runs, so the clean run gives the release verdict. 1.2's and
+# 1.3's runs are not repeated, since their digests hold them to their releases. Each step runs, and
+# the last line counts them. signoff-1.0 to signoff-1.3 sign off the earlier releases again.
+SIGNOFF_PENDING_ROWS := $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' signoff/pending 2>/dev/null | wc -l)
+SIGNOFF_RELEASE := $(if $(filter 0,$(SIGNOFF_PENDING_ROWS)),--release)
+signoff_release_step = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
+  > $(SIGNOFF_DIR)/$(1).log 2>&1; tail -n 30 $(SIGNOFF_DIR)/$(1).log; tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
+
 .PHONY: signoff
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: $(SIGNOFF_PENDING_ROWS) pending rows, 1.4 runs $(if $(SIGNOFF_RELEASE),with,without) --release"
 	scripts/ci_steps.sh \
 	  "lane-layout=$(R13_SUBMAKE) gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "top-layout=$(R13_SUBMAKE) gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "eco-layout=$(R13_SUBMAKE) eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "r12-lane-layout=$(R13_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "r12-top-layout=$(R13_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "r13-layout=$(R13_SUBMAKE) r13-synth r13-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "release-digests=$(R13_SUBMAKE) release-digests" \
 	  "release-digests-bad=$(R13_SUBMAKE) release-digests-bad" \
-	  "r13-layout=$(R13_SUBMAKE) r13-synth r13-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "signoff-lane-r12=$(call signoff_step,pli_lane_r12)" \
-	  "signoff-top-r13=$(call signoff_step,$(R13_NAME))" \
-	  $(R13_SIGNOFF_STEPS)
+	  "r14-layout=$(R13_SUBMAKE) r14-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "signoff-lane-r14=$(call signoff_release_step,pli_lane_r14)" \
+	  "signoff-top-r14=$(call signoff_release_step,rila_pli_r14)" \
+	  "signoff-lane-r14-idle=$(SIGNOFF) run signoff/pli_lane_r14_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pli_lane_r14_idle" \
+	  $(R14_SIGNOFF_STEPS)

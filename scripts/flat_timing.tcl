@@ -382,6 +382,40 @@ if {[catch {
   }
   puts "flat_timing: read $sdc in mode $mode, clocks [lmap clock [all_clocks] {get_name $clock}]"
 
+  # Free the ports that hold clock gates open
+  # A clock gate whose test enable is held at 1 passes no edge in the timer, so the registers behind
+  # it would go untimed. With the port free the gate is timed as a gate, and its registers with it.
+  set free_modes [setting FLAT_FREE_MODES none]
+  if {$mode in $free_modes} {
+    foreach port [setting FLAT_FREE_PORTS] {
+      set objects [get_ports -quiet $port]
+      if {![llength $objects]} { fail "FLAT_FREE_PORTS names $port, which is no port" }
+      unset_case_analysis $objects
+      puts "flat_timing: $port left free in mode $mode"
+    }
+  }
+
+  # Find registers that no clock reaches
+  # Spare flops have their clocks tied, and are left out.
+  if {[setting FLAT_REQUIRE_CLOCKS 0]} {
+    set unclocked {}
+    set counted 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      if {[string match *spare_* $name]} continue
+      incr counted
+      if {![llength [get_property $pin clocks]]} { lappend unclocked $name }
+    }
+    if {$counted == 0} { fail "no register clock pin found" }
+    if {[llength $unclocked]} {
+      foreach name [lrange $unclocked 0 9] {
+        puts "flat_timing: FAIL no clock reaches $name"
+      }
+      fail "[llength $unclocked] of $counted register clock pins have no clock in mode $mode"
+    }
+    puts "flat_timing: a clock reaches each of $counted register clock pins"
+  }
+
   # Time the design once and check how the parasitics joined
   # A net that crosses into a lane has its parts in two files. A part missing at the lane's side
   # passes the annotation report and shows only here, when the parts are joined for delay

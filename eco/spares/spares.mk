@@ -99,11 +99,11 @@ r12-leakage:
 	  || { tail -5 $(R12_TOP_DIR)/leakage.log; exit 1; }
 	grep -h '^leakage: ' $(R12_LANE_DIR)/leakage.log $(R12_TOP_DIR)/leakage.log
 
-# Hand-off views of the current release, 1.3, with the spare maps of both levels
-# handoff-1.0 builds 1.0's views, eco-handoff 1.1's and handoff-1.2 1.2's.
-.PHONY: handoff handoff-1.2
+# Hand-off views of 1.3 and 1.2, with the spare maps of both levels
+# make handoff builds 1.4's views, handoff-1.0 1.0's and eco-handoff 1.1's.
+.PHONY: handoff-1.2 handoff-1.3
 
-handoff: r13-handoff
+handoff-1.3: r13-handoff
 	$(R12_SUBMAKE) r13-used-spares
 	$(R12_SUBMAKE) r13-spare-map SPARES_MAP_OUT=$(R13_HANDOFF_DIR)
 

@@ -253,7 +253,7 @@ R13_SIGNOFF_STEPS = \
   "r13-budget-table=$(R13_SUBMAKE) r13-budget-table" \
   "r13-cell-breakdown=$(R13_SUBMAKE) r13-cell-breakdown" \
   "r13-probes=$(R13_SUBMAKE) r13-probes" \
-  "handoff=$(R13_SUBMAKE) handoff" \
+  "handoff=$(R13_SUBMAKE) handoff-1.3" \
   "r13-handoff-ports-bad=$(R13_SUBMAKE) r13-handoff-ports-bad"
 
 r13-checks:
