@@ -28,6 +28,10 @@ def is_buffer(master):
     return master.startswith(("BUF", "INV", "HB", "CKINV"))
 
 
+def is_clock_gate(master):
+    return master.startswith("ICG")
+
+
 def is_flop(master):
     return master.startswith(("SDF", "DFF"))
 
@@ -106,7 +110,9 @@ def mux_levels(net, selects, region, drivers, masters, memo, visiting=None):
         if levels is not None and (best is None or levels > best):
             best = levels
         buffers |= met
-    if best is not None and not is_buffer(cell.master):
+    # A clock gate in front of a macro clock pin passes the macro's own selected enable, so it is
+    # no mux level of its own.
+    if best is not None and not is_buffer(cell.master) and not is_clock_gate(cell.master):
         best += 1
     visiting.discard(net)
     memo[net] = (best, frozenset(buffers))

@@ -89,8 +89,7 @@ r14-check-vt-top:
 	$(R14_CHECK_MAKE) r13-check-vt-top
 
 r14-check-floorplan-lane:
-	$(call r14_need,$(R14_FINAL_DIR)/pli_lane.routed.def)
-	$(PYTHON) scripts/check_floorplan.py --def $(R14_FINAL_DIR)/pli_lane.routed.def --setup flow/pli_lane/setup.tcl
+	$(R14_CHECK_MAKE) r12-check-floorplan-lane
 
 r14-scan-shift-lane:
 	$(R14_CHECK_MAKE) r13-scan-shift-lane
