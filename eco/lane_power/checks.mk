@@ -170,6 +170,7 @@ R14_SUBMAKE = $(MAKE) --no-print-directory
 R14_SIGNOFF_STEPS = \
   "r14-power-lane=$(R14_SUBMAKE) r14-power-lane" \
   "r14-power-breakdown-bad=$(R14_SUBMAKE) r14-power-breakdown-bad" \
+  "r14-arrival-reference=$(R14_SUBMAKE) r14-arrival-reference" \
   "r14-arrival=$(R14_SUBMAKE) r14-arrival" \
   "lane-arrival-bad=$(R14_SUBMAKE) lane-arrival-bad lane-arrival-bad-input" \
   "r14-lef-same=$(R14_SUBMAKE) r14-lef-same" \
@@ -240,7 +241,7 @@ r14-eq-lane:
 
 # Steps of the test command
 R14_CI_STEPS = \
-  "r14-layout=$(R14_SUBMAKE) r14-sources r14-synth-lane r14-floorplan-lane r14-lane r14-final-lane" \
+  "r14-layout=$(R14_SUBMAKE) r14-sources r14-synth-lane r14-floorplan-lane r14-lane r14-final-lane LAYOUT_THREADS=8" \
   "r14-eq-lane=$(R14_SUBMAKE) r14-eq-lane" \
   "early-lane-r14=$(R14_SUBMAKE) early-lane-r14" \
   "early-top-r14=$(R14_SUBMAKE) early-top-r14" \

@@ -53,3 +53,14 @@ r14-layout:
 	$(MAKE) --no-print-directory r14-lane
 	$(MAKE) --no-print-directory r14-final-lane
 	$(MAKE) --no-print-directory r14-top-gds
+
+# Picture of the final 1.4 lane
+.PHONY: r14-picture
+
+r14-picture: $(R14_FINAL_DIR)/pli_lane.routed.png
+
+$(R14_FINAL_DIR)/pli_lane.routed.png: $(R14_FINAL_DIR)/pli_lane.routed.def flow/pli_lane/picture.tcl
+	RESULTS=$(R14_FINAL_DIR) PICTURE_STAGE=pli_lane.routed PICTURE_HIDE="Layers/M8 Layers/M9" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/pli_lane/picture.tcl > $(R14_FINAL_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(R14_FINAL_DIR)/picture_routed.log; exit 1; }
+	test -s $@

@@ -36,7 +36,7 @@ define lane_arrival
 	grep -E '^lane_arrival: .*registers' $(4:.txt=.log)
 endef
 
-.PHONY: r14u-lane r14-lane r14u-arrival r14-arrival \
+.PHONY: r14-arrival-reference r14-arrival-fresh r14u-lane r14-lane r14u-arrival r14-arrival \
         lane-arrival-bad lane-arrival-bad-input lane-arrival-bad-root
 
 # Reference figures of 1.2's routed lane, in each folder that compares with them
@@ -44,9 +44,32 @@ endef
 # rebuilds 1.0's or 1.2's lane.
 R14_REFERENCE := $(foreach dir,$(R14_UNGATED_DIR) $(R14_LANE_DIR),$(foreach corner,$(R14_CORNERS),$(dir)/arrival/pli_lane_r12.$(corner).txt))
 
-$(R14_REFERENCE): $(R14_ARRIVAL_SCRIPTS) $(R14_LANE_SDC)
+$(R14_UNGATED_DIR)/arrival/pli_lane_r12.%.txt: flow/pli_lane_r14/arrival_r12.%.txt
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(R14_LANE_DIR)/arrival/pli_lane_r12.%.txt: flow/pli_lane_r14/arrival_r12.%.txt
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# The committed figures against a fresh reading of 1.2's routed lane
+# The figures are committed, so that a build without 1.2's lane can aim at them. A fresh reading
+# of 1.2's lane must give the same figures.
+r14-arrival-reference:
 	$(call r14_need,$(R12_LANE_ROUTED) $(R12_LANE_DIR)/pli_lane.routed.spef)
-	$(call lane_arrival,$(R12_LANE_ROUTED),$(R12_LANE_DIR)/pli_lane.routed.spef,$(patsubst .%,%,$(suffix $(basename $@))),$@,$(R14_LANE_SDC))
+	for corner in $(R14_CORNERS); do \
+	  $(MAKE) --no-print-directory R14_ARRIVAL_FRESH=$(R14_CHECKS_DIR)/arrival_r12.$$corner.txt \
+	    R14_ARRIVAL_CORNER=$$corner r14-arrival-fresh || exit 1; \
+	  grep -v '^#' flow/pli_lane_r14/arrival_r12.$$corner.txt > $(R14_CHECKS_DIR)/arrival_r12.$$corner.committed; \
+	  grep -v '^#' $(R14_CHECKS_DIR)/arrival_r12.$$corner.txt > $(R14_CHECKS_DIR)/arrival_r12.$$corner.fresh; \
+	  diff $(R14_CHECKS_DIR)/arrival_r12.$$corner.committed $(R14_CHECKS_DIR)/arrival_r12.$$corner.fresh \
+	    > $(R14_CHECKS_DIR)/arrival_r12.$$corner.diff \
+	    || { head $(R14_CHECKS_DIR)/arrival_r12.$$corner.diff; echo "$@: FAIL the committed $$corner figures differ from 1.2's lane"; exit 1; }; \
+	  echo "$@: PASS the committed $$corner figures are those of 1.2's routed lane"; \
+	done
+
+r14-arrival-fresh:
+	$(call lane_arrival,$(R12_LANE_ROUTED),$(R12_LANE_DIR)/pli_lane.routed.spef,$(R14_ARRIVAL_CORNER),$(R14_ARRIVAL_FRESH),$(R14_LANE_SDC))
 
 # The ungated rebuild, synthesis to route
 r14u-lane: $(foreach corner,$(R14_CORNERS),$(R14_UNGATED_DIR)/arrival/pli_lane_r12.$(corner).txt)
@@ -78,6 +101,31 @@ r14u-arrival: $(call R14_LANE_FIGURES,$(R14_UNGATED_DIR)) $(foreach corner,$(R14
 
 r14-arrival: $(call R14_LANE_FIGURES,$(R14_LANE_DIR)) $(foreach corner,$(R14_CORNERS),$(R14_LANE_DIR)/arrival/pli_lane_r12.$(corner).txt)
 	$(call r14_compare,$(R14_LANE_DIR))
+
+# Timing by mode at the tree and after routing, one corner a session
+R14_TIMING = $(foreach stage,cts routed,$(foreach corner,$(R14_CORNERS),$(1)/timing/$(stage).$(corner).log))
+
+# $(call r14_timing,FOLDER,STAGE.CORNER,LOG)
+define r14_timing
+	mkdir -p $(dir $(3)) $(1)/reports
+	$(call layout,$(R14_TIMING_SCRIPT),$(3).partial,RESULTS=$(1) SDC_FILE=$(R14_LANE_SDC) \
+	  TIMING_STAGE=$(basename $(2)) TIMING_CORNER=$(patsubst .%,%,$(suffix $(2))))
+	mv $(3).partial $(3)
+endef
+
+$(call R14_TIMING,$(R14_UNGATED_DIR)): $(R14_UNGATED_DIR)/timing/%.log: \
+    $(R14_UNGATED_DIR)/pli_lane.routed.odb $(R14_TIMING_SCRIPT) $(R14_LANE_SDC)
+	$(call r14_timing,$(R14_UNGATED_DIR),$*,$@)
+
+$(call R14_TIMING,$(R14_LANE_DIR)): $(R14_LANE_DIR)/timing/%.log: \
+    $(R14_LANE_DIR)/pli_lane.routed.odb $(R14_TIMING_SCRIPT) $(R14_LANE_SDC)
+	$(call r14_timing,$(R14_LANE_DIR),$*,$@)
+
+r14u-timing: $(call R14_TIMING,$(R14_UNGATED_DIR))
+	grep -h '^timing: ' $^
+
+r14-timing: $(call R14_TIMING,$(R14_LANE_DIR))
+	grep -h '^timing: ' $^
 
 # Capture registers and BIST muxes of the routed gated lane
 .PHONY: r14-memory-paths

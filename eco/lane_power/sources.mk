@@ -37,24 +37,25 @@ $(R14_LANE_SYNTH): $(R14_STAMP) $(R14_LANE_SDC) tools/synth.tcl flow/platform.tc
 	$(call synthesize,pli_lane,$(R14_RTL),none,$(R14_LANE_SDC),$(R14_LANE_DIR))
 
 # The floorplan session takes its constraints from SDC_FILE. The pin placer puts this netlist's pins
-# elsewhere than 1.0's, so every signal pin then takes its shape from 1.2's final lane, which the top
-# is wired to.
+# elsewhere than 1.0's, so every signal pin then takes its shape from 1.0's floorplan, whose pins
+# 1.2's final lane and the top keep. The lane's frozen table holds the result to 1.2's final DEF.
+R14_PIN_REFERENCE = $(LANE_FLOORPLAN:.odb=.def)
 # $(call r14_pin_section,DEF)
 r14_pin_section = awk '/^PINS /{ inside = 1 } inside { print } /^END PINS/{ exit }' $(1)
 
-r14-floorplan-lane: $(R14_LANE_SYNTH)
+r14-floorplan-lane: $(R14_LANE_SYNTH) $(LANE_FLOORPLAN)
 	SDC_FILE=$(R14_LANE_SDC) $(MAKE) --no-print-directory LANE_DIR=$(R14_LANE_DIR) LANE_RTL="$(R14_RTL)" \
 	  LANE_SDC=$(R14_LANE_SDC) LANE_SYNTH=$(R14_LANE_SYNTH) $(R14_LANE_DIR)/floorplan.odb
-	$(call r14_pin_section,$(R12_LANE_DIR)/pli_lane.routed.def) > $(R14_LANE_DIR)/pins.reference
+	$(call r14_pin_section,$(R14_PIN_REFERENCE)) > $(R14_LANE_DIR)/pins.reference
 	$(call r14_pin_section,$(R14_LANE_DIR)/floorplan.def) > $(R14_LANE_DIR)/pins.floorplan
 	cmp -s $(R14_LANE_DIR)/pins.reference $(R14_LANE_DIR)/pins.floorplan || $(MAKE) --no-print-directory r14-pins
 	$(call r14_pin_section,$(R14_LANE_DIR)/floorplan.def) > $(R14_LANE_DIR)/pins.floorplan
 	cmp $(R14_LANE_DIR)/pins.reference $(R14_LANE_DIR)/pins.floorplan
-	echo "r14: the floorplan's signal pins are those of 1.2's final lane"
+	echo "r14: the floorplan's signal pins are those of 1.0's floorplan"
 
 r14-pins:
 	$(call layout,flow/pli_lane_r14/pins.tcl,$(R14_LANE_DIR)/pins.log,RESULTS=$(R14_LANE_DIR) SDC_FILE=$(R14_LANE_SDC) \
-	  PIN_REFERENCE=$(R12_LANE_DIR)/pli_lane.routed.def)
+	  PIN_REFERENCE=$(R14_PIN_REFERENCE))
 
 endif
 
