@@ -8,7 +8,7 @@ R14_CLOCK_SCRIPT := flow/pli_lane_r14/clock.tcl
 R14_TIMING_SCRIPT := flow/pli_lane_r14/timing.tcl
 R14_CORNERS := slow fast
 R14_ARRIVAL_SCRIPTS := scripts/lane_arrival.tcl flow/pli_lane_r14/ports.tcl flow/common.tcl flow/platform.tcl
-R14_CLOCK_HELPERS := flow/pli_lane_r14/tree.tcl flow/pli_lane_r14/ports.tcl
+R14_CLOCK_HELPERS := flow/pli_lane_r14/ports.tcl
 
 # The clock stage's own procedures, in the sub-make that runs it
 ifeq ($(LANE_CLOCK_SCRIPT),$(R14_CLOCK_SCRIPT))
@@ -76,8 +76,11 @@ r14u-lane: $(foreach corner,$(R14_CORNERS),$(R14_UNGATED_DIR)/arrival/pli_lane_r
 	$(call r14_layout,$(R14_UNGATED_DIR),place-lane route-lane)
 
 # The gated lane, placement to route, on the synthesis and floorplan already in its folder
+# The sub-make takes both as given, so that it never remakes them by 1.0's rules. A floorplan newer
+# than the placement takes the placement out, so that the lane is placed again.
 r14-lane: $(foreach corner,$(R14_CORNERS),$(R14_LANE_DIR)/arrival/pli_lane_r12.$(corner).txt)
 	$(call r14_need,$(R14_LANE_DIR)/pli_lane.synth.v $(R14_LANE_DIR)/floorplan.odb)
+	if [ $(R14_LANE_DIR)/floorplan.odb -nt $(R14_LANE_DIR)/pli_lane.placed.odb ]; then rm -f $(R14_LANE_DIR)/pli_lane.placed.odb; fi
 	$(call r14_layout,$(R14_LANE_DIR),place-lane route-lane,LANE_RTL="$(R14_RTL)" \
 	  -o $(R14_LANE_DIR)/pli_lane.synth.v -o $(R14_LANE_DIR)/floorplan.odb)
 
