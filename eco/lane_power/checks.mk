@@ -191,6 +191,8 @@ R14_SIGNOFF_STEPS = \
   "r14-scan-shift-top=$(R14_SUBMAKE) r14-scan-shift-top" \
   "r14-budget-table=$(R14_SUBMAKE) r14-budget-table" \
   "r14-figures=$(R14_SUBMAKE) r14-figures" \
+  "r14-top-same=$(R14_SUBMAKE) r14-top-same" \
+  "r14-top-same-bad=$(R14_SUBMAKE) r14-top-same-bad" \
   "r14-figures-bad=$(R14_SUBMAKE) r14-figures-bad" \
   "handoff=$(R14_SUBMAKE) handoff" \
   "r14-handoff-ports-bad=$(R14_SUBMAKE) r14-handoff-ports-bad"
@@ -249,3 +251,20 @@ R14_CI_STEPS = \
   "r14-power-breakdown-bad=$(R14_SUBMAKE) r14-power-breakdown-bad" \
   "lane-arrival-bad=$(R14_SUBMAKE) lane-arrival-bad lane-arrival-bad-input" \
   "r14-figures-bad=$(R14_SUBMAKE) r14-figures-bad"
+
+# 1.4's top against 1.3's final top, byte for byte
+# Sign-off's frozen check refuses a start whose content is the final layout's, so this stands in
+# for it. release-digests holds 1.3's files to their release.
+.PHONY: r14-top-same r14-top-same-bad
+
+r14-top-same:
+	$(call r14_need,$(R14_TOP_FINAL).def $(R13_FINAL).def)
+	cmp $(R14_TOP_FINAL).def $(R13_FINAL).def
+	echo "$@: PASS $(R14_TOP_FINAL).def equals $(R13_FINAL).def byte for byte ($$(wc -c < $(R14_TOP_FINAL).def) bytes)"
+
+# 1.2's final top must differ
+r14-top-same-bad:
+	$(call r14_need,$(R14_TOP_FINAL).def $(R12_TOP_DIR)/rila_pli.final.def)
+	if cmp -s $(R14_TOP_FINAL).def $(R12_TOP_DIR)/rila_pli.final.def; then \
+	  echo "$@: FAIL 1.2's top passed as 1.3's"; exit 1; fi
+	echo "$@: 1.2's final top differs from 1.4's, as it must"
