@@ -420,3 +420,53 @@ records under ``runs/``.
      - ``make ci`` (steps ``signoff-rtl``, ``early-top-r13``,
        ``r13-spares-checks-bad``, ``r13-four-state-bad``).
      - See the README for the CI run.
+   * - 30
+     - The power base left out the macros' clock-pin energy: their Liberty
+       charges 1.345 pJ on every edge of each of the lane's five macro
+       clock pins, 15.1 of the lane's 35.29 mW, whether or not the macro
+       is accessed.
+     - High
+     - The breakdown table splits each macro into its stated power, its
+       clock pins and the rest, and the goal is the whole ``power_mw``.
+     - ``runs/r14_power_r12_workload.rst`` and ``make
+       r14-power-breakdown-bad``; goal ``power_mw`` of ``pli_lane_r14``.
+     - Met in the development tree: 15.33 mW, the clock pins 0.89 mW.
+   * - 31
+     - A capture register behind a gate cuts its macro's clock where the
+       macro hangs on the capture registers' leaf, as 1.0's clock stage
+       hangs it.
+     - High
+     - The capture registers have a gate of their own, and 1.4's clock
+       stage feeds each macro gate and its capture gate from one tap above
+       any register gate. The bench runs on the netlist after the tree.
+     - ``flow/pli_lane_r14/clock.tcl``; sign-off gatesim and bench of
+       ``pli_lane_r14`` on the final netlist.
+     - Met on the final netlist. The bench was not run on the netlist after
+       the tree alone.
+   * - 32
+     - The lane's insertion delay drifts on a rebuild, and the top's tree,
+       frozen in 1.3, was balanced against it.
+     - High
+     - The arrival at the port registers is held to 1.2's routed lane,
+       first on an ungated rebuild.
+     - ``make r14u-arrival r14-arrival``, with bad cases (``make
+       lane-arrival-bad lane-arrival-bad-input``).
+     - Ungated rebuild met. 1.4 meets the mean at SS and FF and misses the
+       spread by 1.6 and 0.07 ps.
+   * - 33
+     - With the bench locked, CI could only grow past 20 minutes as 1.4's
+       runs join older releases' runs.
+     - Medium
+     - CI runs bench, coverage and mutants on 1.4's RTL alone, which holds
+       1.1's and 1.3's patches, and lock on every other configuration.
+     - ``make ci`` step ``signoff-rtl``.
+     - See the README for the CI run.
+   * - 34
+     - A release whose clean build and release run go one after the other
+       does not fit a session.
+     - Medium
+     - ``make signoff`` runs both 1.4 configurations with ``--release``
+       while ``signoff/pending`` is empty, so one clean run gives the
+       release verdict.
+     - ``make signoff``.
+     - Not yet run: 1.4 is not signed off.

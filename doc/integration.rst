@@ -176,6 +176,29 @@ In the chip's functional mode hold ``test_mode``, ``scan_en`` and
 ``mbist_en`` low and the scan inputs still. The modes, the 72 scan chains,
 the lockup latch and the memory BIST are described in :doc:`test`.
 
+Power of the lane (1.4)
+-----------------------
+
+Release 1.4 gates the lane's clocks: each SRAM clock pin is clocked only
+for its own access, and 3,562 of the lane's 4,639 flops sit behind 42
+clock gates. In the development tree a lane draws 15.33 mW at the
+workload at TT (1.2: 35.29 mW) and 13.54 mW idle, out of reset and clocked
+with no query (1.2: 34.89 mW). 10 mW of either is the SRAMs' stated power.
+The saving at the SRAM clock pins rests on their abstract Liberty, which
+charges an access's energy on every edge, so it is an estimate. The engine
+drew 136.04 mW at the workload with an earlier build of the 1.4 lane
+(1.3: 294.95 mW). Release 1.4 is not signed off yet (the README's release
+section).
+
+Every gate's test enable is the lane pin ``scan_en``. In ``shift`` all
+gates are open, so the chains shift through gated flops. In ``capture``
+the gates follow their functional enables, so capture tests them, and
+``test_mode`` opens no lane gate. In ``mbist`` the SRAM gates open on the
+BIST collar's accesses. Your own timer must time the gated registers in
+``shift``: a gate whose test enable is held at 1 by case analysis passes
+no clock edge in OpenSTA, so leave ``scan_en`` free there or check that a
+clock reaches every register.
+
 Views
 -----
 

@@ -11,8 +11,12 @@ Every test pin is on the west edge. The ports are specified in
 Test pins and modes
 -------------------
 
-``test_mode`` opens every clock gate and passes both reset pins straight
-through their synchronizers. ``scan_en`` selects shift, and ``mbist_en``
+``test_mode`` opens the top's clock gate and passes both reset pins straight
+through their synchronizers. The lane's clock gates of release 1.4 take
+``scan_en`` as their test enable instead: they are open in ``shift``, so the
+chains shift through every gated flop, and follow their functional enables
+in ``capture``, so that capture tests the enable logic (record "Lane power
+recovery of release 1.4"). ``scan_en`` selects shift, and ``mbist_en``
 turns the macro inputs over to the BIST controller. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``.
 

@@ -395,6 +395,30 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,778
+   * - Lane 1.4 synthesis, gated
+     - Synthesis
+     - -20.9
+     - -190.4
+     - not timed
+     - n/a
+     - n/a
+     - 4,063.0
+   * - Lane 1.4 sign-off, first build
+     - Routed, GDS and sign-off
+     - +39
+     - 0
+     - +5
+     - 0
+     - 0 judged
+     - 3,822.8
+   * - Lane 1.4 sign-off, whole run
+     - Routed, GDS and sign-off
+     - +13.0
+     - 0
+     - +0.6
+     - 0
+     - 0 judged
+     - 3,860.4
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -444,3 +468,9 @@ release 1.3": the final stage's own extraction in func (setup at SS, hold at
 FF, router violations of the 13 changed nets), and the sign-off run of
 ``rila_pli_r13`` in the development tree at commit 15d7333's content,
 SIGNOFF PASS, with the top's own cell area.
+
+The rows of release 1.4 are those of the record "Lane power recovery of
+release 1.4": the synthesis of the gated lane, and the development tree's
+sign-off runs of ``pli_lane_r14`` on its first and its current build, both
+SIGNOFF FAIL on the static drop (and the current one on port skew), with
+the lane's cell area.

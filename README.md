@@ -21,6 +21,10 @@ address that names no register answer Error, and repairs the flat design's
 thinnest setup path, both as one change of the metal layers alone on 1.2's
 top: four spares wired in, 13 nets laid anew, no cell added, removed, moved
 or resized (`eco/unmapped_error/`, record "Metal-only ECO of release 1.3").
+Release 1.4, in progress, gates the lane's clocks while its memories and
+registers have nothing to do, as a new lane layout that 1.3's top takes
+unchanged (`eco/lane_power/`, record "Lane power recovery of release 1.4").
+It is not signed off: see its section below.
 
 <img src="runs/rila_pli_r13_routed.png" alt="Routed top level of release 1.3: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
@@ -64,6 +68,8 @@ run.
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks, routing | met |
 | Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.441%, top 0.731% VDD and 0.506% VSS; 1.165% and 0.947% together | sign-off runs, `make r13-check-ir-sum r13-check-top-drop` | met |
 | Power at TT, workload | reported | 294.95 mW with the lanes | sign-off of `rila_pli_r13` | reported |
+| Lane power at TT (1.4, in progress) | goal at most 30.0 mW at the workload, aim 26.5 mW | 15.33 mW at the workload (1.2: 35.29 mW), 13.54 mW idle (1.2: 34.89 mW) | development-tree sign-off of `pli_lane_r14` and `pli_lane_r14_idle`, record "Lane power recovery of release 1.4" | goal met; lane not signed off |
+| Engine power at TT (1.4, in progress) | reported | 136.04 mW at the workload with the first 1.4 lane build | development-tree run of `rila_pli_r14` on that build | reported; not final |
 | SLVT share | 28% of cells at most | 4.67% lane, 26.17% top alone | `make r13-check-vt-lane r13-check-vt-top` | met |
 | Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation; the four spares in use checked as logic | `make r13-scan-shift-lane r13-scan-shift-top` | met |
 | Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 8.1 um at most, one level, none | `make r13-check-memory-paths` | met |
@@ -78,6 +84,59 @@ by its throughput fix and its kept wrappers, and the top is twice its
 planned size because of the union merge network. It stays under its
 ceiling of 28,000 cells at synthesis. The plan's section on cells breaks
 the placed top down by origin.
+
+## Release 1.4 (in progress, not signed off)
+
+Release 1.4 recovers lane power by gating clocks. Each SRAM clock pin is
+clocked only for its own access, from the enable that the macro's chip,
+write or read enable takes after the BIST select. Each wrapper's capture
+registers have a gate of their own, and 30 more gates hold register groups
+of the head, fill, decoder and walker units on their RTL enables: 42 gates,
+3,562 of 4,639 flops behind them. Every gate's test enable is `scan_en`.
+`eco/lane_power/` holds the RTL and bench patches on copies of 1.3's
+sources (`make r14-sources`; the bench adds an `idle` test), the lane's
+synthesis, floorplan with 1.0's pins, its own clock stage
+(`flow/pli_lane_r14/clock.tcl`), the spare stage, GDS and views of 1.2 on
+the new lane (`make r14-layout`), and 1.4's own checks (`make r14-checks`).
+1.0's to 1.3's sources, scripts and databases are unchanged. The top of 1.4
+is 1.3's final DEF, copied, with the new lane's GDS merged in.
+
+What stands, all in the development tree:
+
+- Lane sign-off, `pli_lane_r14` at 8 layout threads: 27 checks pass
+  (bench, gatesim, equiv, rtl, coverage 99.70/99.55%, mutants 27/30 and
+  20/20, slack in every mode, frozen against 1.2's final lane, DRC, LVS,
+  power). `power_mw` 15.33 mW meets the goal of 30.0 mW (1.2: 35.29 mW),
+  idle 13.54 mW. Setup +13.0 ps at SS, hold +0.6 ps at FF.
+- The lane's LEF equals 1.0's byte for byte (`make r14-lef-same`).
+- Clock arrival at the port registers against 1.2's routed lane (`make
+  r14-arrival`): mean 2.88 ps early at SS and 1.90 ps early at FF, within
+  5 ps; spread 10.84 ps at SS and 8.07 ps at FF, wider than 1.2's 9.25 and
+  8.00 ps. The ungated rebuild through the same stage meets both.
+- Own checks of the lane pass: memory paths (capture registers 5.8 um at
+  most from the read pins), floorplan, Vt (4.96% SLVT), scan shift of the
+  eight lane chains, spares spread (1.75%, every logic cell within 40 um),
+  lane sources, four-state with the gated netlist.
+
+What misses, in `signoff/pending`:
+
+- `pli_lane_r14:ir`: 0.692% against 0.5%, from a cluster of clock taps that
+  the clock stage puts beside the root buffer.
+- `pli_lane_r14:clocks`: port skew 48.9 ps against 44.4 ps, a scan chain's
+  last flop behind a gate.
+- `rila_pli_r14:frozen` and its goals: `tool:` rows, since the frozen check
+  refuses a start whose content is the final layout's, and 1.4's top is
+  1.3's final DEF byte for byte; `make r14-top-same` stands in.
+- `rila_pli_r14:levels` and both configurations' `record`: the lane is not
+  final, and the top has not been run whole with this lane build (a run on
+  the first build passed 27 checks, setup +12.9 ps, hold +8.5 ps).
+
+Not run yet on this build: the top's whole run, flat timing across both
+levels, scan shift through all 72 chains, the summed drop, the hand-off
+views (`make handoff` now builds 1.4's; `make handoff-1.3` builds 1.3's),
+and `make signoff`, which builds 1.0 to 1.4, holds 1.0 to 1.3 to their
+digests (1.3's added, 18 of 18 equal in the development tree) and runs both
+1.4 configurations with `--release` once `signoff/pending` is empty.
 
 ## Release 1.3
 
@@ -283,57 +342,53 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the sign-off command on the sources
-of both levels (lock, design, bench, coverage, mutants), the lane through
-synthesis, placement, clock tree and route with its checks and the cases
-that must make them fail, the equivalence check of the placed lane against
-the RTL, the lane's views, the own checks of the memory paths, the Vt mix,
-a scan shift through every lane chain and the four-state reset check, the
-bad cases of the flat timing, summed drop, cell breakdown and hand-off
-abstract checks, and the sign-off command's early constraint checks at both
-levels. For release 1.1 it also runs the sign-off command on the changed
-engine's sources (lock, design, bench, coverage, mutants; the three
-function runs go side by side), the four-state reset check on the patched
-RTL with its bad cases, and the bad case of the frozen-list check. For
-release 1.2 it runs the sign-off command's early checks on both 1.2
-configurations (the lane on the placed lane, the top on 1.1's synthesis
-with the lane views that it builds), the bad cases of the spares'
-exemption and spread checks, and that of the release digests. For release
-1.3 it runs the sign-off command on 1.3's patched sources (lock, design,
-bench, coverage, mutants), beside the other three, its early checks on
-`rila_pli_r13` (1.3's synthesis with the lane views that it builds), the
-four-state reset check on 1.3's RTL with its bad case, and the bad cases of
-the spares-in-use checks. The last line counts the steps that passed and
-failed. On a clean clone of commit fb0cc53, whose build inputs are those of
-15d7333, with an empty environment but for the tool paths, it took 21
-minutes on a machine that was running a sign-off run beside it, and ended
-"37 passed, 0 failed".
+It runs the reference model's self-test; the sign-off command on 1.4's
+sources at both levels (lock, design, bench, coverage, mutants), whose RTL
+holds 1.1's and 1.3's patches, so their own function runs are dropped, and
+`--only lock` on every other configuration; 1.0's lane through synthesis,
+placement, clock tree and route with its checks and the cases that must
+make them fail, the equivalence check of the placed lane against the RTL,
+the lane's views, the own checks of the memory paths, the Vt mix, a scan
+shift through every lane chain and the four-state reset check; the bad
+cases of the flat timing, summed drop, cell breakdown and hand-off abstract
+checks; and the sign-off command's early constraint checks at both levels.
+For release 1.1 it runs the four-state bad cases of the patched RTL and the
+bad case of the frozen-list check. For release 1.2 it runs the early
+checks on both 1.2 configurations, the bad cases of the spares' exemption
+and spread checks, and that of the release digests. For release 1.3 it
+runs the early check of `rila_pli_r13` and the bad cases of the spares-in-use
+and four-state checks. For release 1.4 it builds the gated lane through
+routing, spares and views, proves its placed netlist equal to 1.4's RTL,
+runs the early checks of `pli_lane_r14` (placed lane) and `rila_pli_r14`
+(1.3's synthesis with the new lane's views), the four-state check on 1.4's
+RTL and the bad cases of the power breakdown, arrival and figure checks.
+The last line counts the steps that passed and failed. On a clean clone of
+commit 056158c, with an empty environment but for the tool paths, it took
+21 minutes and ended "42 passed, 0 failed"; the 1.4 lane's build through
+its views took 317 s of that.
 
 `make signoff` builds every release from a clean checkout at a fixed
 thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, 1.1's
-changed top and 1.2's lane and top. It checks that their final DEF, netlist
-and GDS content equal the digests of those releases
+changed top, 1.2's lane and top and 1.3's top. It checks that their final
+DEF, netlist and GDS content equal the digests of those releases
 (`signoff/release_digests.txt`, written by `make release-digests-write`),
 so that their earlier SIGNOFF PASS stands, with the bad case of that check.
-It then builds 1.3 (the synthesis of 1.3's RTL, the metal stage on 1.2's
-top, GDS and picture), runs the sign-off command whole on `pli_lane_r12`
-and then on `rila_pli_r13`, and runs the project's own checks on 1.3: the
-register difference against 1.2 and the masks changed, the spares in use
-and the spread, scan shift and map that read them, flat timing in every
-mode at SS and FF with the `scan_en` report, the summed and the top's
-static drop, the four-state reset check, the floorplan, memory paths, Vt
-mix, budgets table, cell breakdown, the bench's planted faults and the
-hand-off views, each with its bad case. A sign-off step counts only on
-SIGNOFF PASS. `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2`
-rebuild and sign off the earlier releases again with their own checks.
-`signoff-1.0` and `signoff-1.1` last ran in the clean-checkout run of
-release 1.1 (commit 9559e71, fast-forwarded to 7d1021e); `signoff-1.2` was
-added with 1.3 and has not run, while its steps ran as 1.2's `make
-signoff` at 84cc369.
+It then builds 1.4's lane and the top's GDS with it (`make r14-layout`),
+runs the sign-off command whole on `pli_lane_r14` and `rila_pli_r14`, with
+`--release` while `signoff/pending` holds no row, the idle power run
+`pli_lane_r14_idle`, and 1.4's own checks (`R14_SIGNOFF_STEPS` in
+`eco/lane_power/checks.mk`), each with its bad case. A sign-off step counts
+only on SIGNOFF PASS. `make signoff-1.0` to `make signoff-1.3` rebuild and
+sign off the earlier releases again with their own checks. `signoff-1.0`
+and `signoff-1.1` last ran in the clean-checkout run of release 1.1 (commit
+9559e71, fast-forwarded to 7d1021e); `signoff-1.2` and `signoff-1.3` have
+not run as such, while their steps ran as 1.2's `make signoff` at 84cc369
+and 1.3's at 15d7333. 1.4's `make signoff` has not run.
 
-`make handoff` builds the views of release 1.3 for chip integration into
-`build/rila_pli_r13/handoff/`, the spare maps with the spares in use among
-them; `make handoff-1.2` builds those of 1.2, `make handoff-1.0` those of
+`make handoff` builds the views of release 1.4 into
+`build/rila_pli_r14/handoff/` (not yet run); `make handoff-1.3` builds
+those of release 1.3 for chip integration into `build/rila_pli_r13/handoff/`,
+the spare maps with the spares in use among them; `make handoff-1.2` builds those of 1.2, `make handoff-1.0` those of
 1.0 into `build/handoff/` and `make eco-handoff` those of 1.1 into
 `build/rila_pli_eco1/handoff/` (see the integration notes, section
 "Views"). Release 1.3's own targets are `make r13-sources`, `r13-synth`,
@@ -383,4 +438,5 @@ simulator and in the two-state build that sign-off uses), `make lanes6`
 | `eco/queries_done/` | release 1.1: the patches, the cones script, the ECO stage, and its make includes |
 | `eco/spares/` | release 1.2: the island sites, the spare stage, the spread check and spare map, the `scan_en` timing targets, and its make includes |
 | `eco/unmapped_error/` | release 1.3: the patches, the patch in gates, the metal-only stage and splice, the mask count, the spares-in-use list, the bench probes, and its make includes |
-| `designs/` | the lane's design description and those of the changed engines of 1.1 and 1.3 |
+| `eco/lane_power/` | release 1.4: the RTL and bench patches, the lane's layout, final stage and own checks, and its make includes |
+| `designs/` | the lane's design description and those of the changed engines of 1.1, 1.3 and 1.4 |
