@@ -395,6 +395,13 @@ if {[catch {
     }
   }
 
+  # A bad case's own constraints, read after the mode's
+  set extra_sdc [setting FLAT_EXTRA_SDC none]
+  if {$extra_sdc ne "none"} {
+    source [need_file $extra_sdc]
+    puts "flat_timing: read $extra_sdc after the mode's constraints"
+  }
+
   # Find registers that no clock reaches
   # Spare flops have their clocks tied, and are left out.
   if {[setting FLAT_REQUIRE_CLOCKS 0]} {

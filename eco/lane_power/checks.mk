@@ -57,16 +57,30 @@ R14_FLAT_VARS := FLAT_FREE_MODES=shift FLAT_FREE_PORTS=scan_en FLAT_REQUIRE_CLOC
 r14-flat-timing:
 	$(R14_CHECK_MAKE) r13-flat-timing R12_FLAT_SESSION_VARS="$(R14_FLAT_VARS)"
 
-# 1.2's bad cases, and a shift session that holds scan_en, which must find the gated registers unclocked
+# 1.2's bad cases, and a shift session whose clock gates are cut, which must find the registers
+# behind them unclocked
 r14-flat-timing-bad:
 	$(R14_CHECK_MAKE) r13-flat-timing-bad R12_FLAT_SESSION_VARS="$(R14_FLAT_VARS)"
+	mkdir -p $(R14_CHECKS_DIR)/flat/bad/cut_gates
+	$(call layout_fails,scripts/flat_timing.tcl,$(R14_CHECKS_DIR)/flat/bad/cut_gates/flat_timing.log,$(R14_FLAT_VARS) \
+	  FLAT_EXTRA_SDC=tests/cases/flat_timing/cut_gates.sdc FLAT_SDC=$(R12_TOP_SDC) FLAT_TOP_OUT=$(R14_TOP_RUN) \
+	  FLAT_LANE_OUT=$(R14_LANE_RUN) FLAT_MODE=shift FLAT_CORNER=slow FLAT_RESULTS=$(R14_CHECKS_DIR)/flat/bad/cut_gates)
+	grep -q 'FAIL .* register clock pins have no clock in mode shift' $(R14_CHECKS_DIR)/flat/bad/cut_gates/flat_timing.log \
+	  || { echo "$@: the session with its clock gates cut did not fail on unclocked registers"; exit 1; }
+	echo "$@: the session with its clock gates cut failed on unclocked registers, as it must"
+
+# A listed miss, not part of r14-checks: a shift session that holds scan_en at 1 was written as the
+# clock check's bad case, on the warning that the timer passes no edge through a gate whose test
+# enable is held at 1. It ran through on lane 1.4 (every register clocked), so this timer does not
+# show that trap and the case is not a bad input here. FLAT_FREE_PORTS still frees scan_en in shift.
+.PHONY: r14-flat-held-gates
+r14-flat-held-gates:
 	mkdir -p $(R14_CHECKS_DIR)/flat/bad/held_gates
 	$(call layout_fails,scripts/flat_timing.tcl,$(R14_CHECKS_DIR)/flat/bad/held_gates/flat_timing.log,FLAT_REQUIRE_CLOCKS=1 \
 	  FLAT_SDC=$(R12_TOP_SDC) FLAT_TOP_OUT=$(R14_TOP_RUN) FLAT_LANE_OUT=$(R14_LANE_RUN) FLAT_MODE=shift FLAT_CORNER=slow \
 	  FLAT_RESULTS=$(R14_CHECKS_DIR)/flat/bad/held_gates)
 	grep -q 'FAIL .* register clock pins have no clock in mode shift' $(R14_CHECKS_DIR)/flat/bad/held_gates/flat_timing.log \
 	  || { echo "$@: the session with scan_en held did not fail on unclocked registers"; exit 1; }
-	echo "$@: the session with scan_en held failed on unclocked registers, as it must"
 
 # Static drop, summed and the top's own
 r14-check-ir-sum:
@@ -163,6 +177,21 @@ r14-four-state-rtl r14-four-state-gates: r14-four-state-%: $(R14_STAMP)
 	  "BENCH_FILES=$(R14_FOUR_STATE_BENCH)" "LANE_MODULES=$(R14_LANE_MODULES)" "FOUR_STATE_ARGS=$(R14_FOUR_STATE_ARGS)" \
 	  FOUR_STATE_LANE_NETLIST=$(R14_FINAL_DIR)/pli_lane.routed.v four-state-$*
 
+# The bench on the lane's netlist after clock tree synthesis, before routing
+# Sign-off's gatesim check runs every bench run on files.synth and on the final netlist, which
+# -D final= takes from the clock stage's DEF here. It shows a gate that cuts a macro's or a capture
+# register's clock before the lane is routed.
+R14_CTS_BENCH_DIR ?= $(SIGNOFF_DIR)/pli_lane_r14_cts_bench
+.PHONY: r14-bench-cts
+r14-bench-cts:
+	$(call r14_need,$(R14_LANE_DIR)/pli_lane.cts.def)
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/pli_lane_r14.toml --only gatesim -D final=$(R14_LANE_DIR)/pli_lane.cts.def -j $(SIGNOFF_JOBS) \
+	  --out $(R14_CTS_BENCH_DIR) > $(R14_CTS_BENCH_DIR).log 2>&1 || { tail -20 $(R14_CTS_BENCH_DIR).log; exit 1; }
+	grep -E '^(PASS|FAIL|ERROR|OPEN) +gatesim' $(R14_CTS_BENCH_DIR).log
+	grep -q '^PASS  gatesim' $(R14_CTS_BENCH_DIR).log || { echo "$@: FAIL gatesim on the netlist after the clock stage"; exit 1; }
+	echo "$@: PASS every bench run on the lane's netlist after clock tree synthesis"
+
 # Steps for the sign-off command
 # The flat sessions come before the budget table, which reads them. The power tables read the
 # lane's workload and idle runs.
@@ -172,6 +201,7 @@ R14_SIGNOFF_STEPS = \
   "r14-power-breakdown-bad=$(R14_SUBMAKE) r14-power-breakdown-bad" \
   "r14-arrival-reference=$(R14_SUBMAKE) r14-arrival-reference" \
   "r14-arrival=$(R14_SUBMAKE) r14-arrival" \
+  "r14-bench-cts=$(R14_SUBMAKE) r14-bench-cts" \
   "lane-arrival-bad=$(R14_SUBMAKE) lane-arrival-bad lane-arrival-bad-input" \
   "r14-lef-same=$(R14_SUBMAKE) r14-lef-same" \
   "r14-lane-sources=$(R14_SUBMAKE) r14-lane-sources" \
@@ -257,14 +287,21 @@ R14_CI_STEPS = \
 # for it. release-digests holds 1.3's files to their release.
 .PHONY: r14-top-same r14-top-same-bad
 
+# 1.4's top DEF is its header line and then 1.3's final DEF byte for byte
+# $(call r14_top_same,DEF,REFERENCE): true when DEF is the header line and then REFERENCE
+r14_top_same = test "$$(head -n 1 $(1))" = '$(R14_TOP_HEADER)' && tail -n +2 $(1) | cmp -s - $(2)
+
 r14-top-same:
 	$(call r14_need,$(R14_TOP_FINAL).def $(R13_FINAL).def)
-	cmp $(R14_TOP_FINAL).def $(R13_FINAL).def
-	echo "$@: PASS $(R14_TOP_FINAL).def equals $(R13_FINAL).def byte for byte ($$(wc -c < $(R14_TOP_FINAL).def) bytes)"
+	$(call r14_top_same,$(R14_TOP_FINAL).def,$(R13_FINAL).def) \
+	  || { echo "$@: FAIL $(R14_TOP_FINAL).def is not its header line and $(R13_FINAL).def"; exit 1; }
+	echo "$@: PASS $(R14_TOP_FINAL).def is its header line and $(R13_FINAL).def byte for byte ($$(wc -c < $(R13_FINAL).def) bytes)"
 
-# 1.2's final top must differ
+# 1.2's final top must differ, and so must 1.3's DEF without the header line
 r14-top-same-bad:
 	$(call r14_need,$(R14_TOP_FINAL).def $(R12_TOP_DIR)/rila_pli.final.def)
-	if cmp -s $(R14_TOP_FINAL).def $(R12_TOP_DIR)/rila_pli.final.def; then \
+	if $(call r14_top_same,$(R14_TOP_FINAL).def,$(R12_TOP_DIR)/rila_pli.final.def); then \
 	  echo "$@: FAIL 1.2's top passed as 1.3's"; exit 1; fi
-	echo "$@: 1.2's final top differs from 1.4's, as it must"
+	if $(call r14_top_same,$(R13_FINAL).def,$(R13_FINAL).def); then \
+	  echo "$@: FAIL a DEF without the header line passed"; exit 1; fi
+	echo "$@: 1.2's final top and a DEF without the header line both fail, as they must"
