@@ -8,7 +8,7 @@ R14_CLOCK_SCRIPT := flow/pli_lane_r14/clock.tcl
 R14_TIMING_SCRIPT := flow/pli_lane_r14/timing.tcl
 R14_CORNERS := slow fast
 R14_ARRIVAL_SCRIPTS := scripts/lane_arrival.tcl flow/pli_lane_r14/ports.tcl flow/common.tcl flow/platform.tcl
-R14_CLOCK_HELPERS := flow/pli_lane_r14/ports.tcl
+R14_CLOCK_HELPERS := flow/pli_lane_r14/ports.tcl flow/pli_lane_r14/tree.tcl
 
 # The clock stage's own procedures, in the sub-make that runs it
 ifeq ($(LANE_CLOCK_SCRIPT),$(R14_CLOCK_SCRIPT))
@@ -36,7 +36,7 @@ define lane_arrival
 	grep -E '^lane_arrival: .*registers' $(4:.txt=.log)
 endef
 
-.PHONY: r14-arrival-reference r14-arrival-fresh r14u-lane r14-lane r14u-arrival r14-arrival \
+.PHONY: r14-arrival-reference r14-arrival-fresh r14u-lane r14-lane r14u-arrival r14-arrival r14u-timing r14-timing \
         lane-arrival-bad lane-arrival-bad-input lane-arrival-bad-root
 
 # Reference figures of 1.2's routed lane, in each folder that compares with them

@@ -3,6 +3,7 @@
 set stage_dir [file dirname [info script]]
 source [file join $stage_dir .. pli_lane setup.tcl]
 source [file join $stage_dir ports.tcl]
+source [file join $stage_dir tree.tcl]
 
 # Read the placed lane at both corners
 define_corners slow fast
@@ -28,6 +29,17 @@ set clock_port [$block findBTerm clk]
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew [flow_setting CTS_MAX_SKEW 30]
 set clock_max_slew 60
+# Clock buffers stay this far from the core's edges and the macros (um), and a tap on the gates'
+# trunk stands this share of the way towards its gate, and at most so far (um). Fanning is off:
+# in three trials (12 um; half the way up to 40 um; a quarter up to 20 um) the routed spread of the
+# port registers came out wider than 1.2's at one corner or both. Three trunks, at most four taps on
+# a net of the tree and room beside each tap (CTS_TRUNKS, CTS_FEED_TAPS, CTS_TAP_PADDING) met the
+# spread and the drop.
+set clock_clearance [expr {round([flow_setting CTS_EDGE_CLEARANCE 5.0] * $units)}]
+set tap_fan_share [flow_setting CTS_TAP_FAN_SHARE 0]
+set tap_fan [expr {round([flow_setting CTS_TAP_FAN 40.0] * $units)}]
+# A net of the tree feeds at most this many taps of other groups where the group has another feed
+set feed_tap_limit [flow_setting CTS_FEED_TAPS 4]
 
 # Read 1.2's arrival at the port registers
 set reference {}
@@ -54,43 +66,6 @@ foreach corner {slow fast} {
   if {![dict exists $reference $corner]} {
     error "clock: no reference arrival at corner $corner, see ARRIVAL_REFERENCE"
   }
-}
-
-proc is_clock_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
-
-proc clean_name {inst} {
-  string map {\\ {}} [$inst getName]
-}
-
-proc centre {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# What drives a net from above: {port NAME}, {gate INST} at the first clock gate, else {logic INST}
-# Buffers and inverters are passed through.
-proc clock_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set ports [$net getBTerms]
-      if {[llength $ports]} {
-        return [list port [[lindex $ports 0] getName]]
-      }
-      return [list logic {}]
-    }
-    set inst [$driver getInst]
-    if {[is_clock_gate $inst]} {
-      return [list gate $inst]
-    }
-    if {![is_buffer [$inst getMaster]]} {
-      return [list logic $inst]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "clock: more than 32 buffers above net [$net getName]"
 }
 
 # Find the capture registers of each wrapper
@@ -181,53 +156,18 @@ dict for {wrapper parts} $wrappers {
 }
 
 # Find every clock gate fed from the tree, and the registers behind each
-# Register clock pins reached from a net through buffers, inverters and further gates
-proc clock_sinks {net} {
-  set pins {}
-  set seen [dict create [$net getName] 1]
-  set front [list $net]
-  while {[llength $front]} {
-    set net [lindex $front end]
-    set front [lrange $front 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set next {}
-      if {[is_register [$inst getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        dict set pins [clean_name $inst] [sta::db_to_sta_pin $iterm]
-      } elseif {[is_buffer [$inst getMaster]]} {
-        set next [[$inst findITerm Y] getNet]
-      } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set next [[$inst findITerm GCLK] getNet]
-      }
-      if {$next ne {} && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
-        dict set seen [$next getName] 1
-        lappend front $next
-      }
-    }
-  }
-  return $pins
-}
-
 set wrapper_gates {}
 dict for {wrapper parts} $wrappers {
   foreach gate [concat [dict get $parts macro_gates] [dict get $parts capture_gates]] {
     dict set wrapper_gates [$gate getName] $wrapper
   }
 }
-# In the mode "taps" every gate is hung by hand. In the mode "tree" the tree builder places the
-# register gates, and only the wrappers' gates are hung by hand.
-set gate_mode [flow_setting CTS_GATES taps]
-if {$gate_mode ni {taps tree}} {
-  error "clock: CTS_GATES is $gate_mode, not taps or tree"
-}
 set top_gates {}
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} continue
-  if {$gate_mode eq "tree" && ![dict exists $wrapper_gates [$inst getName]]} continue
   set output [[$inst findITerm GCLK] getNet]
-  if {$gate_mode eq "taps" && $output ne "NULL" && [dict size [clock_sinks $output]]} {
+  if {$output ne "NULL" && [dict size [clock_sinks $output]]} {
     lappend gated_nets [$output getName]
   }
   set input [[$inst findITerm CLK] getNet]
@@ -235,7 +175,7 @@ foreach inst [$block getInsts] {
     lappend top_gates $inst
   }
 }
-puts "flow: [llength $top_gates] clock gates to hang by hand ($gate_mode), [llength $gated_nets] gated nets built apart"
+puts "flow: [llength $top_gates] clock gates to hang by hand, [llength $gated_nets] gated nets built apart"
 
 # Take the gates and the ungated macros' clock pins off the tree while it is built
 # The tree is built on the clock port's net and on each gated net apart, and each gate is then
@@ -269,6 +209,9 @@ if {[llength $gated_nets]} {
 }
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
+puts "flow: [clear_clock_buffers clkbuf_* 0] tree buffers moved clear of the macros"
+lassign [clear_place {*}[[root_buffer] getLocation]] root_x root_y
+[root_buffer] setLocation $root_x $root_y
 
 # Clock pins of the port registers
 set port_flops [port_registers $block clk]
@@ -284,39 +227,14 @@ if {![dict size [dict get $port_flops input]] || ![dict size [dict get $port_flo
   error "clock: no port registers of one kind found"
 }
 
-# Rising clock arrival at a pin at one corner, midway between early and late
-proc clock_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock: no rising clock arrival at [get_full_name $pin]: [string trim $text]"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-# Mean and spread of a set of pins' arrival at one corner
-proc port_arrival {pins corner} {
-  set times [lmap {name pin} $pins { clock_arrival $pin $corner }]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  list $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-}
-
-proc report_port_arrival {label pins targets reference} {
-  foreach corner {slow fast} {
-    lassign [port_arrival $pins $corner] mean spread
-    puts [format "flow: %s %s port registers mean %.2f ps (aim %.2f, 1.2 routed %.2f), spread %.2f ps (1.2 routed %.2f)" \
-      $label $corner $mean [dict get $targets $corner] [dict get $reference $corner mean] $spread \
-      [dict get $reference $corner spread]]
-  }
-}
-
 # Aims of the placement estimate
 # The estimate at this stage runs later and narrower than the routed lane. 1.0's port registers
 # arrived at 193.74 and 119.20 ps here and at 184.96 and 114.57 ps after routing (SS and FF), so
-# the mean aims at 1.2's routed mean plus that drift. The gated lane's taps and own buffers drift
-# less: in a trial its port registers arrived at 196.50 and 124.07 ps here and at 193.33 and
-# 122.85 ps after routing. The spread grew from 8.51 to 9.25 ps at SS and from 7.47 to 8.00 ps at
-# FF in 1.0, by 1.0 ps at SS in the ungated rebuild of 1.4 and by 0.9 ps at FF in the gated trial,
-# so the spread aims at 2 ps under 1.2's.
+# the mean aims at 1.2's routed mean plus that drift. The gated lane aims with the drift of a trial
+# of it, 196.50 and 124.07 ps here against 193.33 and 122.85 ps routed. With 1.0's drift its routed
+# mean came out 5.6 ps late at SS. The spread grew from 8.51 to 9.25 ps at SS and from 7.47 to
+# 8.00 ps at FF in 1.0, and by up to 1.0 ps in the rebuilds of 1.4, so the spread aims at 2 ps
+# under 1.2's.
 set drift [flow_setting CTS_ARRIVAL_DRIFT [expr {[llength $top_gates] ? {slow 3.2 fast 1.2} : {slow 8.8 fast 4.6}}]]
 set spread_margin [flow_setting CTS_SPREAD_MARGIN 2.0]
 set targets {}
@@ -360,142 +278,18 @@ dict for {wrapper parts} $wrappers {
   puts "flow: $wrapper.u_macro clocked by clkbuf_macro_$wrapper from [$feed getName], beside [clean_name $leaf]"
 }
 
-# Buffer a gate that cannot drive its pins within the clock slew limit
-# The buffer is sized up until its pins see the limit.
-proc load_slew {pins} {
-  set worst 0
-  foreach iterm $pins {
-    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-  }
-  return $worst
-}
-
-proc buffer_gate {gate name location} {
-  global clock_max_slew units db
-  set net [[$gate findITerm GCLK] getNet]
-  set pins [lmap iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    set iterm
-  }]
-  set worst [load_slew $pins]
-  if {$worst <= $clock_max_slew} {
-    puts "flow: [clean_name $gate] drives its pins at [format %.1f $worst] ps, no buffer"
-    return
-  }
-  lassign $location x y
-  set sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  set buffer [insert_buffer -net [get_full_name [sta::db_net_to_sta $net]] -buffer_cell [lindex $sizes 0] \
-    -buffer_name $name -net_name [string map {clkbuf clknet} $name] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
-  set buffer [sta::sta_to_db_inst $buffer]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  foreach size $sizes {
-    $buffer swapMaster [$db findMaster $size]
-    estimate_parasitics -placement
-    set buffered [load_slew $pins]
-    if {$buffered <= $clock_max_slew} break
-  }
-  puts "flow: [clean_name $gate] drove its pins at [format %.1f $worst] ps, buffered by [clean_name $buffer]\
-    ([string map {_ASAP7_75t_L {}} $size]) to [format %.1f $buffered] ps"
-}
-
-# Chains of buffers in front of a part of the tree
-proc root_buffer {} {
-  global clock_port
-  set loads [[$clock_port getNet] getITerms]
-  if {[llength $loads] != 1} {
-    error "clock: the clock port feeds [llength $loads] pins, not one root buffer"
-  }
-  [lindex $loads 0] getInst
-}
-
-proc add_chain {net loads cells name} {
-  set root [root_buffer]
-  lassign [$root getLocation] x y
-  set chain {}
-  set driver_net $net
-  foreach cell $cells {
-    set buffer [new_clock_buffer ${name}_[llength $chain] $cell]
-    move_pin [$buffer findITerm A] $driver_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set driver_net [[$buffer findITerm Y] getNet]
-    lappend chain $buffer
-  }
-  foreach load $loads {
-    move_pin $load $driver_net
-  }
-  return $chain
-}
-
-proc remove_chain {net loads chain} {
-  foreach load $loads {
-    move_pin $load $net
-  }
-  foreach buffer $chain {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-}
-
-proc aim_misses {pins targets} {
-  set misses {}
-  foreach corner {slow fast} {
-    lassign [port_arrival $pins $corner] mean spread
-    lappend misses [expr {$mean - [dict get $targets $corner]}]
-  }
-  return $misses
-}
-
-# Put in the chain of buffers that brings the pins' mean nearest the aims at both corners
-# Chains of one cell, of two cells in either order, and of three alike are tried.
-proc chain_options {cells} {
-  set options {}
-  foreach first $cells {
-    lappend options [list $first] [list $first $first $first]
-    foreach second $cells {
-      lappend options [list $first $second]
-    }
-  }
-  return $options
-}
-
-proc fit_chain {label net loads pins targets name} {
-  global chain_cells
-  set options [chain_options $chain_cells]
-  lassign [aim_misses $pins $targets] slow_miss fast_miss
-  set best [list [expr {max(abs($slow_miss), abs($fast_miss))}] {} $slow_miss $fast_miss]
-  foreach cells $options {
-    set chain [add_chain $net $loads $cells $name]
-    estimate_parasitics -placement
-    lassign [aim_misses $pins $targets] slow_miss fast_miss
-    remove_chain $net $loads $chain
-    set miss [expr {max(abs($slow_miss), abs($fast_miss))}]
-    if {$miss < [lindex $best 0] - 0.05} {
-      set best [list $miss $cells $slow_miss $fast_miss]
-    }
-  }
-  lassign $best miss cells slow_miss fast_miss
-  set chain [add_chain $net $loads $cells $name]
-  estimate_parasitics -placement
-  puts [format "flow: %s: %s, %+.2f ps at SS and %+.2f ps at FF from the aim" $label \
-    [expr {[llength $cells] ? [join $cells { and }] : "no buffer"}] $slow_miss $fast_miss]
-  return $chain
-}
-
 set chain_cells [flow_setting CTS_CHAIN_CELLS {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f}]
 
 # Hang each gate on the tree
 # A gate takes its clock through a tap of its own: a buffer beside the driver of one of the nets
-# above the leaf buffer nearest the gate, and for a far gate a second buffer halfway. Hung on those
-# nets directly, the wires to the gates slowed whole branches and spread the port registers over
-# 31 ps at SS in a trial, and taps halfway with their input wire on the net, over 36 ps. The net,
-# the number of stages and their size are those that bring the gate's registers nearest the port
-# registers' mean arrival at both corners, or its port registers where it has some, with the clock
-# slew at the gate within the limit. Each gate is hung twice, the second time with every other
-# gate in place. The macro gates and the capture gate of a wrapper share one tap, so that the
-# macro is clocked with its capture registers.
+# above the leaf buffer nearest the gate, or of the gates' trunk beside the root, and for a far
+# gate a second buffer halfway. Hung on those nets directly, the wires to the gates slowed whole
+# branches and spread the port registers over 31 ps at SS in a trial, and taps halfway with their
+# input wire on the net, over 36 ps. The net, the number of stages and their size are those that
+# bring the gate's registers nearest the port registers' mean arrival at both corners, or its port
+# registers where it has some, with the clock slew at the gate within the limit. Each gate is hung
+# twice, the second time with every other gate in place. The macro gates and the capture gate of
+# a wrapper share one tap, so that the macro is clocked with its capture registers.
 set leaf_drivers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -507,101 +301,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 if {[llength $top_gates] && ![dict size $leaf_drivers]} {
   error "clock: no leaf buffer of the tree to hang the gates on"
-}
-
-# Every n-th pin of a set, at most count of them
-proc sample_pins {pins count} {
-  set step [expr {max(1, [dict size $pins] / $count)}]
-  set sample {}
-  set index 0
-  dict for {name pin} $pins {
-    if {$index % $step == 0} {
-      dict set sample $name $pin
-    }
-    incr index
-  }
-  return $sample
-}
-
-proc new_clock_buffer {name cell} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_L] $name]
-  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $inst
-}
-
-proc move_pin {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
-
-# Wire one choice: {feed stages size}
-proc wire_tap {group choice} {
-  global db
-  lassign $choice feed stages size
-  set tap [dict get $group tap]
-  set repeater [dict get $group repeater]
-  lassign [dict get $group place] gate_x gate_y
-  move_pin [$tap findITerm A] $feed
-  lassign [[[$feed getFirstOutput] getInst] getLocation] x y
-  $tap setLocation $x $y
-  $repeater setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
-  foreach inst [list $tap $repeater] {
-    $inst setPlacementStatus PLACED
-    $inst swapMaster [$db findMaster ${size}_ASAP7_75t_L]
-  }
-  set tap_net [[$tap findITerm Y] getNet]
-  if {$stages == 2} {
-    move_pin [$repeater findITerm A] $tap_net
-    set gate_net [[$repeater findITerm Y] getNet]
-  } else {
-    if {[[$repeater findITerm A] getNet] ne "NULL"} {
-      [$repeater findITerm A] disconnect
-    }
-    set gate_net $tap_net
-  }
-  foreach gate [dict get $group gates] {
-    move_pin [$gate findITerm CLK] $gate_net
-  }
-}
-
-proc tap_miss {group} {
-  global port_clock_pins clock_max_slew
-  set slew [tcl::mathfunc::max {*}[lmap gate [dict get $group gates] {
-    get_property [sta::db_to_sta_pin [$gate findITerm CLK]] slew_max
-  }]]
-  set miss 0
-  set gaps {}
-  foreach corner {slow fast} {
-    set gap [expr {[lindex [port_arrival [dict get $group sample] $corner] 0] \
-      - [lindex [port_arrival [dict get $group port_sample] $corner] 0]}]
-    lappend gaps $gap
-    set miss [expr {max($miss, abs($gap))}]
-  }
-  list [expr {$miss + ($slew > $clock_max_slew ? 1000 : 0)}] $gaps $slew
-}
-
-proc hang_group {group} {
-  global tap_sizes
-  set best {}
-  foreach feed [dict get $group feeds] {
-    foreach stages {1 2} {
-      foreach size $tap_sizes {
-        wire_tap $group [list $feed $stages $size]
-        estimate_parasitics -placement
-        set score [lindex [tap_miss $group] 0]
-        if {$best eq {} || $score < [lindex $best 0]} {
-          set best [list $score [list $feed $stages $size]]
-        }
-      }
-    }
-  }
-  wire_tap $group [lindex $best 1]
-  return [lindex $best 1]
 }
 
 set tap_sizes [flow_setting CTS_TAP_CELLS {BUFx4 BUFx8 BUFx12f BUFx24}]
@@ -620,8 +319,8 @@ foreach gate $top_gates {
 }
 
 # Delay the register tree behind the root for the gates
-# The taps may take their clock from near the root, ahead of a chain that delays the rest of the
-# tree, so that wide gated groups far from the root can still arrive with the rest. The
+# The taps may take their clock from a trunk beside the root, ahead of a chain that delays the rest
+# of the tree, so that wide gated groups far from the root can still arrive with the rest. The
 # chain aims a few ps ahead of the aim, which the root delay closes at the end. It is fitted on the
 # ungated port registers here and on all of them after the first round of hanging.
 set ::clock_tree_built 1
@@ -643,12 +342,21 @@ if {[dict size $groups]} {
   # Feed the taps from a trunk of their own
   # Hung on the root buffer's net itself, the taps slowed the whole tree by some 35 ps at SS, more
   # than the chain could give back.
-  set trunk [new_clock_buffer clkbuf_gates BUFx24]
-  move_pin [$trunk findITerm A] $main_net
-  $trunk setLocation {*}[[root_buffer] getLocation]
-  $trunk setPlacementStatus PLACED
-  set trunk_net [[$trunk findITerm Y] getNet]
-
+  # The trunk is split into buffers that stand apart beside the root, each feeding the taps of every
+  # so many groups in turn: one BUFx24 for all taps read 0.621% of VSS drop at its own pins.
+  set trunk_count [flow_setting CTS_TRUNKS 3]
+  set trunk_step [expr {round([flow_setting CTS_TRUNK_STEP 5.0] * $units)}]
+  lassign [clear_place {*}[[root_buffer] getLocation]] trunk_x trunk_y
+  set trunk_nets {}
+  for {set index 0} {$index < $trunk_count} {incr index} {
+    set trunk [new_clock_buffer [expr {$index ? "clkbuf_gates_$index" : "clkbuf_gates"}] BUFx24]
+    move_pin [$trunk findITerm A] $main_net
+    set offset [expr {round(($index - ($trunk_count - 1) / 2.0) * $trunk_step)}]
+    $trunk setLocation {*}[clear_place [expr {$trunk_x + $offset}] $trunk_y]
+    $trunk setPlacementStatus PLACED
+    lappend trunk_nets [[$trunk findITerm Y] getNet]
+  }
+  set trunk_net [lindex $trunk_nets 0]
 }
 
 # Prepare each group: its place, sinks, buffers and the nets above its leaf
@@ -675,7 +383,7 @@ foreach label [dict keys $groups] {
     }
     set net [[$driver findITerm A] getNet]
   }
-  lappend feeds $trunk_net
+  lappend feeds [lindex $trunk_nets [expr {$count % [llength $trunk_nets]}]]
   incr count
   set tap [new_clock_buffer clkbuf_tap_$count [lindex $tap_sizes 0]]
   set repeater [new_clock_buffer clkbuf_tap_${count}_far [lindex $tap_sizes 0]]
@@ -702,17 +410,6 @@ foreach label [dict keys $groups] {
       buffer_gate $gate clkbuf_macro_$wrapper [list $gate_x [expr {$gate_y + [llength $gates] * $row_units}]]
     }
     foreach gate [dict get $parts capture_gates] {
-      if {$gate_mode eq "tree"} {
-        set sum_x 0
-        set sum_y 0
-        foreach flop [dict get $captures $wrapper] {
-          lassign [$flop getLocation] x y
-          incr sum_x $x
-          incr sum_y $y
-        }
-        set flops [llength [dict get $captures $wrapper]]
-        buffer_gate $gate clkbuf_capture_$wrapper [list [expr {$sum_x / $flops}] [expr {$sum_y / $flops}]]
-      }
       set sinks [dict merge $sinks [clock_sinks [[$gate findITerm GCLK] getNet]]]
     }
     if {![dict size $sinks]} {
@@ -789,35 +486,6 @@ report_port_arrival cts_built $port_clock_pins $targets $reference
 # Hold the BIST muxes at the macro inputs
 hold_macro_input_drivers
 
-# Registers that no clock edge reaches in the constraints as read
-proc unclocked_registers {} {
-  set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![llength [get_property $pin clocks]]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# Read one mode for repair
-# In shift, scan_en is left free in the flow. Held at 1, it holds every clock gate's SE at 1, and
-# the timer then passes no edge through the gates, so the gated registers would go untimed and
-# unrepaired for hold, while sign-off times them.
-proc read_mode {sdc mode} {
-  global clock_wire_layer
-  read_constraints $sdc $mode
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
-  set count [unclocked_registers]
-  if {$count} {
-    error "clock: $count registers see no clock edge in mode $mode"
-  }
-}
-
 # Repair setup, then hold, with both corners loaded
 # 5 ps of hold margin covers the 4 to 6 ps that flat timing across the top loses inside a block.
 set setup_margin [flow_setting SETUP_MARGIN 0]
@@ -847,24 +515,6 @@ for {set round 1} {$round <= 2} {incr round} {
 # net of its gate's tree, the gate's own output among them, directly and through a buffer of its
 # own beside it, and is left where it arrives nearest the ungated port registers' mean at both
 # corners.
-proc gate_nets {gate} {
-  set nets {}
-  set front [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $front]} {
-    set net [lindex $front end]
-    set front [lrange $front 0 end-1]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![is_buffer [[$iterm getInst] getMaster]]} continue
-      set next [[[$iterm getInst] findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        lappend front $next
-      }
-    }
-  }
-  return $nets
-}
-
 set free_ports {}
 set gated_ports {}
 dict for {name pin} $port_clock_pins {
@@ -875,60 +525,6 @@ dict for {name pin} $port_clock_pins {
     dict set free_ports $name $pin
   }
 }
-# Put a register's clock pin on the net, directly or through a buffer of its own beside it or
-# beside the net's driver, where it arrives nearest the given means at both corners. Returns the
-# miss and the buffer, if any.
-proc align_pin {pin nets means name} {
-  global align_cells db
-  set iterm [sta::sta_to_db_pin $pin]
-  set own [$iterm getNet]
-  set buffer [new_clock_buffer $name [lindex $align_cells 0]]
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  set register_place [[$iterm getInst] getLocation]
-  set best {}
-  foreach net $nets {
-    set places [list $register_place [[[$net getFirstOutput] getInst] getLocation]]
-    foreach option [concat [list [list {} $register_place]] [concat {*}[lmap cell $align_cells {
-      lmap place $places { list $cell $place }
-    }]]] {
-      lassign $option cell place
-      if {$cell eq {}} {
-        if {[[$buffer findITerm A] getNet] ne "NULL"} {
-          [$buffer findITerm A] disconnect
-        }
-        move_pin $iterm $net
-      } else {
-        $buffer swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
-        $buffer setLocation {*}$place
-        move_pin [$buffer findITerm A] $net
-        move_pin $iterm [[$buffer findITerm Y] getNet]
-      }
-      estimate_parasitics -placement
-      set gaps [lmap corner {slow fast} mean $means { expr {[clock_arrival $pin $corner] - $mean} }]
-      set miss [tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]]
-      if {$best eq {} || $miss < [lindex $best 0]} {
-        set best [list $miss $net $cell $gaps $place]
-      }
-    }
-  }
-  lassign $best miss net cell gaps place
-  $buffer setLocation {*}$place
-  if {$cell eq {}} {
-    set output [[$buffer findITerm Y] getNet]
-    move_pin $iterm $net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    set buffer {}
-  } else {
-    $buffer swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
-    move_pin [$buffer findITerm A] $net
-    move_pin $iterm [[$buffer findITerm Y] getNet]
-    $buffer setDoNotTouch 1
-  }
-  estimate_parasitics -placement
-  list $miss $buffer $net $cell $gaps
-}
 
 set align_cells [flow_setting CTS_ALIGN_CELLS {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}]
 set aligned 0
@@ -937,9 +533,9 @@ if {[dict size $gated_ports]} {
   dict for {name entry} $gated_ports {
     lassign $entry pin gate
     incr aligned
-    lassign [align_pin $pin [gate_nets $gate] $free_means clkbuf_port_$aligned] miss buffer net cell gaps
-    puts [format "flow: gated port register %s on %s%s, %+.1f and %+.1f ps from the ungated ones at SS and FF" \
-      $name [$net getName] [expr {$cell eq {} ? "" : " through a $cell"}] {*}$gaps]
+    lassign [align_pin $pin [gate_nets $gate] $free_means clkbuf_port_$aligned] miss buffers net how gaps
+    puts [format "flow: gated port register %s on %s %s, %+.1f and %+.1f ps from the ungated ones at SS and FF" \
+      $name [$net getName] $how {*}$gaps]
   }
 }
 
@@ -948,35 +544,14 @@ if {[dict size $gated_ports]} {
 # the gated lane. Each buffer of the top four levels of the register tree is tried in larger sizes,
 # from the root down, and the size that gives the port registers the narrowest spread against the
 # aims at both corners is kept. Only larger sizes are tried, since the root delay can add delay
-# back but not take it away. Buffers of the chains and taps keep their size.
-proc spread_score {} {
-  global port_clock_pins spread_aims
-  set score 0
-  foreach corner {slow fast} {
-    lassign [port_arrival $port_clock_pins $corner] mean spread
-    set score [expr {max($score, $spread / [dict get $spread_aims $corner])}]
-  }
-  return $score
-}
-
-proc tree_buffers_below {inst depth} {
-  set found {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    set load [$iterm getInst]
-    if {![is_buffer [$load getMaster]]} continue
-    if {[regexp {^clkbuf_(main|root)} [$load getName]]} {
-      lappend found {*}[tree_buffers_below $load $depth]
-    } elseif {![regexp {^clkbuf_(tap|macro|capture|port|gates)} [$load getName]] && $depth > 0} {
-      lappend found [list $depth $load] {*}[tree_buffers_below $load [expr {$depth - 1}]]
-    }
-  }
-  return $found
-}
-
+# back but not take it away. Buffers of the chains and taps keep their size. The ungated lane keeps
+# the tree as built, where the step widened the routed spread from 5.83 to 7.51 ps at SS.
 set branch_sizes [flow_setting CTS_BRANCH_CELLS {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}]
 set size_order [lmap size $branch_sizes { expr {"${size}_ASAP7_75t_L"} }]
-set branches [lsort -integer -decreasing -index 0 [tree_buffers_below [root_buffer] 4]]
+set branches {}
+if {[llength $top_gates]} {
+  set branches [lsort -integer -decreasing -index 0 [tree_buffers_below [root_buffer] 4]]
+}
 set score [spread_score]
 set start_score $score
 set resized 0
@@ -1024,34 +599,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 foreach iterm [concat {*}[lmap {wrapper parts} $wrappers { dict get $parts clock_pins }]] {
   dict unset leaves [[$iterm getNet] getName]
-}
-
-# Port registers outside the aims: {excess {{score name pin index} ...} times window}
-proc spread_excess {pins aims} {
-  set times {}
-  set window {}
-  foreach corner {slow fast} {
-    set values [lmap {name pin} $pins { clock_arrival $pin $corner }]
-    dict set times $corner $values
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict set window $corner [list $mean [expr {[dict get $aims $corner] / 2}]]
-  }
-  set excess 0
-  set outside {}
-  set index 0
-  dict for {name pin} $pins {
-    set score 0
-    foreach corner {slow fast} {
-      lassign [dict get $window $corner] mean half
-      set score [expr {max($score, abs([lindex [dict get $times $corner] $index] - $mean) / $half)}]
-    }
-    if {$score > 1} {
-      set excess [expr {$excess + $score - 1}]
-      lappend outside [list $score $name $pin $index]
-    }
-    incr index
-  }
-  list $excess [lsort -real -decreasing -index 0 $outside] $times $window
 }
 
 set moves_per_round [flow_setting CTS_SPREAD_MOVES 8]
@@ -1142,27 +689,27 @@ foreach entry $outside {
   }
   set means [lmap corner {slow fast} { lindex [dict get $window $corner] 0 }]
   incr aligned
-  lassign [align_pin $pin $nets $means clkbuf_port_$aligned] miss buffer net cell gaps
+  lassign [align_pin $pin $nets $means clkbuf_port_$aligned] miss buffers net how gaps
   lassign [spread_excess $port_clock_pins $spread_aims] new_excess - - -
   if {$new_excess < $excess - 0.001} {
     set excess $new_excess
     incr kept
-    set driver [[$own getFirstOutput] getInst]
-    if {[string match clkbuf_port_* [$driver getName]] && [llength [$own getITerms]] == 1} {
+    while {[llength [$own getITerms]] == 1 && [string match clkbuf_port_* [[[$own getFirstOutput] getInst] getName]]} {
+      set driver [[$own getFirstOutput] getInst]
+      set above [[$driver findITerm A] getNet]
       $driver setDoNotTouch 0
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $own
+      set own $above
     }
     continue
   }
-  if {$buffer ne {}} {
+  move_pin $iterm $own
+  foreach buffer [lreverse $buffers] {
     set output [[$buffer findITerm Y] getNet]
-    move_pin $iterm $own
     $buffer setDoNotTouch 0
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
-  } else {
-    move_pin $iterm $own
   }
   estimate_parasitics -placement
 }
@@ -1187,6 +734,7 @@ if {[flow_setting CTS_ROOT_DELAY 1]} {
     $inst setDoNotTouch 0
   }
   lassign [aim_misses $port_clock_pins $targets] slow_miss fast_miss
+  puts [format "flow: root delay: as built %+.2f ps at SS and %+.2f ps at FF from the aim" $slow_miss $fast_miss]
   set best [list [expr {max(abs($slow_miss), abs($fast_miss))}] $root_cell {} $slow_miss $fast_miss]
   foreach size [flow_setting CTS_ROOT_CELLS {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}] {
     $root swapMaster [$db findMaster ${size}_ASAP7_75t_L]
@@ -1223,7 +771,28 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize and connect the new cells' supplies
+# The taps and the gates' trunk may be legalized with room beside them, so that a cluster of them
+# beside the trunk spreads over more rows and sites of the supply grid.
+# A BUFx24 gets more room than the smaller taps: with 8 sites for every tap, the drop read 0.669% on
+# VSS at the trunk, a BUFx24 beside a BUFx24 tap, and at most 0.43% at any other tap.
+set tap_padding [flow_setting CTS_TAP_PADDING 8]
+set wide_padding [flow_setting CTS_WIDE_TAP_PADDING 20]
+set padded {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_tap_* [$inst getName]] && ![string match clkbuf_gates* [$inst getName]]} continue
+  set sites [expr {[string match BUFx24_* [[$inst getMaster] getName]] ? $wide_padding : $tap_padding}]
+  if {$sites > 0} {
+    dict lappend padded $sites [$inst getName]
+  }
+}
+dict for {sites names} $padded {
+  set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+  puts "flow: [llength $names] taps legalized with $sites sites on each side"
+}
 detailed_placement
+dict for {sites names} $padded {
+  set_placement_padding -instances [get_cells $names] -left 0 -right 0
+}
 global_connect
 check_placement -verbose -report_file_name $reports/cts.placement.rpt
 
