@@ -33,6 +33,24 @@ pli_lane_r12,setup_slack_ns,0.044061
 pli_lane_r12,synth_cells,22396
 pli_lane_r12,timed_endpoints,43231
 pli_lane_r12,wire_length_um,159941
+pli_lane_r14,bench_bist_cycles,3171
+pli_lane_r14,bench_cycles,10884
+pli_lane_r14,bench_queries_done_total,65537
+pli_lane_r14,bench_rounds_per_kcycle,500
+pli_lane_r14,bench_union_ids_per_kcycle,8000
+pli_lane_r14,bench_union_random_ids_per_kcycle,1193
+pli_lane_r14,cell_area_um2,3854.24
+pli_lane_r14,core_area_um2,9150.5
+pli_lane_r14,die_area_um2,9385
+pli_lane_r14,excepted_endpoints,0
+pli_lane_r14,exceptions,3
+pli_lane_r14,hold_slack_ns,0.006213
+pli_lane_r14,period_ns,0.8888
+pli_lane_r14,power_mw,15.3887
+pli_lane_r14,setup_slack_ns,0.026784
+pli_lane_r14,synth_cells,18853
+pli_lane_r14,timed_endpoints,43437
+pli_lane_r14,wire_length_um,152451
 rila_pli,bench_bist_cycles,3171
 rila_pli,bench_cycles,10812
 rila_pli,bench_rounds_per_kcycle,500
