@@ -126,3 +126,22 @@ rila_pli_r13,setup_slack_ns,0.012886
 rila_pli_r13,synth_cells,27655
 rila_pli_r13,timed_endpoints,61217
 rila_pli_r13,wire_length_um,901867
+rila_pli_r14,bench_bist_cycles,3171
+rila_pli_r14,bench_cycles,10884
+rila_pli_r14,bench_queries_done_total,65537
+rila_pli_r14,bench_rounds_per_kcycle,500
+rila_pli_r14,bench_union_ids_per_kcycle,8000
+rila_pli_r14,bench_union_random_ids_per_kcycle,1193
+rila_pli_r14,cell_area_um2,6777.62
+rila_pli_r14,core_area_um2,83527.4
+rila_pli_r14,die_area_um2,95680.7
+rila_pli_r14,excepted_endpoints,6916
+rila_pli_r14,exceptions,11
+rila_pli_r14,hold_slack_ns,0.008487
+rila_pli_r14,max_delays_ns,11.8888
+rila_pli_r14,period_ns,0.8888
+rila_pli_r14,power_mw,135.749
+rila_pli_r14,setup_slack_ns,0.012886
+rila_pli_r14,synth_cells,27655
+rila_pli_r14,timed_endpoints,61217
+rila_pli_r14,wire_length_um,901867

@@ -89,8 +89,19 @@ r14-check-ir-sum:
 r14-check-top-drop:
 	$(R14_CHECK_MAKE) r13-check-top-drop
 
+# The abstract with whole straps must fail. At lane 1.4's 15.4 mW it stays under the top's 1.5%
+# (1.17% in the development tree), so the bad case gives the lanes 1.2's recorded power, at which
+# 1.3's run failed it: a copy of lane 1.4's report with power_mw from runs/signoff.csv.
+R14_DROP_BAD_DIR := $(R14_CHECKS_DIR)/top_drop_bad_lane
 r14-check-top-drop-bad:
-	$(R14_CHECK_MAKE) r13-check-top-drop-bad
+	$(call r14_need,$(R14_LANE_RUN)/report.json runs/signoff.csv)
+	mkdir -p $(R14_DROP_BAD_DIR)
+	power=$$(awk -F, '$$1 == "pli_lane_r12" && $$2 == "power_mw" {print $$3}' runs/signoff.csv); \
+	  test -n "$$power" || { echo "$@: FAIL runs/signoff.csv has no power_mw of pli_lane_r12"; exit 1; }; \
+	  sed -E "s/\"power_mw\": *[0-9.eE+-]+/\"power_mw\": $$power/g" $(R14_LANE_RUN)/report.json > $(R14_DROP_BAD_DIR)/report.json; \
+	  grep -q "\"power_mw\": $$power" $(R14_DROP_BAD_DIR)/report.json || { echo "$@: FAIL power_mw not replaced"; exit 1; }; \
+	  echo "$@: lanes at pli_lane_r12's $$power mW"
+	$(R14_CHECK_MAKE) r13-check-top-drop-bad R13_LANE_RUN=$(R14_DROP_BAD_DIR)
 
 # Memory paths, Vt share, floorplan and scan of the lane
 r14-check-memory-paths:
@@ -282,9 +293,9 @@ R14_CI_STEPS = \
   "lane-arrival-bad=$(R14_SUBMAKE) lane-arrival-bad lane-arrival-bad-input" \
   "r14-figures-bad=$(R14_SUBMAKE) r14-figures-bad"
 
-# 1.4's top against 1.3's final top, byte for byte
-# Sign-off's frozen check refuses a start whose content is the final layout's, so this stands in
-# for it. release-digests holds 1.3's files to their release.
+# 1.4's top against 1.3's final top, byte for byte after the header line
+# Sign-off's frozen check compares every layer of the two DEFs; this holds the whole file, and
+# release-digests holds 1.3's files to their release.
 .PHONY: r14-top-same r14-top-same-bad
 
 # 1.4's top DEF is its header line and then 1.3's final DEF byte for byte
