@@ -233,8 +233,8 @@ SIGNOFF_THREADS ?= 8
 
 # Release 1.4 from a clean checkout: 1.0 to 1.3 rebuilt and held to their releases' digests, then
 # 1.4's lane through the whole flow, the top's GDS with it, the sign-off runs of lane 1.4 and of
-# 1.3's top with it, the lane's idle power, and every own check of 1.4. While signoff/pending holds
-# no row, both 1.4 runs are release runs, so the clean run gives the release verdict. 1.2's and
+# 1.3's top with it, the lane's and the engine's idle power, and every own check of 1.4. While
+# signoff/pending holds no row, both 1.4 runs are release runs, so the clean run gives the release verdict. 1.2's and
 # 1.3's runs are not repeated, since their digests hold them to their releases. Each step runs, and
 # the last line counts them. signoff-1.0 to signoff-1.3 sign off the earlier releases again.
 SIGNOFF_PENDING_ROWS := $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' signoff/pending 2>/dev/null | wc -l)
@@ -259,4 +259,5 @@ signoff:
 	  "signoff-lane-r14=$(call signoff_release_step,pli_lane_r14)" \
 	  "signoff-top-r14=$(call signoff_release_step,rila_pli_r14)" \
 	  "signoff-lane-r14-idle=$(SIGNOFF) run signoff/pli_lane_r14_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pli_lane_r14_idle" \
+	  "signoff-top-r14-idle=$(SIGNOFF) run signoff/rila_pli_r14_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rila_pli_r14_idle" \
 	  $(R14_SIGNOFF_STEPS)

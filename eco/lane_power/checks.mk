@@ -250,7 +250,7 @@ handoff: r14-handoff
 # Sign-off runs that need only the sources
 # 1.4's RTL holds 1.1's and 1.3's patches, so its bench, coverage and mutants stand for theirs. Every
 # other configuration is still held to the locked files.
-R14_LOCK_CONFIGS := pli_lane rila_pli rila_pli_eco1 pli_lane_r12 rila_pli_r12 rila_pli_r13 pli_lane_r12_idle pli_lane_r14_idle
+R14_LOCK_CONFIGS := pli_lane rila_pli rila_pli_eco1 pli_lane_r12 rila_pli_r12 rila_pli_r13 pli_lane_r12_idle pli_lane_r14_idle rila_pli_r14_idle
 
 .PHONY: signoff-rtl-r14-lane signoff-rtl-r14-top signoff-lock early-lane-r14 early-top-r14 r14-eq-lane
 
