@@ -430,7 +430,8 @@ records under ``runs/``.
        clock pins and the rest, and the goal is the whole ``power_mw``.
      - ``runs/r14_power_r12_workload.rst`` and ``make
        r14-power-breakdown-bad``; goal ``power_mw`` of ``pli_lane_r14``.
-     - Met in the development tree: 15.33 mW, the clock pins 0.89 mW.
+     - Met in the development tree: 15.39 mW, the clock pins 0.89 mW
+       (sign-off run of ``pli_lane_r14``, SIGNOFF PASS).
    * - 31
      - A capture register behind a gate cuts its macro's clock where the
        macro hangs on the capture registers' leaf, as 1.0's clock stage
@@ -439,10 +440,11 @@ records under ``runs/``.
      - The capture registers have a gate of their own, and 1.4's clock
        stage feeds each macro gate and its capture gate from one tap above
        any register gate. The bench runs on the netlist after the tree.
-     - ``flow/pli_lane_r14/clock.tcl``; sign-off gatesim and bench of
-       ``pli_lane_r14`` on the final netlist.
-     - Met on the final netlist. The bench was not run on the netlist after
-       the tree alone.
+     - ``flow/pli_lane_r14/clock.tcl``; ``make r14-bench-cts`` (sign-off's
+       gatesim with the clock stage's DEF as the final layout); gatesim and
+       bench of ``pli_lane_r14`` on the final netlist.
+     - Met: 24 of 24 gatesim items after the tree, and on the final
+       netlist.
    * - 32
      - The lane's insertion delay drifts on a rebuild, and the top's tree,
        frozen in 1.3, was balanced against it.
@@ -451,8 +453,9 @@ records under ``runs/``.
        first on an ungated rebuild.
      - ``make r14u-arrival r14-arrival``, with bad cases (``make
        lane-arrival-bad lane-arrival-bad-input``).
-     - Ungated rebuild met. 1.4 meets the mean at SS and FF and misses the
-       spread by 1.6 and 0.07 ps.
+     - Met: ungated rebuild 184.33/7.03 ps (SS) and 114.06/5.18 ps (FF);
+       1.4 182.86/6.82 and 112.30/7.20 ps, against 1.2's 184.96/9.25 and
+       114.57/8.00 ps.
    * - 33
      - With the bench locked, CI could only grow past 20 minutes as 1.4's
        runs join older releases' runs.
@@ -469,4 +472,7 @@ records under ``runs/``.
        while ``signoff/pending`` is empty, so one clean run gives the
        release verdict.
      - ``make signoff``.
-     - Not yet run: 1.4 is not signed off.
+     - Not yet run for 1.4, which is signed off in the development tree but
+       not released. The lane's build from a clean clone equals the
+       development tree's byte for byte (routed and final DEF, netlist,
+       LEF, Liberty).

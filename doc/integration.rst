@@ -181,23 +181,29 @@ Power of the lane (1.4)
 
 Release 1.4 gates the lane's clocks: each SRAM clock pin is clocked only
 for its own access, and 3,562 of the lane's 4,639 flops sit behind 42
-clock gates. In the development tree a lane draws 15.33 mW at the
-workload at TT (1.2: 35.29 mW) and 13.54 mW idle, out of reset and clocked
-with no query (1.2: 34.89 mW). 10 mW of either is the SRAMs' stated power.
-The saving at the SRAM clock pins rests on their abstract Liberty, which
-charges an access's energy on every edge, so it is an estimate. The engine
-drew 136.04 mW at the workload with an earlier build of the 1.4 lane
-(1.3: 294.95 mW). Release 1.4 is not signed off yet (the README's release
-section).
+clock gates. In the development tree a lane draws 15.39 mW at the
+workload at TT (1.2: 35.29 mW) and 13.60 mW idle, out of reset and clocked
+with no query (1.2: 34.89 mW), in the sign-off runs of ``pli_lane_r14`` and
+``pli_lane_r14_idle``. 10 mW of either is the SRAMs' stated power. The
+saving at the SRAM clock pins rests on their abstract Liberty, which
+charges an access's energy on every edge, so it is an estimate. The
+engine draws 135.75 mW at the workload (1.3: 294.95 mW), in the
+development tree's run of ``rila_pli_r14``. Idle, sign-off's run
+``rila_pli_r14_idle`` gives 127.86 mW, since it counts each lane at the
+15.39 mW of the lane's workload run; with the lanes at their idle 13.60 mW
+the engine would draw about 113.5 mW.
+Release 1.4 is not released yet (the README's release section).
 
 Every gate's test enable is the lane pin ``scan_en``. In ``shift`` all
 gates are open, so the chains shift through gated flops. In ``capture``
 the gates follow their functional enables, so capture tests them, and
 ``test_mode`` opens no lane gate. In ``mbist`` the SRAM gates open on the
 BIST collar's accesses. Your own timer must time the gated registers in
-``shift``: a gate whose test enable is held at 1 by case analysis passes
-no clock edge in OpenSTA, so leave ``scan_en`` free there or check that a
-clock reaches every register.
+``shift``. Some timers pass no clock edge through a gate whose test enable
+is held at 1 by case analysis; the project's own flat sessions leave
+``scan_en`` free in shift and check that a clock reaches every register.
+With ``scan_en`` held at 1 the project's timer still clocked every register
+(``make r14-flat-held-gates``), so check yours.
 
 Views
 -----

@@ -1,7 +1,7 @@
 Power of lane 1.4 idle
 ======================
 
-Run folder ``build/signoff/pli_lane_r14_idle``, 4440 ns of activity, ``power_mw`` 13.54 mW. Written by ``scripts/power_breakdown.py``.
+Run folder ``build/signoff/pli_lane_r14_idle``, 4440 ns of activity, ``power_mw`` 13.60 mW. Written by ``scripts/power_breakdown.py``.
 
 By part
 -------
@@ -70,11 +70,11 @@ By part
      - 0.129
      - 0.129
    * - clock tree buffers
-     - 273
-     - 0.551
-     - 0.791
+     - 284
+     - 0.603
+     - 0.800
      - 0.002
-     - 1.344
+     - 1.405
    * - skip search (u_walker)
      - 688
      - 0.594
@@ -89,25 +89,25 @@ By part
      - 0.472
    * - head compare (u_head)
      - 1635
-     - 0.317
+     - 0.318
      - 0.003
      - 0.006
-     - 0.326
+     - 0.327
    * - logic and repair buffers (flat netlist)
-     - 15663
-     - 0.021
-     - 0.114
-     - 0.032
-     - 0.167
+     - 15451
+     - 0.017
+     - 0.113
+     - 0.036
+     - 0.166
    * - decoder (u_decoder)
      - 727
      - 0.132
      - 0.000
      - 0.002
-     - 0.135
+     - 0.134
    * - BIST collar (u_bist and its port registers)
      - 41
-     - 0.059
+     - 0.060
      - 0.000
      - 0.000
      - 0.060
@@ -118,10 +118,10 @@ By part
      - 0.000
      - 0.027
    * - hold buffers
-     - 5101
+     - 5306
      - 0.002
-     - 0.001
-     - 0.008
+     - 0.000
+     - 0.009
      - 0.012
    * - SRAM wrappers (capture and read flags)
      - 203
@@ -136,17 +136,17 @@ By part
      - 0.001
      - 0.001
    * - fill and taps
-     - 134008
+     - 134135
      - 0.000
      - 0.000
      - 0.000
      - 0.000
    * - Total
-     - 160229
+     - 160360
      - 
      - 
      - 
-     - 13.536
+     - 13.597
 
 Macro clock pins
 ----------------
@@ -247,19 +247,19 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 28
      - 0.040
      - 0.0000
-   * - u_walker.search_hi
-     - 28
-     - 0.040
-     - 0.0000
    * - u_walker.search_lo
      - 28
      - 0.040
      - 0.0000
-   * - u_fill.skip_entry
-     - 24
-     - 0.034
+   * - u_walker.search_hi
+     - 28
+     - 0.040
      - 0.0000
    * - u_walker.outstanding
+     - 24
+     - 0.035
+     - 0.0000
+   * - u_fill.skip_entry
      - 24
      - 0.034
      - 0.0000
@@ -275,11 +275,11 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 16
      - 0.023
      - 0.0000
-   * - u_walker.guard
+   * - u_walker.state
      - 12
      - 0.017
      - 0.0000
-   * - u_walker.state
+   * - u_walker.guard
      - 12
      - 0.017
      - 0.0000
@@ -297,6 +297,6 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 
    * - All flops
      - 4639
-     - 1.604
+     - 1.605
      - 
 

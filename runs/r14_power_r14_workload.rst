@@ -1,7 +1,7 @@
 Power of lane 1.4 at the workload
 =================================
 
-Run folder ``build/signoff/pli_lane_r14``, 9666 ns of activity, ``power_mw`` 15.33 mW. Written by ``scripts/power_breakdown.py``.
+Run folder ``build/signoff/pli_lane_r14``, 9666 ns of activity, ``power_mw`` 15.39 mW. Written by ``scripts/power_breakdown.py``.
 
 By part
 -------
@@ -70,17 +70,17 @@ By part
      - 0.129
      - 0.129
    * - clock tree buffers
-     - 273
-     - 0.600
-     - 0.859
+     - 284
+     - 0.653
+     - 0.869
      - 0.002
-     - 1.461
+     - 1.524
    * - logic and repair buffers (flat netlist)
-     - 15663
-     - 0.195
-     - 0.392
-     - 0.026
-     - 0.613
+     - 15451
+     - 0.190
+     - 0.391
+     - 0.029
+     - 0.610
    * - skip search (u_walker)
      - 688
      - 0.581
@@ -89,10 +89,10 @@ By part
      - 0.585
    * - fill (u_fill)
      - 1368
-     - 0.478
+     - 0.479
      - 0.005
      - 0.004
-     - 0.487
+     - 0.488
    * - head compare (u_head)
      - 1635
      - 0.428
@@ -104,16 +104,16 @@ By part
      - 0.228
      - 0.008
      - 0.002
-     - 0.239
+     - 0.238
    * - hold buffers
-     - 5101
-     - 0.056
-     - 0.019
+     - 5306
+     - 0.058
+     - 0.017
      - 0.006
-     - 0.080
+     - 0.081
    * - BIST collar (u_bist and its port registers)
      - 41
-     - 0.059
+     - 0.060
      - 0.000
      - 0.000
      - 0.060
@@ -136,17 +136,17 @@ By part
      - 0.001
      - 0.001
    * - fill and taps
-     - 134008
+     - 134135
      - 0.000
      - 0.000
      - 0.000
      - 0.000
    * - Total
-     - 160229
+     - 160360
      - 
      - 
      - 
-     - 15.326
+     - 15.389
 
 Macro clock pins
 ----------------
@@ -201,11 +201,11 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 0.0000
    * - u_walker.breq_data
      - 48
-     - 0.081
+     - 0.082
      - 0.0003
    * - u_head.head_id
      - 32
-     - 0.060
+     - 0.061
      - 0.1066
    * - u_head.strm_id
      - 32
@@ -213,7 +213,7 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 0.0290
    * - u_head.select_id
      - 32
-     - 0.051
+     - 0.052
      - 0.1066
    * - u_head.lane_cand_id
      - 32
@@ -223,11 +223,11 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 32
      - 0.045
      - 0.0071
-   * - u_walker.search_hi
+   * - u_walker.search_lo
      - 28
      - 0.040
      - 0.0000
-   * - u_walker.search_lo
+   * - u_walker.search_hi
      - 28
      - 0.040
      - 0.0000
@@ -243,14 +243,14 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 28
      - 0.039
      - 0.0003
-   * - u_decoder.slot_offset
-     - 28
-     - 0.039
-     - 0.0102
    * - u_walker.entry_req
      - 28
      - 0.039
      - 0.0003
+   * - u_decoder.slot_offset
+     - 28
+     - 0.039
+     - 0.0102
    * - u_walker.word_req
      - 28
      - 0.039
@@ -297,6 +297,6 @@ The 25 groups of most power. Output toggles are per cycle and per flop.
      - 
    * - All flops
      - 4639
-     - 1.865
+     - 1.866
      - 
 

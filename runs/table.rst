@@ -411,7 +411,7 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - 0 judged
      - 3,822.8
-   * - Lane 1.4 sign-off, whole run
+   * - Lane 1.4 sign-off, second build
      - Routed, GDS and sign-off
      - +13.0
      - 0
@@ -419,6 +419,22 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - 0 judged
      - 3,860.4
+   * - Lane 1.4 sign-off, final build
+     - Routed, GDS and sign-off
+     - +26.8
+     - 0
+     - +6.2
+     - 0
+     - 0 judged
+     - 3,854.2
+   * - Top 1.4 sign-off, whole run with --record
+     - Routed, GDS and sign-off
+     - +12.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,777.6
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -471,6 +487,9 @@ SIGNOFF PASS, with the top's own cell area.
 
 The rows of release 1.4 are those of the record "Lane power recovery of
 release 1.4": the synthesis of the gated lane, and the development tree's
-sign-off runs of ``pli_lane_r14`` on its first and its current build, both
-SIGNOFF FAIL on the static drop (and the current one on port skew), with
-the lane's cell area.
+sign-off runs of ``pli_lane_r14`` on its first and second builds, both
+SIGNOFF FAIL on the static drop (and the second on port skew), and on its
+final build at commit 08266a5's content, SIGNOFF PASS, with the lane's cell
+area. The top row is the run of ``rila_pli_r14`` with ``--record`` on that
+lane's views (29 checks passed, ``levels`` and ``record`` not, as its start
+read the lane's run in progress), with the top's own cell area.
