@@ -5,8 +5,8 @@ Release 1.4 gates the lane's clocks while its memories and registers have
 nothing to do, as a new lane layout that 1.3's top takes unchanged. In the
 development tree the new lane draws 15.39 mW at the workload against 1.2's
 35.29 mW (56% less), and 13.60 mW idle against 34.89 mW, and its sign-off
-run ``pli_lane_r14`` passes. The top's run and the clean-checkout release
-run are in `The top`_ and `Still open`_.
+run ``pli_lane_r14`` passes. So does the top's run ``rila_pli_r14`` on it (`The top`_). The
+clean-checkout release run has not run (`Still open`_).
 
 Where the power went
 --------------------
@@ -297,8 +297,10 @@ cells (1.2: 4.67%; the clock stage's repairs), capture registers at most
 5.75 um from their read pins with one BIST mux level, spares 1.75% in 25
 whole islands with every logic cell within 40 um, the eight lane chains
 shift, four-state on 1.4's sources with the gated netlist, the lane's
-supply landings, and the LEF equal to 1.0's. DRC: the sign-off run's deck drew 36 of the lane's 96 windows, with no
-violation; draws by other seeds are in progress.
+supply landings, and the LEF equal to 1.0's. DRC: fourteen draws (the sign-off run's and seeds 1 to 13 with ``--only drc
+--seed N``), each of 36 windows and each without a violation, drew 69 of the
+lane's 96 windows at least once (72%), as many as 1.2's lane
+(``runs/r14_drc_windows.txt``).
 
 The top
 -------
@@ -310,8 +312,10 @@ passed 29 checks and wrote the top's figures to ``runs/signoff.csv``.
 no change (26 of 26 items), and the goals of 0 cells added, removed, moved
 or resized and 0 nets rerouted passed. It had started while the lane's own
 run was still going, and read that run's report and the pending list of the
-time, so ``levels`` and ``record`` did not pass in it; ``--only levels``
-then passed.
+time, so ``levels`` and ``record`` did not pass in it. A whole run after it
+at the same content, ``signoff run signoff/rila_pli_r14.toml -j 6 --out
+build/signoff/rila_pli_r14_rerun``, gave **SIGNOFF PASS** with 31 checks,
+``record`` comparing its 21 figures with the recorded ones.
 
 The top's DEF is 1.3's final DEF with one comment line ahead of it that
 names it: frozen refuses a start whose content equals the final layout's

@@ -435,6 +435,14 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,777.6
+   * - Top 1.4 sign-off, whole run
+     - Routed, GDS and sign-off
+     - +12.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,777.6
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -492,4 +500,5 @@ SIGNOFF FAIL on the static drop (and the second on port skew), and on its
 final build at commit 08266a5's content, SIGNOFF PASS, with the lane's cell
 area. The top row is the run of ``rila_pli_r14`` with ``--record`` on that
 lane's views (29 checks passed, ``levels`` and ``record`` not, as its start
-read the lane's run in progress), with the top's own cell area.
+read the lane's run in progress), and the whole run after it at the same
+content, SIGNOFF PASS, both with the top's own cell area.

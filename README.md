@@ -112,16 +112,14 @@ adds this section, with the layouts built at 8 threads:
   +6.2 ps at FF in every mode; static drop 0.365% VDD, 0.415% VSS; port
   skew 27.1 ps at SS. The lane's LEF equals 1.0's byte for byte, and its
   frozen table against 1.2's final lane passes.
-- `rila_pli_r14` (1.3's top with lane 1.4's views and GDS): a whole run
-  with `--record` passed 29 checks, among them frozen (every layer of 1.3's
-  final DEF unchanged, 26 of 26 items) and the goals of 0 cells added,
-  removed, moved or resized and 0 nets rerouted. Setup +12.9 ps, hold
-  +8.5 ps, top drop 0.729% VDD and 0.504% VSS. Engine power 135.75 mW at
-  the workload (1.3: 294.95 mW); idle 127.86 mW as sign-off counts it,
-  each lane at its workload figure (`rila_pli_r14_idle`). `levels` and
-  `record` did not pass in that run, which read the lane's report and the
-  pending list while the lane's run was still going; `--only levels`
-  passed after it.
+- `rila_pli_r14` (1.3's top with lane 1.4's views and GDS): **SIGNOFF
+  PASS**, 31 checks, in a whole run after one with `--record` at the same
+  content. frozen finds every layer of 1.3's final DEF unchanged (26 of 26
+  items), and the goals of 0 cells added, removed, moved or resized and 0
+  nets rerouted pass. Setup +12.9 ps, hold +8.5 ps, top drop 0.729% VDD
+  and 0.504% VSS. Engine power 135.75 mW at the workload (1.3: 294.95 mW);
+  idle 127.86 mW as sign-off counts it, each lane at its workload figure
+  (`rila_pli_r14_idle`).
 - Clock arrival at the lane's port registers against 1.2's routed lane
   (`make r14-arrival`): mean 2.10 ps early at SS and 2.27 ps early at FF,
   spread 6.82 ps (1.2: 9.25) and 7.20 ps (8.00). The ungated rebuild
@@ -134,7 +132,8 @@ adds this section, with the layouts built at 8 threads:
   own drop (1.17% of 1.5%), scan shift through all 72 chains and the
   lane's eight, four-state with the gated netlist, memory paths (5.75 um),
   utilization 55.9% with the spares, SLVT 6.71% lane and 26.17% top,
-  spares spread (1.75%, every logic cell within 40 um), bench figures
+  spares spread (1.75%, every logic cell within 40 um), lane DRC in
+  fourteen draws, 69 of 96 windows, no violation, bench figures
   equal to 1.3's, budget table, power tables, hand-off views (`make
   handoff`, 42 of 42 port arcs within 3 ps at each corner), each with its
   bad case.
