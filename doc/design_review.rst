@@ -472,7 +472,6 @@ records under ``runs/``.
        while ``signoff/pending`` is empty, so one clean run gives the
        release verdict.
      - ``make signoff``.
-     - Not yet run for 1.4, which is signed off in the development tree but
-       not released. The lane's build from a clean clone equals the
-       development tree's byte for byte (routed and final DEF, netlist,
-       LEF, Liberty).
+     - Done for 1.4: one clean-checkout ``make signoff`` of commit 2b5b4db
+       passed 42 of 42 steps in 124 minutes, both 1.4 runs SIGNOFF PASS
+       with the release bars.

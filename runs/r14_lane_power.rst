@@ -6,7 +6,7 @@ nothing to do, as a new lane layout that 1.3's top takes unchanged. In the
 development tree the new lane draws 15.39 mW at the workload against 1.2's
 35.29 mW (56% less), and 13.60 mW idle against 34.89 mW, and its sign-off
 run ``pli_lane_r14`` passes. So does the top's run ``rila_pli_r14`` on it (`The top`_). The
-clean-checkout release run has not run (`Still open`_).
+release run on a clean clone of commit 2b5b4db passed (`The release`_).
 
 Where the power went
 --------------------
@@ -372,14 +372,36 @@ The top-drop check's bad case (the abstract with whole straps) no longer
 breaks the top's 1.5% at 1.4's lane power (1.17%), so it now gives the lanes
 1.2's recorded 35.29 mW, at which it fails (2.69%).
 
+The release
+-----------
+
+``make signoff`` ran on one clean clone of commit 2b5b4db, with ``build/``
+an empty link and an empty environment but for the tool paths, and passed
+42 of 42 steps in 124 minutes. It rebuilt 1.0 to 1.3 and held them to their
+digests, built 1.4's lane and the top's GDS (400 s), and ran both 1.4
+configurations with ``--release``, since ``signoff/pending`` was empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``pli_lane_r14 --release``
+     - SIGNOFF PASS, 30 checks (14 min)
+     - 15.389 mW, setup +26.8 ps, hold +6.2 ps, record 20 of 20
+   * - ``rila_pli_r14 --release``
+     - SIGNOFF PASS, 31 checks (71 min)
+     - 135.75 mW, setup +12.9 ps, hold +8.5 ps, record 21 of 21
+
+The idle runs and every own check of 1.4 passed in the same run, with the
+development tree's figures. Excerpts: ``runs/rila_pli_r14_clean_report.txt``
+(the steps), ``runs/pli_lane_r14_release_report.txt`` and
+``runs/rila_pli_r14_release_report.txt`` (each log whole, with the notes).
+
 Still open
 ----------
 
-- The release run: ``make signoff`` on a clean clone, which rebuilds 1.0 to
-  1.4, holds 1.0 to 1.3 to their digests and runs both 1.4 configurations
-  with ``--release`` (``signoff/pending`` is empty), has not run for 1.4.
-  The lane's build from a clean clone of 08266a5 equalled the development
-  lane byte for byte (routed and final DEF, netlist, LEF, Liberty).
 - ``make r14-flat-held-gates`` is a listed miss (see `The top`_).
 - The stage's clock slew at the worst gate input is 62.8 ps at SS in its own
   report, over its aim of 60 ps; sign-off's slew limits pass.

@@ -443,6 +443,22 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,777.6
+   * - Lane 1.4, clean checkout, --release
+     - Routed, GDS and sign-off
+     - +26.8
+     - 0
+     - +6.2
+     - 0
+     - 0 judged
+     - 3,854.2
+   * - Top 1.4, clean checkout, --release
+     - Routed, GDS and sign-off
+     - +12.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,777.6
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -502,3 +518,6 @@ area. The top row is the run of ``rila_pli_r14`` with ``--record`` on that
 lane's views (29 checks passed, ``levels`` and ``record`` not, as its start
 read the lane's run in progress), and the whole run after it at the same
 content, SIGNOFF PASS, both with the top's own cell area.
+The two clean-checkout rows of 1.4 are the sign-off steps of ``make
+signoff`` on a fresh clone of commit 2b5b4db, both with ``--release`` and
+both SIGNOFF PASS, with the figures of the development runs.

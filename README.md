@@ -23,61 +23,56 @@ top: four spares wired in, 13 nets laid anew, no cell added, removed, moved
 or resized (`eco/unmapped_error/`, record "Metal-only ECO of release 1.3").
 Release 1.4 gates the lane's clocks while its memories and registers have
 nothing to do, as a new lane layout that 1.3's top takes unchanged
-(`eco/lane_power/`, record "Lane power recovery of release 1.4"). It is
-signed off in the development tree but not yet released: see its section
-below.
+(`eco/lane_power/`, record "Lane power recovery of release 1.4").
 
 <img src="runs/rila_pli_r13_routed.png" alt="Routed top level of release 1.3: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
-Release 1.3 is commit 15d7333. On one clean clone of that commit,
-`make signoff` passed all 40 of its steps in 125 minutes: it
-rebuilt releases 1.0, 1.1 and 1.2 and found their final layouts equal to
-their digests, built 1.3, gave **SIGNOFF PASS** for `pli_lane_r12` and
-`rila_pli_r13`, and ran every own check of 1.3. On the same clone
-`rila_pli_r13` gave **SIGNOFF PASS** with the release bars (`signoff
-run --release`), in a run that went beside the clean run's top sign-off
-rather than after it. `signoff/pending` is empty.
+Release 1.4 is commit 2b5b4db. On one clean clone of that commit, `make
+signoff` passed all 42 of its steps in 124 minutes: it rebuilt releases 1.0
+to 1.3 and found their final layouts equal to their digests, built 1.4,
+gave **SIGNOFF PASS** with the release bars (`--release`, since
+`signoff/pending` was empty) for `pli_lane_r14` and `rila_pli_r14`, ran the
+idle power runs and every own check of 1.4. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below is that of release 1.3, from the sign-off runs and own
-checks of the clean-checkout `make signoff` at commit 15d7333 (`build/` an
-empty link, 8 layout threads), unless the row names another run. The lane
-is 1.2's. The records "Metal-only ECO of release 1.3" and "Release 1.3
-bench" give the change and its figures, and `runs/table.rst` lists every
-run.
+Every figure below is that of release 1.4, from the sign-off runs and own
+checks of the clean-checkout `make signoff` at commit 2b5b4db (`build/` an
+empty link, 8 layout threads), unless the row names another run. The top is
+1.3's, unchanged, with lane 1.4 in it. The records "Lane power recovery of
+release 1.4" and "Metal-only ECO of release 1.3" give the changes and their
+figures, and `runs/table.rst` lists every run.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_r13` | met |
-| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_r13` | met |
-| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_r13` | met |
+| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_r14` | met |
+| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_r14` | met |
+| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_r14` | met |
 | `QUERIES_DONE` against the host's own count | after traffic, mid-traffic, across either reset alone, at the cycle of an accepted `res_last`, across the wrap | every check passes; 65,537 queries in the wrap run | bench (twelve runs), record "Release 1.1 bench" | met |
 | Unmapped register addresses (1.3) | 0x08 to 0xFF answer Error at once, read or write, in reset or not, data word unchanged, no handshake, no register changed | every check passes, in `review`, in the six-lane bench and on every owned frame of every run; 28 of 28 planted faults caught | bench, `make r13-probes`, record "Release 1.3 bench" | met |
-| Bench, all twelve runs, RTL and gate level from random starts | pass | pass, with the used spares in the final netlist | sign-off of `rila_pli_r13` (bench, gatesim) | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20; lane 26 of 30 and 18 of 20; each survivor has a written reason | sign-off runs, records "Bench, mutants and coverage" and "Release 1.1 bench" | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | sign-off of `rila_pli_r13` | met |
-| Cells | about 190,000 (22,000 a lane, 14,000 top) | 22,396 a lane, 27,655 top at synthesis | sign-off runs | see note 1 |
+| Bench, all twelve runs, RTL and gate level from random starts | pass | pass, with the used spares in the final netlist and the gated lanes | sign-off of `rila_pli_r14` (bench, gatesim) | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20; lane 27 of 30 and 20 of 20; each survivor of earlier releases has a written reason | sign-off runs, records "Bench, mutants and coverage" and "Release 1.1 bench" | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches; lane 99.7% and 99.6% | sign-off runs | met |
+| Cells | about 190,000 (22,000 a lane, 14,000 top) | 18,853 a lane, 27,655 top at synthesis | sign-off runs | see note 1 |
 | The change against 1.2 (1.3) | metal alone: no cell added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree and the masks above M7 kept | 0, 0, 0, 0 cells; 13 nets laid anew; 13 of 18 metal and via masks changed (M1 to M7, V1 to V6), V7 to V9, M8 and M9 held | sign-off of `rila_pli_r13` (frozen, goals), `make r13-masks` | met |
 | Spare cells | 1.2: 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island; 1.3: the spread from whole islands only | lane 25 whole islands, 1.76%, 22.9 um at worst; top 1.77%, 46 of 48 islands whole after 1.3 took four spares, so 180 logic cells lie beyond 40 um of a whole island, 56.5 um at worst | `make spares-spread-lane r13-spread-top` | reported; 1.2's 40 um no longer holds by i06 and i09 |
-| Setup and hold, every mode, SS and FF, extracted | no violation | lane +44.1 ps setup (SS), +7.3 ps hold (FF); top, lanes by their views, +12.9 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
-| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +12.7 ps setup at SS (1.2: +5.2 ps), +7.3 ps hold at FF, in func, mbist, shift and capture; the `res_valid` path +17.6 ps; SE pins in capture +5.36 ns setup at SS, +89.8 ps hold at FF | `make r13-flat-timing`, record "Metal-only ECO of release 1.3" | met |
-| Lane utilization | 54% | 54.0% placed; 56.1% routed with the spares | `make check-floorplan-lane r12-check-floorplan-lane` | met |
+| Setup and hold, every mode, SS and FF, extracted | no violation | lane +26.8 ps setup (SS), +6.2 ps hold (FF); top, lanes by their views, +12.9 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
+| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +12.7 ps setup at SS, +6.2 ps hold at FF, in func, mbist, shift and capture; SE pins in capture +5.38 ns setup at SS, +68.2 ps hold at FF | `make r14-flat-timing` | met |
+| Lane utilization | 54% | 55.9% routed with the spares | `make r14-check-floorplan-lane` | met |
 | Outlines at the RTL freeze | lane 9,386 um2, top 95,681 um2 at most | 9,385.0 and 95,680.7 um2 | sign-off runs (goals) | met |
 | Channels between partitions | 12 um at most | 8 um | `make r13-check-floorplan-top` | met |
 | Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make r13-check-floorplan-top` | met |
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks, routing | met |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.441%, top 0.731% VDD and 0.506% VSS; 1.165% and 0.947% together | sign-off runs, `make r13-check-ir-sum r13-check-top-drop` | met |
-| Power at TT, workload | reported | 294.95 mW with the lanes | sign-off of `rila_pli_r13` | reported |
-| Lane power at TT (1.4, not released) | goal at most 30.0 mW at the workload, aim 26.5 mW | 15.39 mW at the workload (1.2: 35.29 mW), 13.60 mW idle (1.2: 34.89 mW) | development-tree sign-off of `pli_lane_r14` (SIGNOFF PASS) and `pli_lane_r14_idle`, record "Lane power recovery of release 1.4" | goal and aim met; not released |
-| Engine power at TT (1.4, not released) | reported | 135.75 mW at the workload; 127.86 mW idle with each lane counted at its workload figure | development-tree runs of `rila_pli_r14` and `rila_pli_r14_idle` | reported |
-| SLVT share | 28% of cells at most | 4.67% lane, 26.17% top alone | `make r13-check-vt-lane r13-check-vt-top` | met |
-| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation; the four spares in use checked as logic | `make r13-scan-shift-lane r13-scan-shift-top` | met |
-| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 8.1 um at most, one level, none | `make r13-check-memory-paths` | met |
-| No control output unknown after reset, four states | none | none in the resets run, 1.3's RTL and routed lanes | `make r13-four-state` | met |
-| DRC | no violation | 0 at both levels; top of 1.3 drawn in 7 seeds, 475 of 1,003 windows, 27 of the 32 that the changed wires cross | sign-off runs, record "Metal-only ECO of release 1.3" | met |
+| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.365% VDD and 0.415% VSS, top 0.729% VDD and 0.504% VSS; 1.093% and 0.918% together | sign-off runs, `make r14-check-ir-sum r14-check-top-drop` | met |
+| Lane power at TT | goal at most 30.0 mW at the workload, aim 26.5 mW | 15.39 mW at the workload (1.2: 35.29 mW), 13.60 mW idle (1.2: 34.89 mW) | sign-off of `pli_lane_r14` and `pli_lane_r14_idle`, record "Lane power recovery of release 1.4" | goal and aim met |
+| Engine power at TT, workload | reported | 135.75 mW with the lanes (1.3: 294.95 mW); 127.86 mW idle with each lane counted at its workload figure | sign-off of `rila_pli_r14` and `rila_pli_r14_idle` | reported |
+| SLVT share | 28% of cells at most | 6.71% lane, 26.17% top alone | `make r14-check-vt-lane r14-check-vt-top` | met |
+| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation; the four spares in use checked as logic | `make r14-scan-shift-lane r14-scan-shift-top` | met |
+| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 5.75 um at most, one level, none | `make r14-check-memory-paths` | met |
+| No control output unknown after reset, four states | none | none in the resets run, 1.4's RTL and the gated lanes' final netlist | `make r14-four-state` | met |
+| DRC | no violation | 0 at both levels; lane 1.4 drawn in fourteen seeds, 69 of 96 windows; top of 1.3 drawn in 7 seeds, 475 of 1,003 windows | sign-off runs, records "Lane power recovery of release 1.4" and "Metal-only ECO of release 1.3" | met |
 | Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps with the spares in use; 42 of 42 port arcs within 3 ps of the top's own timing at each corner | `make handoff` | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r12` (30 checks) and `rila_pli_r13` (30), then `rila_pli_r13` with the release bars | `make signoff` and `signoff run --release` on a clean clone of 15d7333 | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars for `pli_lane_r14` (30 checks) and `rila_pli_r14` (31) | `make signoff` on a clean clone of 2b5b4db | met |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane has since grown
@@ -86,7 +81,7 @@ planned size because of the union merge network. It stays under its
 ceiling of 28,000 cells at synthesis. The plan's section on cells breaks
 the placed top down by origin.
 
-## Release 1.4 (signed off in the development tree, not released)
+## Release 1.4
 
 Release 1.4 recovers lane power by gating clocks. Each SRAM clock pin is
 clocked only for its own access, from the enable that the macro's chip,
@@ -103,8 +98,28 @@ r14-checks`). 1.0's to 1.3's sources, scripts and databases are unchanged.
 The top of 1.4 is 1.3's final DEF, copied with one comment line ahead of
 it, with the new lane's GDS merged in.
 
-What stands, all in the development tree at the content of the commit that
-adds this section, with the layouts built at 8 threads:
+Release 1.4 is commit 2b5b4db. The clean clone was made of it in a folder of
+its own, with `build/` an empty link and an empty environment but for the
+tool paths, and `make signoff` ran there (42 of 42 steps passed, 124
+minutes, `runs/rila_pli_r14_clean_report.txt`):
+
+| Step or level | Result of the clean-checkout run at 2b5b4db |
+| --- | --- |
+| 1.0 to 1.3 rebuilt | every final DEF, netlist and GDS digest equal (`release-digests`), the bad case failed as it must |
+| 1.4 built | the gated lane through every stage and the top's GDS with it, 400 s |
+| `pli_lane_r14 --release` | SIGNOFF PASS, 30 checks (14 minutes at `-j 8`), `record` 20 of 20 |
+| `rila_pli_r14 --release` | SIGNOFF PASS, 31 checks (71 minutes at `-j 8`), `record` 21 of 21 |
+| Idle power | `pli_lane_r14_idle` and `rila_pli_r14_idle` ran |
+| Own checks of 1.4 | all 29 steps of `R14_SIGNOFF_STEPS` passed, each bad case failing as it must |
+
+Excerpts: `runs/pli_lane_r14_release_report.txt` and
+`runs/rila_pli_r14_release_report.txt` (each log whole, with its notes).
+The commits after 2b5b4db change records, documents and this README, and
+add release 1.5's own files; 1.0's to 1.4's sources and scripts are
+unchanged.
+
+What the development tree showed before the release run, at the same
+content, with the layouts built at 8 threads, and the clean run repeated:
 
 - `pli_lane_r14`: **SIGNOFF PASS**, 30 checks, after a `--record` run at
   the same content. `power_mw` 15.39 mW against the goal of 30.0 mW (1.2:
@@ -140,11 +155,6 @@ adds this section, with the layouts built at 8 threads:
 
 What is open:
 
-- The release run. `make signoff` on a clean clone, which builds 1.0 to
-  1.4, holds 1.0 to 1.3 to their digests and runs both 1.4 configurations
-  with `--release` (`signoff/pending` is empty), has not run for 1.4, so
-  1.4 is not released. The lane built from a clean clone equals the
-  development lane byte for byte.
 - `make r14-flat-held-gates`, a listed miss: the shift session with
   `scan_en` held at 1, written as the flat clock check's bad case, runs
   through, since the timer clocks registers behind a gate whose test enable
@@ -399,11 +409,12 @@ sign off the earlier releases again with their own checks. `signoff-1.0`
 and `signoff-1.1` last ran in the clean-checkout run of release 1.1 (commit
 9559e71, fast-forwarded to 7d1021e); `signoff-1.2` and `signoff-1.3` have
 not run as such, while their steps ran as 1.2's `make signoff` at 84cc369
-and 1.3's at 15d7333. 1.4's `make signoff` has not run.
+and 1.3's at 15d7333. 1.4's `make signoff` ran on a clean clone of 2b5b4db
+(42 of 42 steps).
 
 `make handoff` builds the views of release 1.4 into
-`build/rila_pli_r14/handoff/` (run in the development tree: 42 of 42 port
-arcs within 3 ps of the top's own timing at each corner); `make handoff-1.3` builds
+`build/rila_pli_r14/handoff/` (in the clean-checkout run of 2b5b4db: 42 of
+42 port arcs within 3 ps of the top's own timing at each corner); `make handoff-1.3` builds
 those of release 1.3 for chip integration into `build/rila_pli_r13/handoff/`,
 the spare maps with the spares in use among them; `make handoff-1.2` builds those of 1.2, `make handoff-1.0` those of
 1.0 into `build/handoff/` and `make eco-handoff` those of 1.1 into
