@@ -25,9 +25,10 @@ The fabric must answer each request with exactly the beats it asks for, in
 order, with ``fill_last`` on the last beat alone. It must answer the
 requests of one lane for one slot in the order they were made, while
 answers for different lanes or slots may interleave freely. A fill beat
-carries no query identity, so the engine relies on that order. A request
-that a lane sends for a few cycles after its query's ``res_last`` is
-answered like any other, and the lane drops the answer. Interleave
+carries no query identity, so the engine relies on that order. A lane can
+still send a request for a query up to six ``clk`` cycles after the query's
+``res_last`` beat has transferred. Answer it like any other, and the lane
+discards the answer. Interleave
 answers for different lanes to keep the fill port at one beat a cycle,
 because a beat for a full lane holds up the beats behind it. The plan
 derives the fabric latency at which a union keeps its rate (section "Union
@@ -140,9 +141,10 @@ The engine cannot tell an old answer from a new one once a new request for
 the same lane and slot is out, so the discard of step 4 is the fabric's
 alone. Queries in progress at a reset are lost and return no ``res_last``,
 and every slot is free afterwards. The ring node takes its first header at
-the third ``ring_clk`` edge after ``ring_rst_n`` rises. An access to a core
-register can still answer Error for up to eight ``ring_clk`` cycles after
-``rst_n`` rises.
+the third ``ring_clk`` edge after ``ring_rst_n`` rises. That header and the
+next one answer Retry for an address of 0x01 to 0x07 and start nothing,
+whatever the state of the core. An access to a core register can still
+answer Error for up to eight ``ring_clk`` cycles after ``rst_n`` rises.
 
 Register ring
 -------------
@@ -151,13 +153,17 @@ The engine is one node of the 16-bit daisy-chained ring on ``ring_clk``. A
 frame is a header and a data word, and the header's hop count addresses
 the engine by the number of engines that the frame passes before it. Each
 engine forwards a frame one ``ring_clk`` cycle later. ``ID`` answers at
-once. Any other register answers Retry to the first frame, which starts
-the access, and Done with the data to the same frame sent again. An Error
+once. A read of any other register answers Retry to the first frame, which
+starts the access, and Done with the data to the same frame sent again. A
+write answers Done when the engine takes it. An Error
 answer to an address of 0x01 to 0x07 means the core was in or near a reset
 and the frame had no effect. Send a frame again whenever it comes back with
-Retry, or with Error for such an address, or does not come back. From
-release 1.3 an address of 0x08 to 0xFF names no register and answers Error
-at once, read or write, with the core in reset or not. That Error is final:
+Retry, or with Error for such an address, or does not come back. A write
+whose frame does not come back may already have been taken, so a resent
+write can act twice. A second clear of ``FILL_DROPS`` also clears the beats
+dropped between the two. From release 1.3 an address of 0x08 to 0xFF names
+no register and answers Error at once, read or write, with the core in
+reset or not. That Error is final:
 do not send the frame again. The frame format and the register map are in
 the interface page, section "Register ring".
 

@@ -11,10 +11,11 @@ requests meet on one resource. The implementation is described in the plan
 
 All ports except the register ring and the test pins are synchronous to the
 rising edge of ``clk``. Every valid/ready port transfers one item at a rising
-edge where both valid and ready are high. Every output is driven from a
-register, and no input other than a reset reaches an output in the same
-cycle. Once a reset has
-acted, every output holds a known value, also while its valid is low.
+edge where both valid and ready are high. Once an output's valid is high, it
+stays high with its data unchanged until the item transfers, unless
+``rst_n`` falls. Every output is driven from a register, and no input other
+than a reset reaches an output in the same cycle. Once a reset has acted,
+every output holds a known value, also while its valid is low.
 
 Ports
 -----
@@ -169,8 +170,10 @@ The mode pins are static while the engine runs. Change them only while
      - both 10.0 ns
 
 In ``mbist`` the macros are driven by the BIST controller alone, and
-queries must not be sent. In ``test_mode`` every clock gate is enabled and
-each reset synchronizer passes its pin.
+queries must not be sent. Queries run in ``capture`` as in ``func``, at the
+test clocks. In ``test_mode`` the top's clock gate is held open and each
+reset synchronizer passes its pin, so the reset timing of `Resets`_ holds in
+``func`` and ``mbist`` only.
 
 Port budgets
 ------------
@@ -241,7 +244,9 @@ starts when its slot is free and, for a union, when no other union runs.
 Until then it waits, the commands behind it wait too, and ``qcmd_ready``
 falls once the buffer is full. A slot is free from reset, and again once the
 host has accepted the slot's ``res_last`` beat and every lane has finished
-with the slot, which takes a few cycles after the last answer of the fabric.
+with the slot. That is at most 18 cycles after the later of two transfers:
+the slot's ``res_last`` beat and the last ``fill_last`` beat that answers a
+request of the slot.
 
 The host must send a command for a slot only after it has accepted the
 ``res_last`` beat of the slot's previous query, because the new query's
@@ -353,10 +358,11 @@ order of the words or entries, and with ``fill_last`` set on the last one. It
 must answer the requests of one lane for one slot in the order that they
 were made. Answers to different lanes or slots may interleave in any order.
 
-A lane can still send a request for a query for a few cycles after that
-query's ``res_last``, until its stop arrives. The fabric answers it like any
-other, from whatever lists the slot then holds, and the lane discards the
-answer without counting it in ``FILL_DROPS``.
+A lane can still make a request for a query up to six cycles after that
+query's ``res_last`` beat has transferred, until its stop arrives. The
+request transfers on ``breq_*`` like any other, the fabric answers it from
+whatever lists the slot then holds, and the lane discards the answer without
+counting it in ``FILL_DROPS``.
 
 Fill beats
 ----------
@@ -427,8 +433,9 @@ lower, and any answered frame unchanged.
    * - 1
      - Done. A write has been taken, or a read carries its data.
    * - 2
-     - Retry. The access has been started, or another one is still in
-       progress. Send the same frame again.
+     - Retry. The access has been started, another one is still in
+       progress, or the node has just left its reset. Send the same frame
+       again.
    * - 3
      - Error. The core is in reset, or the address names no register.
 
@@ -436,10 +443,22 @@ lower, and any answered frame unchanged.
 lives on ``clk`` and is reached through a request and acknowledge
 handshake. A read of such a register answers Retry and starts the access,
 and a later read of the same address answers Done with the data. A write
-answers Done when the engine takes it and Retry when an earlier access is
-still in progress. While the core is in reset, every access to a core
-register answers Error at once, and an access in progress is abandoned. A
-write answered Retry or Error has no effect.
+answers Done when the engine takes it. While an access is in progress,
+every other core access answers Retry and starts nothing. Once it has
+finished, a read of another address or a write starts at once and drops the
+data of a finished read, so a repeat of that read answers Retry and starts
+it again. While the core is in reset, every access to a core register
+answers Error at once, and an access in progress, or read data that waits
+for its repeat, is abandoned. A write answered Retry or Error has no effect.
+
+With the clocks of ``func`` and ``mbist``, the handshake takes a fixed
+number of cycles, counted from the ``ring_clk`` edge that samples the
+header. The core takes a read in the third or fourth ``clk`` cycle after
+that edge and returns the register as it stands in that cycle. A repeat
+sampled four or more ``ring_clk`` cycles after the Retry answers Done, and
+the read has finished six ``ring_clk`` cycles after it. The core takes a
+write in the seventh or eighth ``clk`` cycle after the edge that answers it
+Done, and the write has finished seven ``ring_clk`` cycles after it.
 
 .. list-table:: Registers, 16 bits each
    :header-rows: 1
@@ -454,7 +473,7 @@ write answered Retry or Error has no effect.
      - 0x504C
    * - 0x01
      - ``CONTROL``
-     - write
+     - write, reads 0
      - bit 0: write 1 to start the BIST (``mbist`` mode only); bit 1: write 1
        to clear ``FILL_DROPS``
    * - 0x02
@@ -485,7 +504,8 @@ write answered Retry or Error has no effect.
        released, from 0, wrapping from 0xFFFF to 0 (added in release 1.1)
 
 Fail bit ``3k+m`` belongs to lane k, macro m: 0 the skip table, 1 the low
-half of the block buffer, 2 its high half.
+half of the block buffer, 2 its high half. A write to a read-only register
+is answered like any write and changes nothing.
 
 An address of 0x08 to 0xFF names no register. A read or write of such an
 address answers Error at once, whether the core is in reset or not. It
@@ -498,11 +518,16 @@ Memory BIST
 -----------
 
 With ``mbist_en`` high, a write of 1 to ``CONTROL`` bit 0 starts the test of
-all 24 macros in parallel. It runs March C- (10N) and a checkerboard pass
-(2N) over addresses 0 to 255, one operation a cycle, 3,072 operations in
-all. The 128-word buffers skip every operation whose address bit 7 is set.
-``BIST_FAIL1`` bit 15 rises when the test ends, and then the fail bits are
-final. A start while the test runs is ignored.
+all 24 macros in parallel. ``STATUS`` bit 0 rises at the eighth or ninth
+``clk`` edge after the ``ring_clk`` edge that answers the write Done. The
+test runs March C- (10N) and a checkerboard pass (2N) over addresses 0 to
+255, one operation a cycle, 3,072 operations in all. The 128-word buffers
+skip every operation whose address bit 7 is set. The test ends 3,088 cycles
+after ``STATUS`` bit 0 rose, 16 cycles after its last operation, when bit 0
+falls and ``STATUS`` bit 1 and ``BIST_FAIL1`` bit 15 rise. The fail bits are
+then final until the next start or ``rst_n``. A start while the test runs
+is ignored. A start after it has ended begins a new run, which clears the
+done bit and the fail bits.
 
 Resets
 ------
@@ -530,15 +555,22 @@ logic behind it is in reset. The first command, fill or result handshake can
 happen in the fourth cycle after ``rst_n`` rises. While ``ring_rst_n`` is
 low, ``ring_out`` is idle and arriving frames are lost. The ring node leaves
 reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
-so the first header that it takes is the one sampled at the third edge.
-Both resets may overlap in any way.
+so the first header that it takes is the one sampled at the third edge. The
+headers sampled at the third and fourth edges answer Retry for an address of
+0x01 to 0x07 and start no access, whatever the state of the core, because
+the node's synchronizer of the core's state has not settled yet. A write
+answered Done takes effect even if ``ring_rst_n`` falls after the next
+``ring_clk`` edge, at which the node takes the data word and the next engine
+takes the answer. If ``ring_rst_n`` falls before that edge, the write has
+no effect. Both resets may overlap in any way.
 
 The ring node sees the core's reset through a synchronizer. A core-register
 access whose header arrives from the fourth ``ring_clk`` edge after ``rst_n``
-falls until ``rst_n`` rises answers Error. Up to eight ``ring_clk`` cycles
-after ``rst_n`` rises, a core-register access may still answer Error, and
-the host then repeats it. An Error for an address of 0x08 to 0xFF is final,
-and the host must not repeat it (added in release 1.3).
+falls until ``rst_n`` rises answers Error, apart from the two Retry answers
+after a ring reset. Up to eight ``ring_clk`` cycles after ``rst_n`` rises, a
+core-register access may still answer Error, and the host then repeats it.
+An Error for an address of 0x08 to 0xFF is final, and the host must not
+repeat it (added in release 1.3).
 
 The fabric must drop, without the fill port, every request and answer from
 before a reset of ``rst_n``, and confirm this before it releases ``rst_n``.
@@ -600,11 +632,14 @@ must not depend on it.
      - A slot is freed only after every lane has been told to stop and
        reports no request outstanding
    * - ``FILL_DROPS``
-     - A clear (``CONTROL`` bit 1) and a dropped beat in one cycle
-     - The clear wins, and the beat is not counted. The clear takes effect
-       in one cycle, a few cycles after the write has been answered Done.
-       A beat dropped in that cycle or earlier is cleared, and every later
-       one is counted.
+     - A clear (``CONTROL`` bit 1) and beats dropped around it
+     - With the clocks of ``func`` and ``mbist``, the count is cleared at
+       the eighth or ninth ``clk`` edge after the ``ring_clk`` edge that
+       answers the write Done. A beat dropped three or more edges before
+       that edge is cleared with it, and every later one is counted. A beat
+       for a lane that is not built is dropped at the edge at which the port
+       takes it. Any other stray beat is dropped when it reaches the head of
+       its lane's buffer, after the beats ahead of it.
    * - Core registers
      - A ring read and a change of the register that it reads
      - The read returns the register as it stood in the cycle in which the

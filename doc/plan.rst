@@ -67,7 +67,7 @@ set.
 
 The host sends a slot's next command only after it has accepted that
 slot's ``res_last`` (:doc:`interface`). That command may still wait in the
-buffer for a few cycles, until every lane has finished with the slot.
+buffer until every lane has finished with the slot.
 
 List k of a query lives in lane k. The lane fetches the list's skip entries
 and blocks itself, over the block-request port, into its slot's quarter of
@@ -645,13 +645,14 @@ Resets
 Each reset pin passes through ``pli_reset_sync`` in its own domain. The
 synchronizer asserts at once and releases after two clock edges, and in
 ``test_mode`` it passes its pin. The synchronized core reset drives the top's
-logic and, through one lane reset register a lane, each lane's ``rst_n``
-port. Every other register uses a synchronous reset, because the ASAP7 scan
-flop has no asynchronous one. Data registers that a valid bit qualifies have
-no reset, except the head registers of the result and request skids. Those
-drive ports and are cleared in reset, so that every output is known while
-its valid is low. Every valid and ready output of the core is gated by the
-synchronizer's output, so it falls as soon as ``rst_n`` falls.
+logic directly and each lane through two registers, one at the top beside
+the lane and one inside the lane. Every other register uses a synchronous
+reset, because the ASAP7 scan flop has no asynchronous one. Data registers
+that a valid bit qualifies have no reset, except the head registers of the
+result and request skids. Those drive ports and are cleared in reset, so
+that every output is known while its valid is low. Every valid and ready
+output of the core is gated by the synchronizer's output, so it falls as
+soon as ``rst_n`` falls.
 
 The minimum lengths in :doc:`interface` are derived as follows.
 
@@ -662,10 +663,10 @@ The minimum lengths in :doc:`interface` are derived as follows.
      - What the low time must cover
      - Time
    * - ``rst_n``, 24 cycles of ``clk`` (21.3 ns)
-     - Two synchronizer flops and the lane reset register, 3 x 0.889 ns,
-       then the ring node's two synchronizer flops and one ``ring_clk``
-       cycle to act on the core reset, 3 x 4.0 ns
-     - 14.7 ns, which is 17 cycles of ``clk``
+     - Two synchronizer flops and the two lane reset registers,
+       4 x 0.889 ns, then the ring node's two synchronizer flops and one
+       ``ring_clk`` cycle to act on the core reset, 3 x 4.0 ns
+     - 15.6 ns, which is 18 cycles of ``clk``
    * - ``ring_rst_n``, 4 cycles of ``ring_clk`` (16.0 ns)
      - One ``ring_clk`` edge to clear the node's request, three ``clk``
        cycles for the core side to see it and drop its acknowledge, 2.7 ns,
@@ -673,7 +674,7 @@ The minimum lengths in :doc:`interface` are derived as follows.
        acknowledge low, 8.0 ns
      - 14.7 ns
 
-The 24 cycles of ``rst_n`` leave 6.7 ns beyond the 14.7 ns. That is more
+The 24 cycles of ``rst_n`` leave 5.8 ns beyond the 15.6 ns. That is more
 than one ``ring_clk`` period, which covers the phase at which the core reset
 meets ``ring_clk``.
 With that length the ring node always sees a core reset, abandons an access
@@ -692,19 +693,21 @@ host repeats an access that answers Error.
 A reset of ``ring_rst_n`` alone clears the ring node and its synchronizers.
 The node's reset synchronizer releases it at the second ``ring_clk`` edge
 after ``ring_rst_n`` rises, so the first header it takes is the one sampled
-at the third edge. The core
-side sees the request fall and completes the handshake without starting a
-new access. An access that the core had already taken completes, and only
+at the third edge. Until its synchronizer of the core's state has settled,
+the node answers every core register with Retry and starts nothing
+(:doc:`interface`, section "Resets"). The core side sees the request fall
+and completes the handshake without starting a new access. An access that the core had already taken completes, and only
 its answer is lost with the frame. Queries, fills, requests and a BIST run
 go on. The two resets may overlap in any order.
 
 No port accepts a transfer while the logic behind it is in reset. The core's
 valid and ready outputs are low from the fall of ``rst_n`` until three edges
-after it rises. The lanes leave reset one cycle after the top logic, no
-later than the ports open, and a command or beat accepted at a port takes at
-least two more cycles to reach a lane. No transfer therefore reaches a lane
-in reset. While ``ring_rst_n`` is low ``ring_out`` is idle and ``ring_in`` is
-ignored.
+after it rises. The lanes leave reset two cycles after the top logic. A
+lane's first clock edge out of reset is the fifth after ``rst_n`` rises, one
+edge after the ports open, and a command or beat taken at the fourth edge
+reaches a lane's input registers no earlier than the fifth. No transfer
+therefore reaches a lane in reset. While ``ring_rst_n`` is low ``ring_out``
+is idle and ``ring_in`` is ignored.
 
 Port budgets
 ------------

@@ -123,7 +123,8 @@ BIST"). To run it:
 A read of a core register takes two frames, the first answered Retry and
 the second Done (the interface page, section "Register ring", which holds
 the whole register map). Send no queries in ``mbist``. A start while the
-test runs is ignored.
+test runs is ignored. A start after it has ended begins a new run, which
+clears the done bit and the fail bits.
 
 ======= ============== ====================================================
 Address Register       Use in the BIST
@@ -136,8 +137,8 @@ Address Register       Use in the BIST
 
 Fail bit 3k+m belongs to lane k and macro m: 0 the skip table
 (``u_skip_table``), 1 the low half of the block buffer (``u_buf_lo``), 2 its
-high half (``u_buf_hi``). The bits are sticky and final once
-``BIST_FAIL1`` bit 15 is set.
+high half (``u_buf_hi``). The bits are sticky. They are final from the
+rise of ``BIST_FAIL1`` bit 15 until the next start or ``rst_n``.
 
 From the start write to the answer of the ``BIST_FAIL0`` read, the run
 takes 3,171 ``clk`` cycles with one engine on the ring, 2.82 us at
