@@ -20,8 +20,9 @@ read_db $results/$block_name.$stage.odb
 set block [ord::get_db_block]
 
 # Read a mode with the stage's wires
-# Shift is read twice: as sign-off reads it, with scan_en held at 1, which leaves the gated
-# registers without a clock edge in the timer, and with scan_en free, as the flow repairs it.
+# Shift is read twice: as sign-off reads it, with scan_en held at 1, and with scan_en free, as
+# the flow repairs it. The timer clocks the gated registers in both, through a gate whose test
+# enable is held at 1 too.
 set ::clock_tree_built 1
 proc read_mode {mode} {
   global sdc stage results block_name
