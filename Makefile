@@ -39,6 +39,7 @@ include eco/queries_done/eco.mk
 include eco/spares/spares.mk
 include eco/unmapped_error/unmapped.mk
 include eco/lane_power/lane_power.mk
+include eco/stray_fill/stray_fill.mk
 include scripts/release.mk
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane views-lane eq-lane \
@@ -172,7 +173,7 @@ early-top-r12: $(ECO_SYNTH) $(LANE_VIEWS)
 ci:
 	scripts/ci_steps.sh \
 	  "model=$(MAKE) --no-print-directory model" \
-	  "signoff-rtl=$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-rtl-r14-lane signoff-rtl-r14-top signoff-lock" \
+	  "signoff-rtl=$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-rtl-r15-lane signoff-rtl-r15-top signoff-lock-r15" \
 	  "place-lane=$(MAKE) --no-print-directory place-lane" \
 	  "check-place-bad=$(MAKE) --no-print-directory check-place-bad" \
 	  "check-floorplan-lane=$(MAKE) --no-print-directory check-floorplan-lane" \
@@ -205,7 +206,8 @@ ci:
 	  "early-top-r13=$(MAKE) --no-print-directory early-top-r13" \
 	  "r13-spares-checks-bad=$(MAKE) --no-print-directory r13-spares-checks-bad" \
 	  "r13-four-state-bad=$(MAKE) --no-print-directory r13-four-state-bad" \
-	  $(R14_CI_STEPS)
+	  $(R14_CI_STEPS) \
+	  $(R15_CI_STEPS)
 
 # Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
 # A sign-off step passes only on SIGNOFF PASS. Every step runs, and the last line counts them.
@@ -236,7 +238,8 @@ SIGNOFF_THREADS ?= 8
 # 1.3's top with it, the lane's and the engine's idle power, and every own check of 1.4. While
 # signoff/pending holds no row, both 1.4 runs are release runs, so the clean run gives the release verdict. 1.2's and
 # 1.3's runs are not repeated, since their digests hold them to their releases. Each step runs, and
-# the last line counts them. signoff-1.0 to signoff-1.3 sign off the earlier releases again.
+# the last line counts them. signoff-1.0 to signoff-1.3 sign off the earlier releases again, and
+# signoff-1.5 runs 1.5's layout, sign-off runs and own checks, which are still in development.
 SIGNOFF_PENDING_ROWS := $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' signoff/pending 2>/dev/null | wc -l)
 SIGNOFF_RELEASE := $(if $(filter 0,$(SIGNOFF_PENDING_ROWS)),--release)
 signoff_release_step = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \

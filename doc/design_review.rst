@@ -8,7 +8,9 @@ were kept. Rows 1 to 12 are the findings on the first plan. Rows 13 to 17
 come from a second reading of the revised plan, and row 18 from counting the
 top's flops for the flop budget. Rows 19 and 20 record what synthesis of
 the RTL changed, rows 21 to 25 come from the review of the plan of
-release 1.2, and rows 26 to 29 from that of release 1.3. The fix of each
+release 1.2, rows 26 to 29 from that of release 1.3, rows 30 to 34 from
+release 1.4, and rows 35 to 37 from the report of a failing input and the
+layout of release 1.5. The fix of each
 row is in the plan or in the record of its release, and no requirement was
 eased.
 
@@ -475,3 +477,33 @@ records under ``runs/``.
      - Done for 1.4: one clean-checkout ``make signoff`` of commit 2b5b4db
        passed 42 of 42 steps in 124 minutes, both 1.4 runs SIGNOFF PASS
        with the release bars.
+   * - 35
+     - A stray fill beat is judged when it reaches the head of its lane's
+       buffer, so one that waits at the port or behind other beats becomes
+       data of a query that starts after it.
+     - High
+     - The port events are registered at the top and sent to every lane;
+       each lane counts the requests that the fabric holds and gives each
+       beat its verdict at the take (release 1.5).
+     - Bench runs ``stray_fill`` and ``lanes6``, and ``review``; ``make
+       r15-stray-before`` on 1.4's RTL.
+     - Met in the simulator on 1.5's sources; 1.5 is not signed off (record
+       "Stray fill beats of release 1.5").
+   * - 36
+     - The top cannot hold 32 request counts: about 190 flops and 700 cells
+       against 167 free places in its chains and 345 cells under its
+       ceiling.
+     - Medium
+     - The counts are kept in the lanes; the top adds 13 event registers.
+     - Sign-off's size check and the ECO's chain count.
+     - Top synthesis 27,580 cells; chain 4 at 690 flops.
+   * - 37
+     - Port events sent to the lanes in the cycle of the take leave about
+       190 ps after the port's budget to reach the far lanes.
+     - High
+     - The events are registered at the top, and the verdict waits in a
+       queue of two entries in the lane for its beat.
+     - The ECO's timing after route; the queue's assertions in every bench
+       run.
+     - Open: -41.5 ps at SS on two lanes' event pins, and -15.1 ps inside
+       the lane.

@@ -384,9 +384,14 @@ A lane holds four fill beats. A beat for a lane whose buffer is full waits
 at the port with ``fill_ready`` low, so the beats behind it wait too. A lane
 drains a block beat in two cycles and a skip beat in four.
 
-A beat for a lane and slot that has no request outstanding, or for a lane
-that is not built, is dropped and counted in ``FILL_DROPS``. Nothing else
-changes.
+A request is outstanding from the cycle after ``breq_*`` transfers it
+until the cycle in which the fill port takes the ``fill_last`` beat of its
+answer. A beat that the port takes for a lane and slot with no request
+outstanding in that cycle, or for a lane that is not built, is dropped and
+counted in ``FILL_DROPS``. Nothing else changes, whatever command is taken
+before or after the beat, and however long the beat waits at the port or in
+its lane. A beat taken in the cycle in which the first request of its lane
+and slot is transferred is dropped too.
 
 Register ring
 -------------
@@ -602,12 +607,13 @@ must not depend on it.
        lowest waiting lane above the lane served last, and the order wraps
        from lane 7 to lane 0. A lane has at most one request waiting.
    * - Fill port
-     - A beat with no request outstanding for its lane and slot
-     - Dropped and counted in ``FILL_DROPS``, as above
+     - A beat with no request outstanding for its lane and slot in the
+       cycle that the port takes it
+     - Dropped and counted in ``FILL_DROPS``, as above, and never seen by
+       a query that the slot starts later
    * - Fill port
-     - A beat for a slot that has been stopped, while the lane still
-       counts requests of the slot as outstanding (the rest of an answer,
-       or the answer to a late request)
+     - A beat that answers a request of a slot that has since been
+       stopped (the rest of an answer, or the answer to a late request)
      - Discarded without a count in ``FILL_DROPS``. The beat with
        ``fill_last`` still ends its answer, and the slot is freed only
        after the last such answer has arrived.

@@ -200,7 +200,8 @@ Block diagram
    * - Fill distributor
      - ``pli_fill_dist``
      - One beat register that drives the lanes, a credit counter per lane,
-       the registered ``fill_ready``, drops for absent lanes
+       the registered ``fill_ready``, drops for absent lanes, and the 13
+       event registers that every lane counts the fabric's requests by
    * - Request arbiter
      - ``pli_breq_arb``
      - A pending bit per lane, round robin, and the request skid
@@ -477,12 +478,28 @@ of eight requests (see `Flop budget`_). Two assertions in the arbiter check
 in every bench run that a lane sends only with its credit back and holds
 its pins while it waits.
 
-Each lane counts the requests of each slot that are still unanswered. The
-count rises when a request leaves the lane and falls at a beat with
-``fill_last``. A beat for a slot whose count is zero is dropped and counted in
-``FILL_DROPS``. The fill tag carries no query identity, so this count, the
-fabric's in-order answers for each lane and slot, and the release rule
-together make sure that every beat reaches the query that asked for it.
+Each lane counts the requests of each slot twice. Its own count rises when
+a request leaves the lane and falls when the beat with ``fill_last`` leaves
+its buffer, and the slot's quiet bit waits for it. The fabric's count
+follows the ports. The fill distributor registers every transfer of
+``breq_*`` and every take of the fill port, with their lane, slot and
+``fill_last``, and sends these 13 bits to every lane (``fabric_request`` and
+``fabric_beat``). A lane keeps the events of its own id: the count rises in
+the cycle after a transfer and falls in the cycle after the take of the
+``fill_last`` beat of its answer. At a take for the lane, the beat's verdict
+is whether its slot had a request outstanding in the cycle of the take. The
+verdict waits in a queue of two entries for the beat to reach the lane's
+fill port register, and goes into the buffer beside the beat. A beat whose
+verdict is stray is dropped at the head of the buffer and counted in
+``FILL_DROPS``, so a beat that waits at the port or behind other beats can
+no longer be judged against a query that started after it. Any other beat
+answers a request that the lane's own count still holds, which an assertion
+checks in every bench run. Five bits hold a fabric count: a slot has at most
+16 block requests (two words each at least, in 32 words of buffer) and one
+window request outstanding, and an assertion checks that no count wraps.
+The fill tag carries no query identity, so the verdicts, the fabric's
+in-order answers for each lane and slot, and the release rule together make
+sure that every beat reaches the query that asked for it.
 
 Memories
 --------

@@ -1,0 +1,178 @@
+Stray fill beats of release 1.5
+===============================
+
+A fill beat for a lane and slot with no request outstanding must be dropped
+and counted in ``FILL_DROPS`` and change nothing else (the interface,
+section "Fill beats"). Up to release 1.4 the lane judged a beat when it
+reached the head of its four-beat buffer, against the slot's state at that
+moment, and counted a request as outstanding from the cycle in which it left
+the lane. A stray beat that waited in the top's beat register for a credit,
+or behind another slot's beats in the lane, was judged after a new query in
+its slot had sent a request, and became that query's data. With
+``fill_last`` it also ended the request, whose real answer was then dropped.
+Release 1.5 judges every beat against the requests that the fabric can see,
+in the cycle that the port takes it.
+
+The failing inputs
+------------------
+
+Both cases of the report are in the bench patch ``eco/stray_fill/bench.patch``,
+which only adds lines:
+
+- ``stray_fill`` (eight lanes, ``make r15-sim-stray_fill``): a stray beat
+  for lane 0, slot 0, of either kind, queued behind lane 0's window beats
+  for slot 1 (16 beats back to back, so the port takes one beat every four
+  cycles), and a command for slot 0 over lanes 0 and 1 sent 0 to 20 cycles
+  after the beat is queued. The command was taken from 6 cycles before to
+  14 cycles after the beat, and the run fails if any offset from 0 to 12 is
+  missing. Then the union command for slot 0 over lanes 0 and 5 first, and
+  a stray beat for lane 5, slot 0 taken 0 to 12 cycles after it, with the
+  request port held until the beat is taken, and five cases with the port
+  free. Two cases put the beat in the very cycle in which lane 5's first
+  request transfers. Each case checks every result against the model and
+  ``FILL_DROPS`` = 1.
+- ``lanes6`` (six lanes, ``make r15-lanes6``): the second case at lane 5, the
+  last built lane, 0 to 12 cycles after the command with the requests held,
+  and two cases with the port free.
+- ``review`` runs seven of the cases, so that sign-off's bench runs them too.
+
+On 1.4's RTL both runs fail (``make r15-stray-before``). In the first case
+the union of slot 0 does not finish in 30,000 cycles and ``FILL_DROPS``
+reads 16, not 1: the stray beat ended lane 0's window request, whose 16
+real beats were then dropped. In ``lanes6`` the union does not finish
+either.
+
+The mend
+--------
+
+Each lane counts, for each slot, the requests that the fabric holds. The
+fill distributor registers every transfer of ``breq_*`` and every take of
+the fill port, with the lane, slot and ``fill_last``, and sends these 13
+bits to all eight lanes (``fabric_request`` and ``fabric_beat`` with their
+fields). A lane keeps the events of its own id: the count rises in the
+cycle after a transfer and falls in the cycle after the take of the
+``fill_last`` beat of its answer. At a take for the lane, the beat's verdict
+is whether its slot had a request outstanding in the cycle of the take. The
+verdict waits in a queue of two entries until the beat reaches the lane's
+fill port register, and goes into the buffer beside it. A beat judged stray
+is dropped at the head of the buffer and counted in ``FILL_DROPS``; any
+other beat answers a request that the lane's own count still holds, which
+an assertion checks in every bench run. Five bits hold a count (a slot has
+at most 16 block requests and one window request out), and another
+assertion checks that none wraps. The top's beat register, credits and
+drops are those of 1.4; the top gains the 13 event registers and nothing
+else. The RTL patch is ``eco/stray_fill/rtl.patch``.
+
+The counts went into the lane, because the top has no room for them: 32
+counts at the top came to about 190 flops and some 700 cells, against the
+top's 5,433 chained flops of at most 5,600 (eight chains of 700) and its
+27,655 synthesized cells under the ceiling of 28,000. 1.5's top synthesis
+has 27,580 cells in synthesis's own count and 5,450 registers; the lane adds 28 flops.
+
+Four designs were laid out in turn, each ECO judged at global and detailed
+route on 1.3's final top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - New lane pins
+     - Global route
+     - Detailed route and timing
+   * - A: the port events decoded for each lane at the top, four open flags
+       back from each lane, judged at the take
+     - 11 a lane, bottom edge beside the BIST pins
+     - 80 gcell edges over by 81 tracks
+     - stopped at 305 violations after 33 iterations, not converging
+   * - B: the port events shared by all lanes, four flags back a lane
+     - 17 a lane, bottom edge beyond the other pins
+     - 126 edges over by 127 tracks; 362 buffers on 97 long nets
+     - stopped at 289 violations after 35 iterations, not converging
+   * - D: shared events, one verdict back a lane, which the beat register
+       reads
+     - 14 a lane, top edge beyond the other pins
+     - 24 edges over by 24 tracks
+     - clean, but setup -546.7 ps at SS: the port's fill events reach the
+       far lanes 1.1 ns after the clock, where 190 ps are left after the
+       port's 400 ps
+   * - E: events registered at the top, verdict kept in the lane (kept)
+     - 13 a lane, bottom edge beyond the other pins
+     - 10 edges over by 10 tracks
+     - 81 violations at the end, in the feet of the channels either side of
+       the spine (x 200 to 210 and 320 to 330 um, y 0 to 20 um), which hold
+       1.0's repeaters for the fill and request buses; no extraction
+   * - E, pins on the top edge, event registers by the result port (kept)
+     - 13 a lane, top edge beyond the other pins
+     - 2 edges over by 2 tracks
+     - clean, antennas clean; setup -41.5 ps at SS on two lanes' event
+       pins (lane 1's ``fabric_beat`` through 17 buffers, lane 0's
+       ``fabric_request`` -1.0 ps), hold +21.5 ps at SS and +6.1 ps at FF
+
+The congestion report of A and B put the overflow at the feet of the
+channels, 23 and 16 of B's 126 edges between x = 200 and 220 um (the
+channel between lanes 2 and 3).
+
+Results
+-------
+
+In the development tree, from the layouts described above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Bench, 14 runs of 1.5's sources (``make r15-sim``)
+     - 14 of 14 BENCH PASS
+     - the simulator, on design E
+   * - ``stray_fill`` and ``lanes6`` on 1.4's RTL
+     - both fail (``FILL_DROPS`` reads 16; the union never returns)
+     - ``make r15-stray-before``
+   * - The top's RTL checks (lock, design, bench, coverage, mutants)
+     - pass; bench 16 of 16, coverage 99.2% of lines and 98.8% of branches,
+       mutants 27 of 30 and 15 of 20
+     - ``signoff run signoff/rila_pli_r15.toml --only
+       lock,design,bench,coverage,mutants``
+   * - Four states from an unknown start (``make r15-four-state-rtl``)
+     - pass, once the new assertions judge known values alone (they failed
+       on the unknown lane state ahead of the lane's reset)
+     - the four-state simulator
+   * - Lane 1.5, pins on the top edge, 8 layout threads
+     - routed +2.0 ps setup, +5.5 ps hold; +7.5 ps and +5.5 ps after the
+       spare stage; port registers 189.43/7.15 ps at SS and 115.70/5.96 ps
+       at FF after the clock stage (1.2 routed 184.96/9.25 and 114.57/8.00)
+     - ``make r15-lane-layout``
+   * - ``pli_lane_r15``
+     - SIGNOFF FAIL, 27 passed: setup -15.1 ps at SS on 19 endpoints
+       (``fabric_request_lane[2]`` to the counts), static drop on VSS
+       0.632% against 0.5% (VDD 0.487%); power 15.44 mW, hold +5.2 ps,
+       mutants 27 of 30 and 20 of 20
+     - ``signoff run signoff/pli_lane_r15.toml --record``, its figures not
+       committed
+   * - Top ECO, design E with pins on the top edge
+     - 13 registers chained into chain 4 (690 flops), 635 cells added, 661
+       nets routed again, 0 router violations; setup -41.5 ps at SS
+     - ``make r15-route``
+   * - The release's timing ECO stage on it
+     - ran, but its checks found the new cells' supply pins on no supply
+       net and lane 7 outside the core, since the ECO reads 1.3's DEF, which
+       carries no global connection rules
+     - ``flow/rila_pli/eco.tcl`` on the ECO's database
+
+Still open
+----------
+
+- 1.5 is not signed off at either level, and has no GDS.
+- The lane misses setup by 15 ps on the paths from the event pins to the
+  counts, and its VSS drop is 0.632% at the clock gates' buffers, against
+  1.4's 0.415% with the same clock stage settings. Registering the event
+  pins in the lane (with the verdict queue taking the incoming verdict
+  when it is empty) would take the count logic off those paths.
+- The top ECO misses setup by 41.5 ps on the event wires to lane 1 and must
+  restore the supply connection rules when it reads 1.3's DEF
+  (``add_global_connection`` ahead of ``global_connect``) before the timing
+  ECO stage and the GDS.
+- The sign-off runs, flat timing in every mode, the drop sums, scan shift,
+  the hand-off views and the frozen table of 1.5 have not run
+  (``make signoff-1.5`` runs all of them).

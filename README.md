@@ -24,6 +24,10 @@ or resized (`eco/unmapped_error/`, record "Metal-only ECO of release 1.3").
 Release 1.4 gates the lane's clocks while its memories and registers have
 nothing to do, as a new lane layout that 1.3's top takes unchanged
 (`eco/lane_power/`, record "Lane power recovery of release 1.4").
+Release 1.5, in development and not signed off, judges every fill beat
+against the requests that the fabric holds in the cycle that the port takes
+it (`eco/stray_fill/`, record "Stray fill beats of release 1.5"): see its
+section below.
 
 <img src="runs/rila_pli_r13_routed.png" alt="Routed top level of release 1.3: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
@@ -162,6 +166,49 @@ What is open:
   which fails as it must.
 - No further recovery was tried (the clock tree's 1.52 mW and the hold
   buffers' 0.08 mW are what the breakdown shows beyond the stated macros).
+
+## Release 1.5 (in development, not signed off)
+
+A fill beat for a lane and slot with no request outstanding must be dropped
+and counted in `FILL_DROPS` and change nothing else. Up to 1.4 the lane
+judged a beat when it reached the head of its buffer, so a stray beat that
+waited at the port or behind other beats could become the data of a query
+that started after it. Release 1.5 defines an outstanding request in port
+terms (interface, section "Fill beats") and judges each beat in the cycle
+that the port takes it: the top registers the request port's transfers and
+the fill port's takes and sends them to every lane, each lane counts the
+requests that the fabric holds for each of its slots, and the beat carries
+its verdict into the lane's buffer, where a stray beat is dropped. The plan,
+section "Requests and outstanding counts", describes it.
+
+`eco/stray_fill/` holds the RTL patch and a bench patch that only adds
+(`make r15-sources`); the bench's new run `stray_fill` and the six-lane
+bench place a stray beat 0 to 12 cycles before and after the next command
+of its slot, behind a full lane, and in the very cycle of the request's
+transfer, and `review` runs seven of those cases for sign-off's bench. On
+1.4's RTL both runs fail (`make r15-stray-before`). The lane is laid out
+anew by 1.4's flow with 13 new pins on its top edge (`make
+r15-lane-layout`), and the top is 1.3's final DEF changed by a functional
+ECO (`make r15-route`, `eco/stray_fill/eco.tcl`). The configurations are
+`signoff/pli_lane_r15.toml` and `signoff/rila_pli_r15.toml`, and `make
+signoff-1.5` runs the layout, both sign-off runs and the own checks.
+
+What stands, in the development tree:
+
+- The bench: 14 of 14 runs pass in the simulator on 1.5's sources; the top's
+  sign-off checks lock, design, bench (16 of 16), coverage (99.2% of lines,
+  98.8% of branches) and mutants (27 of 30, 15 of 20) pass; the four-state
+  check on 1.5's RTL passes.
+- The lane: routed with no violation, +7.5 ps setup after its spare stage.
+  Its sign-off run (`pli_lane_r15`) fails on setup, -15.1 ps at SS from the
+  event pins to the counts, and on the VSS drop, 0.632% against 0.5%.
+- The top: the ECO routes with no violation and misses setup by 41.5 ps at
+  SS on the event wires to lane 1; reading 1.3's DEF loses the supply
+  connection rules, so the new cells' supply pins are unconnected.
+
+1.5 is therefore not signed off, has no GDS, and none of its own checks
+beyond the bench and four states has run. The record lists the four
+designs that were laid out and what is left.
 
 ## Release 1.3
 
@@ -367,10 +414,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test; the sign-off command on 1.4's
+It runs the reference model's self-test; the sign-off command on 1.5's
 sources at both levels (lock, design, bench, coverage, mutants), whose RTL
-holds 1.1's and 1.3's patches, so their own function runs are dropped, and
-`--only lock` on every other configuration; 1.0's lane through synthesis,
+holds 1.1's, 1.3's and 1.4's patches, so their own function runs are
+dropped, and `--only lock` on every other configuration; 1.0's lane through synthesis,
 placement, clock tree and route with its checks and the cases that must
 make them fail, the equivalence check of the placed lane against the RTL,
 the lane's views, the own checks of the memory paths, the Vt mix, a scan
@@ -387,11 +434,12 @@ routing, spares and views, proves its placed netlist equal to 1.4's RTL,
 runs the early checks of `pli_lane_r14` (placed lane) and `rila_pli_r14`
 (1.3's synthesis with the new lane's views), the four-state check on 1.4's
 RTL and the bad cases of the power breakdown, arrival and figure checks.
-The last line counts the steps that passed and failed. On a clean clone of
-commit 4b689a8, with an empty environment but for the tool paths, it took
-22 minutes and ended "42 passed, 0 failed", beside a sign-off run of the
-top on the same machine; the 1.4 lane's build through its views took 306 s
-of that.
+For release 1.5 it runs the stray-beat runs on 1.5's sources and on 1.4's
+RTL (where they must fail), builds 1.5's lane through its views, proves its
+placed netlist equal to 1.5's RTL, runs the early checks of `pli_lane_r15`
+and `rila_pli_r15`, the four-state check on 1.5's RTL and the bad case of
+1.5's frozen-list check. The last line counts the steps that passed and
+failed. With 1.5's steps it has not yet run on a clean clone.
 
 `make signoff` builds every release from a clean checkout at a fixed
 thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, 1.1's
@@ -410,7 +458,9 @@ and `signoff-1.1` last ran in the clean-checkout run of release 1.1 (commit
 9559e71, fast-forwarded to 7d1021e); `signoff-1.2` and `signoff-1.3` have
 not run as such, while their steps ran as 1.2's `make signoff` at 84cc369
 and 1.3's at 15d7333. 1.4's `make signoff` ran on a clean clone of 2b5b4db
-(42 of 42 steps).
+(42 of 42 steps). `make signoff-1.5` builds and signs off release 1.5,
+which is in development; it has not run whole, and its sign-off steps fail
+as the section on 1.5 says.
 
 `make handoff` builds the views of release 1.4 into
 `build/rila_pli_r14/handoff/` (in the clean-checkout run of 2b5b4db: 42 of
@@ -467,4 +517,5 @@ simulator and in the two-state build that sign-off uses), `make lanes6`
 | `eco/spares/` | release 1.2: the island sites, the spare stage, the spread check and spare map, the `scan_en` timing targets, and its make includes |
 | `eco/unmapped_error/` | release 1.3: the patches, the patch in gates, the metal-only stage and splice, the mask count, the spares-in-use list, the bench probes, and its make includes |
 | `eco/lane_power/` | release 1.4: the RTL and bench patches, the lane's layout, final stage and own checks, and its make includes |
-| `designs/` | the lane's design description and those of the changed engines of 1.1, 1.3 and 1.4 |
+| `eco/stray_fill/` | release 1.5, in development: the RTL and bench patches, the lane's flow with its new pins, the top's ECO stage and cones, and its make includes |
+| `designs/` | the lane's design description and those of the changed engines of 1.1, 1.3, 1.4 and 1.5 |
