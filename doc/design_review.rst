@@ -501,9 +501,10 @@ records under ``runs/``.
      - Port events sent to the lanes in the cycle of the take leave about
        190 ps after the port's budget to reach the far lanes.
      - High
-     - The events are registered at the top, and the verdict waits in a
-       queue of two entries in the lane for its beat.
+     - The events are registered at the top and again in the lane, and
+       the verdict waits in a queue of two entries in the lane for its beat.
      - The ECO's timing after route; the queue's assertions in every bench
        run.
-     - Open: -41.5 ps at SS on two lanes' event pins, and -15.1 ps inside
-       the lane.
+     - Inside the lane met once the lane registers the event pins (+23.4
+       ps at SS in sign-off's slack check); the top's -41.5 ps on two lanes'
+       event pins, with the earlier lane's views, is open.

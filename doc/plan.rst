@@ -484,12 +484,14 @@ its buffer, and the slot's quiet bit waits for it. The fabric's count
 follows the ports. The fill distributor registers every transfer of
 ``breq_*`` and every take of the fill port, with their lane, slot and
 ``fill_last``, and sends these 13 bits to every lane (``fabric_request`` and
-``fabric_beat``). A lane keeps the events of its own id: the count rises in
-the cycle after a transfer and falls in the cycle after the take of the
-``fill_last`` beat of its answer. At a take for the lane, the beat's verdict
-is whether its slot had a request outstanding in the cycle of the take. The
-verdict waits in a queue of two entries for the beat to reach the lane's
-fill port register, and goes into the buffer beside the beat. A beat whose
+``fabric_beat``). A lane registers them again as they arrive and keeps the
+events of its own id. Its count and the events lag the ports by the same
+two cycles, so at a take for the lane the count holds exactly the requests
+transferred before the cycle of the take, less those whose ``fill_last``
+beat was taken before it. The beat's verdict is whether that count is zero
+for its slot. The verdict waits in a queue of two entries for the beat to
+reach the lane's fill port register, or goes straight to a beat that
+arrives with it, and is stored in the buffer beside the beat. A beat whose
 verdict is stray is dropped at the head of the buffer and counted in
 ``FILL_DROPS``, so a beat that waits at the port or behind other beats can
 no longer be judged against a query that started after it. Any other beat

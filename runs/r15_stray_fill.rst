@@ -49,12 +49,13 @@ Each lane counts, for each slot, the requests that the fabric holds. The
 fill distributor registers every transfer of ``breq_*`` and every take of
 the fill port, with the lane, slot and ``fill_last``, and sends these 13
 bits to all eight lanes (``fabric_request`` and ``fabric_beat`` with their
-fields). A lane keeps the events of its own id: the count rises in the
-cycle after a transfer and falls in the cycle after the take of the
-``fill_last`` beat of its answer. At a take for the lane, the beat's verdict
-is whether its slot had a request outstanding in the cycle of the take. The
-verdict waits in a queue of two entries until the beat reaches the lane's
-fill port register, and goes into the buffer beside it. A beat judged stray
+fields). A lane registers them again and keeps the events of its own id.
+Its counts and the events lag the ports by the same two cycles, so at a
+take for the lane the count of the beat's slot holds exactly the requests
+outstanding in the cycle of the take, and the beat's verdict is whether it
+is zero. The verdict waits in a queue of two entries until the beat reaches
+the lane's fill port register, or goes straight to a beat that arrives with
+it, and goes into the buffer beside it. A beat judged stray
 is dropped at the head of the buffer and counted in ``FILL_DROPS``; any
 other beat answers a request that the lane's own count still holds, which
 an assertion checks in every bench run. Five bits hold a count (a slot has
@@ -150,6 +151,14 @@ In the development tree, from the layouts described above:
        mutants 27 of 30 and 20 of 20
      - ``signoff run signoff/pli_lane_r15.toml --record``, its figures not
        committed
+   * - Lane with its event pins registered (kept; the runs above had the
+       count logic straight behind the pins)
+     - routed with no violation, +18.3 ps setup and +6.4 ps hold after the
+       spare stage; sign-off's slack and drop checks pass: setup +23.4 ps
+       at SS, static drop 0.355% VDD and 0.466% VSS
+     - ``make r15-lane-layout`` and ``signoff run --only slack,ir`` on a
+       copy of the configuration, from the RTL before the last edit, which
+       changed only an assertion
    * - Top ECO, design E with pins on the top edge
      - 13 registers chained into chain 4 (690 flops), 635 cells added, 661
        nets routed again, 0 router violations; setup -41.5 ps at SS
@@ -164,15 +173,16 @@ Still open
 ----------
 
 - 1.5 is not signed off at either level, and has no GDS.
-- The lane misses setup by 15 ps on the paths from the event pins to the
-  counts, and its VSS drop is 0.632% at the clock gates' buffers, against
-  1.4's 0.415% with the same clock stage settings. Registering the event
-  pins in the lane (with the verdict queue taking the incoming verdict
-  when it is empty) would take the count logic off those paths.
-- The top ECO misses setup by 41.5 ps on the event wires to lane 1 and must
-  restore the supply connection rules when it reads 1.3's DEF
-  (``add_global_connection`` ahead of ``global_connect``) before the timing
-  ECO stage and the GDS.
+- The lane's whole sign-off run has not run on the kept RTL. Its slack and
+  drop checks pass on the layout of the RTL before the last, assertion-only
+  edit; the run before that, with the count logic straight behind the event
+  pins, failed setup by 15.1 ps and VSS drop at 0.632%.
+- The top ECO missed setup by 41.5 ps on the event wires to lane 1 with the
+  earlier lane's views, whose event pins had 75 ps of setup inside the
+  lane. It now restores the supply connection rules after reading 1.3's
+  DEF, but the DEF carries no core area either, so the timing ECO stage
+  finds lane 7 outside the rows' core; that stage and the GDS have not run
+  on a top that passes its checks.
 - The sign-off runs, flat timing in every mode, the drop sums, scan shift,
   the hand-off views and the frozen table of 1.5 have not run
   (``make signoff-1.5`` runs all of them).

@@ -22,6 +22,10 @@ foreach corner {slow fast} {
 read_layout_views
 read_lef $lane_lef
 read_def $start_def
+
+# Restore the supply connection rules, which a DEF does not carry
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set ::clock_tree_built 1
 read_constraints $sdc $mode
 set_propagated_clock [all_clocks]

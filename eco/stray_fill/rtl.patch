@@ -66,7 +66,7 @@
    input  logic bist_valid,
    input  logic bist_write,
    input  logic [7:0] bist_addr,
-@@ -86,6 +94,51 @@
+@@ -86,6 +94,69 @@
      breq_credit_q <= breq_credit;
    end
  
@@ -80,14 +80,31 @@
 +  logic [3:0] fabric_add;
 +  logic [3:0] fabric_done;
 +  logic fabric_mine;
++  logic fabric_request_q;
++  logic [2:0] fabric_request_lane_q;
++  logic [1:0] fabric_request_slot_q;
++  logic fabric_beat_q;
++  logic [2:0] fabric_beat_lane_q;
++  logic [1:0] fabric_beat_slot_q;
++  logic fabric_beat_last_q;
 +
-+  assign fabric_mine = fabric_beat & (fabric_beat_lane == lane_id_q);
++  always_ff @(posedge clk) begin
++    fabric_request_q <= fabric_request;
++    fabric_request_lane_q <= fabric_request_lane;
++    fabric_request_slot_q <= fabric_request_slot;
++    fabric_beat_q <= fabric_beat;
++    fabric_beat_lane_q <= fabric_beat_lane;
++    fabric_beat_slot_q <= fabric_beat_slot;
++    fabric_beat_last_q <= fabric_beat_last;
++  end
++
++  assign fabric_mine = fabric_beat_q & (fabric_beat_lane_q == lane_id_q);
 +
 +  always_comb begin
 +    for (int s = 0; s < 4; s++) begin
 +      fabric_outstanding[s] = fabric_requests[s] != 5'd0;
-+      fabric_add[s] = fabric_request & (fabric_request_lane == lane_id_q) & (fabric_request_slot == 2'(s));
-+      fabric_done[s] = fabric_mine & fabric_beat_last & (fabric_beat_slot == 2'(s)) & fabric_outstanding[s];
++      fabric_add[s] = fabric_request_q & (fabric_request_lane_q == lane_id_q) & (fabric_request_slot_q == 2'(s));
++      fabric_done[s] = fabric_mine & fabric_beat_last_q & (fabric_beat_slot_q == 2'(s)) & fabric_outstanding[s];
 +    end
 +  end
 +
@@ -106,11 +123,12 @@
 +    end
 +  end
 +
-+  // A slot holds at most 16 block requests, one word pair each, and one skip request, so no count wraps
++  // A slot holds at most 16 block requests, one word pair each, and one skip request, so no count
++  // wraps. Only known values count, since the event registers start unknown ahead of the reset.
 +  for (genvar s = 0; s < 4; s++) begin : g_fabric_check
 +    always @(posedge clk) begin
 +      if (lane_rst_n) begin
-+        fabric_bound: assert (!(fabric_add[s] && !fabric_done[s] && fabric_requests[s] == 5'd31));
++        fabric_bound: assert (!(fabric_add[s] === 1'b1 && fabric_done[s] === 1'b0 && fabric_requests[s] === 5'd31));
 +      end
 +    end
 +  end
@@ -118,12 +136,12 @@
    // decode the slot command
    logic [3:0] slot_start;
    logic [3:0] slot_stop;
-@@ -188,6 +241,8 @@
+@@ -188,6 +259,8 @@
      .slot_start    (slot_start),
      .slot_active   (slot_active),
      .slot_idle     (slot_idle),
 +    .verdict_valid (fabric_mine),
-+    .verdict_stray (~fabric_outstanding[fabric_beat_slot]),
++    .verdict_stray (~fabric_outstanding[fabric_beat_slot_q]),
      .fill_word     (fill_word),
      .fill_answered (fill_answered),
      .skip_loaded   (skip_loaded),
@@ -150,7 +168,7 @@
 +  logic [1:0] stray_held;
 +  logic stray_head;
 +
-+  assign stray_head = stray_entry[0];
++  assign stray_head = stray_held[0] ? stray_entry[0] : verdict_stray;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -174,7 +192,7 @@
 +          if (stray_held[1]) begin
 +            stray_entry[0] <= stray_entry[1];
 +            stray_entry[1] <= verdict_stray;
-+          end else begin
++          end else if (stray_held[0]) begin
 +            stray_entry[0] <= verdict_stray;
 +          end
 +        end
@@ -237,7 +255,7 @@
 +  // an unknown start these registers may read unknown for a few edges: only known values count.
 +  always @(posedge clk) begin
 +    if (rst_n) begin
-+      verdict_ahead: assert (!(fill_valid_q === 1'b1 && stray_held[0] === 1'b0));
++      verdict_ahead: assert (!(fill_valid_q === 1'b1 && stray_held[0] === 1'b0 && verdict_valid === 1'b0));
 +      verdict_room: assert (!(verdict_valid === 1'b1 && fill_valid_q === 1'b0 && stray_held[1] === 1'b1));
 +      answer_counted: assert (!(head_valid === 1'b1 && phase === 2'd0 && head_stray === 1'b0
 +                                && slot_idle[head_slot] === 1'b1));

@@ -79,8 +79,9 @@ figures, and `runs/table.rst` lists every run.
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars for `pli_lane_r14` (30 checks) and `rila_pli_r14` (31) | `make signoff` on a clean clone of 2b5b4db | met |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
-lanes and the top came to 190,722, so `LANES` is 8. The lane has since grown
-by its throughput fix and its kept wrappers, and the top is twice its
+lanes and the top came to 190,722, so `LANES` is 8. The lane grew to 22,396
+cells by its throughput fix and its kept wrappers, and 1.4's gated lane
+synthesizes to 18,853 (sign-off's count). The top is twice its
 planned size because of the union merge network. It stays under its
 ceiling of 28,000 cells at synthesis. The plan's section on cells breaks
 the placed top down by origin.
@@ -199,12 +200,17 @@ What stands, in the development tree:
   sign-off checks lock, design, bench (16 of 16), coverage (99.2% of lines,
   98.8% of branches) and mutants (27 of 30, 15 of 20) pass; the four-state
   check on 1.5's RTL passes.
-- The lane: routed with no violation, +7.5 ps setup after its spare stage.
-  Its sign-off run (`pli_lane_r15`) fails on setup, -15.1 ps at SS from the
-  event pins to the counts, and on the VSS drop, 0.632% against 0.5%.
-- The top: the ECO routes with no violation and misses setup by 41.5 ps at
-  SS on the event wires to lane 1; reading 1.3's DEF loses the supply
-  connection rules, so the new cells' supply pins are unconnected.
+- The lane, which registers the event pins: routed with no violation,
+  +18.3 ps setup after its spare stage, and sign-off's slack (+23.4 ps at
+  SS) and drop (0.355% VDD, 0.466% VSS) checks pass on the layout of the
+  RTL before its last edit, which changed only an assertion. Its whole
+  sign-off run has not run. The first lane, with the count logic straight
+  behind the pins, failed setup by 15.1 ps and the VSS drop at 0.632%.
+- The top: with that first lane's views the ECO routed with no violation
+  and missed setup by 41.5 ps at SS on the event wires to lane 1. A DEF
+  start carries neither the supply connection rules, which the ECO now
+  restores, nor the core area, so the release's timing ECO stage finds
+  lane 7 outside the core.
 
 1.5 is therefore not signed off, has no GDS, and none of its own checks
 beyond the bench and four states has run. The record lists the four
@@ -439,7 +445,9 @@ RTL (where they must fail), builds 1.5's lane through its views, proves its
 placed netlist equal to 1.5's RTL, runs the early checks of `pli_lane_r15`
 and `rila_pli_r15`, the four-state check on 1.5's RTL and the bad case of
 1.5's frozen-list check. The last line counts the steps that passed and
-failed. With 1.5's steps it has not yet run on a clean clone.
+failed. On a clean clone of commit 7a773ca, with an empty environment but
+for the tool paths, it took 28 minutes and ended "50 passed, 0 failed"; the
+1.5 lane's build through its views took 358 s of that.
 
 `make signoff` builds every release from a clean checkout at a fixed
 thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, 1.1's
