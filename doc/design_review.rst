@@ -505,6 +505,6 @@ records under ``runs/``.
        the verdict waits in a queue of two entries in the lane for its beat.
      - The ECO's timing after route; the queue's assertions in every bench
        run.
-     - Inside the lane met once the lane registers the event pins (+23.4
-       ps at SS in sign-off's slack check); the top's -41.5 ps on two lanes'
-       event pins, with the earlier lane's views, is open.
+     - Inside the lane met once the lane registers the event pins:
+       ``pli_lane_r15`` SIGNOFF PASS, +23.4 ps at SS. The top's -41.5 ps on
+       two lanes' event pins, with the earlier lane's views, is open.

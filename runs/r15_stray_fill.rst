@@ -159,6 +159,12 @@ In the development tree, from the layouts described above:
      - ``make r15-lane-layout`` and ``signoff run --only slack,ir`` on a
        copy of the configuration, from the RTL before the last edit, which
        changed only an assertion
+   * - ``pli_lane_r15`` on the kept lane, at commit 8ea14c8's content
+     - SIGNOFF PASS, 29 checks: 15.484 mW, setup +23.4 ps at SS, hold +6.2
+       ps at FF, drop 0.355% VDD and 0.466% VSS, mutants 27 of 30 and 19 of
+       20, coverage 98.6% of lines and 98.4% of branches
+     - ``signoff run signoff/pli_lane_r15.toml --record -j 6``
+       (``runs/pli_lane_r15_dev_report.txt``)
    * - Top ECO, design E with pins on the top edge
      - 13 registers chained into chain 4 (690 flops), 635 cells added, 661
        nets routed again, 0 router violations; setup -41.5 ps at SS
@@ -173,10 +179,8 @@ Still open
 ----------
 
 - 1.5 is not signed off at either level, and has no GDS.
-- The lane's whole sign-off run has not run on the kept RTL. Its slack and
-  drop checks pass on the layout of the RTL before the last, assertion-only
-  edit; the run before that, with the count logic straight behind the event
-  pins, failed setup by 15.1 ps and VSS drop at 0.632%.
+- The lane passes sign-off in the development tree only; the clean-clone
+  release run has not run for 1.5.
 - The top ECO missed setup by 41.5 ps on the event wires to lane 1 with the
   earlier lane's views, whose event pins had 75 ps of setup inside the
   lane. It now restores the supply connection rules after reading 1.3's

@@ -459,6 +459,14 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,777.6
+   * - Lane 1.5 sign-off, whole run with --record
+     - Routed, GDS and sign-off
+     - +23.4
+     - 0
+     - +6.2
+     - 0
+     - 0 judged
+     - 3,821.2
 
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
@@ -521,3 +529,6 @@ content, SIGNOFF PASS, both with the top's own cell area.
 The two clean-checkout rows of 1.4 are the sign-off steps of ``make
 signoff`` on a fresh clone of commit 2b5b4db, both with ``--release`` and
 both SIGNOFF PASS, with the figures of the development runs.
+The 1.5 lane row is the development tree's sign-off run of ``pli_lane_r15``
+at commit 8ea14c8's content, SIGNOFF PASS (record "Stray fill beats of
+release 1.5"), with the lane's cell area.

@@ -200,12 +200,13 @@ What stands, in the development tree:
   sign-off checks lock, design, bench (16 of 16), coverage (99.2% of lines,
   98.8% of branches) and mutants (27 of 30, 15 of 20) pass; the four-state
   check on 1.5's RTL passes.
-- The lane, which registers the event pins: routed with no violation,
-  +18.3 ps setup after its spare stage, and sign-off's slack (+23.4 ps at
-  SS) and drop (0.355% VDD, 0.466% VSS) checks pass on the layout of the
-  RTL before its last edit, which changed only an assertion. Its whole
-  sign-off run has not run. The first lane, with the count logic straight
-  behind the pins, failed setup by 15.1 ps and the VSS drop at 0.632%.
+- The lane, which registers the event pins: `pli_lane_r15` **SIGNOFF
+  PASS**, 29 checks, in a `--record` run in the development tree at the
+  content of commit 8ea14c8 (`runs/pli_lane_r15_dev_report.txt`). Power
+  15.48 mW at the workload, setup +23.4 ps at SS, hold +6.2 ps at FF,
+  static drop 0.355% VDD and 0.466% VSS, 18,665 cells at synthesis, mutants
+  27 of 30 and 19 of 20. The first lane, with the count logic straight
+  behind the pins, had failed setup by 15.1 ps and the VSS drop at 0.632%.
 - The top: with that first lane's views the ECO routed with no violation
   and missed setup by 41.5 ps at SS on the event wires to lane 1. A DEF
   start carries neither the supply connection rules, which the ECO now
