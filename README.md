@@ -446,9 +446,10 @@ RTL (where they must fail), builds 1.5's lane through its views, proves its
 placed netlist equal to 1.5's RTL, runs the early checks of `pli_lane_r15`
 and `rila_pli_r15`, the four-state check on 1.5's RTL and the bad case of
 1.5's frozen-list check. The last line counts the steps that passed and
-failed. On a clean clone of commit 7a773ca, with an empty environment but
-for the tool paths, it took 28 minutes and ended "50 passed, 0 failed"; the
-1.5 lane's build through its views took 358 s of that.
+failed. On a clean clone of commit 8ea14c8, with an empty environment but
+for the tool paths, it took 31 minutes and ended "50 passed, 0 failed",
+beside two layout runs on the same machine; the 1.5 lane's build through
+its views took 397 s of that.
 
 `make signoff` builds every release from a clean checkout at a fixed
 thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, 1.1's
