@@ -506,5 +506,6 @@ records under ``runs/``.
      - The ECO's timing after route; the queue's assertions in every bench
        run.
      - Inside the lane met once the lane registers the event pins:
-       ``pli_lane_r15`` SIGNOFF PASS, +23.4 ps at SS. The top's -41.5 ps on
-       two lanes' event pins, with the earlier lane's views, is open.
+       ``pli_lane_r15`` SIGNOFF PASS, +23.4 ps at SS. The top's ECO meets
+       timing in its own extraction with those views (+5.0 ps); the top's
+       sign-off has not run.

@@ -169,10 +169,22 @@ In the development tree, from the layouts described above:
      - 13 registers chained into chain 4 (690 flops), 635 cells added, 661
        nets routed again, 0 router violations; setup -41.5 ps at SS
      - ``make r15-route``
-   * - The release's timing ECO stage on it
-     - ran, but its checks found the new cells' supply pins on no supply
-       net and lane 7 outside the core, since the ECO reads 1.3's DEF, which
-       carries no global connection rules
+   * - Top ECO again, with the kept lane's views, at commit 8ea14c8's content
+     - 13 registers chained into chain 4, 525 cells added, 551 nets routed
+       again, 0 router violations, 0 antenna violations; setup +5.0 ps at
+       SS, hold +16.7 ps at SS and +7.2 ps at FF (the stage's own
+       extraction)
+     - ``make r15-route``
+   * - The release's timing ECO stage on the first lane's top
+     - its checks found the new cells' supply pins on no supply net and
+       lane 7 outside the core, since the ECO read 1.3's DEF, which carries
+       no global connection rules and no core area
+     - ``flow/rila_pli/eco.tcl`` on the ECO's database
+   * - The release's timing ECO stage on the kept lane's top
+     - 0 router violations, 0 antennas, setup +2.1 ps at SS, hold +8.7 ps at
+       FF, supplies clean; it stops on two faults of its own checks: lane 7
+       outside the core (no core area from the DEF) and the spare flops'
+       unclocked pins, which 1.3's final stage leaves out of its count
      - ``flow/rila_pli/eco.tcl`` on the ECO's database
 
 Still open
@@ -181,12 +193,13 @@ Still open
 - 1.5 is not signed off at either level, and has no GDS.
 - The lane passes sign-off in the development tree only; the clean-clone
   release run has not run for 1.5.
-- The top ECO missed setup by 41.5 ps on the event wires to lane 1 with the
-  earlier lane's views, whose event pins had 75 ps of setup inside the
-  lane. It now restores the supply connection rules after reading 1.3's
-  DEF, but the DEF carries no core area either, so the timing ECO stage
-  finds lane 7 outside the rows' core; that stage and the GDS have not run
-  on a top that passes its checks.
+- The top ECO routes clean and meets timing with the kept lane's views
+  (+5.0 ps setup at SS in its own extraction, +2.1 ps after 1.0's timing
+  ECO stage). That stage is not the right last stage for a top with 1.2's
+  spares: it counts the spare flops' unclocked pins, and a DEF start gives
+  it no core area, so it stops on lane 7. A last stage like 1.3's
+  (``final.tcl``), with the core area set after reading the DEF, has to
+  come before the GDS and the top's sign-off.
 - The sign-off runs, flat timing in every mode, the drop sums, scan shift,
   the hand-off views and the frozen table of 1.5 have not run
   (``make signoff-1.5`` runs all of them).

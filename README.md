@@ -207,14 +207,16 @@ What stands, in the development tree:
   static drop 0.355% VDD and 0.466% VSS, 18,665 cells at synthesis, mutants
   27 of 30 and 19 of 20. The first lane, with the count logic straight
   behind the pins, had failed setup by 15.1 ps and the VSS drop at 0.632%.
-- The top: with that first lane's views the ECO routed with no violation
-  and missed setup by 41.5 ps at SS on the event wires to lane 1. A DEF
-  start carries neither the supply connection rules, which the ECO now
-  restores, nor the core area, so the release's timing ECO stage finds
-  lane 7 outside the core.
+- The top: with the kept lane's views the ECO routes with no violation
+  and meets timing in its own extraction, +5.0 ps setup at SS and +7.2 ps
+  hold at FF (with the first lane's views it had missed setup by 41.5 ps).
+  After 1.0's timing ECO stage: 0 violations, +2.1 ps setup, supplies
+  clean, but the stage stops on its own checks (lane 7 outside a core area
+  that a DEF start does not carry, and the spare flops' unclocked pins), so
+  the top has no final stage, GDS or sign-off run yet.
 
-1.5 is therefore not signed off, has no GDS, and none of its own checks
-beyond the bench and four states has run. The record lists the four
+1.5 is therefore not signed off as a whole: its top has no GDS, and none of
+the top's own checks beyond the bench and four states has run. The record lists the
 designs that were laid out and what is left.
 
 ## Release 1.3
