@@ -65,9 +65,9 @@ proc report_stage {reports name} {
 
 # Checks that end a stage
 # Each returns the number of faults and prints them. The caller stops on any.
-# open_pins names endpoints that are left unconstrained on purpose, such as the SI pins of
-# chains not yet stitched. Each is counted and printed, and any other pin under the warning
-# still makes it a fault.
+# open_pins holds glob patterns, separated by spaces, of pins that are left unconstrained or
+# unclocked on purpose, such as the SI pins of chains not yet stitched or the spare flops' tied
+# clocks. Each is counted and printed, and any other pin under the warning still makes it a fault.
 proc check_constraints {reports name {open_pins {}}} {
   set file $reports/$name.check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $file
@@ -80,8 +80,11 @@ proc check_constraints {reports name {open_pins {}}} {
     } elseif {[llength $warnings] && [regexp {^\s+(\S+)$} $line -> pin]} {
       lassign [lindex $warnings end] listed open
       incr listed
-      if {$open_pins ne {} && [string match $open_pins $pin]} {
-        incr open
+      foreach pattern [split $open_pins " "] {
+        if {$pattern ne {} && [string match $pattern $pin]} {
+          incr open
+          break
+        }
       }
       lset warnings end [list $listed $open]
     }
@@ -97,7 +100,7 @@ proc check_constraints {reports name {open_pins {}}} {
     }
   }
   if {$left_open} {
-    puts "check: constraints: $left_open endpoints left open on purpose ($open_pins), not counted"
+    puts "check: constraints: $left_open pins left open on purpose ($open_pins), not counted"
   }
   puts "check: constraints: $faults warnings of check_setup"
   return $faults

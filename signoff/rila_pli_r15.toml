@@ -174,8 +174,11 @@ reason = "test_mode bypasses the reset synchronizers, and the tester changes nei
 [frozen]
 start = "build/rila_pli_r13/rila_pli.final.def"
 keep = ["ports", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the change adds the event registers, new clk tree sinks, and wires them to the lanes' new port-event pins; no register of 1.3 changes its logic, and any cell that the ECO sweeps or renames is listed below"
+reason = "the change adds the event registers, new clk tree sinks, and wires them to the lanes' new port-event pins; no register of 1.3 changes its logic; the 13 event registers, which clock_tree counts as added sinks, and any cell that the ECO sweeps or renames are listed below"
 # Begin of the swept cells
-# Written by eco/stray_fill/frozen_except.py from the ECO's removed and renamed lists; do not edit by hand.
-except = []
+# Written by eco/stray_fill/frozen_except.py from the ECO's removed, renamed and clock lists; do not edit by hand.
+except = [
+  "u_fill_dist.event_beat$_SDFF_PP0_", "u_fill_dist.event_beat_lane[0]$_DFF_P_", "u_fill_dist.event_beat_lane[1]$_DFF_P_", "u_fill_dist.event_beat_lane[2]$_DFF_P_", "u_fill_dist.event_beat_last$_DFF_P_", "u_fill_dist.event_beat_slot[0]$_DFF_P_", "u_fill_dist.event_beat_slot[1]$_DFF_P_", "u_fill_dist.event_request$_SDFF_PP0_",
+  "u_fill_dist.event_request_lane[0]$_DFF_P_", "u_fill_dist.event_request_lane[1]$_DFF_P_", "u_fill_dist.event_request_lane[2]$_DFF_P_", "u_fill_dist.event_request_slot[0]$_DFF_P_", "u_fill_dist.event_request_slot[1]$_DFF_P_",
+]
 # End of the swept cells

@@ -77,17 +77,17 @@ r15-figures:
 	$(PYTHON) scripts/figures_equal.py --report $(R15_TOP_RUN)/report.json --record runs/signoff.csv --name rila_pli_r13 \
 	  --figures $(R14_FIGURES)
 
-# The swept and renamed cells in the sign-off configuration must be the ones that the ECO left
+# The swept, renamed and new clock-sink cells in the sign-off configuration must be the ones that the ECO left
 r15-frozen-list:
 	$(PYTHON) $(R15_HOME)/frozen_except.py --removed $(R15_DIR)/reports/r15.removed.txt --renamed $(R15_DIR)/reports/r15.renamed.txt \
-	  --toml signoff/rila_pli_r15.toml
+	  --clock $(R15_DIR)/reports/r15.clock.txt --toml signoff/rila_pli_r15.toml
 
 # A removed list with one cell more than the configuration lists must fail
-# The list is the ECO's own with one name added, kept under tests/cases so that no layout is needed.
+# The lists are the ECO's own, the removed one with one name added, kept under tests/cases so that no layout is needed.
 r15-frozen-list-bad: CHECKS_DIR := $(R15_CHECKS_DIR)
 r15-frozen-list-bad:
 	$(call expect_failure,$@,$(PYTHON) $(R15_HOME)/frozen_except.py --removed tests/cases/r15/removed_extra.txt \
-	  --renamed tests/cases/r15/renamed.txt --toml signoff/rila_pli_r15.toml,'1 not listed')
+	  --renamed tests/cases/r15/renamed.txt --clock tests/cases/r15/clock.txt --toml signoff/rila_pli_r15.toml,'1 not listed')
 
 # Hand-off views of release 1.5
 r15-handoff:

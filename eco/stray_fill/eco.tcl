@@ -23,6 +23,30 @@ read_layout_views
 read_lef $lane_lef
 read_def $start_def
 
+# Restore the core area, which a DEF does not carry
+# read_def takes the rows' extent, which ends at lane 7's west edge. The floorplan's core runs from
+# the rows' west end and bottom to the die's east edge less the strip margin, as 1.0's floorplan
+# stage made it (584.712 x 159.300 um).
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set rows_box {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$rows_box eq {}} {
+    set rows_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $rows_box x0 y0 x1 y1
+    set rows_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+set site_units [[[lindex [$block getRows] 0] getSite] getWidth]
+set margin_units [expr {round($strip_margin * [$block getDbUnitsPerMicron] / $site_units) * $site_units}]
+lassign $rows_box x0 y0 x1 y1
+$block setCoreArea [odb::Rect $x0 $y0 [expr {[$die xMax] - $margin_units}] $y1]
+set core [$block getCoreArea]
+puts "flow: eco core ([$core xMin], [$core yMin]) to ([$core xMax], [$core yMax]) in database units"
+
 # Restore the supply connection rules, which a DEF does not carry
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

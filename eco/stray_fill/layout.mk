@@ -44,10 +44,13 @@ $(R15_DIR)/rila_pli.routed.odb: $(R15_CONES) $(R15_START) $(R15_START_SPEF) $(R1
 	$(call layout,$(R15_HOME)/eco.tcl,$(R15_DIR)/r15.log,$(R15_LAYOUT_VARIABLES))
 
 # The release's timing ECO stage, run again on the changed top
+# 1.3's spare flops have tied clocks, which sign-off's own check allows, so their clock pins may
+# stand unclocked in the stage's constraint check, as the query data inputs stand unconstrained.
+R15_OPEN_PINS := qcmd_data\[*\] spare_i*_sdfh_*/CLK
 r15-final: $(R15_DIR)/rila_pli.final.odb
 
 $(R15_DIR)/rila_pli.final.odb: $(R15_DIR)/rila_pli.routed.odb $(TOP_FLOW) flow/rila_pli/eco.tcl
-	$(call layout,flow/rila_pli/eco.tcl,$(R15_DIR)/eco.log,$(R15_LAYOUT_VARIABLES))
+	$(call layout,flow/rila_pli/eco.tcl,$(R15_DIR)/eco.log,$(R15_LAYOUT_VARIABLES) ECO_OPEN_PINS='$(R15_OPEN_PINS)')
 
 $(R15_DIR)/rila_pli.final.def: $(R15_DIR)/rila_pli.final.odb
 	test -f $@
@@ -67,7 +70,7 @@ $(R15_GDS): $(R15_DIR)/rila_pli.final.def $(R15_LANE_VIEWS)/pli_lane.lef $(R15_L
 r15-picture: $(R15_DIR)/rila_pli.final.png
 
 $(R15_DIR)/rila_pli.final.png: $(R15_DIR)/rila_pli.final.def flow/rila_pli/picture.tcl
-	RESULTS=$(R15_DIR) PICTURE_STAGE=rila_pli.final PICTURE_HIDE="Layers/M8 Layers/M9" QT_QPA_PLATFORM=offscreen \
+	RESULTS=$(R15_DIR) LANE_VIEWS=$(R15_LANE_VIEWS) PICTURE_STAGE=rila_pli.final PICTURE_HIDE="Layers/M8 Layers/M9" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/rila_pli/picture.tcl > $(R15_DIR)/picture_final.log 2>&1 \
 	  || { tail -20 $(R15_DIR)/picture_final.log; exit 1; }
 	test -s $@

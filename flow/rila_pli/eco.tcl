@@ -173,8 +173,9 @@ read_constraints $sdc $main_mode
 set_propagated_clock [all_clocks]
 
 # Stop on violations and unconstrained endpoints
+# ECO_OPEN_PINS lists, space-separated, the glob patterns of pins that check_setup may list.
 set faults [expr {$violations + $antennas}]
-incr faults [check_constraints $reports final {qcmd_data\[*\]}]
+incr faults [check_constraints $reports final [flow_setting ECO_OPEN_PINS {qcmd_data\[*\]}]]
 incr faults [check_macros]
 incr faults [check_supplies $reports final]
 if {$faults} {
