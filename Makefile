@@ -233,31 +233,45 @@ lane-sources-bad:
 # The layout repeats exactly only at a fixed thread count, so the rebuild pins it.
 SIGNOFF_THREADS ?= 8
 
-# Release 1.4 from a clean checkout: 1.0 to 1.3 rebuilt and held to their releases' digests, then
-# 1.4's lane through the whole flow, the top's GDS with it, the sign-off runs of lane 1.4 and of
-# 1.3's top with it, the lane's and the engine's idle power, and every own check of 1.4. While
-# signoff/pending holds no row, both 1.4 runs are release runs, so the clean run gives the release verdict. 1.2's and
-# 1.3's runs are not repeated, since their digests hold them to their releases. Each step runs, and
-# the last line counts them. signoff-1.0 to signoff-1.3 sign off the earlier releases again, and
-# signoff-1.5 runs 1.5's layout, sign-off runs and own checks, which are still in development.
+# Release 1.5 from a clean checkout: 1.0 to 1.3 rebuilt and held to their releases' digests, then
+# 1.5's lane through 1.4's flow, 1.5's top as the functional ECO on 1.3's final top, the sign-off
+# runs of both, and every own check of 1.5. While signoff/pending holds no row, both 1.5 runs are
+# release runs, so the clean run gives the release verdict. 1.2's and 1.3's runs are not repeated,
+# since their digests hold them to their releases. Each step runs, and the last line counts them.
+# signoff-1.0 to signoff-1.4 sign off the earlier releases again: signoff-1.4 is the release run of
+# 1.4, which builds 1.4's lane and runs its sign-off, idle power and own checks; signoff-1.5 runs
+# 1.5's part alone on what the tree has built.
 SIGNOFF_PENDING_ROWS := $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' signoff/pending 2>/dev/null | wc -l)
 SIGNOFF_RELEASE := $(if $(filter 0,$(SIGNOFF_PENDING_ROWS)),--release)
 signoff_release_step = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
   > $(SIGNOFF_DIR)/$(1).log 2>&1; tail -n 30 $(SIGNOFF_DIR)/$(1).log; tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
-.PHONY: signoff
+# The earlier releases' layouts, rebuilt and held to their digests
+SIGNOFF_EARLIER_STEPS = \
+  "lane-layout=$(R13_SUBMAKE) gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+  "top-layout=$(R13_SUBMAKE) gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+  "eco-layout=$(R13_SUBMAKE) eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+  "r12-lane-layout=$(R13_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+  "r12-top-layout=$(R13_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+  "r13-layout=$(R13_SUBMAKE) r13-synth r13-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+  "release-digests=$(R13_SUBMAKE) release-digests" \
+  "release-digests-bad=$(R13_SUBMAKE) release-digests-bad"
+
+.PHONY: signoff signoff-1.4
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
-	@echo "signoff: $(SIGNOFF_PENDING_ROWS) pending rows, 1.4 runs $(if $(SIGNOFF_RELEASE),with,without) --release"
-	scripts/ci_steps.sh \
-	  "lane-layout=$(R13_SUBMAKE) gds-lane views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "top-layout=$(R13_SUBMAKE) gds-top picture-final LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "eco-layout=$(R13_SUBMAKE) eco-gds eco-picture eco-report LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "r12-lane-layout=$(R13_SUBMAKE) r12-gds-lane r12-views-lane LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "r12-top-layout=$(R13_SUBMAKE) r12-gds-top r12-picture LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "r13-layout=$(R13_SUBMAKE) r13-synth r13-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
-	  "release-digests=$(R13_SUBMAKE) release-digests" \
-	  "release-digests-bad=$(R13_SUBMAKE) release-digests-bad" \
+	@echo "signoff: $(SIGNOFF_PENDING_ROWS) pending rows, 1.5 runs $(if $(SIGNOFF_RELEASE),with,without) --release"
+	scripts/ci_steps.sh $(SIGNOFF_EARLIER_STEPS) \
+	  "r15-layout=$(R15_SUBMAKE) r15-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
+	  "signoff-lane-r15=$(call signoff_release_step,pli_lane_r15)" \
+	  "signoff-top-r15=$(call signoff_release_step,rila_pli_r15)" \
+	  $(R15_SIGNOFF_STEPS)
+
+# Release 1.4's run, as it ran at its release commit
+signoff-1.4:
+	mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff-1.4: $(SIGNOFF_PENDING_ROWS) pending rows, 1.4 runs $(if $(SIGNOFF_RELEASE),with,without) --release"
+	scripts/ci_steps.sh $(SIGNOFF_EARLIER_STEPS) \
 	  "r14-layout=$(R13_SUBMAKE) r14-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "signoff-lane-r14=$(call signoff_release_step,pli_lane_r14)" \
 	  "signoff-top-r14=$(call signoff_release_step,rila_pli_r14)" \

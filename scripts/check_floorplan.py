@@ -512,6 +512,8 @@ def main():
     parser.add_argument("--setup", required=True, help="the block's setup.tcl")
     parser.add_argument("--spares", metavar="GLOB", help="leaf instance names of spare cells, which need no chain")
     parser.add_argument("--working", metavar="FILE", help="list of spares in use, which are checked as logic")
+    parser.add_argument("--pin-group", action="append", default=[], metavar="EDGE:NAME:PATTERN[,PATTERN]",
+                        help="a pin group beyond the setup file's, such as pins that a later release added")
     arguments = parser.parse_args()
     root = Path(__file__).resolve().parent.parent
     for path in (arguments.def_file, arguments.setup):
@@ -520,6 +522,12 @@ def main():
 
     print(f"check_floorplan: {arguments.def_file} against {arguments.setup}")
     settings = read_settings(arguments.setup)
+    for text in arguments.pin_group:
+        fields = text.split(":")
+        if len(fields) != 3 or fields[0] not in ("top", "bottom") or not fields[1] or not fields[2]:
+            fail_to_run(f"unparsed --pin-group {text}")
+        settings["pin_groups"].append((fields[0], fields[1], fields[2].split(",")))
+        print(f"check_floorplan: pin group {fields[1]} ({fields[2]}) on the {fields[0]} edge, beyond the setup file's")
     cells = read_lefs(kit_lefs(root))
     design = read_def(arguments.def_file)
     report = Report()

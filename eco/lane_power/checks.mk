@@ -235,15 +235,15 @@ R14_SIGNOFF_STEPS = \
   "r14-top-same=$(R14_SUBMAKE) r14-top-same" \
   "r14-top-same-bad=$(R14_SUBMAKE) r14-top-same-bad" \
   "r14-figures-bad=$(R14_SUBMAKE) r14-figures-bad" \
-  "handoff=$(R14_SUBMAKE) handoff" \
+  "handoff=$(R14_SUBMAKE) handoff-1.4" \
   "r14-handoff-ports-bad=$(R14_SUBMAKE) r14-handoff-ports-bad"
 
 r14-checks:
 	scripts/ci_steps.sh $(R14_SIGNOFF_STEPS)
 
 # Hand-off views of release 1.4, with the used spares' map
-.PHONY: handoff
-handoff: r14-handoff
+.PHONY: handoff-1.4
+handoff-1.4: r14-handoff
 	$(R14_CHECK_MAKE) r13-used-spares
 	$(R14_CHECK_MAKE) r13-spare-map SPARES_MAP_OUT=$(R14_TOP_DIR)/handoff
 

@@ -53,7 +53,8 @@ R12_FLOORPLAN_DIR := $(R12_CHECKS_DIR)/floorplan_top
 
 r12-check-floorplan-lane:
 	$(call r12_need,$(R12_LANE_DEF))
-	$(PYTHON) scripts/check_floorplan.py --def $(R12_LANE_DEF) --setup flow/pli_lane/setup.tcl --spares $(R12_SPARES)
+	$(PYTHON) scripts/check_floorplan.py --def $(R12_LANE_DEF) --setup flow/pli_lane/setup.tcl --spares $(R12_SPARES) \
+	  $(addprefix --pin-group ,$(LANE_EXTRA_PIN_GROUPS))
 
 r12-check-floorplan-top:
 	$(call r12_need,$(R12_FINAL).def $(R12_LANE_VIEWS_DIR)/pli_lane.lef)

@@ -23,8 +23,9 @@ R15_CHECK_MAKE = $(MAKE) --no-print-directory R12_LANE_DIR=$(R15_LANE_FINAL_DIR)
   $(addprefix -o ,$(R15_LANE_FILES) $(R15_TOP_FILES))
 
 .PHONY: signoff-lane-r15 signoff-top-r15 r15-flat-timing r15-flat-timing-bad r15-check-ir-sum r15-check-top-drop \
-        r15-check-memory-paths r15-check-vt-lane r15-check-vt-top r15-check-floorplan-lane r15-spread-lane \
+        r15-check-memory-paths r15-check-vt-lane r15-check-vt-top r15-check-floorplan-lane r15-check-floorplan-lane-bad r15-spread-lane \
         r15-scan-shift-lane r15-scan-shift-top r15-figures r15-frozen-list r15-frozen-list-bad r15-handoff \
+        r15-handoff-ports-bad r15-lane-sources r15-lane-sources-bad r15-budget-table r15-check-top-drop-bad r15-figures-bad \
         r15-four-state r15-four-state-rtl r15-four-state-gates r15-checks
 
 # Sign-off of both levels, with the release bars while signoff/pending holds no row
@@ -60,8 +61,19 @@ r15-check-vt-lane:
 r15-check-vt-top:
 	$(R15_CHECK_MAKE) r14-check-vt-top
 
+# The 13 port-event pins stand on the top edge beyond 1.0's groups (flow/pli_lane_r15/pins_added.def)
+R15_PIN_GROUP := top:fabric_events:fabric_*
+
 r15-check-floorplan-lane:
-	$(R15_CHECK_MAKE) r14-check-floorplan-lane
+	$(R15_CHECK_MAKE) r14-check-floorplan-lane LANE_EXTRA_PIN_GROUPS='$(R15_PIN_GROUP)'
+
+# The event pins' group named on the bottom edge must fail
+r15-check-floorplan-lane-bad: CHECKS_DIR := $(R15_CHECKS_DIR)
+r15-check-floorplan-lane-bad:
+	$(call r15_need,$(R15_LANE_FINAL_DIR)/pli_lane.routed.def)
+	$(call expect_failure,$@,$(PYTHON) scripts/check_floorplan.py --def $(R15_LANE_FINAL_DIR)/pli_lane.routed.def \
+	  --setup flow/pli_lane/setup.tcl --spares 'spare_*' --pin-group 'bottom:fabric_events:fabric_*',\
+	  '(pin groups)')
 
 r15-spread-lane:
 	$(R15_CHECK_MAKE) r14-spread-lane
@@ -89,9 +101,42 @@ r15-frozen-list-bad:
 	$(call expect_failure,$@,$(PYTHON) $(R15_HOME)/frozen_except.py --removed tests/cases/r15/removed_extra.txt \
 	  --renamed tests/cases/r15/renamed.txt --clock tests/cases/r15/clock.txt --toml signoff/rila_pli_r15.toml,'1 not listed')
 
-# Hand-off views of release 1.5
+# Hand-off views of release 1.5, with the used spares' map, as 1.4's
+.PHONY: handoff
+handoff: r15-handoff
+
 r15-handoff:
-	$(R15_CHECK_MAKE) r14-handoff
+	$(R15_CHECK_MAKE) handoff-1.4
+
+# Views with scan_en held must miss the top's own timing
+r15-handoff-ports-bad:
+	$(R15_CHECK_MAKE) r14-handoff-ports-bad
+
+# The lane's supply feeds against 1.5's landings, and the abstract with whole straps
+r15-lane-sources:
+	$(call r15_need,$(R15_FINAL).def $(R15_LANE_FINAL_DIR)/views/pli_lane.lef)
+	$(PYTHON) scripts/lane_sources.py check --top-def $(R15_FINAL).def --lane-lef $(R15_LANE_FINAL_DIR)/views/pli_lane.lef \
+	  --toml signoff/pli_lane_r15.toml
+
+r15-lane-sources-bad:
+	$(call r15_need,$(R15_FINAL).def $(R15_LANE_FINAL_DIR)/views/pli_lane.abstract.lef)
+	mkdir -p $(R15_CHECKS_DIR)
+	if $(PYTHON) scripts/lane_sources.py check --top-def $(R15_FINAL).def --lane-lef $(R15_LANE_FINAL_DIR)/views/pli_lane.abstract.lef \
+	    --toml signoff/pli_lane_r15.toml > $(R15_CHECKS_DIR)/lane_sources_bad.log 2>&1; then \
+	  cat $(R15_CHECKS_DIR)/lane_sources_bad.log; echo "$@: the whole straps passed"; exit 1; fi
+	grep 'FAIL pin VDD of .* has 11 shapes for 213 landings' $(R15_CHECKS_DIR)/lane_sources_bad.log
+
+# Partition budgets from lane 1.5's sign-off run and the flat sessions
+r15-budget-table:
+	$(R15_CHECK_MAKE) r14-budget-table
+
+# The top's drop with each lane at 1.2's recorded power must fail
+r15-check-top-drop-bad:
+	$(R15_CHECK_MAKE) r14-check-top-drop-bad
+
+# A report whose figures differ from the record must fail
+r15-figures-bad:
+	$(R15_CHECK_MAKE) r14-figures-bad
 
 # Four-state reset check on 1.5's sources, with the lane's final netlist at gate level
 R15_FOUR_STATE_DIR := $(R15_CHECKS_DIR)/four_state
@@ -118,16 +163,23 @@ R15_SIGNOFF_STEPS = \
   "r15-flat-timing-bad=$(R15_SUBMAKE) r15-flat-timing-bad" \
   "r15-check-ir-sum=$(R15_SUBMAKE) r15-check-ir-sum" \
   "r15-check-top-drop=$(R15_SUBMAKE) r15-check-top-drop" \
+  "r15-check-top-drop-bad=$(R15_SUBMAKE) r15-check-top-drop-bad" \
+  "r15-lane-sources=$(R15_SUBMAKE) r15-lane-sources" \
+  "r15-lane-sources-bad=$(R15_SUBMAKE) r15-lane-sources-bad" \
   "r15-four-state=$(R15_SUBMAKE) -k r15-four-state" \
   "r15-check-floorplan-lane=$(R15_SUBMAKE) r15-check-floorplan-lane" \
+  "r15-check-floorplan-lane-bad=$(R15_SUBMAKE) r15-check-floorplan-lane-bad" \
   "r15-check-memory-paths=$(R15_SUBMAKE) r15-check-memory-paths" \
   "r15-check-vt-lane=$(R15_SUBMAKE) r15-check-vt-lane" \
   "r15-check-vt-top=$(R15_SUBMAKE) r15-check-vt-top" \
   "r15-spread-lane=$(R15_SUBMAKE) r15-spread-lane" \
   "r15-scan-shift-lane=$(R15_SUBMAKE) r15-scan-shift-lane" \
   "r15-scan-shift-top=$(R15_SUBMAKE) r15-scan-shift-top" \
+  "r15-budget-table=$(R15_SUBMAKE) r15-budget-table" \
   "r15-figures=$(R15_SUBMAKE) r15-figures" \
-  "r15-handoff=$(R15_SUBMAKE) r15-handoff"
+  "r15-figures-bad=$(R15_SUBMAKE) r15-figures-bad" \
+  "handoff=$(R15_SUBMAKE) handoff" \
+  "r15-handoff-ports-bad=$(R15_SUBMAKE) r15-handoff-ports-bad"
 
 r15-checks:
 	scripts/ci_steps.sh $(R15_SIGNOFF_STEPS)

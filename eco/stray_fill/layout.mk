@@ -77,7 +77,7 @@ $(R15_DIR)/rila_pli.final.png: $(R15_DIR)/rila_pli.final.def flow/rila_pli/pictu
 
 r15-top-layout: $(R15_GDS)
 
-# The whole 1.5 layout: sources, the lane through every stage, and the changed top
+# The whole 1.5 layout: sources, the lane through every stage, and the changed top with its picture
 r15-layout:
 	$(MAKE) --no-print-directory r15-lane-layout
-	$(MAKE) --no-print-directory r15-top-layout
+	$(MAKE) --no-print-directory r15-top-layout r15-picture
