@@ -66,7 +66,7 @@
    input  logic bist_valid,
    input  logic bist_write,
    input  logic [7:0] bist_addr,
-@@ -86,6 +94,69 @@
+@@ -86,6 +94,79 @@
      breq_credit_q <= breq_credit;
    end
  
@@ -124,10 +124,20 @@
 +  end
 +
 +  // A slot holds at most 16 block requests, one word pair each, and one skip request, so no count
-+  // wraps. Only known values count, since the event registers start unknown ahead of the reset.
++  // wraps. Only known values count, since the event registers start unknown ahead of the reset,
++  // and the check waits until the lane has been in reset, since a random start may read as a lane
++  // out of reset with any counts. The flag starts at 0 in every simulation and feeds only the
++  // assertion, which synthesis leaves out, so no register is built for it.
++  logic fabric_checks_armed = 1'b0;
++  always @(posedge clk) begin
++    if (!lane_rst_n) begin
++      fabric_checks_armed <= 1'b1;
++    end
++  end
++
 +  for (genvar s = 0; s < 4; s++) begin : g_fabric_check
 +    always @(posedge clk) begin
-+      if (lane_rst_n) begin
++      if (lane_rst_n && fabric_checks_armed) begin
 +        fabric_bound: assert (!(fabric_add[s] === 1'b1 && fabric_done[s] === 1'b0 && fabric_requests[s] === 5'd31));
 +      end
 +    end
@@ -136,7 +146,7 @@
    // decode the slot command
    logic [3:0] slot_start;
    logic [3:0] slot_stop;
-@@ -188,6 +259,8 @@
+@@ -188,6 +269,8 @@
      .slot_start    (slot_start),
      .slot_active   (slot_active),
      .slot_idle     (slot_idle),
@@ -246,15 +256,25 @@
    assign write = head_valid & ~drop & ~discard;
    assign pop = drop | discard
               | (write & ~head_kind & (phase == 2'd1))
-@@ -170,4 +219,16 @@
+@@ -170,4 +219,26 @@
      end
    end
  
 +  // Every beat has its verdict, the queue never overflows, and no beat that the port let through
 +  // meets a slot without requests. The lane's reset comes two registers after the core's, so from
 +  // an unknown start these registers may read unknown for a few edges: only known values count.
++  // From a random start they may read as a lane out of reset with any contents, so the checks wait
++  // until the lane has been in reset. The flag starts at 0 in every simulation and feeds only the
++  // assertions, which synthesis leaves out, so no register is built for it.
++  logic checks_armed = 1'b0;
 +  always @(posedge clk) begin
-+    if (rst_n) begin
++    if (!rst_n) begin
++      checks_armed <= 1'b1;
++    end
++  end
++
++  always @(posedge clk) begin
++    if (rst_n && checks_armed) begin
 +      verdict_ahead: assert (!(fill_valid_q === 1'b1 && stray_held[0] === 1'b0 && verdict_valid === 1'b0));
 +      verdict_room: assert (!(verdict_valid === 1'b1 && fill_valid_q === 1'b0 && stray_held[1] === 1'b1));
 +      answer_counted: assert (!(head_valid === 1'b1 && phase === 2'd0 && head_stray === 1'b0
