@@ -47,10 +47,14 @@ $(R15_DIR)/rila_pli.routed.odb: $(R15_CONES) $(R15_START) $(R15_START_SPEF) $(R1
 # 1.3's spare flops have tied clocks, which sign-off's own check allows, so their clock pins may
 # stand unclocked in the stage's constraint check, as the query data inputs stand unconstrained.
 R15_OPEN_PINS := qcmd_data\[*\] spare_i*_sdfh_*/CLK
+# The ECO's long event nets across the strip read up to 318 ps at SS in the stage's timer and
+# up to 331 ps in sign-off's, over its 320 ps limit; the stage repairs every net over 290 ps,
+# which no net of 1.3's top reaches (its worst, 1.1's register ring, reads 281 ps).
+R15_SLEW_LIMIT := 290
 r15-final: $(R15_DIR)/rila_pli.final.odb
 
 $(R15_DIR)/rila_pli.final.odb: $(R15_DIR)/rila_pli.routed.odb $(TOP_FLOW) flow/rila_pli/eco.tcl
-	$(call layout,flow/rila_pli/eco.tcl,$(R15_DIR)/eco.log,$(R15_LAYOUT_VARIABLES) ECO_OPEN_PINS='$(R15_OPEN_PINS)')
+	$(call layout,flow/rila_pli/eco.tcl,$(R15_DIR)/eco.log,$(R15_LAYOUT_VARIABLES) ECO_OPEN_PINS='$(R15_OPEN_PINS)' ECO_SLEW_LIMIT=$(R15_SLEW_LIMIT))
 
 $(R15_DIR)/rila_pli.final.def: $(R15_DIR)/rila_pli.final.odb
 	test -f $@

@@ -47,8 +47,15 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # slew, and sign-off judges them: an inverter of the test_mode tree drove a 116 um net at 0.42 ns
 # against 0.32 ns after the route. repair_design on every net also buffers nets over the lanes
 # against crosstalk, which no limit asks for, so every other net is held.
+# ECO_SLEW_LIMIT, in ps, picks and repairs the nets over it instead of over the Liberty limits, for
+# a timer that reads slews a few percent under sign-off's.
 set mode_pins [get_ports {test_mode scan_en mbist_en}]
 unset_case_analysis $mode_pins
+set eco_slew_limit [flow_setting ECO_SLEW_LIMIT {}]
+if {$eco_slew_limit ne {}} {
+  set_max_transition $eco_slew_limit [current_design]
+  puts "flow: eco slew limit $eco_slew_limit ps"
+}
 set limit_nets {}
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 foreach line [split $limits \n] {
