@@ -23,6 +23,8 @@ HANDOFF_MODEL_SDC ?= $(HANDOFF_LOGS)/rila_pli.views.sdc
 # Inputs whose setup and hold arcs the comparison must find, and the arcs that the bad case compares
 HANDOFF_REQUIRED ?=
 HANDOFF_PORT_ARCS ?= 40
+# How many of those arcs the wrong corner may still meet within 3 ps
+HANDOFF_BAD_WITHIN ?= 0
 
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rila_pli.$(mode).sdc)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rila_pli.gds rila_pli.lef rila_pli.v pli_lane.v pli_lane.lef pli_lane.gds) \
@@ -192,7 +194,7 @@ handoff-ports-bad: $(HANDOFF_DIR)/rila_pli_fast.lib $(HANDOFF_LOGS)/ports_slow.r
 	  --load '$(HANDOFF_PORT_LOAD)' $(HANDOFF_DERATES) $(HANDOFF_REQUIRED:%=--require %) > $(HANDOFF_LOGS)/bad/ports.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF_LOGS)/bad/ports.log; \
 	  test $$status -eq 1 || { echo "handoff-ports-bad: wanted a FAIL (exit 1), got exit $$status"; exit 1; }
-	grep -q '^handoff_ports: FAIL 0 of $(HANDOFF_PORT_ARCS) compared' $(HANDOFF_LOGS)/bad/ports.log \
+	grep -q '^handoff_ports: FAIL $(HANDOFF_BAD_WITHIN) of $(HANDOFF_PORT_ARCS) compared' $(HANDOFF_LOGS)/bad/ports.log \
 	  || { echo "handoff-ports-bad: some arcs of the wrong corner passed"; exit 1; }
 	echo "handoff-ports-bad: the fast model failed against the slow paths"
 

@@ -108,9 +108,11 @@ handoff: r15-handoff
 r15-handoff:
 	$(R15_CHECK_MAKE) handoff-1.4
 
-# Views with scan_en held must miss the top's own timing
+# The fast model against the slow paths must fail, and views with scan_en held must miss the top's
+# own timing. One arc of the fast model, fill_data[0]'s setup, lies 2.1 ps from the slow path, since
+# its data and clock paths scale alike between the corners, so one arc may pass (1.4: none).
 r15-handoff-ports-bad:
-	$(R15_CHECK_MAKE) r14-handoff-ports-bad
+	$(R15_CHECK_MAKE) r14-handoff-ports-bad HANDOFF_BAD_WITHIN=1
 
 # The lane's supply feeds against 1.5's landings, and the abstract with whole straps
 r15-lane-sources:
@@ -126,9 +128,9 @@ r15-lane-sources-bad:
 	  cat $(R15_CHECKS_DIR)/lane_sources_bad.log; echo "$@: the whole straps passed"; exit 1; fi
 	grep 'FAIL pin VDD of .* has 11 shapes for 213 landings' $(R15_CHECKS_DIR)/lane_sources_bad.log
 
-# Partition budgets from lane 1.5's sign-off run and the flat sessions
+# Partition budgets from lane 1.5's sign-off run and the flat sessions, with the port events' group
 r15-budget-table:
-	$(R15_CHECK_MAKE) r14-budget-table
+	$(R15_CHECK_MAKE) r14-budget-table LANE_EXTRA_SDC=$(R15_LANE_SDC)
 
 # The top's drop with each lane at 1.2's recorded power must fail
 r15-check-top-drop-bad:

@@ -148,7 +148,8 @@ r13-check-vt-top:
 r13-budget-table:
 	$(call r12_need,$(R13_FLAT_DIR)/flat_timing.csv $(R13_LANE_RUN)/report.json)
 	$(PYTHON) scripts/budget_table.py --lane $(R13_LANE_RUN) --lane-def $(R13_LANE_DEF) --flat $(R13_FLAT_DIR) --sdc $(LANE_SDC) \
-	  --extra-sdc $(R12_LANE_SDC) --limits $(BUDGET_LIMITS) --flat-ports --out $(R13_CHECKS_DIR)/budgets_table.rst
+	  --extra-sdc $(R12_LANE_SDC) $(addprefix --extra-sdc ,$(LANE_EXTRA_SDC)) --limits $(BUDGET_LIMITS) --flat-ports \
+	  --out $(R13_CHECKS_DIR)/budgets_table.rst
 
 # The lane's supply feeds against the top's landings
 # The change in metal must leave every landing where the lane's sign-off sources put it. The
