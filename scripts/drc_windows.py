@@ -91,6 +91,7 @@ def main():
                   + " ".join(f"{column},{row}" for column, row in hits))
     print(f"drc_windows: {len(seen)} of {args.total} windows drawn at least once ({100.0 * len(seen) / args.total:.0f}%)")
     if marked:
+        print(f"drc_windows: any mark: {len(set(marked) & seen)} of the {len(marked)} windows that hold a mark drawn")
         for kind in sorted({kind for kinds in marked.values() for kind in kinds}):
             places = {place for place, kinds in marked.items() if kind in kinds}
             print(f"drc_windows: {kind}: {len(places & seen)} of the {len(places)} windows that hold it drawn")

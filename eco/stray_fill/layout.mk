@@ -85,3 +85,10 @@ r15-top-layout: $(R15_GDS)
 r15-layout:
 	$(MAKE) --no-print-directory r15-lane-layout
 	$(MAKE) --no-print-directory r15-top-layout r15-picture
+
+# Wire boxes of the nets that the ECO laid, for scripts/drc_windows.py --marks
+.PHONY: r15-drc-marks
+r15-drc-marks: $(R15_DIR)/reports/r15_marks.txt
+
+$(R15_DIR)/reports/r15_marks.txt: $(R15_DIR)/rila_pli.final.odb $(R15_HOME)/marks.tcl
+	$(call layout,$(R15_HOME)/marks.tcl,$(R15_DIR)/marks.log,RESULTS=$(R15_DIR) LANE_VIEWS=$(R15_LANE_VIEWS))
