@@ -116,7 +116,7 @@ channel between lanes 2 and 3).
 Results
 -------
 
-In the development tree, from the layouts described above:
+In the development tree, from the layouts described above, and in the release run:
 
 .. list-table::
    :header-rows: 1
@@ -186,20 +186,95 @@ In the development tree, from the layouts described above:
        outside the core (no core area from the DEF) and the spare flops'
        unclocked pins, which 1.3's final stage leaves out of its count
      - ``flow/rila_pli/eco.tcl`` on the ECO's database
+   * - The last stage, with the core area restored after the DEF is read
+       (``eco.tcl``) and the spare flops' tied clock pins let stand in its
+       constraint check, as in 1.3's final stage
+     - 0 router violations, 0 antennas, setup +2.1 ps at SS, hold +8.7 ps at
+       FF in every mode, supplies clean, the stage's checks pass; frozen
+       passes once the 13 event registers, new clock sinks, are listed
+     - ``make r15-route r15-final`` at 8 threads, then ``signoff run --only
+       frozen`` (6 of 6)
+   * - ``rila_pli_r15``, at commit 8e4a88e's content
+     - SIGNOFF FAIL, 27 passed, 95 minutes: gatesim 2 of 24 (the lane's new
+       assertions fired at the first edge from a random start, when the
+       lane's reset register read 1 with a beat in its port register and no
+       verdict queued), electrical (three pins at SS over the 320 ps slew
+       limit, 331 ps at worst, on buffers of the ECO's event nets, which the
+       stage's timer had read at 318 ps), levels (the lane's sources had
+       changed since its run). Setup +6.7 ps at SS, hold +8.5 ps at FF,
+       136.69 mW; drc, lvs, equiv, frozen, crossings, ir and the rest pass
+     - ``signoff run signoff/rila_pli_r15.toml --record -j 8``
+       (``runs/rila_pli_r15_dev_report.txt``); its 19 figures are the
+       record's
+   * - The assertions wait until the lane has been in reset (a flag that
+       starts at 0 in every simulation)
+     - the lane's and the top's synthesis equal the earlier ones line for
+       line; 14 of 14 bench runs and the four-state run pass
+     - ``make r15-synth-lane r15-synth`` into scratch folders, ``make
+       r15-sim r15-four-state-rtl``
+   * - The last stage repairs every net over 290 ps at SS
+     - 15 nets, 45 buffers, 2 cells resized, 99 nets routed again, 0
+       violations; the worst slew at SS 284 ps in the stage's timer; setup
+       and hold as before; frozen 6 of 6
+     - ``make r15-final`` at 6 threads in a scratch folder, ``signoff run
+       --only frozen``
+   * - Own checks on that layout, in the development tree
+     - flat timing and its bad case, the summed drop, the lane's feeds and
+       their bad case, bench figures and their bad case, the budget table
+       (17 groups, the port events' among them), the hand-off views (42 of
+       42 arcs within 3 ps at each corner) and both hand-off bad cases pass
+       (the fast model against the slow paths now meets one arc,
+       ``fill_data[0]``'s setup, within 3 ps, where its data and clock scale
+       alike, so that bad case allows one); the floorplan check passes
+       with the event pins as a group on the top edge
+     - ``make r15-flat-timing r15-check-ir-sum r15-lane-sources
+       r15-figures r15-budget-table handoff r15-handoff-ports-bad
+       r15-check-floorplan-lane`` and their bad cases
+   * - Memory paths of the lane
+     - FAIL: ``u_buf_lo.u_macro``'s ``ren_in`` and ``rclk`` (through its
+       clock gate's enable) see two cells that depend on ``mbist_en``: the
+       BIST read enable passes an AND2 and then the AO21 that merges it with
+       the functional enable. The functional enable passes the AO21 alone.
+       Every other input of the three macros sees one, as in 1.4, whose
+       lane synthesized the same wrapper into single AO cells. Capture
+       registers lie 5.6 um from the read pins at most
+     - ``make r15-check-memory-paths`` (``scripts/memory_paths.py
+       --verbose`` names the pins)
+
+   * - ``make signoff`` on a clean clone of commit 5b1cf06
+     - 35 of 36 steps passed in 160 minutes; ``r15-check-memory-paths`` failed; 1.0 to 1.3 rebuilt equal to their digests; 1.5's layout
+       in 2,335 s, its final DEF equal byte for byte to the development
+       tree's
+     - ``runs/rila_pli_r15_clean_report.txt``
+   * - ``pli_lane_r15 --release`` in that run
+     - SIGNOFF PASS, 30 checks, 19 minutes at ``-j 8``, record 20 of 20:
+       15.48 mW, setup +23.4 ps at SS, hold +6.2 ps at FF, mutants 27 of 30
+       and 19 of 20, coverage 98.6% and 98.4%
+     - ``runs/pli_lane_r15_release_report.txt``
+   * - ``rila_pli_r15 --release`` in that run
+     - SIGNOFF PASS, 31 checks, 80 minutes at ``-j 8``, record 21 of 21:
+       setup +6.8 ps at SS, hold +8.5 ps at FF, 136.69 mW, drop 0.730% VDD
+       and 0.505% VSS, gatesim 24 of 24, electrical 25 of 25, frozen 6 of
+       6, goals 4 of 4 (592 cells added, 0 removed, moved or resized, 2,936
+       nets routed again), mutants 27 of 30 and 15 of 20
+     - ``runs/rila_pli_r15_release_report.txt``
+   * - DRC of the top over the ECO's wires
+     - no violation in three draws; 331 of the die's 1,003 windows drawn, 186
+       of the 477 windows that hold the ECO's wires
+     - ``make r15-drc-marks``, ``scripts/drc_windows.py`` on seed 0 of
+       the release run and seeds 1 and 2 (``signoff run --only drc --seed
+       N -j 2``) on the same clone (``runs/r15_drc_windows.txt``)
 
 Still open
 ----------
 
-- 1.5 is not signed off at either level, and has no GDS.
-- The lane passes sign-off in the development tree only; the clean-clone
-  release run has not run for 1.5.
-- The top ECO routes clean and meets timing with the kept lane's views
-  (+5.0 ps setup at SS in its own extraction, +2.1 ps after 1.0's timing
-  ECO stage). That stage is not the right last stage for a top with 1.2's
-  spares: it counts the spare flops' unclocked pins, and a DEF start gives
-  it no core area, so it stops on lane 7. A last stage like 1.3's
-  (``final.tcl``), with the core area set after reading the DEF, has to
-  come before the GDS and the top's sign-off.
-- The sign-off runs, flat timing in every mode, the drop sums, scan shift,
-  the hand-off views and the frozen table of 1.5 have not run
-  (``make signoff-1.5`` runs all of them).
+- The lane's memory paths miss the project's check on two input pins of
+  ``u_buf_lo.u_macro`` (``ren_in``, and ``rclk`` through its clock gate's
+  enable): the BIST read enable passes an AND2 and the AO21 that merges it
+  with the functional enable. A mend needs the lane laid out again with a
+  single mux cell there and the top's ECO run again on its views.
+- The top's spare spread was not measured again for the ECO's new cells,
+  and 1.5 has no idle power run.
+- DRC has drawn 186 of the 477 windows that the ECO's wires cross (three
+  draws, no violation); the rest were not drawn.
+- ``make r14-flat-held-gates``, 1.4's listed miss, was not run for 1.5.

@@ -467,7 +467,38 @@ of a top placement is the cell and tap area outside the lanes.
      - 0
      - 0 judged
      - 3,821.2
-
+   * - Top 1.5, ECO's last stage
+     - Routed, extracted
+     - +2.1
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - n/a
+   * - Top 1.5 sign-off, whole run with --record
+     - Routed, GDS and sign-off
+     - +6.7
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,850.2
+   * - Lane 1.5, clean checkout, --release
+     - Routed, GDS and sign-off
+     - +23.4
+     - 0
+     - +6.2
+     - 0
+     - 0 judged
+     - 3,821.2
+   * - Top 1.5, clean checkout, --release
+     - Routed, GDS and sign-off
+     - +6.8
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,852.7
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
 first synthesis" describe the earlier runs, and "Lane placement on the final
@@ -531,4 +562,12 @@ signoff`` on a fresh clone of commit 2b5b4db, both with ``--release`` and
 both SIGNOFF PASS, with the figures of the development runs.
 The 1.5 lane row is the development tree's sign-off run of ``pli_lane_r15``
 at commit 8ea14c8's content, SIGNOFF PASS (record "Stray fill beats of
-release 1.5"), with the lane's cell area.
+release 1.5"), with the lane's cell area. The top rows of 1.5 are those of
+the same record: the last stage of the ECO on 1.3's final top, with its own
+extraction in every mode (setup at SS, hold at FF, router violations), and
+the development tree's sign-off run of ``rila_pli_r15`` at commit 8e4a88e's
+content, SIGNOFF FAIL on gatesim, electrical and levels, with the top's own
+cell area.
+The two clean-checkout rows of 1.5 are the sign-off steps of ``make
+signoff`` on a fresh clone of commit 5b1cf06, both with ``--release`` and
+both SIGNOFF PASS, the top's after the slew repair of the last stage.
