@@ -9,8 +9,8 @@ come from a second reading of the revised plan, and row 18 from counting the
 top's flops for the flop budget. Rows 19 and 20 record what synthesis of
 the RTL changed, rows 21 to 25 come from the review of the plan of
 release 1.2, rows 26 to 29 from that of release 1.3, rows 30 to 34 from
-release 1.4, and rows 35 to 37 from the report of a failing input and the
-layout of release 1.5. The fix of each
+release 1.4, and rows 35 to 40 from the report of a failing input and the
+layout and sign-off of release 1.5. The fix of each
 row is in the plan or in the record of its release, and no requirement was
 eased.
 
@@ -487,8 +487,8 @@ records under ``runs/``.
        beat its verdict at the take (release 1.5).
      - Bench runs ``stray_fill`` and ``lanes6``, and ``review``; ``make
        r15-stray-before`` on 1.4's RTL.
-     - Met in the simulator on 1.5's sources; 1.5 is not signed off (record
-       "Stray fill beats of release 1.5").
+     - Met: 1.5 released at 5b1cf06, both levels SIGNOFF PASS with the
+       release bars (record "Stray fill beats of release 1.5").
    * - 36
      - The top cannot hold 32 request counts: about 190 flops and 700 cells
        against 167 free places in its chains and 345 cells under its
@@ -505,7 +505,38 @@ records under ``runs/``.
        the verdict waits in a queue of two entries in the lane for its beat.
      - The ECO's timing after route; the queue's assertions in every bench
        run.
-     - Inside the lane met once the lane registers the event pins:
-       ``pli_lane_r15`` SIGNOFF PASS, +23.4 ps at SS. The top's ECO meets
-       timing in its own extraction with those views (+5.0 ps); the top's
-       sign-off has not run.
+     - Met: ``pli_lane_r15`` SIGNOFF PASS, +23.4 ps at SS, and
+       ``rila_pli_r15`` +6.8 ps at SS, both with the release bars; flat
+       timing +1.3 ps at SS (``make r15-flat-timing``).
+   * - 38
+     - Sign-off's gate-level runs start every register at random, and the
+       lane's RTL runs inside the top's netlist there, so the lane's new
+       assertions met a lane that read as out of reset at the first edge.
+     - High
+     - The assertions wait for a flag that starts at 0 in every simulation
+       and is set by the lane's reset; it feeds only assertions, and the
+       lane's and top's synthesis are unchanged by it.
+     - Sign-off's gatesim of ``rila_pli_r15``.
+     - Met: gatesim 24 of 24 in the release run of ``rila_pli_r15``
+       (clean clone of 5b1cf06).
+   * - 39
+     - The ECO's event nets run 200 um across the strip on single wires, and
+       the stage's timer reads their slew about 4% under sign-off's (318
+       against 331 ps, over the 320 ps limit).
+     - Medium
+     - The last stage repairs every net over 290 ps at SS
+       (``ECO_SLEW_LIMIT``), which no net of 1.3's top reaches.
+     - Sign-off's electrical check of ``rila_pli_r15``.
+     - Met: electrical 25 of 25 in the release run of ``rila_pli_r15``.
+   * - 40
+     - Lane 1.5's synthesis maps the read-enable mux of ``u_buf_lo`` into
+       an AND2 on the BIST side and an AO21, so the BIST enable meets two
+       cells before ``ren_in`` and ``rclk``'s gate. The project's memory
+       path check reads the statement of work's one BIST mux level on both
+       sides of the mux, and allows one cell.
+     - Medium
+     - Not mended in 1.5: the functional enable passes one cell, as before.
+       A mend needs a new lane layout (a single mux cell on those pins)
+       and the top's ECO again.
+     - ``make r15-check-memory-paths``.
+     - Open: the check fails on 1.5's lane (2 pins of ``u_buf_lo.u_macro``).

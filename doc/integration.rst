@@ -182,8 +182,8 @@ In the chip's functional mode hold ``test_mode``, ``scan_en`` and
 ``mbist_en`` low and the scan inputs still. The modes, the 72 scan chains,
 the lockup latch and the memory BIST are described in :doc:`test`.
 
-Power of the lane (1.4)
------------------------
+Power of the lane (1.4 and 1.5)
+-------------------------------
 
 Release 1.4 gates the lane's clocks: each SRAM clock pin is clocked only
 for its own access, and 3,562 of the lane's 4,639 flops sit behind 42
@@ -198,7 +198,9 @@ development tree's run of ``rila_pli_r14``. Idle, sign-off's run
 ``rila_pli_r14_idle`` gives 127.86 mW, since it counts each lane at the
 15.39 mW of the lane's workload run; with the lanes at their idle 13.60 mW
 the engine would draw about 113.5 mW.
-Release 1.4 is not released yet (the README's release section).
+Release 1.5's lane draws 15.48 mW at the workload in the sign-off run of
+``pli_lane_r15``, and the engine 136.69 mW in that of ``rila_pli_r15``
+(the README's release section); 1.5 has no idle run.
 
 Every gate's test enable is the lane pin ``scan_en``. In ``shift`` all
 gates are open, so the chains shift through gated flops. In ``capture``
@@ -214,14 +216,18 @@ With ``scan_en`` held at 1 the project's timer still clocked every register
 Views
 -----
 
-``make handoff`` builds the views of release 1.3 into
-``build/rila_pli_r13/handoff/`` from the routed and extracted layouts, with
-the spare maps of both levels and the spares in use. ``make handoff-1.2``
-builds those of release 1.2, ``make handoff-1.0`` those of release 1.0 into
+``make handoff`` builds the views of release 1.5 into
+``build/rila_pli_r15/handoff/`` from the routed and extracted layouts, with
+the spare maps of both levels and the spares in use. ``make handoff-1.4``
+builds those of release 1.4 into ``build/rila_pli_r14/handoff/``, ``make
+handoff-1.3`` those of 1.3 into ``build/rila_pli_r13/handoff/``, ``make
+handoff-1.2`` those of 1.2, ``make handoff-1.0`` those of release 1.0 into
 ``build/handoff/``, and ``make eco-handoff`` those of release 1.1 into
-``build/rila_pli_eco1/handoff/``. The sets have the same files, pins and
-outline; the lane files of 1.1 are 1.0's, 1.2's have the spares and the
-``scan_en`` arcs, and 1.3's lane files are 1.2's. Every Liberty corner is written in a session of its
+``build/rila_pli_eco1/handoff/``. The top's files have the same pins and
+outline in every set; the lane files of 1.1 are 1.0's, 1.2's have the
+spares and the ``scan_en`` arcs, 1.3's lane files are 1.2's, 1.4's lane
+is the gated one with 1.0's pins, and 1.5's lane adds the 13 port-event
+pins (``fabric_*``) on its top edge, which only the top drives. Every Liberty corner is written in a session of its
 own from an SDC without the driving-cell lines.
 
 .. list-table::

@@ -24,67 +24,147 @@ or resized (`eco/unmapped_error/`, record "Metal-only ECO of release 1.3").
 Release 1.4 gates the lane's clocks while its memories and registers have
 nothing to do, as a new lane layout that 1.3's top takes unchanged
 (`eco/lane_power/`, record "Lane power recovery of release 1.4").
-Release 1.5, in development and not signed off, judges every fill beat
-against the requests that the fabric holds in the cycle that the port takes
-it (`eco/stray_fill/`, record "Stray fill beats of release 1.5"): see its
-section below.
+Release 1.5 judges every fill beat against the requests that the fabric
+holds in the cycle that the port takes it, as a new lane layout with 13 new
+pins and a functional ECO on 1.3's final top (`eco/stray_fill/`, record
+"Stray fill beats of release 1.5").
 
-<img src="runs/rila_pli_r13_routed.png" alt="Routed top level of release 1.3: eight lanes around the central spine, signal layers M1 to M7" width="600">
+<img src="runs/rila_pli_r15_routed.png" alt="Routed top level of release 1.5: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
-Release 1.4 is commit 2b5b4db. On one clean clone of that commit, `make
-signoff` passed all 42 of its steps in 124 minutes: it rebuilt releases 1.0
-to 1.3 and found their final layouts equal to their digests, built 1.4,
-gave **SIGNOFF PASS** with the release bars (`--release`, since
-`signoff/pending` was empty) for `pli_lane_r14` and `rila_pli_r14`, ran the
-idle power runs and every own check of 1.4. `signoff/pending` is empty.
+Release 1.5 is commit 5b1cf06. On one clean clone of that commit, `make
+signoff` passed 35 of its 36 steps in 160 minutes: it rebuilt releases 1.0 to 1.3
+and found their final layouts equal to their digests, built 1.5, gave
+**SIGNOFF PASS** with the release bars (`--release`, since
+`signoff/pending` was empty) for `pli_lane_r15` and `rila_pli_r15`, and ran
+1.5's own checks. One own check failed, as a listed miss: the lane's memory paths (section "Release 1.5"). `signoff/pending` is empty. Release 1.4
+is commit 2b5b4db (section "Release 1.4").
 
 ## Targets and results
 
-Every figure below is that of release 1.4, from the sign-off runs and own
-checks of the clean-checkout `make signoff` at commit 2b5b4db (`build/` an
+Every figure below is that of release 1.5, from the sign-off runs and own
+checks of the clean-checkout `make signoff` at commit 5b1cf06 (`build/` an
 empty link, 8 layout threads), unless the row names another run. The top is
-1.3's, unchanged, with lane 1.4 in it. The records "Lane power recovery of
-release 1.4" and "Metal-only ECO of release 1.3" give the changes and their
-figures, and `runs/table.rst` lists every run.
+1.3's final top changed by 1.5's ECO, with lane 1.5 in it. The record
+"Stray fill beats of release 1.5" gives the change and its figures, the
+records of the earlier releases theirs, and `runs/table.rst` lists every
+run.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_r14` | met |
-| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_r14` | met |
-| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_r14` | met |
+| Union throughput | 8 IDs a cycle | 8,000 IDs per 1,000 cycles | bench, sign-off of `rila_pli_r15` | met |
+| Intersection rounds | one round every 2 cycles | 500 per 1,000 cycles | bench, sign-off of `rila_pli_r15` | met |
+| BIST of all 24 macros, ring reads included | 6,000 cycles at most | 3,171 cycles | bench, sign-off of `rila_pli_r15` | met |
 | `QUERIES_DONE` against the host's own count | after traffic, mid-traffic, across either reset alone, at the cycle of an accepted `res_last`, across the wrap | every check passes; 65,537 queries in the wrap run | bench (twelve runs), record "Release 1.1 bench" | met |
-| Unmapped register addresses (1.3) | 0x08 to 0xFF answer Error at once, read or write, in reset or not, data word unchanged, no handshake, no register changed | every check passes, in `review`, in the six-lane bench and on every owned frame of every run; 28 of 28 planted faults caught | bench, `make r13-probes`, record "Release 1.3 bench" | met |
-| Bench, all twelve runs, RTL and gate level from random starts | pass | pass, with the used spares in the final netlist and the gated lanes | sign-off of `rila_pli_r14` (bench, gatesim) | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20; lane 27 of 30 and 20 of 20; each survivor of earlier releases has a written reason | sign-off runs, records "Bench, mutants and coverage" and "Release 1.1 bench" | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches; lane 99.7% and 99.6% | sign-off runs | met |
-| Cells | about 190,000 (22,000 a lane, 14,000 top) | 18,853 a lane, 27,655 top at synthesis | sign-off runs | see note 1 |
-| The change against 1.2 (1.3) | metal alone: no cell added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree and the masks above M7 kept | 0, 0, 0, 0 cells; 13 nets laid anew; 13 of 18 metal and via masks changed (M1 to M7, V1 to V6), V7 to V9, M8 and M9 held | sign-off of `rila_pli_r13` (frozen, goals), `make r13-masks` | met |
-| Spare cells | 1.2: 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island; 1.3: the spread from whole islands only | lane 25 whole islands, 1.76%, 22.9 um at worst; top 1.77%, 46 of 48 islands whole after 1.3 took four spares, so 180 logic cells lie beyond 40 um of a whole island, 56.5 um at worst | `make spares-spread-lane r13-spread-top` | reported; 1.2's 40 um no longer holds by i06 and i09 |
-| Setup and hold, every mode, SS and FF, extracted | no violation | lane +26.8 ps setup (SS), +6.2 ps hold (FF); top, lanes by their views, +12.9 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
-| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +12.7 ps setup at SS, +6.2 ps hold at FF, in func, mbist, shift and capture; SE pins in capture +5.38 ns setup at SS, +68.2 ps hold at FF | `make r14-flat-timing` | met |
-| Lane utilization | 54% | 55.9% routed with the spares | `make r14-check-floorplan-lane` | met |
+| Unmapped register addresses (1.3) | 0x08 to 0xFF answer Error at once, read or write, in reset or not, data word unchanged, no handshake, no register changed | every check passes, in `review`, in the six-lane bench and on every owned frame of every run; 28 of 28 planted faults caught at 1.3 | bench, `make r13-probes`, record "Release 1.3 bench" | met |
+| Stray fill beats (1.5) | a beat for a lane and slot with no request outstanding when the port takes it is dropped, counted in `FILL_DROPS` and changes nothing else, whatever command follows | every case passes: the slot's next command 0 to 12 cycles after a beat queued behind a full lane, the beat 0 to 12 cycles after the command, the beat in its request's own cycle, eight and six lanes; results and `FILL_DROPS` = 1 each; on 1.4's RTL both runs fail | bench (`stray_fill`, `review`), `make r15-stray r15-stray-before`, six-lane bench | met |
+| Bench, all twelve runs, RTL and gate level from random starts | pass | pass at both levels, the top's runs with the lanes' RTL inside the top's netlist | sign-off of `rila_pli_r15` and `pli_lane_r15` (bench, gatesim) | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20; lane 27 of 30 and 19 of 20; each survivor of earlier releases has a written reason | sign-off runs, records "Bench, mutants and coverage" and "Release 1.1 bench" | met |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.7% of branches; lane 98.6% and 98.4% | sign-off runs | met |
+| Cells | about 190,000 (22,000 a lane, 14,000 top) | 18,665 a lane, 27,572 top at synthesis | sign-off runs | see note 1 |
+| The change against 1.3 (1.5) | 1.3's ports, pin order, outline, placement and clock tree kept, the new registers the only new clock sinks | frozen 6 of 6 items, the 13 event registers the only clock-tree changes; 592 cells added, 0 removed, 0 moved, 0 resized; 2,936 nets routed again | sign-off of `rila_pli_r15` (frozen, goals) | met |
+| Spare cells | 1.2: 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island; 1.3: the spread from whole islands only | lane 1.5: 25 whole islands, 1.80%, every logic cell within 40 um; the top's islands are 1.3's (46 of 48 whole; at 1.3, 180 logic cells lay beyond 40 um of a whole island), and the top's spread was not measured again for 1.5's new cells | `make r15-spread-lane`, `make r13-spread-top` at 1.3 | lane met; top reported at 1.3 |
+| Setup and hold, every mode, SS and FF, extracted | no violation | lane +23.4 ps setup (SS), +6.2 ps hold (FF); top, lanes by their views, +6.8 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
+| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +1.3 ps setup at SS (the core reset from `u_core_rst.sync_q` to `res_valid`; 1.4: +12.7 ps), +6.2 ps hold at FF, in func, mbist, shift and capture; SE pins in capture +5.32 ns setup at SS, +64.4 ps hold at FF | `make r15-flat-timing` | met |
+| Lane utilization | 54% | 55.6% routed with the spares | `make r15-check-floorplan-lane` | met |
 | Outlines at the RTL freeze | lane 9,386 um2, top 95,681 um2 at most | 9,385.0 and 95,680.7 um2 | sign-off runs (goals) | met |
-| Channels between partitions | 12 um at most | 8 um | `make r13-check-floorplan-top` | met |
-| Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make r13-check-floorplan-top` | met |
-| Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified | floorplan checks, routing | met |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.365% VDD and 0.415% VSS, top 0.729% VDD and 0.504% VSS; 1.093% and 0.918% together | sign-off runs, `make r14-check-ir-sum r14-check-top-drop` | met |
-| Lane power at TT | goal at most 30.0 mW at the workload, aim 26.5 mW | 15.39 mW at the workload (1.2: 35.29 mW), 13.60 mW idle (1.2: 34.89 mW) | sign-off of `pli_lane_r14` and `pli_lane_r14_idle`, record "Lane power recovery of release 1.4" | goal and aim met |
-| Engine power at TT, workload | reported | 135.75 mW with the lanes (1.3: 294.95 mW); 127.86 mW idle with each lane counted at its workload figure | sign-off of `rila_pli_r14` and `rila_pli_r14_idle` | reported |
-| SLVT share | 28% of cells at most | 6.71% lane, 26.17% top alone | `make r14-check-vt-lane r14-check-vt-top` | met |
-| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 579 to 580; top chains 0 to 6 of 677 with a lockup latch in chain 0, chain 7 of 694; all 72 shift in simulation; the four spares in use checked as logic | `make r14-scan-shift-lane r14-scan-shift-top` | met |
-| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | 5.75 um at most, one level, none | `make r14-check-memory-paths` | met |
-| No control output unknown after reset, four states | none | none in the resets run, 1.4's RTL and the gated lanes' final netlist | `make r14-four-state` | met |
-| DRC | no violation | 0 at both levels; lane 1.4 drawn in fourteen seeds, 69 of 96 windows; top of 1.3 drawn in 7 seeds, 475 of 1,003 windows | sign-off runs, records "Lane power recovery of release 1.4" and "Metal-only ECO of release 1.3" | met |
+| Channels between partitions | 12 um at most | 8 um, as 1.3 (outline and placement frozen) | `make r13-check-floorplan-top` at 1.3, sign-off of `rila_pli_r15` (frozen) | met |
+| Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make r13-check-floorplan-top` at 1.3 | met |
+| Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified; the lane's new pins on M5 at its top edge | floorplan checks, routing | met |
+| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.355% VDD and 0.466% VSS, top 0.730% VDD and 0.505% VSS; 1.085% and 0.971% together; the top's own drop check 0.730% of 1.5% | sign-off runs, `make r15-check-ir-sum r15-check-top-drop` | met |
+| Lane power at TT | goal at most 30.0 mW at the workload, aim 26.5 mW | 15.48 mW at the workload (1.4: 15.39 mW, 1.2: 35.29 mW); idle not run for 1.5 (1.4: 13.60 mW) | sign-off of `pli_lane_r15`, record "Lane power recovery of release 1.4" | goal and aim met |
+| Engine power at TT, workload | reported | 136.69 mW with the lanes (1.4: 135.75 mW) | sign-off of `rila_pli_r15` | reported |
+| SLVT share | 28% of cells at most | 5.68% lane, 26.34% top alone, 9.74% flat | `make r15-check-vt-lane r15-check-vt-top` | met |
+| Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 585; top 8 chains, chain 4 of 690 with the 13 new registers; all 72 shift in simulation; the four spares in use checked as logic | `make r15-scan-shift-lane r15-scan-shift-top` | met |
+| Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | capture registers within 5.6 um, none on read data; one cell on every macro input but two of `u_buf_lo.u_macro`, `ren_in` and `rclk`, whose BIST enable passes an AND2 and an AO21 | `make r15-check-memory-paths` | **missed** (see below) |
+| No control output unknown after reset, four states | none | none in the resets run, 1.5's RTL and lane 1.5's final netlist | `make r15-four-state` | met |
+| DRC | no violation | 0 at both levels; the top drawn in three seeds, 331 of 1,003 windows, 186 of the 477 that the ECO's wires cross | sign-off runs, `runs/r15_drc_windows.txt` | met |
 | Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps with the spares in use; 42 of 42 port arcs within 3 ps of the top's own timing at each corner | `make handoff` | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars for `pli_lane_r14` (30 checks) and `rila_pli_r14` (31) | `make signoff` on a clean clone of 2b5b4db | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars for `pli_lane_r15` (30 checks) and `rila_pli_r15` (31) | `make signoff` on a clean clone of 5b1cf06 | met |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane grew to 22,396
-cells by its throughput fix and its kept wrappers, and 1.4's gated lane
-synthesizes to 18,853 (sign-off's count). The top is twice its
+cells by its throughput fix and its kept wrappers, 1.4's gated lane
+synthesizes to 18,853 and 1.5's to 18,665 (sign-off's count). The top is twice its
 planned size because of the union merge network. It stays under its
 ceiling of 28,000 cells at synthesis. The plan's section on cells breaks
 the placed top down by origin.
+
+## Release 1.5
+
+A fill beat for a lane and slot with no request outstanding must be dropped
+and counted in `FILL_DROPS` and change nothing else. A request is
+outstanding from the cycle after `breq_*` transfers it until the cycle in
+which the fill port takes the `fill_last` beat of its answer (interface,
+section "Fill beats"). Release 1.5 judges each beat in the cycle that the
+port takes it: the top registers the request port's transfers and the fill
+port's takes and sends these 13 bits to every lane, each lane registers
+them, counts the requests that the fabric holds for each of its slots, and
+gives the beat its verdict, which a queue of two entries carries into the
+lane's buffer beside the beat; a stray beat is dropped at the buffer's
+head. The plan, section "Requests and outstanding counts", describes it.
+
+`eco/stray_fill/` holds the RTL patch and a bench patch that only adds on
+copies of 1.4's patched sources (`make r15-sources`); the bench's run
+`stray_fill` and the six-lane bench place a stray beat 0 to 12 cycles before
+and after the next command of its slot, behind a full lane, and in the very
+cycle of the request's transfer, and `review` runs seven of those cases for
+sign-off's bench. On 1.4's RTL both runs fail (`make r15-stray-before`). The
+lane is laid out anew by 1.4's flow with 13 new pins on its top edge (`make
+r15-lane-layout`). The top is 1.3's final DEF changed by a functional ECO
+(`eco/stray_fill/eco.tcl`): the 13 event registers by the result port,
+chained into scan chain 4, their wiring to the lanes' new pins, and 1.0's
+timing ECO stage as the last stage, which also repairs the new nets' slew
+(`make r15-layout`). The configurations are `signoff/pli_lane_r15.toml` and
+`signoff/rila_pli_r15.toml`; the top's `[frozen]` table holds 1.3's ports,
+pin order, outline, placement and clock tree, with the 13 new registers as
+the only new clock sinks.
+
+Release 1.5 is commit 5b1cf06. The clean clone was made of it in a folder
+of its own, with `build/` an empty link and an empty environment but for
+the tool paths, and `make signoff` ran there (35 of 36 steps passed, 160
+minutes, `runs/rila_pli_r15_clean_report.txt`):
+
+| Step or level | Result of the clean-checkout run at 5b1cf06 |
+| --- | --- |
+| 1.0 to 1.3 rebuilt | every final DEF, netlist and GDS digest equal (`release-digests`), the bad case failed as it must |
+| 1.5 built | the lane through every stage, the top's ECO, last stage, GDS and picture in 2,335 s; the top's final DEF equal byte for byte to the development tree's |
+| `pli_lane_r15 --release` | SIGNOFF PASS, 30 checks (19 minutes at `-j 8`), `record` 20 of 20 |
+| `rila_pli_r15 --release` | SIGNOFF PASS, 31 checks (80 minutes at `-j 8`), `record` 21 of 21: setup +6.8 ps at SS, hold +8.5 ps at FF, 136.69 mW, drop 0.730% VDD and 0.505% VSS; frozen 6 of 6 and goals 4 of 4 (592 cells added, none removed, moved or resized) |
+| Own checks of 1.5 | 24 of 25 steps passed, each bad case failing as it must; `r15-check-memory-paths` failed (below). Flat timing +1.3 ps setup at SS and +6.2 ps hold at FF in every mode; hand-off 42 of 42 arcs within 3 ps at each corner |
+
+Excerpts: `runs/pli_lane_r15_release_report.txt` and
+`runs/rila_pli_r15_release_report.txt` (each log whole, with its notes).
+Two more DRC draws of the top on the same clone (seeds 1 and 2) passed;
+with the run's own, they drew 186 of the 477 windows that the ECO's wires
+cross (`make r15-drc-marks`, `runs/r15_drc_windows.txt`). The commits after
+5b1cf06 add that marks target and the count of marked windows in
+`scripts/drc_windows.py`, and change records, documents and this README.
+
+Before the release run, the development tree's `--record` run of
+`rila_pli_r15` had failed on three checks, each mended in the sources that
+the release run built: the lane's new assertions fired from a random start
+in the gate-level runs (they now wait until the lane has been in reset,
+which leaves both synthesized netlists unchanged), three event-net buffers
+were over the slew limit at SS (the last stage now repairs those nets to
+290 ps), and `levels` found the lane's sources newer than its run.
+
+What is open:
+
+- `make r15-check-memory-paths`, a listed miss: two input pins of the
+  lane's `u_buf_lo.u_macro`, `ren_in` and `rclk` (through its clock gate's
+  enable), see two cells that depend on `mbist_en`, since synthesis split
+  the read-enable mux into an AND2 on the BIST side and an AO21; the
+  functional enable passes the AO21 alone, and every other macro input
+  one cell, as in 1.4. Capture registers lie within 5.6 um of the read
+  pins. A mend needs the lane laid out again with one mux cell there and
+  the top's ECO run again on its views.
+- The top's spare spread was not measured again for the ECO's new cells;
+  1.5 has no idle power run.
+- 291 of the 477 DRC windows that the ECO's wires cross were not drawn.
+- `make r14-flat-held-gates`, 1.4's listed miss, was not run for 1.5 (its
+  session runs through where it should stop, since the timer clocks
+  registers behind a gate whose test enable is held).
+
 
 ## Release 1.4
 
@@ -105,7 +185,8 @@ it, with the new lane's GDS merged in.
 
 Release 1.4 is commit 2b5b4db. The clean clone was made of it in a folder of
 its own, with `build/` an empty link and an empty environment but for the
-tool paths, and `make signoff` ran there (42 of 42 steps passed, 124
+tool paths, and `make signoff` ran there, which was then 1.4's release run
+and is now `make signoff-1.4` (42 of 42 steps passed, 124
 minutes, `runs/rila_pli_r14_clean_report.txt`):
 
 | Step or level | Result of the clean-checkout run at 2b5b4db |
@@ -119,9 +200,13 @@ minutes, `runs/rila_pli_r14_clean_report.txt`):
 
 Excerpts: `runs/pli_lane_r14_release_report.txt` and
 `runs/rila_pli_r14_release_report.txt` (each log whole, with its notes).
-The commits after 2b5b4db change records, documents and this README, and
-add release 1.5's own files; 1.0's to 1.4's sources and scripts are
-unchanged.
+The commits after 2b5b4db add release 1.5. They leave 1.0's to 1.4's
+sources unchanged and give a few shared scripts options whose defaults keep
+what they did: the constraint check of a stage takes several patterns of
+pins left open, 1.0's timing ECO stage takes those patterns and a slew
+limit, and the floorplan, budget and hand-off checks take 1.5's extra pin
+group, constraint file and bad-case count. 1.4's release run is now `make
+signoff-1.4`, and its hand-off `make handoff-1.4`.
 
 What the development tree showed before the release run, at the same
 content, with the layouts built at 8 threads, and the clean run repeated:
@@ -167,57 +252,6 @@ What is open:
   which fails as it must.
 - No further recovery was tried (the clock tree's 1.52 mW and the hold
   buffers' 0.08 mW are what the breakdown shows beyond the stated macros).
-
-## Release 1.5 (in development, not signed off)
-
-A fill beat for a lane and slot with no request outstanding must be dropped
-and counted in `FILL_DROPS` and change nothing else. Up to 1.4 the lane
-judged a beat when it reached the head of its buffer, so a stray beat that
-waited at the port or behind other beats could become the data of a query
-that started after it. Release 1.5 defines an outstanding request in port
-terms (interface, section "Fill beats") and judges each beat in the cycle
-that the port takes it: the top registers the request port's transfers and
-the fill port's takes and sends them to every lane, each lane counts the
-requests that the fabric holds for each of its slots, and the beat carries
-its verdict into the lane's buffer, where a stray beat is dropped. The plan,
-section "Requests and outstanding counts", describes it.
-
-`eco/stray_fill/` holds the RTL patch and a bench patch that only adds
-(`make r15-sources`); the bench's new run `stray_fill` and the six-lane
-bench place a stray beat 0 to 12 cycles before and after the next command
-of its slot, behind a full lane, and in the very cycle of the request's
-transfer, and `review` runs seven of those cases for sign-off's bench. On
-1.4's RTL both runs fail (`make r15-stray-before`). The lane is laid out
-anew by 1.4's flow with 13 new pins on its top edge (`make
-r15-lane-layout`), and the top is 1.3's final DEF changed by a functional
-ECO (`make r15-route`, `eco/stray_fill/eco.tcl`). The configurations are
-`signoff/pli_lane_r15.toml` and `signoff/rila_pli_r15.toml`, and `make
-signoff-1.5` runs the layout, both sign-off runs and the own checks.
-
-What stands, in the development tree:
-
-- The bench: 14 of 14 runs pass in the simulator on 1.5's sources; the top's
-  sign-off checks lock, design, bench (16 of 16), coverage (99.2% of lines,
-  98.8% of branches) and mutants (27 of 30, 15 of 20) pass; the four-state
-  check on 1.5's RTL passes.
-- The lane, which registers the event pins: `pli_lane_r15` **SIGNOFF
-  PASS**, 29 checks, in a `--record` run in the development tree at the
-  content of commit 8ea14c8 (`runs/pli_lane_r15_dev_report.txt`). Power
-  15.48 mW at the workload, setup +23.4 ps at SS, hold +6.2 ps at FF,
-  static drop 0.355% VDD and 0.466% VSS, 18,665 cells at synthesis, mutants
-  27 of 30 and 19 of 20. The first lane, with the count logic straight
-  behind the pins, had failed setup by 15.1 ps and the VSS drop at 0.632%.
-- The top: with the kept lane's views the ECO routes with no violation
-  and meets timing in its own extraction, +5.0 ps setup at SS and +7.2 ps
-  hold at FF (with the first lane's views it had missed setup by 41.5 ps).
-  After 1.0's timing ECO stage: 0 violations, +2.1 ps setup, supplies
-  clean, but the stage stops on its own checks (lane 7 outside a core area
-  that a DEF start does not carry, and the spare flops' unclocked pins), so
-  the top has no final stage, GDS or sign-off run yet.
-
-1.5 is therefore not signed off as a whole: its top has no GDS, and none of
-the top's own checks beyond the bench and four states has run. The record lists the
-designs that were laid out and what is left.
 
 ## Release 1.3
 
@@ -448,40 +482,43 @@ RTL (where they must fail), builds 1.5's lane through its views, proves its
 placed netlist equal to 1.5's RTL, runs the early checks of `pli_lane_r15`
 and `rila_pli_r15`, the four-state check on 1.5's RTL and the bad case of
 1.5's frozen-list check. The last line counts the steps that passed and
-failed. On a clean clone of commit 8ea14c8, with an empty environment but
-for the tool paths, it took 31 minutes and ended "50 passed, 0 failed",
-beside two layout runs on the same machine; the 1.5 lane's build through
-its views took 397 s of that.
+failed. On a clean clone of commit 5b1cf06, with an empty `HOME`, it took
+33 minutes and ended "50 passed, 0 failed", beside the release run on the
+same machine.
 
-`make signoff` builds every release from a clean checkout at a fixed
-thread count (`SIGNOFF_THREADS`, 8): 1.0's lane and top to GDS, 1.1's
-changed top, 1.2's lane and top and 1.3's top. It checks that their final
-DEF, netlist and GDS content equal the digests of those releases
+`make signoff` builds release 1.5 from a clean checkout at a fixed thread
+count (`SIGNOFF_THREADS`, 8). It first builds 1.0's lane and top to GDS,
+1.1's changed top, 1.2's lane and top and 1.3's top, and checks that their
+final DEF, netlist and GDS content equal the digests of those releases
 (`signoff/release_digests.txt`, written by `make release-digests-write`),
 so that their earlier SIGNOFF PASS stands, with the bad case of that check.
-It then builds 1.4's lane and the top's GDS with it (`make r14-layout`),
-runs the sign-off command whole on `pli_lane_r14` and `rila_pli_r14`, with
-`--release` while `signoff/pending` holds no row, the idle power runs
-`pli_lane_r14_idle` and `rila_pli_r14_idle`, and 1.4's own checks (`R14_SIGNOFF_STEPS` in
-`eco/lane_power/checks.mk`), each with its bad case. A sign-off step counts
-only on SIGNOFF PASS. `make signoff-1.0` to `make signoff-1.3` rebuild and
-sign off the earlier releases again with their own checks. `signoff-1.0`
-and `signoff-1.1` last ran in the clean-checkout run of release 1.1 (commit
+It then builds 1.5's lane and top (`make r15-layout`), runs the sign-off
+command whole on `pli_lane_r15` and `rila_pli_r15`, with `--release` while
+`signoff/pending` holds no row, and 1.5's own checks (`R15_SIGNOFF_STEPS`
+in `eco/stray_fill/checks.mk`), each with its bad case. A sign-off step
+counts only on SIGNOFF PASS. `make signoff-1.4` is 1.4's release run as it
+ran at 2b5b4db (1.4's lane, both 1.4 runs, the idle runs and 1.4's own
+checks), `make signoff-1.5` runs 1.5's part alone on what the tree has
+built, and `make signoff-1.0` to `make signoff-1.3` rebuild and sign off
+the earlier releases again with their own checks. `signoff-1.0` and
+`signoff-1.1` last ran in the clean-checkout run of release 1.1 (commit
 9559e71, fast-forwarded to 7d1021e); `signoff-1.2` and `signoff-1.3` have
 not run as such, while their steps ran as 1.2's `make signoff` at 84cc369
-and 1.3's at 15d7333. 1.4's `make signoff` ran on a clean clone of 2b5b4db
-(42 of 42 steps). `make signoff-1.5` builds and signs off release 1.5,
-which is in development; it has not run whole, and its sign-off steps fail
-as the section on 1.5 says.
+and 1.3's at 15d7333.
 
-`make handoff` builds the views of release 1.4 into
-`build/rila_pli_r14/handoff/` (in the clean-checkout run of 2b5b4db: 42 of
-42 port arcs within 3 ps of the top's own timing at each corner); `make handoff-1.3` builds
-those of release 1.3 for chip integration into `build/rila_pli_r13/handoff/`,
-the spare maps with the spares in use among them; `make handoff-1.2` builds those of 1.2, `make handoff-1.0` those of
-1.0 into `build/handoff/` and `make eco-handoff` those of 1.1 into
-`build/rila_pli_eco1/handoff/` (see the integration notes, section
-"Views"). Release 1.3's own targets are `make r13-sources`, `r13-synth`,
+`make handoff` builds the views of release 1.5 into
+`build/rila_pli_r15/handoff/` (in the clean-checkout run of 5b1cf06: 42
+of 42 port arcs within 3 ps of the top's own timing at each corner); `make handoff-1.4` builds
+those of 1.4 into `build/rila_pli_r14/handoff/`, `make handoff-1.3` those
+of release 1.3 into `build/rila_pli_r13/handoff/`, the spare maps with the
+spares in use among them; `make handoff-1.2` builds those of 1.2, `make
+handoff-1.0` those of 1.0 into `build/handoff/` and `make eco-handoff`
+those of 1.1 into `build/rila_pli_eco1/handoff/` (see the integration
+notes, section "Views"). Release 1.5's own targets are `make r15-sources`,
+`r15-sim`, `r15-stray`, `r15-stray-before`, `r15-lanes6`, `r15-lane-layout`,
+`r15-synth`, `r15-cones`, `r15-route`, `r15-final`, `r15-gds`,
+`r15-picture`, `r15-layout`, `r15-drc-marks` and `r15-checks` (every own
+check of 1.5). Release 1.3's own targets are `make r13-sources`, `r13-synth`,
 `r13-difference`, `r13-metal-trial`, `r13-route`, `r13-final`, `r13-gds`,
 `r13-layout`, `r13-masks`, `r13-used-spares`, `r13-spare-map`,
 `r13-spread-top`, `r13-flat-timing`, `r13-loads` (which needs 1.2's top
@@ -529,5 +566,5 @@ simulator and in the two-state build that sign-off uses), `make lanes6`
 | `eco/spares/` | release 1.2: the island sites, the spare stage, the spread check and spare map, the `scan_en` timing targets, and its make includes |
 | `eco/unmapped_error/` | release 1.3: the patches, the patch in gates, the metal-only stage and splice, the mask count, the spares-in-use list, the bench probes, and its make includes |
 | `eco/lane_power/` | release 1.4: the RTL and bench patches, the lane's layout, final stage and own checks, and its make includes |
-| `eco/stray_fill/` | release 1.5, in development: the RTL and bench patches, the lane's flow with its new pins, the top's ECO stage and cones, and its make includes |
+| `eco/stray_fill/` | release 1.5: the RTL and bench patches, the lane's flow with its new pins, the top's ECO stage, cones, frozen list and DRC marks, and its make includes |
 | `designs/` | the lane's design description and those of the changed engines of 1.1, 1.3, 1.4 and 1.5 |
