@@ -52,6 +52,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep instantiated select cells, each the one mux level of a BIST select in front of a macro pin.
+# Before synthesis maps the logic, the only AO22 cells are those that the RTL instantiates.
+set selects [get_cells -quiet -hierarchical -filter "ref_name =~ AO22*"]
+puts "synth: [llength $selects] instantiated select cells kept"
+if {[llength $selects]} {
+  set_dont_touch $selects
+}
+
 # Build and write
 synthesize -stages $out/stages
 report_results
