@@ -191,6 +191,7 @@ ci:
 	  "check-memory-paths=$(MAKE) --no-print-directory check-memory-paths" \
 	  "check-memory-paths-bad=$(MAKE) --no-print-directory check-memory-paths-bad" \
 	  "check-memory-paths-bad-bist=$(MAKE) --no-print-directory check-memory-paths-bad-bist" \
+	  "check-memory-paths-bad-split=$(MAKE) --no-print-directory check-memory-paths-bad-split" \
 	  "early-top=$(MAKE) --no-print-directory early-top" \
 	  "four-state-bad=$(MAKE) --no-print-directory four-state-bad" \
 	  "check-ir-sum-bad=$(MAKE) --no-print-directory check-ir-sum-bad" \

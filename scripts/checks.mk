@@ -16,7 +16,7 @@ TOP_PLACED_NETLIST ?= $(TOP_DIR)/rila_pli.placed.v
 MACRO_MODELS := $(sort $(wildcard models/*.v))
 KIT_CELL_MODELS := $(addprefix $(CHECKS_DIR)/kit_models/,kit_primitives.v kit_cells_L.v kit_cells_SL.v)
 
-.PHONY: check-memory-paths check-memory-paths-bad-bist check-vt-lane check-vt-top scan-shift-lane scan-shift-top \
+.PHONY: check-memory-paths check-memory-paths-bad-bist check-memory-paths-bad-split check-vt-lane check-vt-top scan-shift-lane scan-shift-top \
         check-memory-paths-bad check-vt-bad scan-shift-bad scan-shift-bad-crossed scan-shift-bad-held
 
 # Pass only when the check reports a missed target (exit 1) with every expected reason
@@ -50,6 +50,12 @@ check-memory-paths-bad-bist:
 	$(call expect_failure,$@,$(PYTHON) scripts/memory_paths.py --macros 3 \
 	  --netlist $(CHECK_CASES)/memory_paths/bist_read.v --def $(CHECK_CASES)/memory_paths/bist_read.def,\
 	  'u_skip_table.u_macro: 2 cells stand between the read pins.*u_bist1' 'stand between the read pins.*u_bist_hold2' 'rdata_out\[0\] to u_buf_hi.rdata_q\[0\]' 'rdata_out\[1\] reaches more than registers')
+
+# A read-enable select split into two cells, its clock gate's enable included, must fail
+check-memory-paths-bad-split:
+	$(call expect_failure,$@,$(PYTHON) scripts/memory_paths.py --macros 3 \
+	  --netlist $(CHECK_CASES)/memory_paths/split_enable.v --def $(CHECK_CASES)/memory_paths/split_enable.def,\
+	  'u_buf_lo.u_macro: 2 input pins see more than 1 BIST mux level')
 
 # Threshold-voltage mix
 check-vt-lane:

@@ -172,6 +172,7 @@ R15_SIGNOFF_STEPS = \
   "r15-check-floorplan-lane=$(R15_SUBMAKE) r15-check-floorplan-lane" \
   "r15-check-floorplan-lane-bad=$(R15_SUBMAKE) r15-check-floorplan-lane-bad" \
   "r15-check-memory-paths=$(R15_SUBMAKE) r15-check-memory-paths" \
+  "r15-check-memory-paths-bad=$(R15_SUBMAKE) check-memory-paths-bad check-memory-paths-bad-bist check-memory-paths-bad-split" \
   "r15-check-vt-lane=$(R15_SUBMAKE) r15-check-vt-lane" \
   "r15-check-vt-top=$(R15_SUBMAKE) r15-check-vt-top" \
   "r15-spread-lane=$(R15_SUBMAKE) r15-spread-lane" \

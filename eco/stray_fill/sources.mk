@@ -2,7 +2,7 @@
 # 1.5 copies the sources, applies the patches of 1.1, 1.3 and 1.4 and then its own, each exactly, with
 # no fuzz and no offset.
 
-R15_PATCHES := $(R14_PATCHES) $(R15_HOME)/rtl.patch $(R15_HOME)/bench.patch
+R15_PATCHES := $(R14_PATCHES) $(R15_HOME)/rtl.patch $(R15_HOME)/bench.patch $(R15_HOME)/bist_select.patch
 R15_RTL := $(R15_SRC)/rtl/pli_pkg.sv $(addprefix $(R15_SRC)/,$(filter-out rtl/pli_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 .PHONY: r15-sources
