@@ -236,9 +236,10 @@ SIGNOFF_THREADS ?= 8
 
 # Release 1.5 from a clean checkout: 1.0 to 1.3 rebuilt and held to their releases' digests, then
 # 1.5's lane through 1.4's flow, 1.5's top as the functional ECO on 1.3's final top, the sign-off
-# runs of both, and every own check of 1.5. While signoff/pending holds no row, both 1.5 runs are
-# release runs, so the clean run gives the release verdict. 1.2's and 1.3's runs are not repeated,
-# since their digests hold them to their releases. Each step runs, and the last line counts them.
+# runs of both and their idle power, and every own check of 1.5. While signoff/pending holds no
+# row, both 1.5 runs are release runs, so the clean run gives the release verdict. 1.2's and 1.3's
+# runs are not repeated, since their digests hold them to their releases. Each step runs, and the
+# last line counts them.
 # signoff-1.0 to signoff-1.4 sign off the earlier releases again: signoff-1.4 is the release run of
 # 1.4, which builds 1.4's lane and runs its sign-off, idle power and own checks; signoff-1.5 runs
 # 1.5's part alone on what the tree has built.
@@ -266,6 +267,8 @@ signoff:
 	  "r15-layout=$(R15_SUBMAKE) r15-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "signoff-lane-r15=$(call signoff_release_step,pli_lane_r15)" \
 	  "signoff-top-r15=$(call signoff_release_step,rila_pli_r15)" \
+	  "signoff-lane-r15-idle=$(SIGNOFF) run signoff/pli_lane_r15_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pli_lane_r15_idle" \
+	  "signoff-top-r15-idle=$(SIGNOFF) run signoff/rila_pli_r15_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rila_pli_r15_idle" \
 	  $(R15_SIGNOFF_STEPS)
 
 # Release 1.4's run, as it ran at its release commit

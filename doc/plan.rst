@@ -536,6 +536,19 @@ layout scripts and checks find ``u_skip_table.rdata_q[*]`` as before. Hold
 buffers that repair adds between the mux and a macro input are buffers, not
 a second mux level.
 
+The kept hierarchy alone does not bind the mapping inside a wrapper. Lane
+1.5's first synthesis, of RTL that left the wrappers as they were, split the
+read-enable select of ``u_buf_lo`` into an AND2 on the BIST side and an
+AO21, so ``ren_in`` and ``rclk`` (through the read gate's enable) saw two
+BIST levels. From release 1.5 on, each wrapper selects every macro input bit
+with one instantiated ``AO22x1`` cell, ``(mbist_en & bist) | (~mbist_en &
+func)``, in a generate loop ``g_select[*].u_mux``: 80 cells in each buffer
+half and 74 in the skip table. The synthesis script marks the instantiated
+AO22 cells dont_touch, as it does the clock gates, so synthesis can neither
+split nor merge them; layout repair may size them (AO22x1 to AO22x2) or
+swap their threshold voltage, which keeps one cell. The inverted select is
+an inverter, which the memory-path check follows as a buffer.
+
 The capture register must be placed within 15 um of the macro's read pins,
 with nothing between them but its own load enable. The kit has no enable
 flop, so ``if (read_q) rdata_q <= macro_rdata`` leaves a hold mux (an AO32)
@@ -1287,8 +1300,9 @@ those layouts (run records "Lane sign-off pass" and "Top route").
      - 4.8% in the routed lane, 26.7% in the final top alone, 9.0% flat
    * - One mux level on macro inputs, none on read data, capture register
        within 15 um of the read pins
-     - ``make check-memory-paths``, bad cases ``check-memory-paths-bad``
-       and ``check-memory-paths-bad-bist``
+     - ``make check-memory-paths``, bad cases ``check-memory-paths-bad``,
+       ``check-memory-paths-bad-bist`` and (from 1.5)
+       ``check-memory-paths-bad-split``
      - Passes on the routed lane, worst 8.11 um, one level on every input.
        It failed on the first routed lane of the freeze, where a repair had
        rebuilt two address muxes, and passes since the repairs hold them.

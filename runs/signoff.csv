@@ -57,18 +57,18 @@ pli_lane_r15,bench_queries_done_total,65537
 pli_lane_r15,bench_rounds_per_kcycle,500
 pli_lane_r15,bench_union_ids_per_kcycle,8000
 pli_lane_r15,bench_union_random_ids_per_kcycle,1193
-pli_lane_r15,cell_area_um2,3821.17
+pli_lane_r15,cell_area_um2,3854.43
 pli_lane_r15,core_area_um2,9150.5
 pli_lane_r15,die_area_um2,9385
 pli_lane_r15,excepted_endpoints,0
 pli_lane_r15,exceptions,3
-pli_lane_r15,hold_slack_ns,0.006169
+pli_lane_r15,hold_slack_ns,0.006034
 pli_lane_r15,period_ns,0.8888
-pli_lane_r15,power_mw,15.4837
-pli_lane_r15,setup_slack_ns,0.023362
-pli_lane_r15,synth_cells,18665
+pli_lane_r15,power_mw,15.5726
+pli_lane_r15,setup_slack_ns,0.03051
+pli_lane_r15,synth_cells,19167
 pli_lane_r15,timed_endpoints,43806
-pli_lane_r15,wire_length_um,150352
+pli_lane_r15,wire_length_um,148994
 rila_pli,bench_bist_cycles,3171
 rila_pli,bench_cycles,10812
 rila_pli,bench_rounds_per_kcycle,500

@@ -22,8 +22,8 @@ R15_CHECK_MAKE = $(MAKE) --no-print-directory R12_LANE_DIR=$(R15_LANE_FINAL_DIR)
   R14_CHECKS_DIR=$(R15_CHECKS_DIR) R14_FINAL_DIR=$(R15_LANE_FINAL_DIR) R14_TOP_GDS=$(R15_GDS) R14_TOP_DIR=$(R15_DIR) \
   $(addprefix -o ,$(R15_LANE_FILES) $(R15_TOP_FILES))
 
-.PHONY: signoff-lane-r15 signoff-top-r15 r15-flat-timing r15-flat-timing-bad r15-check-ir-sum r15-check-top-drop \
-        r15-check-memory-paths r15-check-vt-lane r15-check-vt-top r15-check-floorplan-lane r15-check-floorplan-lane-bad r15-spread-lane \
+.PHONY: signoff-lane-r15 signoff-top-r15 r15-flat-timing r15-flat-timing-bad r15-flat-held-gates r15-check-ir-sum r15-check-top-drop \
+        r15-check-memory-paths r15-check-vt-lane r15-check-vt-top r15-check-floorplan-lane r15-check-floorplan-lane-bad r15-spread-lane r15-spread-top r15-power-lane \
         r15-scan-shift-lane r15-scan-shift-top r15-figures r15-frozen-list r15-frozen-list-bad r15-handoff \
         r15-handoff-ports-bad r15-lane-sources r15-lane-sources-bad r15-budget-table r15-check-top-drop-bad r15-figures-bad \
         r15-four-state r15-four-state-rtl r15-four-state-gates r15-checks
@@ -43,6 +43,11 @@ r15-flat-timing:
 
 r15-flat-timing-bad:
 	$(R15_CHECK_MAKE) r14-flat-timing-bad
+
+# 1.4's bad case of a shift session with the gates' test enable held, on 1.5's runs; it is not a
+# step of make signoff, as for 1.4, since it ran through on 1.4 (see 1.4's record)
+r15-flat-held-gates:
+	$(R15_CHECK_MAKE) r14-flat-held-gates
 
 # Static drop, summed and the top's own
 r15-check-ir-sum:
@@ -77,6 +82,17 @@ r15-check-floorplan-lane-bad:
 
 r15-spread-lane:
 	$(R15_CHECK_MAKE) r14-spread-lane
+
+# Lane 1.5's power at the workload and idle, broken down by part as 1.4's
+# The idle figures come from the idle runs of make signoff (signoff/pli_lane_r15_idle.toml).
+r15-power-lane:
+	mkdir -p $(R15_CHECKS_DIR)
+	$(call r14_power_table,$(R15_LANE_RUN),lane 1.5 at the workload,$(R15_CHECKS_DIR)/power_r15_workload.rst)
+	$(call r14_power_table,$(SIGNOFF_DIR)/pli_lane_r15_idle,lane 1.5 idle,$(R15_CHECKS_DIR)/power_r15_idle.rst)
+
+# Spread of the top's islands with the ECO's cells, measured from whole islands only, as at 1.3
+r15-spread-top:
+	$(R15_CHECK_MAKE) r13-used-spares r13-spread-top
 
 r15-scan-shift-lane:
 	$(R15_CHECK_MAKE) r14-scan-shift-lane
@@ -176,6 +192,8 @@ R15_SIGNOFF_STEPS = \
   "r15-check-vt-lane=$(R15_SUBMAKE) r15-check-vt-lane" \
   "r15-check-vt-top=$(R15_SUBMAKE) r15-check-vt-top" \
   "r15-spread-lane=$(R15_SUBMAKE) r15-spread-lane" \
+  "r15-spread-top=$(R15_SUBMAKE) r15-spread-top" \
+  "r15-power-lane=$(R15_SUBMAKE) r15-power-lane" \
   "r15-scan-shift-lane=$(R15_SUBMAKE) r15-scan-shift-lane" \
   "r15-scan-shift-top=$(R15_SUBMAKE) r15-scan-shift-top" \
   "r15-budget-table=$(R15_SUBMAKE) r15-budget-table" \
@@ -195,12 +213,14 @@ signoff-1.5:
 	  "r15-layout=$(R15_SUBMAKE) r15-layout LAYOUT_THREADS=$(SIGNOFF_THREADS)" \
 	  "signoff-lane-r15=$(call signoff_release_step,pli_lane_r15)" \
 	  "signoff-top-r15=$(call signoff_release_step,rila_pli_r15)" \
+	  "signoff-lane-r15-idle=$(SIGNOFF) run signoff/pli_lane_r15_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pli_lane_r15_idle" \
+	  "signoff-top-r15-idle=$(SIGNOFF) run signoff/rila_pli_r15_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rila_pli_r15_idle" \
 	  $(R15_SIGNOFF_STEPS)
 
 # Sign-off runs that need only the sources
 # 1.5's RTL holds the patches of 1.1, 1.3 and 1.4, so its bench, coverage and mutants stand for theirs.
 # Every other configuration is still held to the locked files.
-R15_LOCK_CONFIGS := $(R14_LOCK_CONFIGS) pli_lane_r14 rila_pli_r14
+R15_LOCK_CONFIGS := $(R14_LOCK_CONFIGS) pli_lane_r14 rila_pli_r14 pli_lane_r15_idle rila_pli_r15_idle
 
 .PHONY: signoff-rtl-r15-lane signoff-rtl-r15-top signoff-lock-r15 early-lane-r15 early-top-r15 r15-eq-lane
 
@@ -233,6 +253,7 @@ R15_CI_STEPS = \
   "r15-stray-before=$(R15_SUBMAKE) r15-stray-before" \
   "r15-lane-layout=$(R15_SUBMAKE) r15-lane-layout LAYOUT_THREADS=8" \
   "r15-eq-lane=$(R15_SUBMAKE) r15-eq-lane" \
+  "r15-check-memory-paths=$(R15_SUBMAKE) r15-check-memory-paths" \
   "early-lane-r15=$(R15_SUBMAKE) early-lane-r15" \
   "early-top-r15=$(R15_SUBMAKE) early-top-r15" \
   "r15-four-state-rtl=$(R15_SUBMAKE) r15-four-state-rtl" \
