@@ -462,7 +462,10 @@ foreach port [flow_setting ECO_RETAP_PORTS {test_mode scan_en mbist_en}] {
 puts "flow: eco took $retapped mode-pin inputs from their trees"
 
 # Find the clk tree's free-running leaves
-# A leaf counts if its buffers lead back to the clk port through no clock gate.
+# A leaf counts if its buffers lead back to the clk port through no clock gate, and if it clocks
+# registers alone. A net that the tree builder named a leaf but that also drives a tree buffer, a
+# clock gate or a lane's clock pin sits higher in the tree, where the clock arrives earlier than at
+# the registers that the event registers talk to (clknet_leaf_5_clk drives a tree buffer and a gate).
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -485,45 +488,61 @@ set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
   if {[clock_root $net] ne "clk"} continue
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]] \
+        || [string match {ICG*} [$master getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend leaves [list $net [$iterm getInst]]
     }
   }
 }
-puts "flow: eco [llength $leaves] free-running leaves of clk"
+puts "flow: eco [llength $leaves] free-running leaves of clk that clock registers alone"
 
 # Hang each new register on the nearest leaf with room
-# A leaf takes new sinks only up to the largest fanout that the tree builder gave any leaf.
+# A leaf takes new sinks only up to the largest fanout that the tree builder gave any leaf. The
+# registers are hung here from where legalization put them, so that repair times them on a clock,
+# and hung again once repair and the last legalization have placed them (below).
 set largest 0
 foreach leaf $leaves {
   set largest [expr {max($largest, [llength [[lindex $leaf 0] getITerms]] - 1)}]
 }
-set clock_report [open $reports/$stage.clock.txt w]
-foreach inst $new_registers {
-  lassign [centre $inst] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net buffer
-    if {[llength [$net getITerms]] - 1 >= $largest} continue
-    lassign [centre $buffer] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+proc hang_registers {registers report_path} {
+  global leaves largest dbu
+  set clock_report [open $report_path w]
+  foreach inst $registers {
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net buffer
+      if {[llength [$net getITerms]] - 1 >= $largest} continue
+      lassign [centre $buffer] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
+    if {$best eq ""} {
+      error "eco: no clk leaf has room for [$inst getName]"
+    }
+    lassign $best net buffer
+    [$inst findITerm CLK] connect $net
+    puts $clock_report [format "%s %s %.1f um, fanout %d" [$inst getName] [$net getName] \
+      [expr {$best_distance / double($dbu)}] [expr {[llength [$net getITerms]] - 1}]]
   }
-  if {$best eq ""} {
-    error "eco: no clk leaf has room for [$inst getName]"
-  }
-  lassign $best net buffer
-  [$inst findITerm CLK] connect $net
-  puts $clock_report [format "%s %s %.1f um, fanout %d" [$inst getName] [$net getName] \
-    [expr {$best_distance / double($dbu)}] [expr {[llength [$net getITerms]] - 1}]]
+  close $clock_report
 }
-close $clock_report
-puts "flow: eco clock hook-up in $reports/$stage.clock.txt, leaves up to fanout $largest"
+hang_registers $new_registers $reports/$stage.clock_first.txt
+puts "flow: eco first clock hook-up in $reports/$stage.clock_first.txt, leaves up to fanout $largest"
 
 # Count every chain from its scan input
 # Repeaters and shift-mode hold buffers stand between some flops, so the trace looks through buffers.
@@ -743,6 +762,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Hang the new registers again, from where they now stand
+# The repair and legalization steps above move the registers, in one run up to 110 um from where
+# they were first hung, and there the long branches on full leaves left five clock pins over the
+# 60 ps slew limit at TT. Each register leaves its first leaf, and all are hung again by the same
+# rule from their final places.
+foreach inst $new_registers {
+  [$inst findITerm CLK] disconnect
+}
+hang_registers $new_registers $reports/$stage.clock.txt
+puts "flow: eco clock hook-up in $reports/$stage.clock.txt, from the registers' final places"
 
 # Take the wires off every net that the change touched
 set added 0
