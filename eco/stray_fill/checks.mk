@@ -125,10 +125,11 @@ r15-handoff:
 	$(R15_CHECK_MAKE) handoff-1.4
 
 # The fast model against the slow paths must fail, and views with scan_en held must miss the top's
-# own timing. One arc of the fast model, fill_data[0]'s setup, lies 2.1 ps from the slow path, since
-# its data and clock paths scale alike between the corners, so one arc may pass (1.4: none).
+# own timing. The count of arcs that the fast model still meets within 3 ps is held exactly: on
+# 5b1cf06's top one arc, fill_data[0]'s setup, lay 2.1 ps from the slow path, since its data and
+# clock paths scale alike between the corners; on the mended top none does, as on 1.4's.
 r15-handoff-ports-bad:
-	$(R15_CHECK_MAKE) r14-handoff-ports-bad HANDOFF_BAD_WITHIN=1
+	$(R15_CHECK_MAKE) r14-handoff-ports-bad HANDOFF_BAD_WITHIN=0
 
 # The lane's supply feeds against 1.5's landings, and the abstract with whole straps
 r15-lane-sources:
