@@ -9,7 +9,7 @@ come from a second reading of the revised plan, and row 18 from counting the
 top's flops for the flop budget. Rows 19 and 20 record what synthesis of
 the RTL changed, rows 21 to 25 come from the review of the plan of
 release 1.2, rows 26 to 29 from that of release 1.3, rows 30 to 34 from
-release 1.4, and rows 35 to 40 from the report of a failing input and the
+release 1.4, and rows 35 to 41 from the report of a failing input and the
 layout and sign-off of release 1.5. The fix of each
 row is in the plan or in the record of its release, and no requirement was
 eased.
@@ -487,8 +487,9 @@ records under ``runs/``.
        beat its verdict at the take (release 1.5).
      - Bench runs ``stray_fill`` and ``lanes6``, and ``review``; ``make
        r15-stray-before`` on 1.4's RTL.
-     - Met: 1.5 released at 5b1cf06, both levels SIGNOFF PASS with the
-       release bars (record "Stray fill beats of release 1.5").
+     - Met at the ports: the bench runs pass at 5b1cf06 and on the mended
+       tree, both levels SIGNOFF PASS (record "Stray fill beats of release
+       1.5"); 1.5 is not signed off (rows 40 and 41).
    * - 36
      - The top cannot hold 32 request counts: about 190 flops and 700 cells
        against 167 free places in its chains and 345 cells under its
@@ -505,9 +506,10 @@ records under ``runs/``.
        the verdict waits in a queue of two entries in the lane for its beat.
      - The ECO's timing after route; the queue's assertions in every bench
        run.
-     - Met: ``pli_lane_r15`` SIGNOFF PASS, +23.4 ps at SS, and
-       ``rila_pli_r15`` +6.8 ps at SS, both with the release bars; flat
-       timing +1.3 ps at SS (``make r15-flat-timing``).
+     - Met at sign-off: on the mended tree ``pli_lane_r15`` +30.5 ps at
+       SS and ``rila_pli_r15`` +7.5 ps at SS (5b1cf06: +23.4 and +6.8 ps,
+       release bars); flat timing -0.06 ps at SS on ``res_valid`` from the
+       core reset (row 41), +1.25 ps at 5b1cf06.
    * - 38
      - Sign-off's gate-level runs start every register at random, and the
        lane's RTL runs inside the top's netlist there, so the lane's new
@@ -518,7 +520,7 @@ records under ``runs/``.
        lane's and top's synthesis are unchanged by it.
      - Sign-off's gatesim of ``rila_pli_r15``.
      - Met: gatesim 24 of 24 in the release run of ``rila_pli_r15``
-       (clean clone of 5b1cf06).
+       (clean clone of 5b1cf06) and in the mended tree's development run.
    * - 39
      - The ECO's event nets run 200 um across the strip on single wires, and
        the stage's timer reads their slew about 4% under sign-off's (318
@@ -527,16 +529,39 @@ records under ``runs/``.
      - The last stage repairs every net over 290 ps at SS
        (``ECO_SLEW_LIMIT``), which no net of 1.3's top reaches.
      - Sign-off's electrical check of ``rila_pli_r15``.
-     - Met: electrical 25 of 25 in the release run of ``rila_pli_r15``.
+     - Met: electrical 25 of 25 in the release run of ``rila_pli_r15`` and
+       in the mended tree's development run.
    * - 40
      - Lane 1.5's synthesis maps the read-enable mux of ``u_buf_lo`` into
        an AND2 on the BIST side and an AO21, so the BIST enable meets two
        cells before ``ren_in`` and ``rclk``'s gate. The project's memory
        path check reads the statement of work's one BIST mux level on both
-       sides of the mux, and allows one cell.
+       sides of the mux, and allows one cell. The wrappers' kept hierarchy
+       does not bind the mapping inside them.
      - Medium
-     - Not mended in 1.5: the functional enable passes one cell, as before.
-       A mend needs a new lane layout (a single mux cell on those pins)
-       and the top's ECO again.
-     - ``make r15-check-memory-paths``.
-     - Open: the check fails on 1.5's lane (2 pins of ``u_buf_lo.u_macro``).
+     - Each wrapper selects every macro input bit with one instantiated
+       AO22 cell, which the synthesis script keeps
+       (``eco/stray_fill/bist_select.patch``); the lane is laid out again
+       and the top's ECO run again on its views.
+     - ``make r15-check-memory-paths`` and its bad cases, the new
+       ``check-memory-paths-bad-split`` (5b1cf06's shape) among them.
+     - Met in the development tree: one level on all 239 macro inputs
+       (``runs/r15_memory_paths.txt``); 5b1cf06 is not signed off; the
+       clean-clone run of the mended tree has not been made.
+   * - 41
+     - On the re-laid lane's views the top's ECO moves the 13 event
+       registers up to 110 um after it hangs them on the clock tree, and
+       the leaves they hang on, full at fanout 64, grow long branches:
+       five clock pins at 67.2 ps slew at TT against 60 ps. A net that the
+       tree builder named a leaf but that drives a tree buffer and a clock
+       gate (``clknet_leaf_5_clk``) also took three of them.
+     - Medium
+     - The ECO hangs the registers again from their final places, on
+       leaves that clock registers alone.
+     - Sign-off's ``clocks`` check of ``rila_pli_r15``; ``make
+       r15-flat-timing``.
+     - Met in the development tree: clock slew 39.3 ps at TT, SIGNOFF PASS.
+       Flat timing then misses by 0.06 ps on the output ``res_valid``, whose
+       budget's reference register hangs behind a gate on
+       ``clknet_leaf_5_clk`` (``signoff/pending``, row ``r15-flat-timing``):
+       open.

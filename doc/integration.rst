@@ -198,9 +198,12 @@ development tree's run of ``rila_pli_r14``. Idle, sign-off's run
 ``rila_pli_r14_idle`` gives 127.86 mW, since it counts each lane at the
 15.39 mW of the lane's workload run; with the lanes at their idle 13.60 mW
 the engine would draw about 113.5 mW.
-Release 1.5's lane draws 15.48 mW at the workload in the sign-off run of
-``pli_lane_r15``, and the engine 136.69 mW in that of ``rila_pli_r15``
-(the README's release section); 1.5 has no idle run.
+Release 1.5's mended lane draws 15.57 mW at the workload and 13.79 mW
+idle in the development tree's runs of ``pli_lane_r15`` and
+``pli_lane_r15_idle``, and the engine 137.39 mW at the workload and 129.38
+mW idle in those of ``rila_pli_r15`` and ``rila_pli_r15_idle`` (each lane
+counted at its workload figure; the README's release section). 5b1cf06's
+lane drew 15.48 mW and its engine 136.69 mW.
 
 Every gate's test enable is the lane pin ``scan_en``. In ``shift`` all
 gates are open, so the chains shift through gated flops. In ``capture``

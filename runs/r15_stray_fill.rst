@@ -265,16 +265,163 @@ In the development tree, from the layouts described above, and in the release ru
        the release run and seeds 1 and 2 (``signoff run --only drc --seed
        N -j 2``) on the same clone (``runs/r15_drc_windows.txt``)
 
+The mend after 5b1cf06
+----------------------
+
+The release run at 5b1cf06 failed one own check, ``make
+r15-check-memory-paths``: on lane 1.5, ``u_buf_lo.u_macro``'s ``ren_in`` and
+``rclk`` (through the read gate's enable) saw two cells that depend on
+``mbist_en``, an AND2 on the BIST side and the AO21 that merged it with the
+functional enable. The wrappers' ``keep_hierarchy`` kept them apart from
+the rest of the lane but left synthesis free to map the select inside them
+as it would, and 1.4's lane had happened to map the same RTL into one AO
+cell a bit. With that check failed, 5b1cf06 is not signed off.
+
+The BIST select patch (``eco/stray_fill/bist_select.patch``, after 1.5's
+RTL and bench patches) writes the select of every macro input bit as one
+instantiated ``AO22x1`` cell, ``(mbist_en & bist) | (~mbist_en & func)``, in
+a generate loop ``g_select[*].u_mux`` of each wrapper: 80 in each buffer
+half (write and read enables, addresses, write data) and 74 in the skip
+table (chip and write enables, address, write data), 234 a lane. The
+synthesis script marks every AO22 cell that the RTL instantiates
+dont_touch before it maps the logic, as it does the clock gates. The
+bench's renamed kit cell copies take the kit's AO models too. The new bad
+case ``tests/cases/memory_paths/split_enable.v`` has 5b1cf06's shape (an
+AND2 and an AO21 on the read enable, which also feeds the read gate), and
+``make check-memory-paths-bad-split`` wants the check to fail on it.
+
+The top's ECO, run again on the new lane's views, moved the 13 event
+registers up to 110 um after it had hung them on the clock tree (from
+(282.3, 146.1) um to (283.1, 24.8) um for ``event_request_lane[0]``,
+between the ECO's placed and routed databases), so that the leaves they
+hung on, filled to fanout 64, grew long branches. The ECO now hangs them
+again from their final places, and counts as a leaf only a net that clocks
+registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - The memory-path check on the lane of 5b1cf06
+     - FAIL: ``u_buf_lo.u_macro`` 2 input pins at 2 levels, worst
+       ``ren_in``
+     - ``make r15-check-memory-paths`` in the development tree, before the
+       patch (``runs/r15_memory_paths.txt``)
+   * - Lane synthesis with the patch
+     - 19,170 cells (18,668 before), 234 select cells kept, worst slack
+       -40.3 ps (-27.2 ps before), on the decoder's job address from the
+       walker, which the layout's repair closes; 1.0's lane synthesized
+       by the changed script equals its earlier netlist byte for byte
+     - ``make r15-synth-lane``; 1.0's lane synthesized into a scratch folder
+   * - The bench on the patched sources
+     - ``workload``, ``mbist``, the three ``mbist_fault`` runs and
+       ``stray_fill`` BENCH PASS; ``make r15-stray`` passes and ``make
+       r15-stray-before`` fails on 1.4's RTL as it must
+     - the simulator, development tree
+   * - Lane layout
+     - placed +11.5 ps setup; routed +25.4 ps setup at SS, +6.6 ps hold at
+       FF; +24.6 ps and +6.6 ps after the spare stage; 148,757 um of wire;
+       all 234 select cells in the final netlist, 140 of them sized to
+       AO22x2 (8 SLVT) by repair
+     - ``make r15-layout`` at 8 threads (the flow's own timer)
+   * - Memory paths of the new lane
+     - PASS: one level on all 239 macro inputs (82, 82 and 75), capture
+       registers within 5.66 um; the three bad cases fail
+     - ``make r15-check-memory-paths``, ``check-memory-paths-bad``,
+       ``-bad-bist`` and ``-bad-split``
+   * - Equivalence of the placed lane
+     - EQUIVALENT (exit 0)
+     - ``make r15-eq-lane``
+   * - ``pli_lane_r15``
+     - SIGNOFF PASS, 29 checks, 18 minutes: setup +30.5 ps at SS, hold
+       +6.0 ps at FF, 15.57 mW, drop 0.358% VDD and 0.398% VSS, mutants 27
+       of 30 and 20 of 20, coverage 98.6% of lines and 98.3% of branches;
+       its figures are the record's
+     - ``signoff run signoff/pli_lane_r15.toml --record -j 7``
+       (``runs/pli_lane_r15_mend_dev_report.txt``)
+   * - Lane idle power
+     - 13.79 mW (1.4: 13.60 mW)
+     - ``signoff run signoff/pli_lane_r15_idle.toml --only power``
+   * - Top ECO, first hook-up only
+     - the same hook-up as 5b1cf06's; 591 cells added, 617 nets routed
+       again; the ECO's routed top +4.3 ps setup at SS, +4.0 ps hold at FF;
+       +2.4 ps and +8.7 ps after the last stage
+     - ``make r15-layout`` at commit 1cceb03's content
+   * - ``rila_pli_r15`` on it
+     - SIGNOFF FAIL, 29 passed: ``clocks``, slew at TT 67.2 ps against 60 ps
+       on 5 of 5,451 clock pins (``u_fill_dist.event_request_lane[0]``,
+       110 um from its leaf buffer); setup +7.0 ps at SS, hold +8.5 ps at
+       FF, 137.44 mW, and the rest pass
+     - ``signoff run signoff/rila_pli_r15.toml --record -j 8``
+       (``runs/rila_pli_r15_mend_clocks_report.txt``)
+   * - ``make signoff`` on a clean clone of 1cceb03
+     - 1.0 to 1.3 equal to their digests; 1.5's lane and top byte for byte
+       the development tree's; ``pli_lane_r15 --release`` SIGNOFF PASS, 30
+       checks, ``record`` 20 of 20; stopped by hand in the top's run, since
+       its layout was the one above
+     - ``runs/r15_mend_clean_partial_report.txt``
+   * - Hung again from the final places, every leaf
+     - longest branch 28.3 um, but three registers on
+       ``clknet_leaf_5_clk``, which drives a tree buffer and a clock gate:
+       the ECO's routed top -74.6 ps hold at SS and -59.3 ps at FF; after
+       the last stage -1.6 ps setup at SS
+     - ``make r15-top-layout`` in the development tree
+   * - Hung again, on leaves that clock registers alone (kept)
+     - 33 of 39 leaves count; 10 registers on ``clknet_leaf_15_clk``
+       (fanout 21), longest branch 29.2 um; the ECO stage added 615 cells and
+       laid 644 nets; the ECO's routed top +5.8 ps setup at SS, +5.5 ps hold
+       at FF; +2.4 ps and +8.7 ps after the last stage, 0 router violations
+     - ``make r15-top-layout`` at commit 249b56c's content
+   * - ``rila_pli_r15`` on it
+     - SIGNOFF PASS, 30 checks, 74 minutes: setup +7.5 ps at SS, hold +8.5
+       ps at FF, clock slew 39.3 ps at TT, port skew 5.3 ps at SS, 137.39
+       mW, drop 0.733% VDD and 0.504% VSS, frozen 6 of 6, 649 cells added,
+       none of 1.3's removed, moved or resized, 2,510 nets routed again,
+       mutants 27 of 30 and 15 of 20, coverage 99.0% and 98.6%, DRC 0 on
+       194 windows (125 of the 493 that the ECO's wires cross); its
+       figures are the record's
+     - ``signoff run signoff/rila_pli_r15.toml --record -j 8``
+       (``runs/rila_pli_r15_mend_dev_report.txt``)
+   * - Engine idle power
+     - 129.38 mW (1.4: 127.86 mW)
+     - ``signoff run signoff/rila_pli_r15_idle.toml --only power``
+   * - Own checks of 1.5 on it
+     - 27 of 28 steps pass, each bad case failing as it must: stray runs,
+       frozen list, summed drop 1.090% VDD and 0.902% VSS, the top's own
+       drop 0.733%, lane feeds, four states, floorplan (55.9%), memory
+       paths, SLVT 7.43% lane, 26.64% top alone, 11.19% flat, spares (lane
+       1.78%, every cell within 40 um; top 46 of 48 islands whole, 180
+       cells beyond 40 um, as at 1.3), scan shift of all 72 chains, power
+       tables, budgets, bench figures, hand-off (42 of 42 arcs within 3 ps
+       at each corner). ``r15-handoff-ports-bad`` first failed on its own
+       expectation: it held the wrong corner to exactly one arc within 3 ps,
+       5b1cf06's count, and the mended top has none, so the bad case now
+       wants none, as for 1.4, and passes. ``r15-flat-timing`` fails (next
+       row)
+     - ``make r15-checks``, then ``make r15-handoff-ports-bad``
+   * - Flat timing
+     - -0.06 ps setup at SS in func and mbist on one endpoint, the output
+       ``res_valid`` from ``u_core_rst.sync_q`` (5b1cf06's layout +1.25
+       ps); its budget counts from a register behind ``u_merge_gate``,
+       which hangs on ``clknet_leaf_5_clk`` like the launch register's
+       branch, and with no event register on that net the capture edge
+       moved 9.4 ps earlier against 8.1 ps for the launch; +3.22 ns in
+       shift and capture, +6.1 ps hold at FF in every mode
+     - ``make r15-flat-timing``, listed miss ``r15-flat-timing`` in
+       ``signoff/pending``
+
 Still open
 ----------
 
-- The lane's memory paths miss the project's check on two input pins of
-  ``u_buf_lo.u_macro`` (``ren_in``, and ``rclk`` through its clock gate's
-  enable): the BIST read enable passes an AND2 and the AO21 that merges it
-  with the functional enable. A mend needs the lane laid out again with a
-  single mux cell there and the top's ECO run again on its views.
-- The top's spare spread was not measured again for the ECO's new cells,
-  and 1.5 has no idle power run.
-- DRC has drawn 186 of the 477 windows that the ECO's wires cross (three
-  draws, no violation); the rest were not drawn.
+- ``make r15-flat-timing`` misses by 0.06 ps on one output path of 1.3's
+  top (above); it stands in ``signoff/pending``. Ways to try: let the
+  last stage re-buffer that path's nets, or hang the event registers so
+  that the gated branch and the launch branch move together; neither was
+  run.
+- The clean-clone ``make signoff`` of the mended tree has not run, so 1.5
+  is not signed off.
+- DRC of the mended top has drawn 125 of the 493 windows that the ECO's
+  wires cross (the development run's draw); the rest were not drawn.
 - ``make r14-flat-held-gates``, 1.4's listed miss, was not run for 1.5.

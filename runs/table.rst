@@ -499,6 +499,46 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,852.7
+   * - Lane 1.5 with kept BIST selects, sign-off with --record
+     - Routed, GDS and sign-off
+     - +30.5
+     - 0
+     - +6.0
+     - 0
+     - 0 judged
+     - 3,854.4
+   * - Lane 1.5 with kept BIST selects, clean checkout of 1cceb03, --release
+     - Routed, GDS and sign-off
+     - +30.5
+     - 0
+     - +6.0
+     - 0
+     - 0 judged
+     - 3,854.4
+   * - Top 1.5 on that lane, first hook-up, sign-off with --record (FAIL: clocks)
+     - Routed, GDS and sign-off
+     - +7.0
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,874.3
+   * - Top 1.5, event registers hung again, ECO's last stage
+     - Routed, extracted
+     - +2.4
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - n/a
+   * - Top 1.5, event registers hung again, sign-off with --record
+     - Routed, GDS and sign-off
+     - +7.5
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,870.5
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
 first synthesis" describe the earlier runs, and "Lane placement on the final
@@ -571,3 +611,13 @@ cell area.
 The two clean-checkout rows of 1.5 are the sign-off steps of ``make
 signoff`` on a fresh clone of commit 5b1cf06, both with ``--release`` and
 both SIGNOFF PASS, the top's after the slew repair of the last stage.
+The last five rows are those of the mended 1.5 (record "Stray fill beats
+of release 1.5", section "The mend after 5b1cf06"): the development tree's
+sign-off run of ``pli_lane_r15`` on the lane with kept BIST select cells
+(commit dac4f60's content), SIGNOFF PASS; the lane's ``--release`` step of
+``make signoff`` on a fresh clone of 1cceb03, SIGNOFF PASS, in a run
+stopped by hand during the top's step; the development run of
+``rila_pli_r15`` on the first ECO with that lane, SIGNOFF FAIL on clock
+slew; and the ECO of commit 249b56c, its last stage (the stage's own
+extraction) and its development sign-off run, SIGNOFF PASS. Areas are the
+lane's cell area and the top's own.
