@@ -424,4 +424,6 @@ Still open
   is not signed off.
 - DRC of the mended top has drawn 125 of the 493 windows that the ECO's
   wires cross (the development run's draw); the rest were not drawn.
-- ``make r14-flat-held-gates``, 1.4's listed miss, was not run for 1.5.
+- ``make r15-flat-held-gates``, 1.4's listed miss run on the mended 1.5's
+  sign-off runs, runs through as on 1.4 (the timer clocks registers behind
+  a gate whose test enable is held), where it should stop.

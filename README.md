@@ -216,9 +216,10 @@ What is open:
   not signed off until it passes every step.
 - DRC: the development run drew 125 of the 493 windows that the ECO's
   wires cross (`make r15-drc-marks`), no violation.
-- `make r14-flat-held-gates`, 1.4's listed miss, was not run for 1.5 (its
-  session runs through where it should stop, since the timer clocks
-  registers behind a gate whose test enable is held).
+- `make r15-flat-held-gates` (1.4's listed miss, on 1.5's runs): its
+  session runs through where it should stop, as on 1.4, since the timer
+  clocks registers behind a gate whose test enable is held; it is not a
+  step of `make signoff`.
 
 ## Release 1.4
 
