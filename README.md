@@ -177,8 +177,8 @@ called it released.
   into its renamed cell copies. The check's new bad case
   (`check-memory-paths-bad-split`) has 5b1cf06's shape and fails.
 - The event registers' clock (`eco/stray_fill/eco.tcl`): on the re-laid
-  lane's views the ECO's repair moved the 13 event registers up to 110 um
-  after their clock hook-up, and the leaves they hung on, filled to fanout
+  lane's views the ECO's repair and legalization steps moved the 13 event
+  registers up to 110 um after their clock hook-up, and the leaves they hung on, filled to fanout
   64, grew long branches: the development run of `rila_pli_r15` failed
   `clocks`, five clock pins at 67.2 ps slew at TT against 60 ps (5b1cf06's
   release run had passed at 59.3 ps with the same hook-up,
@@ -206,9 +206,10 @@ What is open:
 - `make r15-flat-timing`, a listed miss (`signoff/pending`, row
   `r15-flat-timing`): -0.06 ps at SS in func and mbist on one endpoint,
   the output `res_valid` from the core reset register `u_core_rst.sync_q`,
-  all of 1.3's cells. That output's budget counts from a register behind
-  the gate `u_merge_gate`, which hangs on `clknet_leaf_5_clk` like the
-  launch register's branch. With no event register on that net any more,
+  all of 1.3's cells. That output's budget counts from the top register
+  nearest the mean clock arrival, now a `u_merge` register behind the gate
+  `u_merge_gate` (another one at 5b1cf06), which hangs on
+  `clknet_leaf_5_clk` like the launch register's branch. With no event register on that net any more,
   the capture edge moved 9.4 ps earlier and the launch 8.1 ps (5b1cf06's
   layout: +1.25 ps; 1.4: +12.7 ps). Sign-off's top run, with the lanes as
   views, gives +7.5 ps.
