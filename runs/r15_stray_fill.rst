@@ -416,10 +416,14 @@ Still open
 ----------
 
 - ``make r15-flat-timing`` misses by 0.06 ps on one output path of 1.3's
-  top (above); it stands in ``signoff/pending``. Ways to try: let the
-  last stage re-buffer that path's nets, or hang the event registers so
-  that the gated branch and the launch branch move together; neither was
-  run.
+  top (above); it stands in ``signoff/pending``. The path starts on the
+  core reset net ``_04917_``, on which the ECO's split buffer
+  ``r15_split_0`` for the two event registers with a synchronous reset
+  stands 7.5 um from the driver, where legalization put it: the net has
+  14.4 um of wire against 6.1 um in 1.3's top, and a launch slower than
+  1.3's (as at 5b1cf06, whose layout has the same buffer). Ways to try:
+  take those two resets from another copy of the core reset, or hold a
+  site for the split buffer beside the driver; neither was run.
 - The clean-clone ``make signoff`` of the mended tree has not run, so 1.5
   is not signed off.
 - DRC of the mended top has drawn 125 of the 493 windows that the ECO's
