@@ -420,8 +420,8 @@ Still open
   core reset net ``_04917_``, on which the ECO's split buffer
   ``r15_split_0`` for the two event registers with a synchronous reset
   stands 7.5 um from the driver, where legalization put it: the net has
-  14.4 um of wire against 6.1 um in 1.3's top, and a launch slower than
-  1.3's (as at 5b1cf06, whose layout has the same buffer). Ways to try:
+  14.4 um of wire against 6.1 um in 1.3's top (5b1cf06's layout has the
+  same buffer there, and 15.1 um). Ways to try:
   take those two resets from another copy of the core reset, or hold a
   site for the split buffer beside the driver; neither was run.
 - The clean-clone ``make signoff`` of the mended tree has not run, so 1.5
