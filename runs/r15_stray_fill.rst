@@ -426,8 +426,9 @@ Still open
   site for the split buffer beside the driver; neither was run.
 - The clean-clone ``make signoff`` of the mended tree has not run, so 1.5
   is not signed off.
-- DRC of the mended top has drawn 125 of the 493 windows that the ECO's
-  wires cross (the development run's draw); the rest were not drawn.
+- DRC of the mended top has drawn 161 of the 493 windows that the ECO's
+  wires cross in two draws (the development run's and seed 1, both with
+  no violation); the rest were not drawn.
 - ``make r15-flat-held-gates``, 1.4's listed miss run on the mended 1.5's
   sign-off runs, runs through as on 1.4 (the timer clocks registers behind
   a gate whose test enable is held), where it should stop.

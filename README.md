@@ -89,7 +89,7 @@ run.
 | Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 585; top 8 chains, chain 4 of 690 with the 13 new registers; all 72 shift in simulation; the four spares in use checked as logic | `make r15-scan-shift-lane r15-scan-shift-top` | met |
 | Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | capture registers within 5.7 um, none on read data; one cell, a kept AO22, on all 239 macro inputs (5b1cf06: two on `u_buf_lo.u_macro`'s `ren_in` and `rclk`); the check's three bad cases fail | `make r15-check-memory-paths`, `runs/r15_memory_paths.txt` | met |
 | No control output unknown after reset, four states | none | none in the resets run, 1.5's RTL and lane 1.5's final netlist | `make r15-four-state` | met |
-| DRC | no violation | 0 at both levels; the mended top drawn once, 194 of 1,003 windows, 125 of the 493 that the ECO's wires cross (5b1cf06's top: three seeds, 186 of 477) | sign-off runs, `make r15-drc-marks`, `runs/r15_drc_windows.txt` | met on the windows drawn |
+| DRC | no violation | 0 at both levels; the mended top drawn in two seeds, 273 of 1,003 windows, 161 of the 493 that the ECO's wires cross (5b1cf06's top: three seeds, 186 of 477) | sign-off runs, `make r15-drc-marks`, `runs/r15_drc_windows.txt` | met on the windows drawn |
 | Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps with the spares in use; 42 of 42 port arcs within 3 ps of the top's own timing at each corner (development tree; from a clean checkout at 5b1cf06 before the mend) | `make handoff` | met in the development tree |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r15` (29 checks) and `rila_pli_r15` (30) in the development tree, each with `--record`; `pli_lane_r15 --release` SIGNOFF PASS (30 checks) on a clean clone of 1cceb03, whose lane the later commits do not change; the clean-clone `make signoff` of the mended tree not run | development runs, `runs/r15_mend_clean_partial_report.txt` | **not signed off**: no clean-clone run, one own check missed |
 
@@ -215,8 +215,10 @@ What is open:
   views, gives +7.5 ps.
 - The clean-clone `make signoff` of the mended tree has not run; 1.5 is
   not signed off until it passes every step.
-- DRC: the development run drew 125 of the 493 windows that the ECO's
-  wires cross (`make r15-drc-marks`), no violation.
+- DRC: two draws of the mended top (the development run's and seed 1)
+  drew 161 of the 493 windows that the ECO's wires cross (`make
+  r15-drc-marks`, `runs/r15_drc_windows.txt`), no violation; the rest were
+  not drawn.
 - `make r15-flat-held-gates` (1.4's listed miss, on 1.5's runs): its
   session runs through where it should stop, as on 1.4, since the timer
   clocks registers behind a gate whose test enable is held; it is not a
