@@ -666,6 +666,7 @@ write_stage $results rila_pli.${stage}_placed
 set split_distance [expr {round([flow_setting ECO_SPLIT_DISTANCE 20.0] * $dbu)}]
 set split_master [$db findMaster [flow_setting ECO_SPLIT_BUFFER BUFx2_ASAP7_75t_L]]
 set split 0
+set split_drivers {}
 foreach {name source} $eco_boundary {
   set net [dict get $nets $name]
   if {[$net getSigType] eq "CLOCK"} continue
@@ -702,11 +703,13 @@ foreach {name source} $eco_boundary {
     $iterm disconnect
     $iterm connect $output
   }
-  $buffer setLocation [expr {$driver_x + ($load_x > $driver_x ? 1 : -1) * round(1.0 * $dbu)}] $driver_y
+  set buffer_x [expr {$driver_x + ($load_x > $driver_x ? 1 : -1) * round(1.0 * $dbu)}]
+  $buffer setLocation $buffer_x $driver_y
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer
   dict set new_names [$buffer getName] 1
   dict set nets ${prefix}split_net_$split $output
+  dict set split_drivers [$buffer getName] [list $driver_x $driver_y $buffer_x]
   incr split
 }
 puts "flow: eco split the new loads off $split nets"
@@ -761,6 +764,82 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Bring each split buffer back beside its driver
+# Fill was taken out around the seeds alone, so a driver in a full row has no free site beside it,
+# and legalization put every split buffer where the new cells had room: in one run the reset
+# synchronizer's buffer stood 8.4 um from it, its net grew from 6.1 to 14.4 um, and the path from
+# it to res_valid missed flat timing by 0.06 ps. Each split buffer beyond the reach goes back to
+# where it was put by its driver, the fill around that spot is taken out (it is laid again after
+# routing), and legalization moves it alone: every other cell stays where it stands.
+set split_reach [expr {round([flow_setting ECO_SPLIT_REACH 4.0] * $dbu)}]
+set split_moves {}
+dict for {name point} $split_drivers {
+  lassign $point driver_x driver_y buffer_x
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    error "eco: split buffer $name is gone after repair"
+  }
+  lassign [centre $buffer] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $split_reach} {
+    dict set split_moves $name [list $buffer_x $driver_y]
+  }
+}
+if {[dict size $split_moves]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $split_moves [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} continue
+    lassign [centre $inst] x y
+    dict for {name point} $split_moves {
+      lassign $point target_x target_y
+      if {abs($target_x - $x) <= $margin && abs($target_y - $y) <= $margin} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+        break
+      }
+    }
+  }
+  dict for {name point} $split_moves {
+    set buffer [$block findInst $name]
+    $buffer setLocation {*}$point
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "flow: eco moved [dict size $split_moves] split buffers back beside their drivers, taking out $fill_removed fill cells"
+}
+
+# Each split buffer must stand by its driver
+# Distance from the driver's centre to the buffer's, in um; beyond the reach the driver's net
+# carries the long branch that the split is there to take off.
+set split_file [open $reports/$stage.split.txt w]
+set split_far 0
+set split_worst 0
+dict for {name point} $split_drivers {
+  set buffer [$block findInst $name]
+  lassign $point driver_x driver_y
+  lassign [centre $buffer] x y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set split_worst [expr {max($split_worst, $distance)}]
+  puts $split_file [format "%s %s %.2f" $name [[[$buffer findITerm A] getNet] getName] [expr {$distance / double($dbu)}]]
+  if {$distance > $split_reach} {
+    incr split_far
+  }
+}
+close $split_file
+puts [format "check: eco split buffers at most %.2f um from their drivers, %d beyond %.2f um" \
+  [expr {$split_worst / double($dbu)}] $split_far [expr {$split_reach / double($dbu)}]]
+if {$split_far} {
+  error "eco: $split_far split buffers lie beyond [expr {$split_reach / double($dbu)}] um from their drivers ($reports/$stage.split.txt)"
 }
 
 # Hang the new registers again, from where they now stand
