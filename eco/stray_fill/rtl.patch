@@ -66,7 +66,7 @@
    input  logic bist_valid,
    input  logic bist_write,
    input  logic [7:0] bist_addr,
-@@ -86,6 +94,79 @@
+@@ -86,6 +94,90 @@
      breq_credit_q <= breq_credit;
    end
  
@@ -124,14 +124,25 @@
 +  end
 +
 +  // A slot holds at most 16 block requests, one word pair each, and one skip request, so no count
-+  // wraps. Only known values count, since the event registers start unknown ahead of the reset,
-+  // and the check waits until the lane has been in reset, since a random start may read as a lane
-+  // out of reset with any counts. The flag starts at 0 in every simulation and feeds only the
-+  // assertion, which synthesis leaves out, so no register is built for it.
++  // wraps. Only known values count, since the event registers start unknown ahead of the reset.
++  // A random start may read as a lane out of reset with any counts, and the lane's reset register
++  // and the top's register ahead of it start at any value, so for the first two edges the lane
++  // may read as in reset and then out of it before the core's reset reaches it. The check waits
++  // until the lane has been in reset at three edges in a row, which only the core's reset gives.
++  // The count and the flag start at 0 in every simulation and feed only the assertion, which
++  // synthesis leaves out, so no register is built for them.
++  logic [1:0] fabric_reset_edges = 2'd0;
 +  logic fabric_checks_armed = 1'b0;
 +  always @(posedge clk) begin
 +    if (!lane_rst_n) begin
-+      fabric_checks_armed <= 1'b1;
++      if (fabric_reset_edges != 2'd3) begin
++        fabric_reset_edges <= fabric_reset_edges + 2'd1;
++      end
++      if (fabric_reset_edges >= 2'd2) begin
++        fabric_checks_armed <= 1'b1;
++      end
++    end else begin
++      fabric_reset_edges <= 2'd0;
 +    end
 +  end
 +
@@ -146,7 +157,7 @@
    // decode the slot command
    logic [3:0] slot_start;
    logic [3:0] slot_stop;
-@@ -188,6 +269,8 @@
+@@ -188,6 +280,8 @@
      .slot_start    (slot_start),
      .slot_active   (slot_active),
      .slot_idle     (slot_idle),
@@ -256,20 +267,31 @@
    assign write = head_valid & ~drop & ~discard;
    assign pop = drop | discard
               | (write & ~head_kind & (phase == 2'd1))
-@@ -170,4 +219,26 @@
+@@ -170,4 +219,37 @@
      end
    end
  
 +  // Every beat has its verdict, the queue never overflows, and no beat that the port let through
 +  // meets a slot without requests. The lane's reset comes two registers after the core's, so from
 +  // an unknown start these registers may read unknown for a few edges: only known values count.
-+  // From a random start they may read as a lane out of reset with any contents, so the checks wait
-+  // until the lane has been in reset. The flag starts at 0 in every simulation and feeds only the
-+  // assertions, which synthesis leaves out, so no register is built for it.
++  // From a random start they may read as a lane out of reset with any contents, and since those
++  // two registers start at any value, the lane may read as in reset and then out of it in the
++  // first two edges, before the core's reset reaches it. The checks wait until the lane has been
++  // in reset at three edges in a row, which only the core's reset gives. The count and the flag
++  // start at 0 in every simulation and feed only the assertions, which synthesis leaves out, so
++  // no register is built for them.
++  logic [1:0] reset_edges = 2'd0;
 +  logic checks_armed = 1'b0;
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
-+      checks_armed <= 1'b1;
++      if (reset_edges != 2'd3) begin
++        reset_edges <= reset_edges + 2'd1;
++      end
++      if (reset_edges >= 2'd2) begin
++        checks_armed <= 1'b1;
++      end
++    end else begin
++      reset_edges <= 2'd0;
 +    end
 +  end
 +
