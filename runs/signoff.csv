@@ -169,7 +169,7 @@ rila_pli_r15,bench_queries_done_total,65537
 rila_pli_r15,bench_rounds_per_kcycle,500
 rila_pli_r15,bench_union_ids_per_kcycle,8000
 rila_pli_r15,bench_union_random_ids_per_kcycle,1193
-rila_pli_r15,cell_area_um2,6870.49
+rila_pli_r15,cell_area_um2,6870.93
 rila_pli_r15,core_area_um2,83527.4
 rila_pli_r15,die_area_um2,95680.7
 rila_pli_r15,excepted_endpoints,6936
@@ -177,8 +177,8 @@ rila_pli_r15,exceptions,11
 rila_pli_r15,hold_slack_ns,0.008483
 rila_pli_r15,max_delays_ns,11.8888
 rila_pli_r15,period_ns,0.8888
-rila_pli_r15,power_mw,137.388
-rila_pli_r15,setup_slack_ns,0.00749
+rila_pli_r15,power_mw,137.39
+rila_pli_r15,setup_slack_ns,0.01185
 rila_pli_r15,synth_cells,27572
 rila_pli_r15,timed_endpoints,61752
-rila_pli_r15,wire_length_um,944462
+rila_pli_r15,wire_length_um,944943
