@@ -9,7 +9,7 @@ come from a second reading of the revised plan, and row 18 from counting the
 top's flops for the flop budget. Rows 19 and 20 record what synthesis of
 the RTL changed, rows 21 to 25 come from the review of the plan of
 release 1.2, rows 26 to 29 from that of release 1.3, rows 30 to 34 from
-release 1.4, and rows 35 to 41 from the report of a failing input and the
+release 1.4, and rows 35 to 43 from the report of a failing input and the
 layout and sign-off of release 1.5. The fix of each
 row is in the plan or in the record of its release, and no requirement was
 eased.
@@ -487,9 +487,9 @@ records under ``runs/``.
        beat its verdict at the take (release 1.5).
      - Bench runs ``stray_fill`` and ``lanes6``, and ``review``; ``make
        r15-stray-before`` on 1.4's RTL.
-     - Met at the ports: the bench runs pass at 5b1cf06 and on the mended
-       tree, both levels SIGNOFF PASS (record "Stray fill beats of release
-       1.5"); 1.5 is not signed off (rows 40 and 41).
+     - Met: the bench runs pass, and release 1.5 is signed off by
+       ``make signoff`` on a clean clone of 103e5a9 (record "Stray fill
+       beats of release 1.5").
    * - 36
      - The top cannot hold 32 request counts: about 190 flops and 700 cells
        against 167 free places in its chains and 345 cells under its
@@ -506,10 +506,9 @@ records under ``runs/``.
        the verdict waits in a queue of two entries in the lane for its beat.
      - The ECO's timing after route; the queue's assertions in every bench
        run.
-     - Met at sign-off: on the mended tree ``pli_lane_r15`` +30.5 ps at
-       SS and ``rila_pli_r15`` +7.5 ps at SS (5b1cf06: +23.4 and +6.8 ps,
-       release bars); flat timing -0.06 ps at SS on ``res_valid`` from the
-       core reset (row 41), +1.25 ps at 5b1cf06.
+     - Met at sign-off: ``pli_lane_r15`` +30.5 ps and ``rila_pli_r15``
+       +11.9 ps at SS with the release bars, flat timing +7.5 ps at SS
+       (``make signoff`` on a clean clone of 103e5a9).
    * - 38
      - Sign-off's gate-level runs start every register at random, and the
        lane's RTL runs inside the top's netlist there, so the lane's new
@@ -519,8 +518,7 @@ records under ``runs/``.
        and is set by the lane's reset; it feeds only assertions, and the
        lane's and top's synthesis are unchanged by it.
      - Sign-off's gatesim of ``rila_pli_r15``.
-     - Met: gatesim 24 of 24 in the release run of ``rila_pli_r15``
-       (clean clone of 5b1cf06) and in the mended tree's development run.
+     - Partly: one reset edge was too few to arm them (row 43).
    * - 39
      - The ECO's event nets run 200 um across the strip on single wires, and
        the stage's timer reads their slew about 4% under sign-off's (318
@@ -529,8 +527,8 @@ records under ``runs/``.
      - The last stage repairs every net over 290 ps at SS
        (``ECO_SLEW_LIMIT``), which no net of 1.3's top reaches.
      - Sign-off's electrical check of ``rila_pli_r15``.
-     - Met: electrical 25 of 25 in the release run of ``rila_pli_r15`` and
-       in the mended tree's development run.
+     - Met: electrical 25 of 25 in the release run of ``rila_pli_r15``
+       (``make signoff`` on a clean clone of 103e5a9).
    * - 40
      - Lane 1.5's synthesis maps the read-enable mux of ``u_buf_lo`` into
        an AND2 on the BIST side and an AO21, so the BIST enable meets two
@@ -545,9 +543,9 @@ records under ``runs/``.
        and the top's ECO run again on its views.
      - ``make r15-check-memory-paths`` and its bad cases, the new
        ``check-memory-paths-bad-split`` (5b1cf06's shape) among them.
-     - Met in the development tree: one level on all 239 macro inputs
-       (``runs/r15_memory_paths.txt``); 5b1cf06 is not signed off; the
-       clean-clone run of the mended tree has not been made.
+     - Met: one level on all 239 macro inputs (``runs/r15_memory_paths.txt``)
+       and in the clean-checkout ``make signoff`` of release 1.5 (``make signoff`` on a clean clone of 103e5a9);
+       5b1cf06 is not signed off.
    * - 41
      - On the re-laid lane's views the top's ECO moves the 13 event
        registers up to 110 um after it hangs them on the clock tree, and
@@ -560,8 +558,38 @@ records under ``runs/``.
        leaves that clock registers alone.
      - Sign-off's ``clocks`` check of ``rila_pli_r15``; ``make
        r15-flat-timing``.
-     - Met in the development tree: clock slew 39.3 ps at TT, SIGNOFF PASS.
-       Flat timing then misses by 0.06 ps on the output ``res_valid``, whose
-       budget's reference register hangs behind a gate on
-       ``clknet_leaf_5_clk`` (``signoff/pending``, row ``r15-flat-timing``):
-       open.
+     - Met: clock slew 39.4 ps at TT in the clean-checkout run of
+       release 1.5 (``make signoff`` on a clean clone of 103e5a9).
+   * - 42
+     - The ECO puts each split buffer beside the driver of its net, but fill
+       was taken out around the new cells' seeds alone, so legalization put
+       all 16 where the new cells had room, 6.2 to 25.9 um from their
+       drivers. The core reset net grew from 6.1 to 14.4 um of wire, and
+       flat timing missed by 0.06 ps at SS on ``res_valid`` from
+       ``u_core_rst.sync_q``.
+     - Medium
+     - After the last legalization the ECO moves each split buffer beyond
+       4 um (``ECO_SPLIT_REACH``) back to its spot by the driver, with the
+       fill there taken out, legalizes it alone, and stops if any buffer is
+       still beyond the reach.
+     - ``make r15-flat-timing``; the ECO's own reach check, seen to stop
+       with ``ECO_SPLIT_REACH=0.5``.
+     - Met: 16 buffers within 3.89 um of their drivers; flat timing +7.5
+       ps at SS in func and mbist (``make signoff`` on a clean clone of 103e5a9).
+   * - 43
+     - The lane's assertions arm once the lane has been in reset at one
+       edge (row 38). The lane's reset register and the top's per-lane
+       register ahead of it start at any value, so a random start can read
+       as in reset at the first edge and out of it at the second, with the
+       fill port register still random: the top's gate-level runs from
+       random start 3 failed ``verdict_ahead`` in lane 0 at the start of all
+       11 runs, on the layout of the split buffer fix; the earlier layouts'
+       netlists drew other random starts and passed.
+     - High
+     - The flags arm once the lane's reset has been low at three edges in a
+       row, which only the core's reset gives; simulation-only, the lane's
+       synthesis is unchanged byte for byte.
+     - Sign-off's bench and gatesim of ``rila_pli_r15`` and ``pli_lane_r15``.
+     - Met: bench 16 of 16 and gatesim 24 of 24 of ``rila_pli_r15`` on the
+       changed sources (``--only bench,gatesim``), and in the
+       clean-checkout run (``make signoff`` on a clean clone of 103e5a9).

@@ -412,23 +412,151 @@ registers alone.
      - ``make r15-flat-timing``, listed miss ``r15-flat-timing`` in
        ``signoff/pending``
 
+Flat timing and random starts, after 249b56c
+--------------------------------------------
+
+Flat timing of the mended top missed by 0.06 ps at SS in func and mbist, on
+the output ``res_valid`` from the core reset register ``u_core_rst.sync_q``
+(previous section). The path's first net, ``_04917_``, carried the ECO's
+split buffer ``r15_split_0`` 8.4 um from the driver's centre, where
+legalization had put it: 14.4 um of wire against 6.1 um in 1.3's top. The
+ECO puts each split buffer beside its driver, but it took fill out only
+around the new cells' seeds, so the driver's rows had no free site and
+all 16 split buffers went where the new cells had room, 6.2 to 25.9 um
+from their drivers (read from the routed database of 249b56c's ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - First try: fill cleared beside each split buffer as it is made
+     - every buffer within 3.89 um, but repair then built other buffers,
+       and the router stayed on 4 violations at lane 3's south-west corner
+       (M2 metal spacing among 1.3's nets to its fill pins) for 19 minutes;
+       stopped by hand, not kept
+     - ``make r15-top-layout`` in the development tree
+   * - Kept: after the last legalization, each split buffer beyond 4 um
+       (``ECO_SPLIT_REACH``) moved back to its spot by the driver, fill
+       there taken out, and legalized alone; the ECO stops if one is still
+       beyond the reach
+     - 16 moved, 2,242 fill cells taken out, at most 3.89 um from their
+       drivers (reset 0.89 um), ``reports/r15.split.txt``; 615 cells added
+       and 644 nets laid as before, 0 router violations; the ECO's routed
+       top +11.3 ps setup at SS (+5.8 ps before), +6.9 ps hold at FF (+5.5
+       ps before); +7.4 ps and +8.7 ps after the last stage
+     - ``make r15-top-layout`` at commit 91ad1ea's content, 8 threads
+   * - The reach check's bad input
+     - ``ECO_SPLIT_REACH=0.5``: "16 beyond 0.50 um", the ECO stops
+     - the ECO script alone, into a scratch folder
+   * - Flat timing on the ECO's own extraction, before and after
+     - +2.5 ps before, +7.6 ps after (sign-off's extraction gave -0.06 ps
+       before), func at SS
+     - ``scripts/flat_timing.tcl`` on the ECO's final netlist and SPEF,
+       with the lane's sign-off run
+   * - ``rila_pli_r15`` on it
+     - SIGNOFF FAIL: gatesim 13 of 24, every run from random start 3
+       failed ``verdict_ahead`` in lane 0's fill unit at the simulator's
+       time 1000, at the run's start; every other check passed (next rows)
+     - ``signoff run signoff/rila_pli_r15.toml --record -j 8``
+   * - Flat timing on that run
+     - +7.5 ps setup at SS in func and mbist (``res_valid`` from
+       ``u_core_rst.sync_q``: +7.54 ps, was -0.06 ps), +165.8 ps at FF;
+       hold +21.1 ps at SS and +6.1 ps at FF; the port budgets now count
+       from another ``u_merge`` register, sign-off's pick
+     - ``scripts/flat_timing.tcl`` sessions func and mbist at SS and func
+       at FF, on that run's parasitics
+
+The gate-level failure: the lane's reset register and the top's per-lane
+register ahead of it start at any value, so a lane can read as in reset at
+the first edge, which armed the assertions (row 38 of the review), and as
+out of reset at the second, with its fill port register still random. The
+core's reset reaches the lane's reset register at the third edge. This is
+read from the RTL and the failure's time; the run was not traced. The
+earlier layouts' netlists drew other random starts, and their runs passed.
+The flags of the fill unit's and the fabric count's assertions now arm once
+the lane's reset has been low at three edges in a row
+(``eco/stray_fill/rtl.patch``). They are simulation-only: the lane
+synthesized from the changed sources equals the earlier netlist byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - ``rila_pli_r15``, bench and gatesim, changed sources
+     - bench 16 of 16, gatesim 24 of 24
+     - ``signoff run signoff/rila_pli_r15.toml --only bench,gatesim -j 4``,
+       on a clone of c8cfd9e with the development tree's layouts
+   * - ``pli_lane_r15``, bench, gatesim, mutants and coverage, changed sources
+     - bench 15 of 15, coverage 98.6% of lines and 98.3% of branches,
+       mutants 27 of 30 (the same three survivors) and 20 of 20; gatesim
+       errored on the clone's missing copy of the lane's synthesized
+       netlist, and passed 24 of 24 once it was copied in
+       (``--only gatesim``)
+     - ``signoff run signoff/pli_lane_r15.toml --only
+       bench,gatesim,mutants,coverage -j 4``, on the same clone
+
+Sign-off from a clean checkout, commit 103e5a9
+----------------------------------------------
+
+``make signoff`` ran on a clean clone of 103e5a9 in a folder of its own,
+with ``build/`` an empty link and an empty environment but for the tool
+paths, with ``signoff/pending`` empty: 41 of 41 steps passed in 158 minutes
+(``runs/r15_clean_report.txt``). ``.ci/run`` ran beside it on another clean
+clone of the same commit, with an empty ``HOME``: "52 passed, 0 failed", 37
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or level
+     - Result
+   * - 1.0 to 1.3 rebuilt
+     - every final DEF, netlist and GDS digest equal, the bad case failing
+   * - 1.5 built
+     - the lane's routed DEF and the top's final DEF equal byte for byte to
+       the development tree's (lane of dac4f60's content, top of 91ad1ea's
+       ECO); 16 split buffers within 3.89 um of their drivers
+   * - ``pli_lane_r15 --release``
+     - SIGNOFF PASS, 30 checks, ``record`` 20 of 20: setup +30.5 ps at SS,
+       hold +6.0 ps at FF, 15.57 mW, drop 0.358% VDD and 0.398% VSS,
+       gatesim 24 of 24, mutants 27 of 30 and 20 of 20, coverage 98.6% and
+       98.3% (``runs/pli_lane_r15_final_release_report.txt``)
+   * - ``rila_pli_r15 --release``
+     - SIGNOFF PASS, 31 checks, 91 minutes, ``record`` 21 of 21: setup
+       +11.9 ps at SS, hold +8.5 ps at FF, clock slew 39.4 ps at TT, port
+       skew 10.2 ps at FF, 137.39 mW, drop 0.731% VDD and 0.504% VSS,
+       gatesim 24 of 24, frozen 6 of 6, goals 4 of 4, 654 cells added, none
+       of 1.3's removed, moved or resized, 2,573 nets routed again, mutants
+       27 of 30 and 15 of 20, coverage 99.0% and 98.6%
+       (``runs/rila_pli_r15_final_release_report.txt``)
+   * - Idle power
+     - lane 13.79 mW, engine 129.38 mW
+   * - Own checks of 1.5
+     - 28 of 28 steps, each bad case failing as it must: flat timing +7.5
+       ps setup at SS in func and mbist, +3.22 ns in shift and capture,
+       +6.1 ps hold at FF, SE pins in capture +5.45 ns setup at SS and +67.1
+       ps hold at FF; summed drop 1.089% VDD and 0.902% VSS; the top's own
+       drop 0.731%; SLVT 7.43% lane, 26.64% top alone, 11.19% flat; spares
+       (lane 1.78%, every cell within 40 um; top 46 of 48 islands whole, 180
+       cells beyond 40 um, as at 1.3); scan shift of all 72 chains; memory
+       paths one level on all 239 macro inputs; hand-off 42 of 42 arcs
+       within 3 ps at each corner
+   * - DRC of the top over the ECO's wires
+     - no violation in three draws (the clean run's, whose windows are the
+       development run's seed 0, and seed 1): 274 of the die's 1,003
+       windows, 164 of the 500 that the ECO's wires cross
+       (``runs/r15_drc_windows.txt``)
+
 Still open
 ----------
 
-- ``make r15-flat-timing`` misses by 0.06 ps on one output path of 1.3's
-  top (above); it stands in ``signoff/pending``. The path starts on the
-  core reset net ``_04917_``, on which the ECO's split buffer
-  ``r15_split_0`` for the two event registers with a synchronous reset
-  stands 7.5 um from the driver, where legalization put it: the net has
-  14.4 um of wire against 6.1 um in 1.3's top (5b1cf06's layout has the
-  same buffer there, and 15.1 um). Ways to try:
-  take those two resets from another copy of the core reset, or hold a
-  site for the split buffer beside the driver; neither was run.
-- The clean-clone ``make signoff`` of the mended tree has not run, so 1.5
-  is not signed off.
-- DRC of the mended top has drawn 161 of the 493 windows that the ECO's
-  wires cross in two draws (the development run's and seed 1, both with
-  no violation); the rest were not drawn.
-- ``make r15-flat-held-gates``, 1.4's listed miss run on the mended 1.5's
-  sign-off runs, runs through as on 1.4 (the timer clocks registers behind
-  a gate whose test enable is held), where it should stop.
+- DRC of the top has drawn 164 of the 500 windows that the ECO's wires
+  cross, with no violation; the rest were not drawn.
+- ``make r15-flat-held-gates``, 1.4's listed miss run on 1.5's sign-off
+  runs, runs through as on 1.4 (the timer clocks registers behind a gate
+  whose test enable is held), where it should stop.

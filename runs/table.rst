@@ -539,6 +539,39 @@ of a top placement is the cell and tap area outside the lanes.
      - n/a
      - 0 judged
      - 6,870.5
+   * - Top 1.5, split buffers by their drivers, ECO's last stage
+     - Routed, extracted
+     - +7.4
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - n/a
+   * - Top 1.5, split buffers by their drivers, sign-off with --record (FAIL: gatesim)
+     - Routed, GDS and sign-off
+     - +11.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,870.9
+   * - Lane 1.5, clean checkout of 103e5a9, --release
+     - Routed, GDS and sign-off
+     - +30.5
+     - 0
+     - +6.0
+     - 0
+     - 0 judged
+     - 3,854.4
+   * - Top 1.5, clean checkout of 103e5a9, --release
+     - Routed, GDS and sign-off
+     - +11.9
+     - 0
+     - +8.5
+     - n/a
+     - 0 judged
+     - 6,870.9
+
 Synthesis slack is by ideal clocks and fan-out wires, and synthesis does not
 time hold. The records "Lane first synthesis", "Lane placement" and "Top
 first synthesis" describe the earlier runs, and "Lane placement on the final
@@ -621,3 +654,8 @@ stopped by hand during the top's step; the development run of
 slew; and the ECO of commit 249b56c, its last stage (the stage's own
 extraction) and its development sign-off run, SIGNOFF PASS. Areas are the
 lane's cell area and the top's own.
+The rows after them are those of the section "Flat timing and random
+starts, after 249b56c" of the same record: the ECO of commit 91ad1ea, its
+last stage and its development sign-off run, SIGNOFF FAIL on gatesim alone,
+and the two sign-off steps of ``make signoff`` on a fresh clone of commit
+103e5a9, both with ``--release``.

@@ -31,35 +31,21 @@ pins and a functional ECO on 1.3's final top (`eco/stray_fill/`, record
 
 <img src="runs/rila_pli_r15_routed.png" alt="Routed top level of release 1.5: eight lanes around the central spine, signal layers M1 to M7" width="600">
 
-Release 1.5 is not signed off. Its first cut, commit 5b1cf06, passed 35 of
-the 36 steps of `make signoff` on a clean clone, SIGNOFF PASS with the
-release bars at both levels among them, but failed one of 1.5's own checks:
-the BIST read enable of the lane's `u_buf_lo` passed two cells before the
-macro, where the statement of work (section "Targets", memory paths) allows
-one mux level. By its section "Verification and sign-off" a release whose
-own checks do not all pass is not signed off, so 5b1cf06 is not. The mended
-tree makes every BIST select in front of a lane macro one instantiated cell
-that synthesis keeps, lays the lane out again and runs the top's ECO again
-on its views, with the event registers' clock hook-up mended too (section
-"Release 1.5"). In the development tree both levels give **SIGNOFF PASS**
-(`pli_lane_r15` 29 checks, `rila_pli_r15` 30, each with `--record`), the
-memory-path check passes, and one own check misses: flat timing across both
-levels is -0.06 ps at SS on one output path of 1.3's top
-(`signoff/pending`, row `r15-flat-timing`). The clean-clone `make signoff`
-of the mended tree has not run. Release 1.4 is commit 2b5b4db (section
+Release 1.5 is signed off at commit 103e5a9: `make signoff` on a clean clone
+passed all 41 steps, `pli_lane_r15` and `rila_pli_r15` SIGNOFF PASS with
+the release bars among them (section "Release 1.5"). Commit 5b1cf06, its
+first cut, and the commits between it and 103e5a9 are not signed off (record
+"Stray fill beats of release 1.5"). Release 1.4 is commit 2b5b4db (section
 "Release 1.4").
 
 ## Targets and results
 
-Every figure below is that of the mended release 1.5, from the development
-tree's sign-off runs (`--record`, 8 layout threads) and own checks on the
-lane laid out from commit dac4f60 and the top laid out by the ECO of commit
-249b56c, unless the row names another run; the clean-clone run of the
-mended tree has not been made. The top is 1.3's final top changed by 1.5's
-ECO, with lane 1.5 in it. The record
-"Stray fill beats of release 1.5" gives the change and its figures, the
-records of the earlier releases theirs, and `runs/table.rst` lists every
-run.
+Every figure below is that of release 1.5, from the clean-checkout `make
+signoff` at commit 103e5a9 (8 layout threads, both levels with `--release`),
+unless the row names another run. The top is 1.3's final top changed by
+1.5's ECO, with lane 1.5 in it. The record "Stray fill beats of release
+1.5" gives the change and its figures, the records of the earlier releases
+theirs, and `runs/table.rst` lists every run.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -73,25 +59,25 @@ run.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20; lane 27 of 30 and 20 of 20; each survivor of earlier releases has a written reason | sign-off runs, records "Bench, mutants and coverage" and "Release 1.1 bench" | met |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches; lane 98.6% and 98.3% | sign-off runs | met |
 | Cells | about 190,000 (22,000 a lane, 14,000 top) | 19,167 a lane, 27,572 top at synthesis | sign-off runs | see note 1 |
-| The change against 1.3 (1.5) | 1.3's ports, pin order, outline, placement and clock tree kept, the new registers the only new clock sinks | frozen 6 of 6 items, the 13 event registers the only clock-tree changes; 649 cells added, 0 removed, 0 moved, 0 resized; 2,510 nets routed again | sign-off of `rila_pli_r15` (frozen, goals) | met |
+| The change against 1.3 (1.5) | 1.3's ports, pin order, outline, placement and clock tree kept, the new registers the only new clock sinks | frozen 6 of 6 items, the 13 event registers the only clock-tree changes; 654 cells added, 0 removed, 0 moved, 0 resized; 2,573 nets routed again | sign-off of `rila_pli_r15` (frozen, goals) | met |
 | Spare cells | 1.2: 1.5 to 2% of each level's placed cells, every logic cell within 40 um of a whole island; 1.3: the spread from whole islands only | lane 1.5: 25 whole islands, 1.78%, every logic cell within 40 um; top 46 of 48 islands whole, 1.75%, 180 logic cells beyond 40 um of a whole island with 1.5's new cells, as at 1.3 | `make r15-spread-lane r15-spread-top` | lane met; top reported, as at 1.3 |
-| Setup and hold, every mode, SS and FF, extracted | no violation | lane +30.5 ps setup (SS), +6.0 ps hold (FF); top, lanes by their views, +7.5 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
-| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | -0.06 ps setup at SS in func and mbist, one endpoint: the core reset from `u_core_rst.sync_q` to `res_valid` (5b1cf06: +1.25 ps, 1.4: +12.7 ps); +3.22 ns in shift and capture; +6.1 ps hold at FF in every mode; SE pins in capture +5.45 ns setup at SS, +65.7 ps hold at FF | `make r15-flat-timing` | **missed** by 0.06 ps (`signoff/pending`, row `r15-flat-timing`) |
+| Setup and hold, every mode, SS and FF, extracted | no violation | lane +30.5 ps setup (SS), +6.0 ps hold (FF); top, lanes by their views, +11.9 ps setup (SS), +8.5 ps hold (FF) | sign-off runs | met |
+| Flat timing across both levels, every mode, `scan_en` timed in capture | closes | +7.5 ps setup at SS in func and mbist, on the core reset from `u_core_rst.sync_q` to `res_valid` (1.4: +12.7 ps); +3.22 ns in shift and capture; +6.1 ps hold at FF in every mode; SE pins in capture +5.45 ns setup at SS, +67.1 ps hold at FF | `make r15-flat-timing` | met |
 | Lane utilization | 54% | 55.9% routed with the spares | `make r15-check-floorplan-lane` | met |
 | Outlines at the RTL freeze | lane 9,386 um2, top 95,681 um2 at most | 9,385.0 and 95,680.7 um2 | sign-off runs (goals) | met |
 | Channels between partitions | 12 um at most | 8 um, as 1.3 (outline and placement frozen) | `make r13-check-floorplan-top` at 1.3, sign-off of `rila_pli_r15` (frozen) | met |
 | Strip aspect ratio | about 3.6:1 | 586.71 x 163.08 um, 3.598:1 | `make r13-check-floorplan-top` at 1.3 | met |
 | Layers | lanes M1 to M5, top signals to M7, M8 and M9 for power | as specified; the lane's new pins on M5 at its top edge | floorplan checks, routing | met |
-| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.358% VDD and 0.398% VSS, top 0.733% VDD and 0.504% VSS; 1.090% and 0.902% together; the top's own drop check 0.733% of 1.5% | sign-off runs, `make r15-check-ir-sum r15-check-top-drop` | met |
+| Static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.358% VDD and 0.398% VSS, top 0.731% VDD and 0.504% VSS; 1.089% and 0.902% together; the top's own drop check 0.731% of 1.5% | sign-off runs, `make r15-check-ir-sum r15-check-top-drop` | met |
 | Lane power at TT | goal at most 30.0 mW at the workload, aim 26.5 mW | 15.57 mW at the workload (5b1cf06: 15.48 mW, 1.4: 15.39 mW, 1.2: 35.29 mW); idle 13.79 mW (1.4: 13.60 mW) | sign-off of `pli_lane_r15`, `pli_lane_r15_idle` (`--only power`), record "Lane power recovery of release 1.4" | goal and aim met |
 | Engine power at TT, workload | reported | 137.39 mW with the lanes (5b1cf06: 136.69 mW, 1.4: 135.75 mW); idle 129.38 mW (1.4: 127.86 mW) | sign-off of `rila_pli_r15`, `rila_pli_r15_idle` (`--only power`) | reported |
 | SLVT share | 28% of cells at most | 7.43% lane, 26.64% top alone, 11.19% flat | `make r15-check-vt-lane r15-check-vt-top` | met |
 | Scan chains | eight of at most 700 in each lane and at the top | lane 8 of 585; top 8 chains, chain 4 of 690 with the 13 new registers; all 72 shift in simulation; the four spares in use checked as logic | `make r15-scan-shift-lane r15-scan-shift-top` | met |
 | Capture register within 15 um of the read pins, one BIST mux level | 15 um, one level, none on read data | capture registers within 5.7 um, none on read data; one cell, a kept AO22, on all 239 macro inputs (5b1cf06: two on `u_buf_lo.u_macro`'s `ren_in` and `rclk`); the check's three bad cases fail | `make r15-check-memory-paths`, `runs/r15_memory_paths.txt` | met |
 | No control output unknown after reset, four states | none | none in the resets run, 1.5's RTL and lane 1.5's final netlist | `make r15-four-state` | met |
-| DRC | no violation | 0 at both levels; the mended top drawn in two seeds, 273 of 1,003 windows, 161 of the 493 that the ECO's wires cross (5b1cf06's top: three seeds, 186 of 477) | sign-off runs, `make r15-drc-marks`, `runs/r15_drc_windows.txt` | met on the windows drawn |
-| Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps with the spares in use; 42 of 42 port arcs within 3 ps of the top's own timing at each corner (development tree; from a clean checkout at 5b1cf06 before the mend) | `make handoff` | met in the development tree |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `pli_lane_r15` (29 checks) and `rila_pli_r15` (30) in the development tree, each with `--record`; `pli_lane_r15 --release` SIGNOFF PASS (30 checks) on a clean clone of 1cceb03, whose lane the later commits do not change; the clean-clone `make signoff` of the mended tree not run | development runs, `runs/r15_mend_clean_partial_report.txt` | **not signed off**: no clean-clone run, one own check missed |
+| DRC | no violation | 0 at both levels; the top drawn in three runs (the clean run's, the development run's and seed 1), 274 of 1,003 windows, 164 of the 500 that the ECO's wires cross | sign-off runs, `make r15-drc-marks`, `runs/r15_drc_windows.txt` | met on the windows drawn |
+| Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a mode, spare maps with the spares in use; 42 of 42 port arcs within 3 ps of the top's own timing at each corner | `make handoff` | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with `--release` for `pli_lane_r15` (30 checks) and `rila_pli_r15` (31), and every own check of 1.5: 41 of 41 steps of `make signoff` on a clean clone of 103e5a9 | `runs/r15_clean_report.txt` | met |
 
 Note 1: the plan's estimate was 190,000 cells. At the first synthesis eight
 lanes and the top came to 190,722, so `LANES` is 8. The lane grew to 22,396
@@ -132,93 +118,46 @@ timing ECO stage as the last stage, which also repairs the new nets' slew
 pin order, outline, placement and clock tree, with the 13 new registers as
 the only new clock sinks.
 
-### The first cut, commit 5b1cf06: not signed off
+Three rules of the flow keep 1.5's targets that its first layouts missed
+(record "Stray fill beats of release 1.5", review rows 40 to 43):
 
-The clean clone was made of 5b1cf06 in a folder of its own, with `build/`
+- Each memory wrapper selects every macro input bit with one instantiated
+  `AO22x1` cell, `(mbist_en & bist) | (~mbist_en & func)`, 234 a lane, which
+  the synthesis script keeps (`eco/stray_fill/bist_select.patch`), so one
+  BIST mux level stands before every macro input.
+- The ECO hangs the 13 event registers on the clock tree again from their
+  final places, on leaves that clock registers alone.
+- After its last legalization the ECO brings each of its 16 split buffers
+  back beside the driver of its net, within 4 um (`ECO_SPLIT_REACH`), and
+  stops if one stays beyond; the list is `reports/r15.split.txt`.
+
+The lane's assertions on the fill verdicts and the fabric counts arm once
+the lane's reset has been low at three edges in a row, so that a random
+start of the reset registers cannot arm them (simulation-only; the lane's
+synthesis is unchanged by it).
+
+### Sign-off from a clean checkout
+
+The clean clone was made of 103e5a9 in a folder of its own, with `build/`
 an empty link and an empty environment but for the tool paths, and `make
-signoff` ran there (35 of 36 steps passed, 160 minutes,
-`runs/rila_pli_r15_clean_report.txt`):
-
-| Step or level | Result of the clean-checkout run at 5b1cf06 |
-| --- | --- |
-| 1.0 to 1.3 rebuilt | every final DEF, netlist and GDS digest equal (`release-digests`), the bad case failed as it must |
-| 1.5 built | the lane through every stage, the top's ECO, last stage, GDS and picture in 2,335 s; the top's final DEF equal byte for byte to the development tree's |
-| `pli_lane_r15 --release` | SIGNOFF PASS, 30 checks (19 minutes at `-j 8`), `record` 20 of 20 |
-| `rila_pli_r15 --release` | SIGNOFF PASS, 31 checks (80 minutes at `-j 8`), `record` 21 of 21: setup +6.8 ps at SS, hold +8.5 ps at FF, 136.69 mW, drop 0.730% VDD and 0.505% VSS; frozen 6 of 6 and goals 4 of 4 (592 cells added, none removed, moved or resized) |
-| Own checks of 1.5 | 24 of 25 steps passed, each bad case failing as it must; `r15-check-memory-paths` failed (below). Flat timing +1.3 ps setup at SS and +6.2 ps hold at FF in every mode; hand-off 42 of 42 arcs within 3 ps at each corner |
-
-Excerpts: `runs/pli_lane_r15_release_report.txt` and
-`runs/rila_pli_r15_release_report.txt` (each log whole, with its notes).
-Two more DRC draws of the top on the same clone (seeds 1 and 2) passed;
-with the run's own, they drew 186 of the 477 windows that the ECO's wires
-cross (`make r15-drc-marks`, `runs/r15_drc_windows.txt`).
-
-The failed step, `make r15-check-memory-paths`: two input pins of the
-lane's `u_buf_lo.u_macro`, `ren_in` and `rclk` (through its clock gate's
-enable), saw two cells that depend on `mbist_en`, since synthesis had split
-the read-enable mux into an AND2 on the BIST side and an AO21; every other
-macro input saw one cell (`runs/r15_memory_paths.txt`, "Before"). With that
-own check failed, 5b1cf06 is not signed off, though the README of that time
-called it released.
-
-### The mend
-
-- The BIST select (`eco/stray_fill/bist_select.patch`, applied after 1.5's
-  RTL and bench patches): each memory wrapper selects every macro input bit
-  with one instantiated `AO22x1` cell, `(mbist_en & bist) | (~mbist_en &
-  func)`, in a generate loop `g_select[*].u_mux`: 80 in each buffer half
-  and 74 in the skip table, 234 a lane, the clock gates' enables among
-  them. The synthesis script marks every AO22 cell that the RTL
-  instantiates dont_touch, as it does the clock gates, so synthesis can
-  neither split nor merge them; RTL without such cells synthesizes as
-  before (1.0's lane byte for byte, and 1.0 to 1.3 rebuilt equal to their
-  digests on the clean clone of 1cceb03). Layout repair sized 140 of them
-  up or to SLVT, each still one cell. The bench copies the kit's AO models
-  into its renamed cell copies. The check's new bad case
-  (`check-memory-paths-bad-split`) has 5b1cf06's shape and fails.
-- The event registers' clock (`eco/stray_fill/eco.tcl`): on the re-laid
-  lane's views the ECO's repair and legalization steps moved the 13 event
-  registers up to 110 um after their clock hook-up, and the leaves they hung on, filled to fanout
-  64, grew long branches: the development run of `rila_pli_r15` failed
-  `clocks`, five clock pins at 67.2 ps slew at TT against 60 ps (5b1cf06's
-  release run had passed at 59.3 ps with the same hook-up,
-  `runs/rila_pli_r15_mend_clocks_report.txt`). The ECO now hangs the
-  registers again from their final places, and counts as a leaf only a net
-  that clocks registers alone (a first try without that rule put three on
-  `clknet_leaf_5_clk`, which drives a tree buffer and a clock gate, and
-  left hold at -59.3 ps at FF before the last stage and setup at -1.6 ps
-  after it). The longest branch is now 29.2 um and the worst clock slew
-  at TT 39.3 ps.
-
-Results in the development tree (record "Stray fill beats of release 1.5",
-section "The mend after 5b1cf06"):
+signoff` ran there: 41 of 41 steps passed in 158 minutes
+(`runs/r15_clean_report.txt`).
 
 | Step or level | Result |
 | --- | --- |
-| Memory paths | one level on all 239 macro inputs, capture registers within 5.7 um; the three bad cases fail (`make r15-check-memory-paths`, `runs/r15_memory_paths.txt`) |
-| Lane 1.5 | 19,170 cells at synthesis (sign-off's count 19,167), placed netlist equal to 1.5's RTL (`make r15-eq-lane`); `pli_lane_r15 --record`: SIGNOFF PASS, 29 checks, setup +30.5 ps at SS, hold +6.0 ps at FF, 15.57 mW, drop 0.358% VDD and 0.398% VSS, mutants 27 of 30 and 20 of 20 (`runs/pli_lane_r15_mend_dev_report.txt`); idle 13.79 mW |
-| Clean clone of 1cceb03 | 1.0 to 1.3 equal to their digests; lane and top laid out byte for byte as in the development tree; `pli_lane_r15 --release` SIGNOFF PASS, 30 checks, `record` 20 of 20; stopped by hand in the top's run, on the layout whose clock hook-up failed (`runs/r15_mend_clean_partial_report.txt`) |
-| Top, ECO of 249b56c | 649 cells added, 2,510 nets routed again, 0 router violations; `rila_pli_r15 --record`: SIGNOFF PASS, 30 checks, 74 minutes: setup +7.5 ps at SS, hold +8.5 ps at FF, clock slew 39.3 ps at TT, 137.39 mW, drop 0.733% VDD and 0.504% VSS, frozen 6 of 6, none of 1.3's cells removed, moved or resized (`runs/rila_pli_r15_mend_dev_report.txt`); idle 129.38 mW |
-| Own checks of 1.5 | 27 of 28 steps pass, each bad case failing as it must (the hand-off bad case now wants no arc of the wrong corner within 3 ps, as for 1.4, where 5b1cf06's top had one); hand-off 42 of 42 arcs within 3 ps at each corner; `r15-flat-timing` misses by 0.06 ps (below) |
+| 1.0 to 1.3 rebuilt | every final DEF, netlist and GDS digest equal (`release-digests`), the bad case failed as it must |
+| 1.5 built | the lane through every stage, the top's ECO (16 split buffers within 3.89 um of their drivers, 0 router violations), last stage, GDS and picture; the lane's routed DEF and the top's final DEF equal byte for byte to the development tree's |
+| `pli_lane_r15 --release` | SIGNOFF PASS, 30 checks, `record` 20 of 20: setup +30.5 ps at SS, hold +6.0 ps at FF, 15.57 mW, drop 0.358% VDD and 0.398% VSS, gatesim 24 of 24, mutants 27 of 30 and 20 of 20 (`runs/pli_lane_r15_final_release_report.txt`) |
+| `rila_pli_r15 --release` | SIGNOFF PASS, 31 checks, 91 minutes at `-j 8`, `record` 21 of 21: setup +11.9 ps at SS, hold +8.5 ps at FF, clock slew 39.4 ps at TT, 137.39 mW, drop 0.731% VDD and 0.504% VSS, gatesim 24 of 24, frozen 6 of 6, goals 4 of 4 (654 cells added, none of 1.3's removed, moved or resized, 2,573 nets routed again), mutants 27 of 30 and 15 of 20 (`runs/rila_pli_r15_final_release_report.txt`) |
+| Idle power | lane 13.79 mW, engine 129.38 mW |
+| Own checks of 1.5 | 28 of 28 steps, each bad case failing as it must; flat timing +7.5 ps setup at SS in func and mbist (`res_valid` from `u_core_rst.sync_q`), +6.1 ps hold at FF; hand-off 42 of 42 arcs within 3 ps at each corner |
 
-What is open:
+### What is open
 
-- `make r15-flat-timing`, a listed miss (`signoff/pending`, row
-  `r15-flat-timing`): -0.06 ps at SS in func and mbist on one endpoint,
-  the output `res_valid` from the core reset register `u_core_rst.sync_q`,
-  all of 1.3's cells. That output's budget counts from the top register
-  nearest the mean clock arrival, now a `u_merge` register behind the gate
-  `u_merge_gate` (another one at 5b1cf06), which hangs on
-  `clknet_leaf_5_clk` like the launch register's branch. With no event register on that net any more,
-  the capture edge moved 9.4 ps earlier and the launch 8.1 ps (5b1cf06's
-  layout: +1.25 ps; 1.4: +12.7 ps). Sign-off's top run, with the lanes as
-  views, gives +7.5 ps.
-- The clean-clone `make signoff` of the mended tree has not run; 1.5 is
-  not signed off until it passes every step.
-- DRC: two draws of the mended top (the development run's and seed 1)
-  drew 161 of the 493 windows that the ECO's wires cross (`make
-  r15-drc-marks`, `runs/r15_drc_windows.txt`), no violation; the rest were
-  not drawn.
+- DRC: the sign-off deck draws 201 of the top's 1,003 windows a run. Three
+  draws of this layout (the clean run's, the development run's and seed 1)
+  drew 274 of the 1,003 windows, 164 of the 500 that the ECO's wires cross, with no violation (`make r15-drc-marks`,
+  `runs/r15_drc_windows.txt`); the rest were not drawn.
 - `make r15-flat-held-gates` (1.4's listed miss, on 1.5's runs): its
   session runs through where it should stop, as on 1.4, since the timer
   clocks registers behind a gate whose test enable is held; it is not a
@@ -542,8 +481,9 @@ the early checks of `pli_lane_r15` and `rila_pli_r15`, the four-state check
 on 1.5's RTL and the bad case of 1.5's frozen-list check; the memory-path
 check's bad cases include the split read enable of 5b1cf06's lane. The last
 line counts the steps that passed and failed. On a clean clone of commit
-249b56c, with an empty `HOME`, it took 38 minutes and ended "52 passed, 0
-failed", beside a development sign-off run on the same machine.
+103e5a9, with an empty `HOME`, it took 37 minutes and ended "52 passed, 0
+failed", beside the clean-checkout `make signoff` of that commit on the same
+machine.
 
 `make signoff` builds release 1.5 from a clean checkout at a fixed thread
 count (`SIGNOFF_THREADS`, 8). It first builds 1.0's lane and top to GDS,
@@ -556,8 +496,7 @@ command whole on `pli_lane_r15` and `rila_pli_r15`, with `--release` while
 `signoff/pending` holds no row, the idle power runs of both
 (`pli_lane_r15_idle`, `rila_pli_r15_idle`, `--only power`), and 1.5's own
 checks (`R15_SIGNOFF_STEPS` in `eco/stray_fill/checks.mk`), each with its
-bad case. While `signoff/pending` holds the row `r15-flat-timing`, the 1.5
-runs go without `--release`. A sign-off step
+bad case. A sign-off step
 counts only on SIGNOFF PASS. `make signoff-1.4` is 1.4's release run as it
 ran at 2b5b4db (1.4's lane, both 1.4 runs, the idle runs and 1.4's own
 checks), `make signoff-1.5` runs 1.5's part alone on what the tree has
